@@ -1,0 +1,67 @@
+{
+  "top": "deagg_slice",
+  "files": [
+    "rtl/deagg_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/bank_memory.sv",
+    "rtl/common/carry_memory.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.851,
+      "target_ns": 0.851
+    }
+  ],
+  "reset": {
+    "port": "core_reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "deagg_tb",
+    "files": [
+      "rtl/common/synchronizer.sv",
+      "rtl/common/reset_synchronizer.sv",
+      "rtl/common/pointer_memory.sv",
+      "rtl/resequencer/*.sv",
+      "rtl/top/*.sv",
+      "tb/*.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ],
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/deagg_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/deagg_slice/config.mk",
+    "sdc": [
+      "constraints/deagg_slice_func.sdc",
+      "constraints/deagg_slice_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,79 @@
+{
+  "top": "deagg_top",
+  "files": [
+    "rtl/deagg_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/synchronizer.sv",
+    "rtl/common/reset_synchronizer.sv",
+    "rtl/common/pointer_memory.sv",
+    "rtl/common/bank_memory.sv",
+    "rtl/common/carry_memory.sv",
+    "rtl/resequencer/*.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.851,
+      "target_ns": 0.851
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_reset_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_reset_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "deagg_tb",
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/deagg_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/deagg_top/config.mk",
+    "sdc": [
+      "constraints/deagg_top_func.sdc",
+      "constraints/deagg_top_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,25 @@
+// ============================================================================
+// bank_memory.sv : 256x128 single-port reorder bank macro
+// ============================================================================
+
+// One access per cycle. Read data is valid after the clock edge that takes
+// a read, for that cycle only.
+module bank_memory (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
