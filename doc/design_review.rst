@@ -1,0 +1,180 @@
+===================================================
+Uplink OFDMA Receive De-aggregator: Design Review
+===================================================
+
+The architecture plan was reviewed against the requirements by working
+concrete cases through it. Findings R1 to R14 come from the first review of
+the plan and S1 to S5 from the second. Each row gives the failing case, its
+severity, the fix that the specification now states or the reason for none,
+and the testbench run, unit test or flow run that covers it. Testbench runs
+are named by their plusargs, unit tests by their folder, and "planned"
+marks a run that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - An EHT PSDU is scrambled with x^11 + x^9 + 1 seeded by 11 SERVICE
+       bits. A lane with only x^7 + x^4 + 1 loses every delimiter.
+     - Serious
+     - Both generators, selected per PSDU by tag bit 17. The codeword index
+       is narrowed to 11 bits.
+     - ``+test=review``, HE and EHT PSDUs through every slice, and
+       ``+test=random``
+   * - R2
+     - The capture register and the registered read port select did not
+       both fit between edges 4 and 6, and the read took nine cycles.
+     - Serious
+     - Stage table with the capture register at edge 5 and the slice input
+       register as the lane input register at edge 8.
+     - ``tests/unit/top/``, round trip of 8 for every lane and bank pair,
+       and planned: the latency report of the routed top from slice 0 to
+       bank 3
+   * - R3
+     - A user switched out mid-MPDU leaves about 270 to 320 bits of state
+       against one 256-bit carry entry.
+     - Serious
+     - Two entries per context and at most 32 bound users per slice.
+     - ``+test=review``, two users alternating on one lane with MPDU
+       lengths off the word size
+   * - R4
+     - With egress0 stalled at the end of user 5's PSDU, the next PSDU binds
+       to another lane and leaves first, or interleaves under one user.
+     - Serious
+     - A user is rebound only after the port has taken the last word of its
+       previous PSDU, reported back by the egress station.
+     - ``+test=stall``, back-to-back PSDUs of user 5 with its port stalled
+       across them
+   * - R5
+     - Back-to-back 3-beat codewords of different users on four ports cap
+       ingress near 3.0 beats per cycle with a one-user release loop.
+     - Serious
+     - One completion per port per cycle for up to four users, slot of the
+       completing codeword from the allocation register, queued pointer
+       reads, beat count in the lane entry.
+     - ``+test=workload`` (figure at least 3.96) and ``+test=review``,
+       one-beat codewords of four different users in every cycle
+   * - R6
+     - With word *w* in macro *w* mod 4, every first word is in macro 0, and
+       one-beat codewords starve at about 2.0 beats per cycle.
+     - Serious
+     - Word *w* of slot *s* in macro (*w* + *s*) mod 4, allocation rotating
+       over slot mod 4, and round-robin read arbitration in each bank.
+     - ``+test=review``, two-beat codewords over 16 users
+   * - R7
+     - A per-user register behind a closed clock gate misses the
+       synchronous reset and later names slots given to other users.
+     - Serious
+     - Clock gates held open during their local reset, and leaf reset pulses
+       of at least two cycles.
+     - ``+test=resets``, and planned: the four-state simulation from all-X
+   * - R8
+     - 36 users seven ahead and one four ahead fill all 256 slots with every
+       head missing, and ready stays low for good.
+     - Serious
+     - One reserved slot per user with a missing head, and a non-head
+       codeword without a slot discarded and marked lost.
+     - ``+test=exhaustion``, the 37-user case and its heads, and the
+       protocol model (``make model``) for deadlock
+   * - R9
+     - After a core reset alone the block expects index 0 while the pool is
+       at 1,235, and every codeword falls out of the window.
+     - Serious
+     - Every user is unsynchronized after a core reset and synchronizes on
+       its next first codeword of a PSDU (tentative window, see S1).
+     - ``+test=resets``, core reset in mid-traffic with the pool counting
+       on
+   * - R10
+     - The heads of users 3 and 7 complete together while both users'
+       waiting codewords came through port 0, and both need copy 0.
+     - Minor
+     - Folded into R5.
+     - ``+test=review`` and ``tests/unit/resequencer/``, four heads in one
+       cycle with all waiting codewords from port 0
+   * - R11
+     - Index 102 of user 2 arrives twice, both copies get slots, and the
+       first is never released.
+     - Minor
+     - The first-beat check rejects a taken position as a duplicate,
+       accepted, discarded and counted.
+     - ``+test=review`` and ``tests/unit/resequencer/``, duplicates in
+       separate cycles and in one cycle
+   * - R12
+     - A late head on port 0 exhausts bank 0 while 190 slots are free
+       elsewhere, because a starting port finds only its own bank eligible.
+     - Minor
+     - A port whose bank has no free slot exchanges banks, one cycle later,
+       with the lowest port that is between codewords and has a free slot in
+       its bank.
+     - ``+test=workload``, with a late start on port 0
+   * - R13
+     - The macros' 50 ps hold against a 39 ps clock to output at FF leaves
+       about 800 macro inputs per slice 20 ps short.
+     - Minor
+     - Macros clocked about 30 ps early, about 1,000 hold cells per slice in
+       the estimate, and a wider halo on the carry macro's pin side.
+     - planned: FF hold report after slice placement, hold cells against
+       the 1,000 allowed
+   * - R14
+     - A six-stage tree puts about 300 ps of latency on the ready registers
+       against a 278 ps budget.
+     - Rejected
+     - Port budgets count from the mean clock arrival at the registers, so
+       latency cancels. The interface registers are kept within 30 ps of
+       their mean.
+     - planned: post-tree port timing at SS and FF, and the port skew items
+       of the clocks check
+   * - S1
+     - Codewords discarded before synchronization, or ahead of the window,
+       leave a gap that stalls the user.
+     - Serious
+     - A codeword ahead of the window slides it and releases the skipped
+       positions, as lost where empty. Before synchronization codewords wait
+       in a tentative window.
+     - ``+test=resets`` (codeword 1 of the first PSDU before codeword 0)
+       and ``tests/unit/resequencer/`` for the tentative window
+   * - S2
+     - Slot reservation discards good data when slots are only waiting to
+       be drained by the lanes.
+     - Serious
+     - Discard only when no released slot is waiting to be drained, and
+       otherwise hold the port.
+     - ``+test=stall``, one user's long codewords on four ports behind a
+       long stall
+   * - S3
+     - A read delayed by bank arbitration collides with the lane's next
+       read at the return crossbar.
+     - Serious
+     - Central in-order arbitration at the request station with credited
+       per-lane queues, and fixed latency after the grant.
+     - ``tests/unit/top/``, every lane keeping its station queue full on
+       one bank
+   * - S4
+     - A new codeword can overwrite a slot pointer before its queued read.
+     - Serious
+     - The release reads all pointer bytes of the user in the cycle after
+       the release, before any write of a new codeword in a released
+       position can reach the macro. The RTL has no hold buffer.
+     - ``+test=review`` and ``tests/unit/resequencer/``, a new codeword in
+       the same position and copy at several distances from the old read
+   * - S5
+     - Release never waits, but a lane queue can be sent all 256 slots and
+       has no depth or credit.
+     - Serious
+     - Per-lane linked lists in a 256-entry node table in the
+       re-sequencer, and lane queues of eight entries behind release
+       credits. A lost entry waits until its lane's list is empty.
+     - ``+test=stall``, one user stalled while the other users go on
+   * - IR split
+     - The split of the 3% IR-drop limit into 2.2% at the top and 0.8% in
+       each partition could not be checked, because the technology LEF
+       carries no resistance data.
+     - Not checked
+     - The first grid analysis at each level must show it.
+     - planned: static IR analysis of each level in sign-off
