@@ -1,0 +1,340 @@
+// ============================================================================
+// resequencer_lane_lists.sv : released codewords per lane and the sender
+// ============================================================================
+
+module resequencer_lane_lists
+  import deagg_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              reset,
+
+  // codewords from the slice emitters
+  input  logic [NUM_SLICES-1:0]             item_valid,
+  input  logic [NUM_SLICES-1:0]             item_lost,
+  input  logic [NUM_SLICES-1:0]             item_free,
+  input  logic [NUM_SLICES*SLOT_W-1:0]      item_slot,
+  input  logic [NUM_SLICES*USER_W-1:0]      item_user,
+  input  logic [NUM_SLICES*LANE_W-1:0]      item_lane,
+  input  logic [NUM_SLICES*CONTEXT_W-1:0]   item_context,
+  output logic [NUM_SLICES-1:0]             item_accept,
+  output logic [NUM_SLICES-1:0]             drop_valid,
+  output logic [NUM_SLICES*SLOT_W-1:0]      drop_slot,
+
+  // codeword descriptors from the bank write buses, at the last beat
+  input  logic [NUM_BANKS-1:0]              note_valid,
+  input  logic [NUM_BANKS*LOCAL_SLOT_W-1:0] note_slot,
+  input  logic [NUM_BANKS*USER_W-1:0]       note_user,
+  input  logic [NUM_BANKS*WORD_W-1:0]       note_beats,
+  input  logic [NUM_BANKS-1:0]              note_last,
+
+  input  logic [NUM_USERS*CONTEXT_W-1:0]    state_context,
+
+  // lane queues
+  output logic [NUM_LANES-1:0]              release_valid,
+  output logic [NUM_LANES*RELEASE_W-1:0]    release_entry,
+  input  logic [NUM_LANES-1:0]              release_credit,
+  output logic [NUM_LANES-1:0]              lane_idle
+);
+
+  localparam int CREDIT_W = $clog2(LANE_QUEUE_DEPTH + 1);
+
+  // ---------------------------------------------------------------------------
+  // Node table, one node per slot
+  // ---------------------------------------------------------------------------
+
+  logic [USER_W-1:0] node_user  [NUM_SLOTS];
+  logic [WORD_W-1:0] node_beats [NUM_SLOTS];
+  logic              node_last  [NUM_SLOTS];
+  logic [SLOT_W-1:0] node_next  [NUM_SLOTS];
+
+  // Each bank's bus writes only the nodes of that bank.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < SLOTS_PER_BANK; i++) begin
+        if (note_valid[b] && (note_slot[b*LOCAL_SLOT_W +: LOCAL_SLOT_W] == LOCAL_SLOT_W'(i))) begin
+          node_user[b*SLOTS_PER_BANK + i]  <= note_user[b*USER_W +: USER_W];
+          node_beats[b*SLOTS_PER_BANK + i] <= note_beats[b*WORD_W +: WORD_W];
+          node_last[b*SLOTS_PER_BANK + i]  <= note_last[b];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane state
+  // ---------------------------------------------------------------------------
+
+  logic [CREDIT_W-1:0] credit [NUM_LANES];
+  logic [NUM_LANES-1:0] credit_return;
+  logic [NUM_LANES-1:0] list_valid;
+  logic [SLOT_W-1:0]    list_head [NUM_LANES];
+  logic [SLOT_W-1:0]    list_tail [NUM_LANES];
+  logic [NUM_LANES-1:0] can_send;
+  logic                 read_valid;
+  logic [LANE_W-1:0]    read_lane;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_return <= '0;
+    end else begin
+      credit_return <= release_credit;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      can_send[l] = (credit[l] != '0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Item buffer and send stage of each slice
+  // ---------------------------------------------------------------------------
+
+  // Each slice's items wait in a two-entry buffer whose occupancy alone
+  // tells the emitter whether an item is taken, so no lane state reaches
+  // back into the release loop.
+  logic                   buffer_lost [NUM_SLICES][2];
+  logic [SLOT_W-1:0]      buffer_slot [NUM_SLICES][2];
+  logic [USER_W-1:0]      buffer_user [NUM_SLICES][2];
+  logic [LANE_W-1:0]      buffer_lane [NUM_SLICES][2];
+  logic [CONTEXT_W-1:0]   buffer_context [NUM_SLICES][2];
+  logic [1:0]             buffer_count [NUM_SLICES];
+  logic [NUM_SLICES-1:0]  buffer_read;
+  logic [NUM_SLICES-1:0]  buffer_write;
+  logic [NUM_SLICES-1:0]  buffer_push;
+  logic [NUM_SLICES-1:0]  buffer_pop;
+
+  logic [NUM_SLICES-1:0]  second_valid;
+  release_t               second_entry [NUM_SLICES];
+  logic [LANE_W-1:0]      second_lane [NUM_SLICES];
+  logic [NUM_SLICES-1:0]  second_advance;
+  logic [NUM_SLICES-1:0]  second_direct;
+  logic [NUM_SLICES-1:0]  second_append;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      logic open;
+      open = !list_valid[second_lane[s]] && can_send[second_lane[s]] && !(read_valid && (read_lane == second_lane[s]));
+      // A lost entry has no slot to link, so it waits until it can go straight out.
+      second_direct[s]  = second_valid[s] && open;
+      second_append[s]  = second_valid[s] && !open && !second_entry[s].lost;
+      second_advance[s] = second_direct[s] || second_append[s];
+      buffer_pop[s]     = (buffer_count[s] != 2'd0) && (!second_valid[s] || second_advance[s]);
+      // slots of dropped codewords go straight back
+      item_accept[s]    = item_free[s] || (buffer_count[s] != 2'd2);
+      buffer_push[s]    = item_valid[s] && !item_free[s] && (buffer_count[s] != 2'd2);
+      drop_valid[s]     = item_valid[s] && item_free[s];
+      drop_slot[s*SLOT_W +: SLOT_W] = item_slot[s*SLOT_W +: SLOT_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_valid <= '0;
+      buffer_read  <= '0;
+      buffer_write <= '0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        buffer_count[s] <= 2'd0;
+      end
+    end else begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        buffer_count[s] <= buffer_count[s] + 2'(buffer_push[s]) - 2'(buffer_pop[s]);
+        if (buffer_push[s]) begin
+          buffer_write[s] <= !buffer_write[s];
+        end
+        if (buffer_pop[s]) begin
+          buffer_read[s] <= !buffer_read[s];
+          second_valid[s] <= 1'b1;
+        end else if (second_advance[s]) begin
+          second_valid[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (buffer_push[s]) begin
+        buffer_lost[s][buffer_write[s]]    <= item_lost[s];
+        buffer_slot[s][buffer_write[s]]    <= item_slot[s*SLOT_W +: SLOT_W];
+        buffer_user[s][buffer_write[s]]    <= item_user[s*USER_W +: USER_W];
+        buffer_lane[s][buffer_write[s]]    <= item_lane[s*LANE_W +: LANE_W];
+        buffer_context[s][buffer_write[s]] <= item_context[s*CONTEXT_W +: CONTEXT_W];
+      end
+      if (buffer_pop[s]) begin
+        logic              lost;
+        logic [SLOT_W-1:0] slot;
+        lost = buffer_lost[s][buffer_read[s]];
+        slot = buffer_slot[s][buffer_read[s]];
+        second_lane[s]             <= buffer_lane[s][buffer_read[s]];
+        second_entry[s].lost       <= lost;
+        second_entry[s].psdu_last  <= lost ? 1'b0 : node_last[slot];
+        second_entry[s].user       <= buffer_user[s][buffer_read[s]];
+        second_entry[s].context_id <= buffer_context[s][buffer_read[s]];
+        second_entry[s].slot       <= lost ? '0 : slot;
+        second_entry[s].beats_m1   <= lost ? '0 : node_beats[slot];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // List pop, one lane per cycle
+  // ---------------------------------------------------------------------------
+
+  // A lane is picked in one cycle and its head node is read in the next,
+  // when the lane is passed over, so that the new head is in place before
+  // the lane can be picked again.
+  logic [NUM_LANES-1:0] pop_ready;
+  logic [NUM_LANES-1:0] pop;
+  logic [LANE_W-1:0]    pop_lane;
+  logic                 pop_valid;
+  logic [LANE_W-1:0]    pop_turn;
+  logic [SLOT_W-1:0]    read_slot;
+  logic                 read_more;
+  release_t             read_entry;
+
+  always_comb begin
+    pop_valid = 1'b0;
+    pop_lane  = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      pop_ready[l] = list_valid[l] && can_send[l] && !(read_valid && (read_lane == LANE_W'(l)));
+    end
+    for (int k = NUM_LANES - 1; k >= 0; k--) begin
+      if (pop_ready[pop_turn + LANE_W'(k)]) begin
+        pop_valid = 1'b1;
+        pop_lane  = pop_turn + LANE_W'(k);
+      end
+    end
+    pop = '0;
+    if (pop_valid) begin
+      pop[pop_lane] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pop_turn   <= '0;
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= pop_valid;
+      if (pop_valid) begin
+        pop_turn <= pop_lane + LANE_W'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_lane <= pop_lane;
+    read_slot <= list_head[pop_lane];
+    read_more <= (list_head[pop_lane] != list_tail[pop_lane]);
+  end
+
+  always_comb begin
+    read_entry.lost       = 1'b0;
+    read_entry.psdu_last  = node_last[read_slot];
+    read_entry.user       = node_user[read_slot];
+    read_entry.context_id = state_context[node_user[read_slot]*CONTEXT_W +: CONTEXT_W];
+    read_entry.slot       = read_slot;
+    read_entry.beats_m1   = node_beats[read_slot];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lists, credits and outputs
+  // ---------------------------------------------------------------------------
+
+  logic [NUM_LANES-1:0] lane_direct;
+  logic [NUM_LANES-1:0] lane_append;
+  logic [SLOT_W-1:0]    lane_append_slot [NUM_LANES];
+  release_t             lane_direct_entry [NUM_LANES];
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_direct[l]       = 1'b0;
+      lane_append[l]       = 1'b0;
+      lane_append_slot[l]  = '0;
+      lane_direct_entry[l] = '0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (second_lane[s] == LANE_W'(l)) begin
+          if (second_direct[s]) begin
+            lane_direct[l]       = 1'b1;
+            lane_direct_entry[l] = second_entry[s];
+          end
+          if (second_append[s]) begin
+            lane_append[l]      = 1'b1;
+            lane_append_slot[l] = second_entry[s].slot;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      list_valid    <= '0;
+      release_valid <= '0;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        credit[l] <= CREDIT_W'(LANE_QUEUE_DEPTH);
+      end
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        // both sums are formed ahead of the late send decision
+        if (lane_direct[l] || pop[l]) begin
+          credit[l] <= credit[l] + CREDIT_W'(credit_return[l]) - CREDIT_W'(1);
+        end else begin
+          credit[l] <= credit[l] + CREDIT_W'(credit_return[l]);
+        end
+        release_valid[l] <= lane_direct[l] || (read_valid && (read_lane == LANE_W'(l)));
+        if (pop[l] && (list_head[l] == list_tail[l])) begin
+          list_valid[l] <= lane_append[l];
+        end else if (lane_append[l]) begin
+          list_valid[l] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (read_valid && (read_lane == LANE_W'(l))) begin
+        release_entry[l*RELEASE_W +: RELEASE_W] <= read_entry;
+      end else if (lane_direct[l]) begin
+        release_entry[l*RELEASE_W +: RELEASE_W] <= lane_direct_entry[l];
+      end
+      if (lane_append[l] && (!list_valid[l] || (pop[l] && (list_head[l] == list_tail[l])))) begin
+        list_head[l] <= lane_append_slot[l];
+      end else if (read_valid && read_more && (read_lane == LANE_W'(l))) begin
+        list_head[l] <= node_next[read_slot];
+      end
+      if (lane_append[l]) begin
+        list_tail[l] <= lane_append_slot[l];
+      end
+    end
+  end
+
+  // one link per slice and cycle, at the tail of the lane it appends to
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (second_append[s] && list_valid[second_lane[s]]) begin
+        node_next[list_tail[second_lane[s]]] <= second_entry[s].slot;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Idle lanes, for unbinding
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_idle[l] = !list_valid[l] && (credit[l] == CREDIT_W'(LANE_QUEUE_DEPTH)) && !credit_return[l] &&
+                     !(read_valid && (read_lane == LANE_W'(l)));
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if ((s == l / LANES_PER_SLICE) && ((buffer_count[s] != 2'd0) || second_valid[s])) begin
+          lane_idle[l] = 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1098 @@
+// ============================================================================
+// resequencer_window.sv : per-user reorder windows and the release loop
+// ============================================================================
+
+module resequencer_window
+  import deagg_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              reset,
+
+  // lookup stage of each port
+  input  logic [NUM_PORTS*TAG_W-1:0]        lookup_tag,
+
+  // decision stage of each port
+  input  logic [NUM_PORTS-1:0]              decide_valid,
+  input  logic [NUM_PORTS*TAG_W-1:0]        decide_tag,
+  input  logic [NUM_PORTS-1:0]              decide_load,
+  output logic [NUM_PORTS-1:0]              decide_advance,
+  output logic [NUM_PORTS-1:0]              decide_allocate,
+  output logic [NUM_PORTS-1:0]              decide_blocked,
+  output logic [NUM_PORTS-1:0]              decide_wanting,
+
+  // codewords in flight
+  input  logic [NUM_PORTS-1:0]              flight_storing,
+  input  logic [NUM_PORTS*3-1:0]            flight_position,
+  input  logic [NUM_PORTS*SLOT_W-1:0]       flight_slot,
+
+  // slots
+  input  logic [NUM_PORTS-1:0]              candidate_valid,
+  input  logic [NUM_PORTS*SLOT_W-1:0]       candidate_slot,
+  input  logic [NUM_PORTS-1:0]              port_swapping,
+  input  logic [3:0]                        returned_count,
+
+  // jobs to the emitters, one per emitter
+  input  logic [NUM_SLICES-1:0]               emitter_ready,
+  output logic [NUM_SLICES-1:0]               job_valid,
+  output logic [NUM_SLICES*USER_W-1:0]        job_user,
+  output logic [NUM_SLICES*LANE_W-1:0]        job_lane,
+  output logic [NUM_SLICES*CONTEXT_W-1:0]     job_context,
+  output logic [NUM_SLICES*3-1:0]             job_start,
+  output logic [NUM_SLICES*4-1:0]             job_count,
+  output logic [NUM_SLICES*2*WINDOW-1:0]      job_action,
+  output logic [NUM_SLICES*WINDOW-1:0]        job_direct,
+  output logic [NUM_SLICES*WINDOW*SLOT_W-1:0] job_slot,
+  output logic [NUM_SLICES*2*WINDOW-1:0]      job_copy,
+  output logic [NUM_SLICES-1:0]               job_read,
+
+  // pointer reads, registered
+  output logic [NUM_PORTS-1:0]              read_enable,
+  output logic [NUM_PORTS*USER_W-1:0]       read_address,
+
+  // lane binding
+  input  logic [NUM_SLICES-1:0]             slice_ready,
+  input  logic [NUM_SLICES*LANE_W-1:0]      slice_lane,
+  input  logic [NUM_SLICES*CONTEXT_W-1:0]   slice_context,
+  input  logic [NUM_SLICES*2-1:0]           slice_rank,
+  output logic [NUM_PORTS-1:0]              bind_commit,
+  output logic [NUM_PORTS*2-1:0]            bind_slice,
+  output logic [NUM_PORTS-1:0]              start_valid,
+  output logic [NUM_PORTS*USER_W-1:0]       start_user,
+  output logic [NUM_PORTS*4-1:0]            start_count,
+  input  logic                              unbind_valid,
+  input  logic [USER_W-1:0]                 unbind_user,
+  output logic [NUM_USERS-1:0]              state_bound,
+  output logic [NUM_USERS*LANE_W-1:0]       state_lane,
+  output logic [NUM_USERS*CONTEXT_W-1:0]    state_context,
+  output logic [NUM_PORTS-1:0]              pending_valid,
+  output logic [NUM_PORTS*USER_W-1:0]       pending_user,
+
+  // discards
+  output logic [NUM_PORTS-1:0]              discard_valid,
+  output logic [NUM_PORTS*REASON_W-1:0]     discard_reason
+);
+
+  localparam int SHIFTS  = WINDOW + 1;
+  localparam int COUNT_W = FREE_COUNT_W + 2;
+
+  localparam logic [1:0] ACTION_NONE = 2'd0;
+  localparam logic [1:0] ACTION_SEND = 2'd1;
+  localparam logic [1:0] ACTION_LOST = 2'd2;
+  localparam logic [1:0] ACTION_FREE = 2'd3;
+
+  typedef struct packed {
+    logic [INDEX_W-1:0]   expected;
+    logic [WINDOW-1:0]    held;
+    logic [WINDOW-1:0]    complete;
+    logic [WINDOW-1:0]    lost;
+    logic [WINDOW-1:0]    first;
+    logic [2*WINDOW-1:0]  copy;
+    logic                 synced;
+    logic                 bound;
+    logic [LANE_W-1:0]    lane;
+    logic [CONTEXT_W-1:0] context_id;
+  } user_state_t;
+
+  // Stored form: each window position is empty (0), held and still being
+  // written (1), held and complete (2) or lost (3).
+  typedef struct packed {
+    logic [INDEX_W-1:0]   expected;
+    logic [2*WINDOW-1:0]  position;
+    logic [WINDOW-1:0]    first;
+    logic [2*WINDOW-1:0]  copy;
+    logic                 synced;
+    logic                 bound;
+    logic [LANE_W-1:0]    lane;
+    logic [CONTEXT_W-1:0] context_id;
+  } stored_state_t;
+
+  function automatic stored_state_t store_form(input user_state_t value);
+    stored_state_t result;
+    result.expected   = value.expected;
+    result.first      = value.first;
+    result.copy       = value.copy;
+    result.synced     = value.synced;
+    result.bound      = value.bound;
+    result.lane       = value.lane;
+    result.context_id = value.context_id;
+    for (int i = 0; i < WINDOW; i++) begin
+      result.position[i*2 +: 2] = value.lost[i] ? 2'd3 : (value.complete[i] ? 2'd2 : (value.held[i] ? 2'd1 : 2'd0));
+    end
+    return result;
+  endfunction
+
+  function automatic user_state_t work_form(input stored_state_t value);
+    user_state_t result;
+    result.expected   = value.expected;
+    result.first      = value.first;
+    result.copy       = value.copy;
+    result.synced     = value.synced;
+    result.bound      = value.bound;
+    result.lane       = value.lane;
+    result.context_id = value.context_id;
+    for (int i = 0; i < WINDOW; i++) begin
+      result.held[i]     = (value.position[i*2 +: 2] == 2'd1) || (value.position[i*2 +: 2] == 2'd2);
+      result.complete[i] = (value.position[i*2 +: 2] == 2'd2);
+      result.lost[i]     = (value.position[i*2 +: 2] == 2'd3);
+    end
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ring helpers
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [WINDOW-1:0] rotate_left(input logic [WINDOW-1:0] value, input logic [2:0] amount);
+    logic [2*WINDOW-1:0] doubled;
+    doubled = {value, value} << amount;
+    return doubled[2*WINDOW-1:WINDOW];
+  endfunction
+
+  function automatic logic [WINDOW-1:0] thermometer(input logic [3:0] count);
+    logic [WINDOW-1:0] result;
+    for (int i = 0; i < WINDOW; i++) begin
+      result[i] = (4'(i) < count);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] ones(input logic [WINDOW-1:0] value);
+    logic [3:0] result;
+    result = 4'd0;
+    for (int i = 0; i < WINDOW; i++) begin
+      result = result + 4'(value[i]);
+    end
+    return result;
+  endfunction
+
+  // Where a distance from the expected index falls, for each advance of the
+  // expected index by 0 to 8 that may still be pending.
+  function automatic logic [3*SHIFTS-1:0] placement(input logic [INDEX_W-1:0] distance);
+    logic [SHIFTS-1:0] in_window;
+    logic [SHIFTS-1:0] at_head;
+    logic [SHIFTS-1:0] behind;
+    for (int r = 0; r < SHIFTS; r++) begin
+      in_window[r] = (distance >= INDEX_W'(r)) && (distance < INDEX_W'(r + WINDOW));
+      at_head[r]   = (distance == INDEX_W'(r));
+      behind[r]    = (distance < INDEX_W'(r)) || (distance >= INDEX_W'(1024 + r));
+    end
+    return {behind, at_head, in_window};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // User state
+  // ---------------------------------------------------------------------------
+
+  stored_state_t        state [NUM_USERS];
+  user_state_t          new_state [NUM_PORTS];
+  logic [NUM_PORTS-1:0] group_ok;
+  logic [NUM_PORTS-1:0] group_moved;
+  logic [SHIFTS-1:0]    group_run [NUM_PORTS];
+  logic [USER_W-1:0]    decide_user [NUM_PORTS];
+  logic [USER_W-1:0]    lookup_user [NUM_PORTS];
+  logic [INDEX_W-1:0]   lookup_index [NUM_PORTS];
+  logic [1:0]           leader_of [NUM_PORTS];
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      decide_user[p]  = decide_tag[p*TAG_W +: USER_W];
+      lookup_user[p]  = lookup_tag[p*TAG_W +: USER_W];
+      lookup_index[p] = lookup_tag[p*TAG_W + USER_W +: INDEX_W];
+    end
+  end
+
+  // Commits are written back one cycle later, from registers, so that the
+  // new state does not fan out to every user within the loop. The decision
+  // stages take it over their own bypass, and a lookup takes it from the
+  // write-back registers.
+  logic [NUM_PORTS-1:0] back_valid;
+  logic [USER_W-1:0]    back_user [NUM_PORTS];
+  user_state_t          back_state [NUM_PORTS];
+  logic [SHIFTS-1:0]    back_run [NUM_PORTS];
+  logic [NUM_PORTS-1:0] back_moved;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      back_valid <= '0;
+    end else begin
+      back_valid <= group_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      back_user[g]  <= decide_user[g];
+      back_state[g] <= new_state[g];
+      back_run[g]   <= group_run[g];
+      back_moved[g] <= group_moved[g];
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      pending_valid[g]                 = back_valid[g];
+      pending_user[g*USER_W +: USER_W] = back_user[g];
+    end
+  end
+
+  for (genvar u = 0; u < NUM_USERS; u++) begin : g_state
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        state[u] <= '0;
+      end else begin
+        for (int g = 0; g < NUM_PORTS; g++) begin
+          if (back_valid[g] && (back_user[g] == USER_W'(u))) begin
+            state[u] <= store_form(back_state[g]);
+          end
+        end
+        if (unbind_valid && (unbind_user == USER_W'(u))) begin
+          state[u].bound <= 1'b0;
+        end
+      end
+    end
+
+    assign state_bound[u]                          = state[u].bound;
+    assign state_lane[u*LANE_W +: LANE_W]          = state[u].lane;
+    assign state_context[u*CONTEXT_W +: CONTEXT_W] = state[u].context_id;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lookup stage and decision stage registers
+  // ---------------------------------------------------------------------------
+
+  // The distance of each beat from its user's expected index is taken in the
+  // lookup stage. An advance of the same user committed in that cycle, or
+  // while the beat waits, is kept as a one-hot shift and applied by selection
+  // in the decision stage. A relocation, or advances beyond the window, mark
+  // the distance stale; the beat then waits until a distance measured from
+  // its snapshot in a later cycle is at hand.
+  user_state_t          snapshot [NUM_PORTS];
+  logic [3*SHIFTS-1:0]  place [NUM_PORTS];
+  logic [SHIFTS-1:0]    shift [NUM_PORTS];
+  logic [1:0]           stale_wait [NUM_PORTS];
+  logic [NUM_PORTS-1:0] stale;
+  logic [3*SHIFTS-1:0]  lookup_place [NUM_PORTS];
+  logic [3*SHIFTS-1:0]  refresh_place [NUM_PORTS];
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      lookup_place[p] = placement(lookup_index[p] - state[lookup_user[p]].expected);
+      stale[p]        = (stale_wait[p] != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      refresh_place[p] <= placement(decide_tag[p*TAG_W + USER_W +: INDEX_W] - snapshot[p].expected);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic                commit;
+      logic [2*SHIFTS-1:0] moved;
+      commit = group_ok[leader_of[p]];
+      moved  = '0;
+      for (int k = 0; k < SHIFTS; k++) begin
+        if (group_run[leader_of[p]][k]) begin
+          moved = moved | ({{SHIFTS{1'b0}}, shift[p]} << k);
+        end
+      end
+      if (decide_load[p]) begin
+        logic [SHIFTS-1:0]   base;
+        logic [2*SHIFTS-1:0] total;
+        logic                relocated;
+        user_state_t         read;
+        read      = work_form(state[lookup_user[p]]);
+        base      = SHIFTS'(1);
+        relocated = 1'b0;
+        for (int g = 0; g < NUM_PORTS; g++) begin
+          if (back_valid[g] && (back_user[g] == lookup_user[p])) begin
+            read      = back_state[g];
+            base      = back_run[g];
+            relocated = back_moved[g];
+          end
+        end
+        snapshot[p] <= read;
+        total        = {{SHIFTS{1'b0}}, base};
+        for (int g = 0; g < NUM_PORTS; g++) begin
+          if (group_ok[g] && (decide_user[g] == lookup_user[p])) begin
+            snapshot[p] <= new_state[g];
+            total        = '0;
+            for (int k = 0; k < SHIFTS; k++) begin
+              if (group_run[g][k]) begin
+                total = total | ({{SHIFTS{1'b0}}, base} << k);
+              end
+            end
+            relocated = relocated || group_moved[g];
+          end
+        end
+        place[p]      <= lookup_place[p];
+        shift[p]      <= total[SHIFTS-1:0];
+        stale_wait[p] <= (relocated || (total[2*SHIFTS-1:SHIFTS] != '0)) ? 2'd2 : 2'd0;
+      end else begin
+        if (commit) begin
+          snapshot[p] <= new_state[leader_of[p]];
+        end
+        if (stale_wait[p] == 2'd2) begin
+          // the distance of the next cycle is measured from this snapshot
+          shift[p] <= commit ? group_run[leader_of[p]] : SHIFTS'(1);
+          if (!(commit && group_moved[leader_of[p]])) begin
+            stale_wait[p] <= 2'd1;
+          end
+        end else begin
+          if (stale_wait[p] == 2'd1) begin
+            place[p] <= refresh_place[p];
+          end
+          if (commit) begin
+            shift[p] <= moved[SHIFTS-1:0];
+          end
+          if (commit && (group_moved[leader_of[p]] || (moved[2*SHIFTS-1:SHIFTS] != '0))) begin
+            stale_wait[p] <= 2'd2;
+          end else begin
+            stale_wait[p] <= 2'd0;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot reservation counts
+  // ---------------------------------------------------------------------------
+
+  // The loop never adds counts. Free slots are counted exactly, reservations
+  // one cycle later from the write-back registers, and the usable slots (free
+  // beyond reserved) are compared with the thresholds two cycles ahead. A
+  // store is taken at once when the margin covers any change of two cycles.
+  // Otherwise it is decided exactly after two cycles that changed no count,
+  // and waits until then; with no released slot outstanding no slot can come
+  // back in between, so a discard is exact.
+  localparam int TABLE_SIZE = 9;
+
+  logic signed [COUNT_W-1:0] free_count;
+  logic signed [COUNT_W-1:0] reserved_count;
+  logic signed [COUNT_W-1:0] pending_base;
+  logic signed [COUNT_W-1:0] pending_now;
+  logic signed [COUNT_W-1:0] pending_before;
+  logic signed [COUNT_W-1:0] free_beyond;
+  logic signed [COUNT_W-1:0] pending_seen;
+  logic signed [3:0]         reserve_change;
+  logic signed [3:0]         reserve_seen;
+  logic signed [6:0]         pending_change;
+  logic signed [COUNT_W-1:0] usable_seen;
+  logic [NUM_PORTS-1:0]      room_plenty;
+  logic [TABLE_SIZE-1:0]     room_exact;
+  logic                      pending_nonzero;
+  logic                      quiet_one;
+  logic                      quiet;
+  logic [NUM_PORTS-1:0]      back_reserve;
+  logic [3:0]                pending_step [NUM_PORTS];
+  logic [2:0]                allocated_now;
+  logic                      changed_now;
+
+  always_comb begin
+    reserve_change = '0;
+    pending_change = -$signed({3'b0, returned_count});
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      logic [WINDOW-1:0] occupied_back;
+      logic              reserve_back;
+      occupied_back = back_state[g].held | back_state[g].lost;
+      reserve_back  = !occupied_back[back_state[g].expected[2:0]] && (back_state[g].held != '0);
+      if (back_valid[g]) begin
+        reserve_change = reserve_change + 4'(reserve_back) - 4'(back_reserve[g]);
+      end
+      pending_change = pending_change + $signed({3'b0, pending_step[g]});
+    end
+    pending_now = pending_base + COUNT_W'(pending_change);
+    // released slots before this cycle's returns: when none are out, no
+    // slot can come back in the cycles that a discard looks past
+    pending_before = pending_now + COUNT_W'(returned_count);
+    usable_seen = free_beyond - COUNT_W'(reserve_seen);
+  end
+
+  always_comb begin
+    allocated_now = '0;
+    changed_now   = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      allocated_now = allocated_now + 3'(decide_allocate[p]);
+    end
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      changed_now = changed_now || (group_ok[g] && (may_release[g] || group_stores[g]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_count      <= COUNT_W'(NUM_SLOTS);
+      reserved_count  <= '0;
+      pending_base    <= '0;
+      free_beyond     <= COUNT_W'(NUM_SLOTS);
+      reserve_seen    <= '0;
+      pending_seen    <= '0;
+      room_plenty     <= '1;
+      room_exact      <= '1;
+      pending_nonzero <= 1'b0;
+      quiet_one       <= 1'b1;
+      quiet           <= 1'b1;
+    end else begin
+      free_count      <= free_count + COUNT_W'(returned_count) - COUNT_W'(allocated_now);
+      reserved_count  <= reserved_count + COUNT_W'(reserve_change);
+      pending_base    <= pending_now;
+      free_beyond     <= free_count - reserved_count;
+      reserve_seen    <= reserve_change;
+      pending_seen    <= pending_before;
+      quiet_one       <= !changed_now;
+      quiet           <= quiet_one && !changed_now;
+      pending_nonzero <= (pending_seen > 0);
+      // A cycle can take four slots and add four reservations, and a port
+      // may meet three lower first beats and a need of two.
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        room_plenty[p] <= (usable_seen >= COUNT_W'(18 + 2 * p));
+      end
+      for (int k = 0; k < TABLE_SIZE; k++) begin
+        room_exact[k] <= (usable_seen >= COUNT_W'(k));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Classification of each decision beat
+  // ---------------------------------------------------------------------------
+
+  tag_t                 tag [NUM_PORTS];
+  logic [NUM_PORTS-1:0] first_beat;
+  logic [NUM_PORTS-1:0] last_beat;
+  logic [NUM_PORTS-1:0] event_beat;
+  logic [NUM_PORTS-1:0] in_window;
+  logic [NUM_PORTS-1:0] behind;
+  logic [NUM_PORTS-1:0] head;
+  logic [NUM_PORTS-1:0] kind_store;
+  logic [NUM_PORTS-1:0] kind_duplicate;
+  logic [NUM_PORTS-1:0] kind_move;
+  logic [NUM_PORTS-1:0] kind_window;
+  logic [NUM_PORTS-1:0] kind_unsynced;
+  logic [NUM_PORTS-1:0] move_sync;
+  logic [INDEX_W-1:0]   move_target [NUM_PORTS];
+  logic [NUM_PORTS-1:0] reserve_now;
+  logic [NUM_PORTS-1:0] same_user [NUM_PORTS];
+  logic [NUM_PORTS-1:0] decide_next;
+
+  // Which decision beats share a user is registered: the four pairings of
+  // lookup and decision beats are compared ahead, and the loads choose.
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      decide_next[p] = decide_load[p] || (decide_valid[p] && !decide_advance[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        logic [USER_W-1:0] user_p;
+        logic [USER_W-1:0] user_q;
+        user_p = decide_load[p] ? lookup_user[p] : decide_user[p];
+        user_q = decide_load[q] ? lookup_user[q] : decide_user[q];
+        if (reset) begin
+          same_user[p][q] <= 1'b0;
+        end else begin
+          same_user[p][q] <= (q < p) && decide_next[p] && decide_next[q] && (user_p == user_q);
+        end
+      end
+    end
+  end
+  logic [NUM_PORTS-1:0] serial_block;
+  logic [NUM_PORTS-1:0] group_duplicate;
+  logic [NUM_PORTS-1:0] store_try;
+  logic [NUM_PORTS-1:0] allocate;
+  logic [NUM_PORTS-1:0] no_slot;
+  logic [NUM_PORTS-1:0] store_stall;
+  logic [NUM_PORTS-1:0] completing;
+  logic [2:0]           complete_position [NUM_PORTS];
+  logic [SLOT_W-1:0]    complete_slot [NUM_PORTS];
+  logic [REASON_W-1:0]  reason [NUM_PORTS];
+  logic [NUM_PORTS-1:0] discard;
+  logic [NUM_PORTS-1:0] releasing_user;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      tag[p]        = tag_t'(decide_tag[p*TAG_W +: TAG_W]);
+      first_beat[p] = decide_valid[p] && (tag[p].beat == 4'd0);
+      last_beat[p]  = decide_valid[p] && tag[p].beat_last;
+      event_beat[p] = first_beat[p] || (last_beat[p] && flight_storing[p]);
+    end
+
+    // A head may be arriving while a completion of the same user releases up
+    // to it, so a store of that user never counts as out of slots then.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      releasing_user[p] = 1'b0;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if ((same_user[p][q] || same_user[q][p]) && last_beat[q] && flight_storing[q] && !first_beat[q]) begin
+          releasing_user[p] = 1'b1;
+        end
+      end
+    end
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [WINDOW-1:0] occupied;
+      logic              empty;
+      logic              taken;
+      logic [SHIFTS-1:0] window_choice;
+      logic [SHIFTS-1:0] head_choice;
+      logic [SHIFTS-1:0] behind_choice;
+      logic [3:0]        need;
+      logic [3:0]        threshold;
+      logic              room_now;
+      logic              room_none;
+
+      window_choice = place[p][0 +: SHIFTS];
+      head_choice   = place[p][SHIFTS +: SHIFTS];
+      behind_choice = place[p][2*SHIFTS +: SHIFTS];
+      in_window[p] = ((window_choice & shift[p]) != '0);
+      head[p]      = ((head_choice & shift[p]) != '0);
+      behind[p]    = ((behind_choice & shift[p]) != '0);
+
+      occupied = snapshot[p].held | snapshot[p].lost;
+      empty    = (occupied == '0);
+      taken    = occupied[tag[p].index[2:0]];
+
+      kind_store[p]     = 1'b0;
+      kind_duplicate[p] = 1'b0;
+      kind_move[p]      = 1'b0;
+      kind_window[p]    = 1'b0;
+      kind_unsynced[p]  = 1'b0;
+      move_sync[p]      = 1'b0;
+      move_target[p]    = tag[p].index - INDEX_W'(WINDOW - 1);
+
+      if (snapshot[p].synced) begin
+        kind_store[p]     = in_window[p] && !taken;
+        kind_duplicate[p] = in_window[p] && taken;
+        kind_move[p]      = !in_window[p] && !behind[p];
+        kind_window[p]    = behind[p];
+      end else if (empty && tag[p].psdu_first) begin
+        kind_move[p] = 1'b1;
+        move_sync[p] = 1'b1;
+      end else if (empty) begin
+        kind_store[p] = in_window[p];
+        kind_move[p]  = !in_window[p];
+      end else if (tag[p].psdu_first) begin
+        kind_move[p]     = !behind[p];
+        move_sync[p]     = 1'b1;
+        kind_unsynced[p] = behind[p];
+      end else begin
+        kind_store[p]     = in_window[p] && !taken;
+        kind_duplicate[p] = in_window[p] && taken;
+        kind_move[p]      = !in_window[p] && !behind[p];
+        kind_unsynced[p]  = behind[p];
+      end
+      if (move_sync[p]) begin
+        move_target[p] = tag[p].index;
+      end
+
+
+      // a relocation is processed alone among the first beats of its user
+      serial_block[p]    = 1'b0;
+      group_duplicate[p] = 1'b0;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if (same_user[p][q] && first_beat[q]) begin
+          if (kind_move[q] || kind_move[p]) begin
+            serial_block[p] = 1'b1;
+          end
+          if (kind_store[q] && kind_store[p] && (tag[q].index[2:0] == tag[p].index[2:0])) begin
+            group_duplicate[p] = 1'b1;
+          end
+        end
+      end
+      serial_block[p] = serial_block[p] && first_beat[p];
+
+      // A non-head store needs one free slot beyond the reserved ones, two if
+      // it is the first codeword kept behind a missing head, plus two for
+      // each first beat of a lower port, which may take slots in this cycle.
+      reserve_now[p] = !occupied[snapshot[p].expected[2:0]] && (snapshot[p].held != '0);
+      need      = (!occupied[snapshot[p].expected[2:0]] && (snapshot[p].held == '0)) ? 4'd2 : 4'd1;
+      threshold = need;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if ((q < p) && first_beat[q]) begin
+          threshold = threshold + 4'd2;
+        end
+      end
+      room_now  = room_plenty[p] || (quiet && room_exact[threshold]);
+      room_none = quiet && !room_exact[need];
+
+      store_try[p]   = first_beat[p] && kind_store[p] && !serial_block[p] && !group_duplicate[p] && !stale[p];
+      allocate[p]    = 1'b0;
+      no_slot[p]     = 1'b0;
+      store_stall[p] = 1'b0;
+      if (store_try[p]) begin
+        if (!candidate_valid[p] || port_swapping[p]) begin
+          store_stall[p] = 1'b1;
+        end else if (head[p] || room_now) begin
+          allocate[p] = 1'b1;
+        end else if (room_none && !pending_nonzero && !releasing_user[p]) begin
+          no_slot[p] = 1'b1;
+        end else begin
+          store_stall[p] = 1'b1;
+        end
+      end
+      decide_blocked[p] = store_try[p] && !candidate_valid[p];
+      decide_wanting[p] = store_try[p];
+
+      completing[p]        = last_beat[p] && (first_beat[p] ? allocate[p] : flight_storing[p]);
+      complete_position[p] = first_beat[p] ? tag[p].index[2:0] : flight_position[p*3 +: 3];
+      complete_slot[p]     = first_beat[p] ? candidate_slot[p*SLOT_W +: SLOT_W] : flight_slot[p*SLOT_W +: SLOT_W];
+
+      discard[p] = first_beat[p] && !serial_block[p] && !stale[p] &&
+                   (kind_duplicate[p] || group_duplicate[p] || kind_window[p] || kind_unsynced[p] || no_slot[p]);
+      if (kind_duplicate[p] || group_duplicate[p]) begin
+        reason[p] = REASON_DUPLICATE;
+      end else if (kind_window[p]) begin
+        reason[p] = REASON_WINDOW;
+      end else if (kind_unsynced[p]) begin
+        reason[p] = REASON_UNSYNCED;
+      end else begin
+        reason[p] = REASON_NO_SLOT;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Release loop, one group per user led by its lowest port
+  // ---------------------------------------------------------------------------
+
+  logic [NUM_PORTS-1:0] leader;
+  logic [NUM_PORTS-1:0] member [NUM_PORTS];
+  logic [NUM_PORTS-1:0] may_release;
+  logic [NUM_PORTS-1:0] may_read [NUM_PORTS];
+  logic [NUM_PORTS-1:0] job_any;
+  logic [NUM_SLICES-1:0]  target [NUM_PORTS];
+  logic [NUM_PORTS-1:0] read_mask [NUM_PORTS];
+  logic [NUM_PORTS-1:0] binding;
+  logic [LANE_W-1:0]    group_lane [NUM_PORTS];
+  logic [CONTEXT_W-1:0] group_context [NUM_PORTS];
+  logic [3:0]           group_count [NUM_PORTS];
+  logic [2*WINDOW-1:0]  group_action [NUM_PORTS];
+  logic [WINDOW-1:0]    group_direct [NUM_PORTS];
+  logic [WINDOW*SLOT_W-1:0] group_slot [NUM_PORTS];
+  logic [3:0]           group_starts [NUM_PORTS];
+  logic [3:0]           group_pending [NUM_PORTS];
+  logic [3:0]           group_unsynced [NUM_PORTS];
+  logic [NUM_PORTS-1:0] group_stores;
+
+  // membership and the conditions that decide a commit
+  logic [1:0]           chosen_slice [NUM_PORTS];
+  logic [NUM_PORTS-1:0] chosen_valid;
+
+
+  always_comb begin
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      user_state_t s;
+      s = snapshot[g];
+
+      leader[g] = decide_valid[g] && (same_user[g] == '0);
+      for (int r = 0; r < NUM_PORTS; r++) begin
+        member[g][r] = leader[g] && ((r == g) || ((r > g) && same_user[r][g]));
+      end
+
+      // what the group could release in this cycle
+      may_release[g] = 1'b0;
+      for (int r = 0; r < NUM_PORTS; r++) begin
+        if (member[g][r]) begin
+          if ((last_beat[r] && !first_beat[r] && flight_storing[r]) ||
+              (first_beat[r] && last_beat[r] && allocate[r]) ||
+              (first_beat[r] && kind_move[r] && !serial_block[r] && !stale[r] && ((s.held | s.lost) != '0))) begin
+            may_release[g] = 1'b1;
+          end
+        end
+      end
+
+      may_read[g] = '0;
+      for (int i = 0; i < WINDOW; i++) begin
+        if (s.held[i] && s.complete[i]) begin
+          may_read[g][s.copy[i*2 +: 2]] = 1'b1;
+        end
+      end
+
+    end
+  end
+
+  // A bound user releases to the slice of its lane. Any other user may bind
+  // in the slice that its leading port is offered this cycle: the slices in
+  // order of load, turned by one each cycle so that every port meets every
+  // slice. Two groups that could release to one slice or read one pointer
+  // copy conflict, and the higher one waits a cycle as a whole, as does a
+  // group whose emitter is busy or whose slice has no free context.
+  logic [1:0]           offer_turn;
+  logic [NUM_PORTS-1:0] clash [NUM_PORTS];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer_turn <= '0;
+    end else begin
+      offer_turn <= offer_turn + 2'd1;
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      logic [1:0] offered;
+      offered         = slice_rank[2'(2'(g) + offer_turn)*2 +: 2];
+      chosen_slice[g] = snapshot[g].bound ? 2'(snapshot[g].lane / LANE_W'(LANES_PER_SLICE)) : offered;
+      chosen_valid[g] = snapshot[g].bound || slice_ready[offered] || !snapshot[g].synced;
+    end
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      for (int h = 0; h < NUM_PORTS; h++) begin
+        clash[g][h] = (h < g) && leader[h] &&
+                      ((chosen_slice[g] == chosen_slice[h]) || ((may_read[g] & may_read[h]) != '0));
+      end
+    end
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      group_ok[g] = leader[g] &&
+                    !(may_release[g] && (!chosen_valid[g] || !emitter_ready[chosen_slice[g]] ||
+                                         ((clash[g] & may_release) != '0)));
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < NUM_PORTS; r++) begin
+      leader_of[r] = 2'(r);
+      for (int g = NUM_PORTS - 1; g >= 0; g--) begin
+        if (member[g][r]) begin
+          leader_of[r] = 2'(g);
+        end
+      end
+    end
+  end
+
+  // new state and job of each group
+  always_comb begin
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      user_state_t       s;
+      logic [WINDOW-1:0] occupied;
+      logic              empty;
+      logic              move_valid;
+      logic [INDEX_W-1:0] target_index;
+      logic              target_sync;
+      logic [WINDOW-1:0] complete_after;
+      logic [INDEX_W-1:0] span;
+      logic [3:0]        leave_count;
+      logic [WINDOW-1:0] leave_mask;
+      logic              move_apply;
+      logic [WINDOW-1:0] leaving;
+      logic [WINDOW-1:0] stored;
+      logic [WINDOW-1:0] stored_first;
+      logic [WINDOW-1:0] marked_lost;
+      logic [2*WINDOW-1:0] copy_after;
+      logic [WINDOW-1:0] held_after;
+      logic [WINDOW-1:0] lost_after;
+      logic [WINDOW-1:0] first_after;
+      logic [WINDOW-1:0] ready;
+      logic [WINDOW-1:0] run_mask;
+      logic [3:0]        run_count;
+      logic [SHIFTS-1:0] run_length;
+      logic [INDEX_W-1:0] expected_after;
+      logic [2:0]        start;
+      logic [WINDOW-1:0] send;
+      logic [WINDOW-1:0] lost_entry;
+      logic [WINDOW-1:0] free;
+      logic              send_first;
+      logic              drop;
+
+      s        = snapshot[g];
+      occupied = s.held | s.lost;
+      empty    = (occupied == '0);
+      start    = s.expected[2:0];
+
+      // relocation
+      move_valid   = 1'b0;
+      target_index = '0;
+      target_sync  = 1'b0;
+      for (int r = 0; r < NUM_PORTS; r++) begin
+        if (member[g][r] && first_beat[r] && kind_move[r] && !serial_block[r] && !stale[r]) begin
+          move_valid   = 1'b1;
+          target_index = move_target[r];
+          target_sync  = move_sync[r];
+        end
+      end
+
+      // stores and completions of this cycle
+      stored          = '0;
+      stored_first    = '0;
+      marked_lost     = '0;
+      complete_after  = s.complete;
+      copy_after      = s.copy;
+      group_direct[g] = '0;
+      group_slot[g]   = '0;
+      for (int r = 0; r < NUM_PORTS; r++) begin
+        if (member[g][r] && allocate[r]) begin
+          stored[tag[r].index[2:0]]            = 1'b1;
+          stored_first[tag[r].index[2:0]]      = tag[r].psdu_first;
+          copy_after[tag[r].index[2:0]*2 +: 2] = 2'(r);
+        end
+        if (member[g][r] && no_slot[r]) begin
+          marked_lost[tag[r].index[2:0]] = 1'b1;
+        end
+        if (member[g][r] && completing[r]) begin
+          complete_after[complete_position[r]]                 = 1'b1;
+          group_direct[g][complete_position[r]]                = 1'b1;
+          group_slot[g][complete_position[r]*SLOT_W +: SLOT_W] = complete_slot[r];
+        end
+      end
+
+      span        = target_index - s.expected;
+      leave_count = empty ? 4'd0 : ((span[INDEX_W-1:3] != '0) ? 4'd8 : {1'b0, span[2:0]});
+      leave_mask  = rotate_left(thermometer(leave_count), start);
+
+      // A relocation waits while a leaving position is still being written.
+      move_apply = move_valid && ((leave_mask & s.held & ~complete_after) == '0);
+      leaving    = move_apply ? leave_mask : '0;
+
+      held_after  = (s.held & ~leaving) | stored;
+      lost_after  = (s.lost & ~leaving) | marked_lost;
+      first_after = (s.first & ~leaving & ~stored) | stored_first;
+      ready       = (complete_after & held_after) | lost_after;
+
+      // Run of present positions from the expected index. The start is a
+      // register, so each position only ANDs the ready bits between them.
+      // A relocation cycle releases the leaving positions alone.
+      run_mask = '0;
+      for (int i = 0; i < WINDOW; i++) begin
+        logic all_ready;
+        all_ready = s.synced && !move_valid;
+        for (int k = 0; k < WINDOW; k++) begin
+          if (((3'(k) - start) <= (3'(i) - start)) && !ready[k]) begin
+            all_ready = 1'b0;
+          end
+        end
+        run_mask[i] = all_ready;
+      end
+      // The run is one block from the start, so its length follows from
+      // two neighbouring bits, and the advanced index is picked from sums
+      // formed from the snapshot alone.
+      run_length = '0;
+      for (int k = 0; k <= WINDOW; k++) begin
+        logic reaches;
+        logic stops;
+        reaches = (k == 0) ? 1'b1 : run_mask[3'(start + 3'(k - 1))];
+        stops   = (k == WINDOW) ? 1'b1 : !run_mask[3'(start + 3'(k))];
+        run_length[k] = reaches && stops;
+      end
+      run_count      = '0;
+      expected_after = '0;
+      for (int k = 0; k <= WINDOW; k++) begin
+        if (run_length[k]) begin
+          run_count      = run_count | 4'(k);
+          expected_after = expected_after | (s.expected + INDEX_W'(k));
+        end
+      end
+
+      new_state[g]            = s;
+      new_state[g].expected   = move_apply ? target_index : expected_after;
+      new_state[g].held       = held_after & ~run_mask;
+      new_state[g].complete   = complete_after & ~leaving & ~run_mask;
+      new_state[g].lost       = lost_after & ~run_mask;
+      new_state[g].first      = first_after & ~run_mask;
+      new_state[g].copy       = copy_after;
+      new_state[g].synced     = s.synced || (move_apply && target_sync);
+      group_moved[g]          = move_apply;
+      group_run[g]            = run_length;
+
+      // job of this cycle
+      if (s.synced) begin
+        send       = (leaving & s.held) | (run_mask & held_after);
+        lost_entry = (leaving & ~s.held) | (run_mask & ~held_after);
+        free       = '0;
+        send_first = (((leaving & s.held & s.first) | (run_mask & held_after & first_after)) != '0);
+      end else begin
+        send       = '0;
+        lost_entry = '0;
+        free       = leaving & s.held;
+        send_first = 1'b0;
+      end
+
+      binding[g] = s.synced && !s.bound && send_first;
+      drop       = !s.synced || (!s.bound && !send_first);
+      if (drop) begin
+        free       = free | send;
+        send       = '0;
+        lost_entry = '0;
+      end
+
+      if (binding[g]) begin
+        new_state[g].bound      = 1'b1;
+        new_state[g].lane       = slice_lane[chosen_slice[g]*LANE_W +: LANE_W];
+        new_state[g].context_id = slice_context[chosen_slice[g]*CONTEXT_W +: CONTEXT_W];
+      end
+
+      job_any[g]       = ((send | lost_entry | free) != '0);
+      group_lane[g]    = new_state[g].lane;
+      group_context[g] = new_state[g].context_id;
+      group_count[g]   = move_apply ? leave_count : run_count;
+
+      read_mask[g] = '0;
+      for (int i = 0; i < WINDOW; i++) begin
+        group_action[g][i*2 +: 2] = send[i] ? ACTION_SEND : (lost_entry[i] ? ACTION_LOST : (free[i] ? ACTION_FREE : ACTION_NONE));
+        if ((send[i] || free[i]) && !group_direct[g][i]) begin
+          read_mask[g][s.copy[i*2 +: 2]] = 1'b1;
+        end
+      end
+
+      target[g] = '0;
+      if (job_any[g]) begin
+        target[g][chosen_slice[g]] = 1'b1;
+      end
+
+      group_starts[g]   = ones(send & ((leaving & s.first) | (run_mask & first_after)));
+      group_pending[g]  = ones(send | free);
+      group_unsynced[g] = s.synced ? 4'd0 : ones(free);
+
+      group_stores[g] = ((stored | marked_lost) != '0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port results
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic event_stall;
+      event_stall        = first_beat[p] && (serial_block[p] || kind_move[p] || store_stall[p] || stale[p]);
+      decide_advance[p]  = decide_valid[p] && (!event_beat[p] || (group_ok[leader_of[p]] && !event_stall));
+      decide_allocate[p] = allocate[p] && group_ok[leader_of[p]];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Jobs, pointer reads and binding events
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    job_valid   = '0;
+    job_user    = '0;
+    job_lane    = '0;
+    job_context = '0;
+    job_start   = '0;
+    job_count   = '0;
+    job_action  = '0;
+    job_direct  = '0;
+    job_slot    = '0;
+    job_copy    = '0;
+    job_read    = '0;
+    for (int t = 0; t < NUM_SLICES; t++) begin
+      for (int g = 0; g < NUM_PORTS; g++) begin
+        if (group_ok[g] && may_release[g] && (chosen_slice[g] == 2'(t))) begin
+          job_valid[t]                               = target[g][t];
+          job_user[t*USER_W +: USER_W]               = decide_user[g];
+          job_lane[t*LANE_W +: LANE_W]               = group_lane[g];
+          job_context[t*CONTEXT_W +: CONTEXT_W]      = group_context[g];
+          job_start[t*3 +: 3]                        = snapshot[g].expected[2:0];
+          job_count[t*4 +: 4]                        = group_count[g];
+          job_action[t*2*WINDOW +: 2*WINDOW]         = group_action[g];
+          job_direct[t*WINDOW +: WINDOW]             = group_direct[g];
+          job_slot[t*WINDOW*SLOT_W +: WINDOW*SLOT_W] = group_slot[g];
+          job_copy[t*2*WINDOW +: 2*WINDOW]           = snapshot[g].copy;
+          job_read[t]                                = (read_mask[g] != '0);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_enable <= '0;
+    end else begin
+      for (int c = 0; c < NUM_PORTS; c++) begin
+        read_enable[c] <= 1'b0;
+        for (int g = 0; g < NUM_PORTS; g++) begin
+          if (group_ok[g] && read_mask[g][c]) begin
+            read_enable[c] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_PORTS; c++) begin
+      for (int g = 0; g < NUM_PORTS; g++) begin
+        if (group_ok[g] && read_mask[g][c]) begin
+          read_address[c*USER_W +: USER_W] <= decide_user[g];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      bind_commit[g]                 = group_ok[g] && binding[g];
+      bind_slice[g*2 +: 2]           = chosen_slice[g];
+      start_valid[g]                 = group_ok[g] && (group_starts[g] != 4'd0);
+      start_user[g*USER_W +: USER_W] = decide_user[g];
+      start_count[g*4 +: 4]          = group_starts[g];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Changes of the counts, applied in the next cycle
+  // ---------------------------------------------------------------------------
+
+  logic [3:0] unsynced_step [NUM_PORTS];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int g = 0; g < NUM_PORTS; g++) begin
+        pending_step[g]  <= '0;
+        unsynced_step[g] <= '0;
+      end
+    end else begin
+      for (int g = 0; g < NUM_PORTS; g++) begin
+        pending_step[g]  <= group_ok[g] ? group_pending[g] : 4'd0;
+        unsynced_step[g] <= group_ok[g] ? group_unsynced[g] : 4'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      back_reserve[g] <= reserve_now[g];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Discard reports
+  // ---------------------------------------------------------------------------
+
+  // Codewords freed from a tentative window are counted later, one per cycle
+  // on the lowest port that reports nothing else.
+  logic [FREE_COUNT_W-1:0] unsynced_waiting;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      discard_valid    <= '0;
+      discard_reason   <= '0;
+      unsynced_waiting <= '0;
+    end else begin
+      logic [FREE_COUNT_W-1:0] waiting_next;
+      logic                    spent;
+      waiting_next = unsynced_waiting;
+      for (int g = 0; g < NUM_PORTS; g++) begin
+        waiting_next = waiting_next + FREE_COUNT_W'(unsynced_step[g]);
+      end
+      spent = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (discard[p] && decide_advance[p]) begin
+          discard_valid[p]                       <= 1'b1;
+          discard_reason[p*REASON_W +: REASON_W] <= reason[p];
+        end else if (!spent && (unsynced_waiting != '0)) begin
+          spent = 1'b1;
+          discard_valid[p]                       <= 1'b1;
+          discard_reason[p*REASON_W +: REASON_W] <= REASON_UNSYNCED;
+        end else begin
+          discard_valid[p]                       <= 1'b0;
+        end
+      end
+      unsynced_waiting <= waiting_next - FREE_COUNT_W'(spent);
+    end
+  end
+
+endmodule
