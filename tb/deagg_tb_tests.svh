@@ -1,0 +1,1036 @@
+// ============================================================================
+// deagg_tb_tests.svh : test scenarios of the top-level testbench
+// ============================================================================
+
+  // ---------------------------------------------------------------------------
+  // Shared settings
+  // ---------------------------------------------------------------------------
+
+  function automatic void set_users(int first, int count, psdu_settings settings);
+    for (int u = first; u < first + count; u++) begin
+      sources[u].settings = new settings;
+    end
+  endfunction
+
+  function automatic void set_ports(int gap, int withdraw, int ready);
+    for (int p = 0; p < PORTS; p++) begin
+      gap_percent[p] = gap;
+      withdraw_percent[p] = withdraw;
+      ready_percent[p] = ready;
+    end
+  endfunction
+
+  task automatic measure(int cycles, string what, output real rate);
+    window_beats = 0;
+    window_cycles = 0;
+    window_idle = 0;
+    window_long = 0;
+    window_short = 0;
+    window_open = 1;
+    wait_core(cycles);
+    window_open = 0;
+    rate = real'(window_beats) / real'(window_cycles);
+    say($sformatf("%s: %0d beats in %0d cycles, %0.3f beats per cycle", what, window_beats, window_cycles, rate));
+  endtask
+
+  // Codewords of a PSDU with at least the given count, for directed cases
+  function automatic codeword_list_t long_psdu(int user, int bits, int minimum);
+    psdu_settings settings;
+    codeword list[$];
+    settings = new();
+    settings.codeword_bits = bits;
+    settings.length_min = 24;
+    settings.length_max = 90;
+    settings.padding_percent = 0;
+    settings.length_odd = 1;
+    settings.mpdu_min = (minimum * bits) / 480 + 1;
+    settings.mpdu_max = settings.mpdu_min + 1;
+    list = next_psdu(user, settings);
+
+    // a PSDU too short is sent anyway, so that the indices stay continuous
+    while (list.size() < minimum) begin
+      foreach (list[i]) begin
+        queue_on(user % PORTS, list[i]);
+      end
+      list = next_psdu(user, settings);
+    end
+    return list;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Workload: full ingress rate in the codeword mix, late start on port 0
+  // ---------------------------------------------------------------------------
+
+  task automatic run_workload();
+    psdu_settings settings;
+    real rate;
+    real short_share;
+    longint port0_start;
+    watchdog_limit = 16000;
+    settings = new();
+    settings.short_percent = 22;
+    settings.mpdu_min = 2;
+    settings.mpdu_max = 8;
+    settings.length_min = 40;
+    settings.length_max = 1500;
+    set_users(0, 20, settings);
+    activate(0, 20);
+    set_ports(0, 0, 100);
+
+    // ports 1 to 3 stream while port 0 starts late with a head
+    port_auto[1] = 1;
+    port_auto[2] = 1;
+    port_auto[3] = 1;
+    wait_core(500);
+    port0_start = cycle;
+    pick_head[0] = 1;
+    port_auto[0] = 1;
+    while (completion_ready[0] !== 1'b1 || completion_valid[0] !== 1'b1) begin
+      @(posedge core_clk);
+      if (cycle - port0_start > 2000) begin
+        fail("late head on port 0 never taken");
+        break;
+      end
+    end
+    say($sformatf("workload: late port 0 took its first beat %0d cycles after it started", cycle - port0_start));
+    wait_core(300);
+
+    measure(4400, "workload", rate);
+    short_share = real'(window_short) / real'(window_short + window_long);
+    say($sformatf("workload: %0d codewords started, %0.1f%% of them 5-beat", window_short + window_long,
+             100.0 * short_share));
+    say($sformatf("FIGURE ingress_beats_per_cycle %0.3f", rate));
+    if (window_idle > 0) begin
+      fail($sformatf("workload: the pool left a port without a beat in %0d port cycles", window_idle));
+    end
+    if (short_share < 0.25) begin
+      fail($sformatf("workload mix has only %0.1f%% short codewords", 100.0 * short_share));
+    end
+    if (rate < 3.96) begin
+      say($sformatf("workload: ingress rate %0.3f is below the goal of 3.96", rate));
+    end
+    drain("workload", 8000);
+    check_registers("workload");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random traffic over all users
+  // ---------------------------------------------------------------------------
+
+  task automatic run_random();
+    psdu_settings settings;
+    int spread;
+    watchdog_limit = 16000;
+    spread = 3;
+    void'($value$plusargs("spread=%d", spread));
+    settings = new();
+    settings.short_percent = 30;
+    settings.odd_percent = 20;
+    settings.mpdu_min = 1;
+    settings.mpdu_max = 5;
+    settings.length_min = 8;
+    settings.length_max = 600;
+    settings.padding_percent = 25;
+    settings.fill_codeword = 0;
+    set_users(0, USERS, settings);
+    for (int u = 0; u < USERS; u++) begin
+      sources[u].settings.fill_codeword = random_chance(50);
+      sources[u].spread = spread;
+      // a quarter of the users cross index 2047 during the run
+      if (u % 4 == 0) begin
+        sources[u].start_index = INDEX_MOD - random_range(1, 12);
+      end
+    end
+    activate(0, USERS);
+    set_ports(15, 5, 70);
+    all_ports_auto(1);
+    for (int k = 0; k < 6; k++) begin
+      wait_core(800);
+      for (int p = 0; p < PORTS; p++) begin
+        ready_percent[p] = random_range(30, 100);
+      end
+    end
+    drain("random", 12000);
+    for (int u = 0; u < USERS; u += 4) begin
+      if (sources[u].next_seq + sources[u].start_index < INDEX_MOD) begin
+        fail($sformatf("random: user %0d never crossed index 2047", u));
+        break;
+      end
+    end
+    check_registers("random");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Review cases R1, R3, R5, R6, R10, R11 and the pointer overwrite case
+  // ---------------------------------------------------------------------------
+
+  task automatic run_review();
+    psdu_settings settings;
+    codeword lists[4][$];
+    codeword list[$];
+    codeword copy;
+    real rate;
+    watchdog_limit = 20000;
+
+    // R1 and R3: HE and EHT through every slice, lengths off the word size
+    settings = new();
+    settings.eht_percent = 50;
+    settings.length_odd = 1;
+    settings.length_min = 20;
+    settings.length_max = 300;
+    settings.mpdu_min = 1;
+    settings.mpdu_max = 5;
+    set_users(0, 16, settings);
+    activate(0, 16);
+    set_ports(10, 0, 90);
+    all_ports_auto(1);
+    wait_core(1200);
+    drain("formats", 6000);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!seen_he[p] || !seen_eht[p]) begin
+        fail($sformatf("formats: egress%0d carried %s%s", p, seen_he[p] ? "HE" : "no HE",
+                       seen_eht[p] ? " and EHT" : " and no EHT"));
+      end
+    end
+    check_registers("formats");
+
+    // R5: one-beat codewords of four different users in every cycle
+    settings = new();
+    settings.codeword_bits = 128;
+    settings.mpdu_min = 2;
+    settings.mpdu_max = 6;
+    settings.length_min = 20;
+    settings.length_max = 200;
+    set_users(16, 8, settings);
+    activate(16, 8);
+    set_ports(0, 0, 100);
+    port_affinity = 1;
+    all_ports_auto(1);
+    wait_core(20);
+    ready_drops = 0;
+    ready_watch = 1;
+    measure(100, "one-beat codewords of four users", rate);
+    ready_watch = 0;
+    if (ready_drops > 0) begin
+      fail($sformatf("one-beat codewords: ready fell %0d times in 100 cycles", ready_drops));
+    end
+    measure(400, "one-beat codewords, sustained", rate);
+    port_affinity = 0;
+    drain("one-beat", 6000);
+    check_registers("one-beat");
+
+    // R6: two-beat codewords over 16 users
+    settings.codeword_bits = 256;
+    set_users(32, 16, settings);
+    activate(32, 16);
+    all_ports_auto(1);
+    wait_core(50);
+    measure(400, "two-beat codewords", rate);
+    drain("two-beat", 6000);
+    check_registers("two-beat");
+
+    // R10: four heads in one cycle, every waiting codeword through port 0,
+    // then codeword 9 of the last user on port 0 (pointer overwrite)
+    synchronize_users(48, 4);
+    for (int k = 0; k < 4; k++) begin
+      lists[k] = long_psdu(48 + k, 128, 12);
+    end
+    wait_ports_idle(4000);
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 1; i < 8; i++) begin
+        queue_on(0, lists[k][i]);
+      end
+    end
+    wait_ports_idle(4000);
+    wait_core(20);
+    for (int k = 0; k < 4; k++) begin
+      queue_on(k, lists[k][0]);
+    end
+    queue_on(0, lists[3][9]);
+    wait_ports_idle(4000);
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 8; i < lists[k].size(); i++) begin
+        if (!lists[k][i].issued) begin
+          queue_on(k, lists[k][i]);
+        end
+      end
+    end
+    wait_ports_idle(4000);
+    drain("heads", 4000);
+    check_registers("heads");
+
+    // R11: an in-window duplicate, then two indices behind the window
+    synchronize_users(52, 1);
+    list = long_psdu(52, 540, 6);
+    wait_ports_idle(4000);
+    queue_on(1, list[2]);
+    wait_done(list[2], 2000);
+    copy = new list[2];
+    copy.done = 0;
+    queue_on(2, copy);
+    wait_done(copy, 2000);
+    foreach (list[i]) begin
+      if (i != 2) begin
+        queue_on(0, list[i]);
+      end
+    end
+    wait_ports_idle(4000);
+    copy = new list[1];
+    copy.done = 0;
+    queue_on(3, copy);
+    queue_on(0, make_codeword(52, list[0].index + 1100, 2, 0, 0));
+    wait_ports_idle(4000);
+    drain("duplicate", 4000);
+    if (reference.discards[REASON_DUPLICATE] != 1 || reference.discards[REASON_WINDOW] != 2) begin
+      fail("duplicate: the reference did not predict one duplicate and two window discards");
+    end
+    check_registers("duplicate");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Egress stalls: R4 and the second review's cases 2 and 5
+  // ---------------------------------------------------------------------------
+
+  task automatic run_stall();
+    psdu_settings settings;
+    longint start;
+    longint held;
+    watchdog_limit = 30000;
+
+    // R4: back-to-back short PSDUs of user 5 with its port stalled across them
+    settings = new();
+    settings.mpdu_min = 1;
+    settings.mpdu_max = 3;
+    settings.length_min = 30;
+    settings.length_max = 400;
+    set_users(0, 8, settings);
+    settings.mpdu_max = 1;
+    sources[5].settings = new settings;
+    activate(0, 8);
+    set_ports(10, 0, 95);
+    all_ports_auto(1);
+    stall_user = 5;
+    stall_cycles = 1000;
+    stall_armed = 1;
+    wait_core(2000);
+    drain("user stall", 8000);
+    if (stall_armed) begin
+      fail("user stall: user 5 never reached the egress");
+    end
+    check_registers("user stall");
+
+    // case 2: one user's long codewords on four ports behind a long stall
+    settings = new();
+    settings.codeword_bits = LONG_BITS;
+    settings.mpdu_min = 4;
+    settings.mpdu_max = 8;
+    settings.length_min = 400;
+    settings.length_max = 1500;
+    set_users(8, 1, settings);
+    activate(8, 1);
+    set_ports(0, 0, 100);
+    for (int p = 0; p < PORTS; p++) begin
+      stall_until[p] = cycle + 1200;
+    end
+    all_ports_auto(1);
+    start = cycle;
+    held = 0;
+    while (sources[8].next_seq < 270 || cycle < start + 1200) begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (completion_valid[p] === 1'b1 && completion_ready[p] !== 1'b1) begin
+          held++;
+        end
+      end
+    end
+    say($sformatf("one-user stall: ports held a beat in %0d port cycles", held));
+    if (held == 0) begin
+      fail("one-user stall: the slots never ran out, so the case was not reached");
+    end
+    drain("one-user stall", 12000);
+    check_registers("one-user stall");
+
+    // case 5: one user stalled while the other users go on
+    settings = new();
+    settings.mpdu_min = 2;
+    settings.mpdu_max = 6;
+    set_users(9, 8, settings);
+    activate(9, 8);
+    set_ports(5, 0, 100);
+    all_ports_auto(1);
+    stall_user = 9;
+    stall_cycles = 1500;
+    stall_armed = 1;
+    wait_core(2000);
+    drain("stall among others", 8000);
+    check_registers("stall among others");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // R8: slot exhaustion by 37 users, then the heads
+  // ---------------------------------------------------------------------------
+
+  task automatic run_exhaustion();
+    codeword lists[37][$];
+    bit [31:0] value;
+    longint start;
+    longint head_wait;
+    int taken;
+    watchdog_limit = 20000;
+    set_ports(0, 0, 100);
+
+    synchronize_users(0, 37);
+    drain("synchronize", 4000);
+    check_registers("synchronize");
+
+    // seven codewords ahead of each missing head, user by user
+    for (int u = 0; u < 37; u++) begin
+      lists[u] = long_psdu(u, 128, 10);
+    end
+    wait_ports_idle(4000);
+    for (int u = 0; u < 37; u++) begin
+      for (int i = 1; i < (u == 36 ? 5 : 8); i++) begin
+        queue_on(i % PORTS, lists[u][i]);
+      end
+      wait_ports_idle(1000);
+    end
+    wait_core(40);
+    if (reference.discards[REASON_NO_SLOT] != 32) begin
+      fail($sformatf("exhaustion: the reference predicts %0d NO_SLOT discards, not 32",
+                     reference.discards[REASON_NO_SLOT]));
+    end
+    apb_read(ADDRESS_STATUS, value);
+    if (value != 32) begin
+      fail($sformatf("exhaustion: STATUS shows %0d free slots with 224 stored, expected 32", value));
+    end
+
+    // the heads, in user order
+    for (int u = 0; u < 37; u++) begin
+      queue_on(u % PORTS, lists[u][0]);
+    end
+    start = cycle;
+    taken = 0;
+    while (taken < 37) begin
+      @(posedge core_clk);
+      taken = 0;
+      for (int u = 0; u < 37; u++) begin
+        taken += lists[u][0].done;
+      end
+      if (cycle - start > 4000) begin
+        fail("exhaustion: a head was never taken");
+        break;
+      end
+    end
+    head_wait = cycle - start;
+    say($sformatf("exhaustion: 37 heads taken in %0d cycles", head_wait));
+    for (int u = 0; u < 37; u++) begin
+      for (int i = 1; i < lists[u].size(); i++) begin
+        if (!lists[u][i].issued) begin
+          queue_on(u % PORTS, lists[u][i]);
+        end
+      end
+    end
+    wait_ports_idle(8000);
+    drain("exhaustion", 8000);
+    check_registers("exhaustion");
+
+    // normal traffic afterwards
+    begin
+      psdu_settings settings;
+      settings = new();
+      set_users(40, 16, settings);
+      activate(40, 16);
+      all_ports_auto(1);
+      wait_core(800);
+      drain("after exhaustion", 8000);
+      check_registers("after exhaustion");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Errors: delimiters, FCS, truncation, lost codewords, window, interrupt
+  // ---------------------------------------------------------------------------
+
+  task automatic run_errors();
+    psdu_settings settings;
+    codeword list[$];
+    codeword copy;
+    bit [31:0] value;
+    bit error;
+    watchdog_limit = 20000;
+    apb_write(ADDRESS_IRQ_ENABLE, 32'hF);
+    apb_expect(ADDRESS_IRQ_ENABLE, 32'hF, "IRQ_ENABLE");
+    wait_apb(6);
+    if (interrupt !== 1'b0) begin
+      fail("interrupt high with IRQ_STATUS clear");
+    end
+
+    // register map edges
+    apb_transfer(0, 12'h060, 0, value, error);
+    if (!error || value != 0) begin
+      fail("a read of 0x060 did not fail with read data 0");
+    end
+    apb_transfer(0, 12'h006, 0, value, error);
+    if (!error || value != 0) begin
+      fail("an unaligned read did not fail with read data 0");
+    end
+    apb_transfer(1, 12'hFFC, 32'h1234, value, error);
+    if (!error) begin
+      fail("a write of 0xFFC did not fail");
+    end
+    apb_write(ADDRESS_ID, 32'h0);
+    apb_write(ADDRESS_STATUS, 32'h0);
+    apb_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
+    apb_expect(ADDRESS_STATUS, 32'd256, "STATUS after a write");
+    apb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFF5);
+    apb_expect(ADDRESS_IRQ_ENABLE, 32'h5, "IRQ_ENABLE unused bits");
+    apb_write(ADDRESS_IRQ_ENABLE, 32'hF);
+
+    // bad delimiters, bad FCS, truncated PSDUs and lost codewords
+    settings = new();
+    settings.mpdu_min = 2;
+    settings.mpdu_max = 5;
+    settings.length_min = 16;
+    settings.length_max = 500;
+    set_users(0, 12, settings);
+    for (int u = 0; u < 12; u++) begin
+      sources[u].error_percent = 50;
+      sources[u].lost_percent = 25;
+    end
+    activate(0, 12);
+    set_ports(10, 5, 85);
+    all_ports_auto(1);
+    wait_core(2000);
+    drain("errors", 8000);
+    for (int u = 0; u < 12; u++) begin
+      sources[u].error_percent = 0;
+      sources[u].lost_percent = 0;
+    end
+    if (reference.total_delimiter_errors() == 0 || reference.total_fcs_errors() == 0 ||
+        reference.total_psdu_cuts() == 0) begin
+      fail("errors: the traffic did not produce every kind of error");
+    end
+    wait_apb(6);
+    if (interrupt !== 1'b1) begin
+      fail("errors: interrupt low after error events");
+    end
+    check_registers("errors");
+    wait_apb(6);
+    if (interrupt !== 1'b0) begin
+      fail("errors: interrupt still high after IRQ_STATUS was cleared");
+    end
+
+    // duplicates and indices behind the window
+    synchronize_users(20, 1);
+    list = long_psdu(20, 540, 8);
+    wait_ports_idle(4000);
+    queue_on(0, list[3]);
+    wait_done(list[3], 2000);
+    copy = new list[3];
+    copy.done = 0;
+    queue_on(1, copy);
+    wait_done(copy, 2000);
+    foreach (list[i]) begin
+      if (i != 3) begin
+        queue_on(0, list[i]);
+      end
+    end
+    wait_ports_idle(4000);
+    copy = new list[2];
+    copy.done = 0;
+    queue_on(2, copy);
+    queue_on(3, make_codeword(20, list[0].index + 2048 - 500, 3, 1, 0));
+    queue_on(0, make_codeword(20, list[0].index + 1400, 1, 0, 1));
+    wait_ports_idle(4000);
+    drain("window", 4000);
+    if (reference.discards[REASON_DUPLICATE] != 1 || reference.discards[REASON_WINDOW] != 3) begin
+      fail("window: the reference did not predict one duplicate and three window discards");
+    end
+    wait_apb(6);
+    if (interrupt !== 1'b1) begin
+      fail("window: interrupt low after discards");
+    end
+    check_registers("window");
+
+    // a codeword still arriving when the window slides past it
+    synchronize_users(21, 1);
+    list = long_psdu(21, 540, 12);
+    wait_ports_idle(4000);
+    queue_on(1, list[0]);
+    wait_done(list[0], 2000);
+    for (int i = 2; i < 9; i++) begin
+      queue_on(i % 3 + 1, list[i]);
+    end
+    wait_ports_idle(4000);
+    gap_percent[0] = 0;
+    port_gap[0] = 0;
+    queue_on(0, list[1]);
+    wait_core(2);
+    queue_on(1, list[9]);
+    wait_ports_idle(4000);
+    for (int i = 10; i < list.size(); i++) begin
+      queue_on(0, list[i]);
+    end
+    wait_ports_idle(4000);
+    drain("slide", 4000);
+    check_registers("slide");
+  endtask
+
+  task automatic wait_apb(int cycles);
+    repeat (cycles) @(posedge apb_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // Both resets at their minimum length from the power-on state
+  task automatic run_start_minimum();
+    fork
+      begin
+        repeat (APB_RESET_MIN) @(posedge apb_clk);
+        #0.7;
+        apb_reset_release();
+      end
+      begin
+        repeat (CORE_RESET_MIN) @(posedge core_clk);
+        #0.3;
+        core_reset_release();
+      end
+    join
+    core_checks_on = 1;
+    apb_checks_on = 1;
+    wait_apb(APB_NORMAL_AFTER);
+    apb_expect(ADDRESS_ID, ID_VALUE, "after minimum resets");
+    apb_expect(ADDRESS_STATUS, 32'd256, "free slots after minimum resets");
+    apb_expect(ADDRESS_IRQ_STATUS, 0, "IRQ_STATUS after minimum resets");
+    apb_expect(ADDRESS_IRQ_ENABLE, 0, "IRQ_ENABLE after minimum resets");
+    for (int r = 0; r < 4; r++) begin
+      apb_expect(ADDRESS_DISCARD + 12'(4 * r), 0, "discard counter after minimum resets");
+    end
+    for (int k = 0; k < 16; k++) begin
+      apb_expect(ADDRESS_SLICE + 12'(4 * k), 0, "slice counter after minimum resets");
+    end
+  endtask
+
+  function automatic void reset_traffic(int first, int count);
+    psdu_settings settings;
+    settings = new();
+    settings.mpdu_min = 1;
+    settings.mpdu_max = 4;
+    settings.length_max = 400;
+    set_users(first, count, settings);
+    activate(first, count);
+    all_ports_auto(1);
+  endfunction
+
+  // An access that may overlap a reset: normal, or failed with read data 0
+  task automatic apb_overlapped(input bit [11:0] address, input bit [31:0] normal, input string what);
+    bit [31:0] value;
+    bit error;
+    apb_transfer(0, address, 0, value, error);
+    if (apb_aborted) begin
+      return;
+    end
+    if (error ? value != 0 : value != normal) begin
+      fail($sformatf("%s: read %08h with pslverr %0d", what, value, error));
+    end
+  endtask
+
+  task automatic run_resets();
+    codeword list[$];
+    bit [31:0] value;
+    bit error;
+    longint start;
+    int transfer_cycles;
+    watchdog_limit = 70000;
+    set_ports(10, 5, 90);
+
+    // R9: core reset alone in mid-traffic, the pool going on with its indices
+    reset_traffic(0, 12);
+    wait_core(600);
+    core_reset_pulse(CORE_RESET_MIN);
+    apb_overlapped(ADDRESS_ID, ID_VALUE, "access in the first cycle after a core reset");
+    wait_core(600);
+    drain("core reset", 8000);
+    check_registers("core reset");
+
+    // a core reset with APB accesses during it, and the interrupt falling
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h1);
+    queue_on(0, make_codeword(30, 100, 1, 0, 0));
+    queue_on(0, make_codeword(30, 1200, 1, 1, 1));
+    wait_ports_idle(100);
+    wait_apb(8);
+    if (interrupt !== 1'b1) begin
+      fail("core reset: interrupt low after an UNSYNCED discard");
+    end
+    #(real'(random_below(800)) / 1000.0);
+    core_reset_assert();
+    fork
+      begin
+        wait_apb(IRQ_FALL);
+        if (interrupt !== 1'b0) begin
+          fail("core reset: interrupt still high 4 apb_clk cycles into the reset");
+        end
+      end
+      begin
+        wait_apb(3);
+        apb_transfer(0, ADDRESS_STATUS, 0, value, error);
+        if (!error || value != 0) begin
+          fail($sformatf("core reset: STATUS read during the reset gave %08h, pslverr %0d", value, error));
+        end
+        apb_transfer(0, ADDRESS_ID, 0, value, error);
+        if (error || value != ID_VALUE) begin
+          fail($sformatf("core reset: ID read during the reset gave %08h, pslverr %0d", value, error));
+        end
+        apb_transfer(1, ADDRESS_IRQ_ENABLE, 32'hF, value, error);
+        if (!error) begin
+          fail("core reset: a write during the reset did not fail");
+        end
+      end
+    join
+    wait_core(4);
+    core_reset_release();
+    wait_apb(APB_NORMAL_AFTER);
+    apb_expect(ADDRESS_IRQ_ENABLE, 0, "IRQ_ENABLE after a write during the core reset");
+    apb_expect(ADDRESS_DISCARD + 4 * REASON_UNSYNCED, 0, "UNSYNCED counter after the core reset");
+
+    // second review case 1: codeword 1 of the first PSDU before codeword 0
+    list = long_psdu(40, 540, 4);
+    wait_ports_idle(2000);
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core(READY_AFTER_RESET);
+    queue_on(2, list[1]);
+    wait_done(list[1], 1000);
+    queue_on(0, list[0]);
+    for (int i = 2; i < list.size(); i++) begin
+      queue_on(0, list[i]);
+    end
+    wait_ports_idle(2000);
+    drain("first PSDU reversed", 4000);
+    check_registers("first PSDU reversed");
+
+    // APB reset alone in mid-traffic, with an access in its first cycle after
+    reset_traffic(0, 8);
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h1);
+    queue_on(3, make_codeword(31, 100, 1, 0, 0));
+    queue_on(3, make_codeword(31, 1200, 1, 1, 1));
+    wait_core(600);
+    if (interrupt !== 1'b1) begin
+      fail("APB reset: interrupt low before the reset after an UNSYNCED discard");
+    end
+    fork
+      apb_overlapped(ADDRESS_ID, ID_VALUE, "read overlapping the APB reset");
+      apb_reset_pulse(APB_RESET_MIN);
+    join
+    apb_expect(ADDRESS_ID, ID_VALUE, "first access after the APB reset");
+    wait_apb(IRQ_FALL);
+    if (interrupt !== 1'b1) begin
+      fail("APB reset: interrupt did not return after the reset");
+    end
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0);
+    wait_core(600);
+    drain("APB reset", 8000);
+    check_registers("APB reset");
+
+    // both resets together at their minimum length in mid-traffic, then
+    // enough traffic to reuse every slot
+    reset_traffic(0, 16);
+    wait_core(700);
+    #(real'(random_below(800)) / 1000.0);
+    fork
+      core_reset_pulse(CORE_RESET_MIN);
+      begin
+        apb_reset_assert();
+        repeat (APB_RESET_MIN) @(posedge apb_clk);
+        #(real'(random_below(4900)) / 1000.0);
+        apb_reset_release();
+      end
+    join
+    @(posedge apb_clk);
+    apb_overlapped(ADDRESS_ID, ID_VALUE, "first access after both resets");
+    wait_apb(APB_NORMAL_AFTER);
+    apb_expect(ADDRESS_ID, ID_VALUE, "access after both resets");
+    start = accepted_beats;
+    while (accepted_beats - start < 3500) begin
+      @(posedge core_clk);
+    end
+    drain("both resets", 8000);
+    check_registers("both resets");
+
+    // length of an idle register read, in apb_clk cycles, after a reset
+    // that frees the slots still held for unsynchronized users
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_apb(APB_NORMAL_AFTER);
+    start = apb_cycle;
+    apb_expect(ADDRESS_STATUS, 32'(SLOTS - reference.stored), "timed read");
+    transfer_cycles = int'(apb_cycle - start);
+    say($sformatf("resets: a register read takes %0d apb_clk cycles", transfer_cycles));
+
+    // a core reset in each cycle of a write and of a read
+    for (int c = 0; c <= transfer_cycles + 1; c++) begin
+      fork
+        apb_overlapped_write(ADDRESS_IRQ_ENABLE, 32'h5, $sformatf("write with core reset at cycle %0d", c));
+        begin
+          wait_apb(c);
+          core_reset_pulse(CORE_RESET_MIN);
+        end
+      join
+      wait_apb(APB_NORMAL_AFTER);
+      apb_expect(ADDRESS_IRQ_ENABLE, 0, $sformatf("IRQ_ENABLE after a core reset at cycle %0d", c));
+      fork
+        apb_overlapped(ADDRESS_STATUS, 32'(SLOTS - reference.stored),
+                       $sformatf("read with core reset at cycle %0d", c));
+        begin
+          wait_apb(c);
+          core_reset_pulse(CORE_RESET_MIN);
+        end
+      join
+      wait_apb(APB_NORMAL_AFTER);
+      apb_expect(ADDRESS_ID, ID_VALUE, $sformatf("read after a core reset at cycle %0d", c));
+    end
+
+    // an APB reset in each cycle of a write
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0);
+    for (int c = 0; c <= transfer_cycles + 1; c++) begin
+      bit [31:0] previous;
+      bit [31:0] written;
+      previous = (c % 2) ? 32'h3 : 32'hC;
+      written = previous ^ 32'hF;
+      apb_write(ADDRESS_IRQ_ENABLE, previous);
+      fork
+        begin
+          apb_transfer(1, ADDRESS_IRQ_ENABLE, written, value, error);
+        end
+        begin
+          wait_apb(c);
+          apb_reset_pulse(APB_RESET_MIN);
+        end
+      join
+      @(posedge apb_clk);
+      apb_read(ADDRESS_IRQ_ENABLE, value);
+      if (value != previous && value != written) begin
+        fail($sformatf("APB reset at cycle %0d of a write: IRQ_ENABLE reads %08h, expected %08h or %08h",
+                       c, value, previous, written));
+      end
+      apb_write(ADDRESS_IRQ_ENABLE, 32'h6);
+      apb_expect(ADDRESS_IRQ_ENABLE, 32'h6, $sformatf("write after an APB reset at cycle %0d", c));
+    end
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0);
+
+    // traffic after all of it
+    reset_traffic(16, 8);
+    wait_core(600);
+    drain("after resets", 8000);
+    check_registers("after resets");
+  endtask
+
+  task automatic apb_overlapped_write(input bit [11:0] address, input bit [31:0] data, input string what);
+    bit [31:0] value;
+    bit error;
+    apb_transfer(1, address, data, value, error);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Vectors written by the reference model
+  // ---------------------------------------------------------------------------
+
+  // The case files this run reads from tests/cases
+  string vector_cases[] = '{"he_basic", "eht_basic", "mixed_lengths", "out_of_order", "errors"};
+
+  task automatic run_vectors();
+    watchdog_limit = 30000;
+    set_ports(0, 0, 100);
+    model_enabled = 0;
+    foreach (vector_cases[k]) begin
+      int before_load;
+      int discards[4];
+      int events[4];
+      int delimiters;
+      int cuts;
+      int fcs_errors;
+      bit [31:0] value;
+      before_load = errors;
+      load_vectors(vector_cases[k], discards, events);
+      if (errors > before_load) begin
+        continue;
+      end
+      vector_reference = new();
+      vector_mode = 1;
+      drain_vectors(vector_cases[k]);
+      vector_mode = 0;
+      apb_expect(ADDRESS_STATUS, 32'(SLOTS - vector_reference.stored),
+                 {vector_cases[k], ": free slots after draining"});
+      if (vector_reference.discards != discards || vector_reference.total_mpdus() != events[0] ||
+          vector_reference.total_fcs_errors() != events[1] ||
+          vector_reference.total_delimiter_errors() != events[2] ||
+          vector_reference.total_psdu_cuts() != events[3]) begin
+        say($sformatf("%s: reference note: the bench's own reference gives discards %0d %0d %0d %0d and events %0d %0d %0d %0d",
+                 vector_cases[k], vector_reference.discards[0], vector_reference.discards[1],
+                 vector_reference.discards[2], vector_reference.discards[3], vector_reference.total_mpdus(),
+                 vector_reference.total_fcs_errors(), vector_reference.total_delimiter_errors(),
+                 vector_reference.total_psdu_cuts()));
+      end
+      for (int r = 0; r < 4; r++) begin
+        apb_expect(ADDRESS_DISCARD + 12'(4 * r), discards[r], $sformatf("%s: discard counter %0d",
+                                                                       vector_cases[k], r));
+      end
+      delimiters = 0;
+      cuts = 0;
+      fcs_errors = 0;
+      for (int s = 0; s < PORTS; s++) begin
+        apb_expect(ADDRESS_SLICE + 12'(16 * s), seen_mpdus[s], $sformatf("%s: slice %0d MPDU count",
+                                                                       vector_cases[k], s));
+        apb_read(ADDRESS_SLICE + 12'(16 * s + 4), value);
+        fcs_errors += value;
+        apb_read(ADDRESS_SLICE + 12'(16 * s + 8), value);
+        delimiters += value;
+        apb_read(ADDRESS_SLICE + 12'(16 * s + 12), value);
+        cuts += value;
+      end
+      if (seen_mpdus[0] + seen_mpdus[1] + seen_mpdus[2] + seen_mpdus[3] != events[0] ||
+          fcs_errors != events[1] || delimiters != events[2] || cuts != events[3]) begin
+        fail($sformatf("%s: events %0d %0d %0d %0d, the vectors give %0d %0d %0d %0d", vector_cases[k],
+                       seen_mpdus[0] + seen_mpdus[1] + seen_mpdus[2] + seen_mpdus[3], fcs_errors,
+                       delimiters, cuts, events[0], events[1], events[2], events[3]));
+      end
+      say($sformatf("%s: %0d MPDUs, discards %0d %0d %0d %0d", vector_cases[k], events[0], discards[0],
+               discards[1], discards[2], discards[3]));
+
+      // each case starts from a core reset
+      core_reset_pulse(2 * CORE_RESET_MIN);
+      wait_core(READY_AFTER_RESET + 8);
+    end
+  endtask
+
+  vector_beat port_lines[PORTS][$];
+
+  task automatic load_vectors(input string name, output int discards[4], output int events[4]);
+    int file;
+    string line;
+    string path;
+    int count;
+    for (int r = 0; r < 4; r++) begin
+      discards[r] = -1;
+      events[r] = -1;
+    end
+
+    path = {"tests/cases/", name, ".stimulus.txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    count = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_lines[p].delete();
+    end
+    while ($fgets(line, file) > 0) begin
+      int port;
+      bit [31:0] tag;
+      bit [127:0] data;
+      vector_beat item;
+      if (line.len() < 2 || line[0] == "#") begin
+        continue;
+      end
+      if ($sscanf(line, "%d %h %h", port, tag, data) != 3 || port < 0 || port >= PORTS) begin
+        fail($sformatf("%s: bad line %s", path, line));
+        continue;
+      end
+      item = new();
+      item.port = port;
+      item.tag = tag;
+      item.data = data;
+      port_lines[port].push_back(item);
+      count++;
+    end
+    $fclose(file);
+    if (count == 0) begin
+      fail($sformatf("%s holds no beat", path));
+    end
+
+    // Whole codewords in turn from ports 0 to 3, the order of the model
+    while (port_lines[0].size() + port_lines[1].size() + port_lines[2].size() + port_lines[3].size() > 0) begin
+      for (int p = 0; p < PORTS; p++) begin
+        while (port_lines[p].size() > 0) begin
+          vector_beat item;
+          item = port_lines[p].pop_front();
+          vector_beats.push_back(item);
+          if (item.tag[22]) begin
+            break;
+          end
+        end
+      end
+    end
+
+    path = {"tests/cases/", name, ".expected.txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    count = 0;
+    while ($fgets(line, file) > 0) begin
+      int user;
+      int last;
+      bit [7:0] tuser;
+      bit [31:0] keep;
+      bit [255:0] data;
+      expected_word_t item;
+      if (line.len() < 2) begin
+        continue;
+      end
+      if (line[0] == "#") begin
+        void'($sscanf(line, "# discards window %d duplicate %d unsynced %d no_slot %d",
+                      discards[0], discards[1], discards[2], discards[3]));
+        void'($sscanf(line, "# events mpdu %d fcs_error %d delimiter %d psdu_cut %d",
+                      events[0], events[1], events[2], events[3]));
+        continue;
+      end
+      if ($sscanf(line, "%d %d %h %h %h", user, last, tuser, keep, data) != 5 || user < 0 ||
+          user >= USERS) begin
+        fail($sformatf("%s: bad line %s", path, line));
+        continue;
+      end
+      item.word.data = data;
+      item.word.keep = keep;
+      item.word.last = last[0];
+      item.word.tuser = tuser;
+      item.eht = 0;
+      item.cut = tuser[7];
+      item.mpdu = count;
+      item.psdu = -1;
+      reference.users[user].expected.push_back(item);
+      count++;
+    end
+    $fclose(file);
+    for (int r = 0; r < 4; r++) begin
+      if (discards[r] < 0 || events[r] < 0) begin
+        fail($sformatf("%s has no discard or event totals", path));
+        break;
+      end
+    end
+    say($sformatf("%s: %0d beats, %0d expected words", name, vector_beats.size(), count));
+  endtask
+
+  task automatic drain_vectors(string name);
+    longint start;
+    start = cycle;
+    while (vector_beats.size() > 0 || pending_words() > 0 || cycle - last_egress_cycle < 200 ||
+           vector_offer[0] != null || vector_offer[1] != null || vector_offer[2] != null ||
+           vector_offer[3] != null) begin
+      @(posedge core_clk);
+      if (cycle - start > 8000) begin
+        for (int u = 0; u < USERS; u++) begin
+          if (reference.users[u].expected.size() > 0) begin
+            fail($sformatf("%s: user %0d still waits for %0d words", name, u,
+                           reference.users[u].expected.size()));
+          end
+        end
+        if (vector_beats.size() > 0) begin
+          fail($sformatf("%s: %0d beats never taken", name, vector_beats.size()));
+        end
+        break;
+      end
+    end
+  endtask
