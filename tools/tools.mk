@@ -1,0 +1,86 @@
+# ============================================================================
+# tools.mk : tool command lines for synthesis, layout and checks
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
+
+TECH_LEF  := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L SL R,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+SRAM_MACROS := fakeram_256x128 fakeram7_64x256 fakeregfile_64x64
+MACRO_LEFS  := $(foreach m,$(SRAM_MACROS),$(KIT_LEF_DIR)/$(m).lef)
+MACRO_LIBS  := $(foreach m,$(SRAM_MACROS),$(KIT_LIB_DIR)/$(m).lib)
+
+# LVT first: it gives the flip-flops, clock buffers and taps.
+VT_LIST := LVT SLVT RVT
+kit_libs = $(foreach vt,$(VT_LIST),\
+    $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+SLOW_CELL_LIBS    := $(call kit_libs,SS)
+TYPICAL_CELL_LIBS := $(call kit_libs,TT)
+FAST_CELL_LIBS    := $(call kit_libs,FF)
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
+export SLOW_CELL_LIBS TYPICAL_CELL_LIBS FAST_CELL_LIBS
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+THREADS ?= 8
+
+SYNTH_CMD  := gatesyn
+LAYOUT_CMD := laypnr -threads $(THREADS) -no_splash -exit
+# Pictures: the router draws none, so the open OpenROAD reads a DEF.
+IMAGE_CMD  := env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+SIM_CMD    := poppy sim
+EQUIV_CMD  := eqcheck
+TOOL_VERSIONS = $(SYNTH_CMD) --version; laypnr -version; poppy --version; $(EQUIV_CMD) --version; openroad -version
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# synthesize LEVEL, RTL files, SDC, netlist, report folder, black boxes
+define synthesize
+	mkdir -p $(5)
+	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_NETLIST=$(4) \
+	SYNTH_REPORTS=$(5) SYNTH_BLACKBOXES="$(6)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SLOW_MACRO_LIBS="$(MACRO_LIBS)" \
+	$(SYNTH_CMD) tools/synth.tcl > $(5)/synth.log 2>&1 || (tail -30 $(5)/synth.log; exit 1)
+endef
+SYNTH_EFFORT ?= medium
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# run_layout SCRIPT, LOG: one router session on a flow stage script
+define run_layout
+	$(LAYOUT_CMD) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+endef
+
+# draw_layout SCRIPT, LOG
+define draw_layout
+	$(IMAGE_CMD) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation and equivalence
+# ----------------------------------------------------------------------------
+
+# simulate FILE_LIST, TOP, SEED
+simulate = $(SIM_CMD) -f $(1) --top $(2) --seed $(3)
+
+# prove JOB: the job file names the netlist, the reference and the clocks
+prove = $(EQUIV_CMD) --config $(1)
