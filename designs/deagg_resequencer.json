@@ -38,7 +38,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=review +seed=3",
+      "+test=stall +seed=4",
+      "+test=exhaustion +seed=5",
+      "+test=errors +seed=6",
+      "+test=resets +seed=7",
+      "+test=vectors +seed=8"
     ],
     "instance": "dut.u_resequencer"
   },
@@ -49,10 +56,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/deagg_resequencer/config.mk",
+    "config": "flow/deagg_resequencer/settings.tcl",
     "sdc": [
-      "constraints/deagg_resequencer_func.sdc",
-      "constraints/deagg_resequencer_shift.sdc"
+      "constraints/deagg_resequencer_func.sdc"
     ]
   },
   "goal": {

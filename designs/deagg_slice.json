@@ -38,7 +38,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=review +seed=3",
+      "+test=stall +seed=4",
+      "+test=exhaustion +seed=5",
+      "+test=errors +seed=6",
+      "+test=resets +seed=7",
+      "+test=vectors +seed=8"
     ],
     "instance": "dut.u_slice0"
   },
@@ -50,10 +57,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/deagg_slice/config.mk",
+    "config": "flow/deagg_slice/settings.tcl",
     "sdc": [
-      "constraints/deagg_slice_func.sdc",
-      "constraints/deagg_slice_shift.sdc"
+      "constraints/deagg_slice_func.sdc"
     ]
   },
   "goal": {

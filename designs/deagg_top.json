@@ -50,7 +50,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=review +seed=3",
+      "+test=stall +seed=4",
+      "+test=exhaustion +seed=5",
+      "+test=errors +seed=6",
+      "+test=resets +seed=7",
+      "+test=vectors +seed=8"
     ]
   },
   "spec": "doc/specification.rst",
@@ -58,14 +65,15 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x256",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "deagg_slice",
+    "deagg_resequencer"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/deagg_top/config.mk",
+    "config": "flow/deagg_top/settings.tcl",
     "sdc": [
-      "constraints/deagg_top_func.sdc",
-      "constraints/deagg_top_shift.sdc"
+      "constraints/deagg_top_func.sdc"
     ]
   },
   "goal": {

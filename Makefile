@@ -1,0 +1,226 @@
+# ============================================================================
+# Makefile : synthesis, layout and checks of every level
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL      := /bin/bash
+BUILD      := build
+FLOW_DIR   := $(CURDIR)/flow
+PARTITIONS := deagg_slice deagg_resequencer
+LEVELS     := $(PARTITIONS) deagg_top
+CORNERS    := slow typical fast
+
+.PHONY: all synth floorplan place abstracts def early check images pictures ci clean FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: place early check images
+
+# ----------------------------------------------------------------------------
+# Levels and stages
+# ----------------------------------------------------------------------------
+
+synth:     $(foreach l,$(LEVELS),$(BUILD)/$(l)/1_synth.v)
+floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/2_3_pdn.odb)
+place:     $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/place_summary.txt)
+abstracts: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef \
+             $(foreach c,$(CORNERS),$(BUILD)/$(p)/abstract/$(p)_$(c).lib))
+def:       $(foreach l,$(LEVELS),$(BUILD)/$(l)/3_place.def)
+early:     $(foreach l,$(LEVELS),$(BUILD)/signoff/$(l).early.done)
+check:     $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/floorplan_check.txt)
+images:    $(foreach l,$(LEVELS),$(BUILD)/$(l)/images/place.png)
+
+# What CI runs: the layout of every level as far as it goes, its constraints
+# and taps, and the floorplan check.
+ci: place early check
+
+# Per-level targets, such as deagg_slice-place
+$(foreach l,$(LEVELS),$(eval $(l)-synth: $(BUILD)/$(l)/1_synth.v))
+$(foreach l,$(LEVELS),$(eval $(l)-floorplan: $(BUILD)/$(l)/2_3_pdn.odb))
+$(foreach l,$(LEVELS),$(eval $(l)-place: $(BUILD)/$(l)/reports/place_summary.txt))
+$(foreach l,$(LEVELS),$(eval $(l)-early: $(BUILD)/signoff/$(l).early.done))
+$(foreach l,$(LEVELS),$(eval $(l)-check: $(BUILD)/$(l)/reports/floorplan_check.txt))
+$(foreach l,$(LEVELS),$(eval $(l)-image: $(BUILD)/$(l)/images/place.png))
+$(foreach p,$(PARTITIONS),$(eval $(p)-abstract: $(BUILD)/$(p)/abstract/$(p).lef \
+    $(foreach c,$(CORNERS),$(BUILD)/$(p)/abstract/$(p)_$(c).lib)))
+.PHONY: $(foreach l,$(LEVELS),$(foreach s,synth floorplan place early check image abstract,$(l)-$(s)))
+
+# ----------------------------------------------------------------------------
+# Stage inputs by content
+# ----------------------------------------------------------------------------
+
+# Each stage depends on a stamp that holds the hashes of what it reads. The
+# stamp is rewritten only when one of them changes, so a stage reruns only
+# when the content of its inputs differs, not when a file is merely touched.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+rtl_files = $(shell python3 -c 'import glob, json; \
+    d = json.load(open("designs/$(1).json")); \
+    print(" ".join(f for p in d["files"] for f in sorted(glob.glob(p))))')
+
+LEVEL_SCRIPTS = $(wildcard flow/$(1)/*.tcl)
+KIT_FILES     = tools/tools.mk flow/scripts/load.tcl flow/scripts/outline.tcl
+
+# Partition views read by the top
+BLOCK_LEFS_deagg_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef)
+$(foreach c,$(CORNERS),$(eval BLOCK_$(c)_deagg_top := \
+    $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p)_$(c).lib)))
+
+# Environment of every layout stage of level $*
+stage_env = DESIGN_NAME=$* FLOW_DIR=$(FLOW_DIR) \
+    RESULTS_DIR=$(CURDIR)/$(BUILD)/$* REPORTS_DIR=$(CURDIR)/$(BUILD)/$*/reports \
+    NETLIST=$(CURDIR)/$(BUILD)/$*/1_synth.v SDC_FILE=$(CURDIR)/constraints/$*_func.sdc \
+    BLOCK_LEFS="$(BLOCK_LEFS_$*)" BLOCK_SLOW_LIBS="$(BLOCK_slow_$*)" \
+    BLOCK_TYPICAL_LIBS="$(BLOCK_typical_$*)" BLOCK_FAST_LIBS="$(BLOCK_fast_$*)"
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The top is synthesized with its partitions as black boxes; they enter the
+# layout as hardened blocks.
+BLACKBOXES_deagg_top := $(PARTITIONS)
+
+$(BUILD)/%/synth.sha: FORCE
+	$(call stamp,$(call rtl_files,$*) tools/synth.tcl tools/tools.mk constraints/$*_func.sdc designs/$*.json)
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/synth.sha
+	$(call synthesize,$*,$(call rtl_files,$*),constraints/$*_func.sdc,$@,$(BUILD)/$*/reports/synth,$(BLACKBOXES_$*))
+	@grep -h "FLOW-040" $(BUILD)/$*/reports/synth/synth.log
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# ----------------------------------------------------------------------------
+
+$(BUILD)/%/floorplan.sha: $(BUILD)/%/1_synth.v FORCE
+	$(call stamp,flow/scripts/floorplan.tcl $(KIT_FILES) $(call LEVEL_SCRIPTS,$*) constraints/$*_func.sdc)
+
+$(BUILD)/deagg_top/floorplan.sha: $(BLOCK_LEFS_deagg_top) $(BLOCK_slow_deagg_top)
+
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/floorplan.sha
+	@mkdir -p $(BUILD)/$*/logs
+	$(stage_env) $(call run_layout,flow/scripts/floorplan.tcl,$(BUILD)/$*/logs/2_1_floorplan.log)
+
+$(BUILD)/%/scan_swap.sha: $(BUILD)/%/2_1_floorplan.odb FORCE
+	$(call stamp,flow/scripts/scan_swap.tcl $(KIT_FILES) constraints/$*_func.sdc)
+
+$(BUILD)/%/2_2_scan_swap.odb: $(BUILD)/%/scan_swap.sha
+	$(stage_env) $(call run_layout,flow/scripts/scan_swap.tcl,$(BUILD)/$*/logs/2_2_scan_swap.log)
+
+$(BUILD)/%/pdn.sha: $(BUILD)/%/2_2_scan_swap.odb FORCE
+	$(call stamp,flow/scripts/pdn.tcl flow/scripts/pdn_partition.tcl $(KIT_FILES) $(call LEVEL_SCRIPTS,$*))
+
+$(BUILD)/%/2_3_pdn.odb: $(BUILD)/%/pdn.sha
+	$(stage_env) $(call run_layout,flow/scripts/pdn.tcl,$(BUILD)/$*/logs/2_3_pdn.log)
+
+# ----------------------------------------------------------------------------
+# Placement and scan stitching
+# ----------------------------------------------------------------------------
+
+$(BUILD)/%/global_place.sha: $(BUILD)/%/2_3_pdn.odb FORCE
+	$(call stamp,flow/scripts/global_place.tcl $(KIT_FILES) $(call LEVEL_SCRIPTS,$*) constraints/$*_func.sdc)
+
+$(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/global_place.sha
+	$(stage_env) $(call run_layout,flow/scripts/global_place.tcl,$(BUILD)/$*/logs/3_1_global_place.log)
+
+$(BUILD)/%/scan_stitch.sha: $(BUILD)/%/3_1_global_place.odb FORCE
+	$(call stamp,flow/scripts/scan_stitch.tcl $(KIT_FILES) $(call LEVEL_SCRIPTS,$*))
+
+$(BUILD)/%/3_2_scan_stitch.odb: $(BUILD)/%/scan_stitch.sha
+	$(stage_env) $(call run_layout,flow/scripts/scan_stitch.tcl,$(BUILD)/$*/logs/3_2_scan_stitch.log)
+
+$(BUILD)/%/resize.sha: $(BUILD)/%/3_2_scan_stitch.odb FORCE
+	$(call stamp,flow/scripts/resize.tcl $(KIT_FILES) $(call LEVEL_SCRIPTS,$*) constraints/$*_func.sdc)
+
+$(BUILD)/%/3_3_resize.odb: $(BUILD)/%/resize.sha
+	$(stage_env) $(call run_layout,flow/scripts/resize.tcl,$(BUILD)/$*/logs/3_3_resize.log)
+
+$(BUILD)/%/detail_place.sha: $(BUILD)/%/3_3_resize.odb FORCE
+	$(call stamp,flow/scripts/detail_place.tcl $(KIT_FILES))
+
+$(BUILD)/%/3_4_place.odb $(BUILD)/%/3_place.def: $(BUILD)/%/detail_place.sha
+	$(stage_env) $(call run_layout,flow/scripts/detail_place.tcl,$(BUILD)/$*/logs/3_4_detail_place.log)
+
+$(BUILD)/%/place_report.sha: $(BUILD)/%/3_4_place.odb FORCE
+	$(call stamp,flow/scripts/place_report.tcl $(KIT_FILES) constraints/$*_func.sdc)
+
+$(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/place_report.sha
+	$(stage_env) $(call run_layout,flow/scripts/place_report.tcl,$(BUILD)/$*/logs/3_5_place_report.log)
+	@awk '/Final congestion report/ {final = 1} final && $$1 == "Total" {print "overflow    " $$NF}' \
+	    $(BUILD)/$*/logs/3_5_place_report.log >> $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+# One session per corner: with several corners loaded, the fast view would
+# take the slow clock-to-output.
+$(BUILD)/%/abstract.sha: $(BUILD)/%/3_4_place.odb FORCE
+	$(call stamp,flow/scripts/abstract.tcl $(KIT_FILES) constraints/$*_func.sdc)
+
+$(BUILD)/%/abstract/slow.done: $(BUILD)/%/abstract.sha
+	@mkdir -p $(@D)
+	CORNER=slow $(stage_env) $(call run_layout,flow/scripts/abstract.tcl,$(BUILD)/$*/logs/4_abstract_slow.log)
+	@touch $@
+
+$(BUILD)/%/abstract/typical.done: $(BUILD)/%/abstract.sha
+	@mkdir -p $(@D)
+	CORNER=typical $(stage_env) $(call run_layout,flow/scripts/abstract.tcl,$(BUILD)/$*/logs/4_abstract_typical.log)
+	@touch $@
+
+$(BUILD)/%/abstract/fast.done: $(BUILD)/%/abstract.sha
+	@mkdir -p $(@D)
+	CORNER=fast $(stage_env) $(call run_layout,flow/scripts/abstract.tcl,$(BUILD)/$*/logs/4_abstract_fast.log)
+	@touch $@
+
+$(foreach p,$(PARTITIONS),$(eval $(BUILD)/$(p)/abstract/$(p).lef: $(BUILD)/$(p)/abstract/slow.done))
+$(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS),\
+    $(eval $(BUILD)/$(p)/abstract/$(p)_$(c).lib: $(BUILD)/$(p)/abstract/$(c).done)))
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+
+# Constraints and taps on the placed DEF ('signoff --early')
+$(BUILD)/signoff/%.early.done: $(BUILD)/%/3_place.def signoff/%.toml FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def > $(BUILD)/$*/reports/early.log 2>&1; \
+	    status=$$?; tail -5 $(BUILD)/$*/reports/early.log; test $$status -eq 0
+	@touch $@
+
+# The top's run reads every corner's view of the partitions.
+$(BUILD)/signoff/deagg_top.early.done: $(BLOCK_LEFS_deagg_top) \
+    $(foreach c,$(CORNERS),$(BLOCK_$(c)_deagg_top))
+
+$(BUILD)/%/reports/floorplan_check.txt: $(BUILD)/%/3_place.def scripts/check_floorplan.py FORCE
+	python3 scripts/check_floorplan.py --level $* --build $(BUILD) > $@.new; \
+	    status=$$?; cat $@.new; mv $@.new $@; test $$status -eq 0
+
+$(BUILD)/%/images/place.png: $(BUILD)/%/3_place.def flow/scripts/image.tcl
+	$(stage_env) CONGESTION_IMAGE=$(if $(filter deagg_top,$*),1,0) \
+	    $(call draw_layout,flow/scripts/image.tcl,$(BUILD)/$*/logs/image.log)
+
+# Small copies for the run records, 1000 pixels across in 64 colours
+pictures: images
+	@mkdir -p runs/images
+	for l in $(LEVELS); do \
+	    for f in $(BUILD)/$$l/images/*.png; do \
+	        convert $$f -resize '1000x1000>' -colors 64 runs/images/$${l}_$$(basename $$f); \
+	    done; \
+	done
+
+# One router session on any script with a level's settings, for
+# inspection: make session-deagg_slice SCRIPT=path/to/script.tcl
+session-%: FORCE
+	$(stage_env) $(LAYOUT_CMD) $(SCRIPT)
+
+FORCE:
+
+clean:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(BUILD)/signoff/*.early.done

@@ -1,0 +1,116 @@
+# ============================================================================
+# deagg_resequencer_func.sdc : re-sequencer constraints in functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------------
+
+set period      851
+set uncertainty 20
+
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup $uncertainty [get_clocks core_clk]
+set_clock_uncertainty -hold  8            [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The pointer macros have only a typical Liberty view, so their arcs take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Scan shift is off in functional mode; the shift mode holds it at 1.
+set_case_analysis 0 [get_ports scan_enable]
+
+# ----------------------------------------------------------------------------
+# Port drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Partition budgets
+# ----------------------------------------------------------------------------
+
+# Completion ports take the specification's 553 ps outside the die, plus
+# 10 um of top wire from the die edge to the strip's west edge at
+# 0.8 ps/um, so 561 ps.
+#
+# Other ports are estimates until the top is placed. Each port is registered
+# next to its pin on both levels, and each side of a port path is estimated
+# from the top's floorplan. The period less setup uncertainty is shared out
+# in proportion to the two estimates:
+#   top side of an input      clock-to-output 50 ps + wire + skew 50 ps
+#   top side of an output     wire + setup 20 ps + skew 50 ps
+#   strip side                clock-to-output or setup 50 ps + 40 um of wire
+#   wire                      0.8 ps/um at SS, as measured on the first
+#                             top placement (a BUFx6f every 37 um)
+#   near                      100 um, the reset tree in the spine
+#   far                       420 um, stations beside the east slices and
+#                             the register file
+# This gives 571 ps outside for near inputs, 699 for far inputs and 691 for
+# far outputs.
+set wire_rate  0.8
+set near       100
+set far        420
+set strip_side [expr {50 + 40 * $wire_rate}]
+
+proc outside_share {top_side part_side} {
+    expr {round(($::period - $::uncertainty) * $top_side / ($top_side + $part_side))}
+}
+
+set completion  [expr {553 + 10 * $wire_rate}]
+set near_input  [outside_share [expr {50 + $near * $wire_rate + 50}] $strip_side]
+set far_input   [outside_share [expr {50 + $far  * $wire_rate + 50}] $strip_side]
+set far_output  [outside_share [expr {$far  * $wire_rate + 20 + 50}] $strip_side]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Decoder completions
+set completion_inputs [get_ports {completion*_valid completion*_data completion*_tag}]
+set_input_delay  {*}$outside -max $completion $completion_inputs
+set_input_delay  {*}$outside -min 0           $completion_inputs
+set_output_delay {*}$outside -max $completion [get_ports completion*_ready]
+set_output_delay {*}$outside -min 0           [get_ports completion*_ready]
+
+# Reset, from the top's distribution tree
+set_input_delay {*}$outside -max $near_input [get_ports core_reset]
+set_input_delay {*}$outside -min 0           [get_ports core_reset]
+
+# Bank writes and releases, to the stations of every slice
+set station_outputs [get_ports {write_* release_valid release_entry}]
+set_output_delay {*}$outside -max $far_output $station_outputs
+set_output_delay {*}$outside -min 0           $station_outputs
+
+# Release credits, freed slots and PSDU ends, from the stations
+set station_inputs [get_ports {release_credit free_valid free_slot done_*}]
+set_input_delay {*}$outside -max $far_input $station_inputs
+set_input_delay {*}$outside -min 0          $station_inputs
+
+# Discards and status, to the register file
+set status_outputs [get_ports {discard_* free_slot_count}]
+set_output_delay {*}$outside -max $far_output $status_outputs
+set_output_delay {*}$outside -min 0           $status_outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Wired straight to the top's scan pins, which keep a tenth of the period
+# outside the die in this mode, plus the far wire to the partition. With
+# scan_enable low only the last flip-flop of each chain reaches a port.
+set scan_outside [expr {$period / 10 + $far * $wire_rate}]
+set_input_delay  {*}$outside -max $scan_outside [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0             [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_outside [get_ports scan_out*]
+set_output_delay {*}$outside -min 0             [get_ports scan_out*]

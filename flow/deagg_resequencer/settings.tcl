@@ -1,0 +1,60 @@
+# ============================================================================
+# settings.tcl : deagg_resequencer layout settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# A full-height strip on the die's west edge
+source $::env(FLOW_DIR)/scripts/outline.tcl
+set die_area     [list 0 0 $strip_width $strip_height]
+set core_area    [list 1.08 1.35 [expr {$strip_width - 1.08}] [expr {$strip_height - 1.35}]]
+set macro_halo   2.0
+
+# The spine band in block coordinates, where the outputs leave
+set spine_bottom $slice_height
+set spine_top    [expr {$slice_height + $spine_height}]
+
+# Utilization target of the plan, with the tolerance of the floorplan check
+set target_utilization 64
+set utilization_tolerance 4
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layers   {M4 M6}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set grid_script  $::env(FLOW_DIR)/scripts/pdn_partition.tcl
+set strap_pitch  10.8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Ports that reach a partition pin without a buffer of this level
+set unbuffered_ports {}
+
+set place_density 0.70
+set scan_chains   12
+set chain_limit   1500
+set scan_band     5.4
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set min_routing_layer M2
+set max_routing_layer M6
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Pixels across; cells narrower than a pixel are not drawn.
+set image_width 400

@@ -1,0 +1,62 @@
+# ============================================================================
+# settings.tcl : deagg_slice layout settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The slice is drawn as the north row sees it, with every signal pin on the
+# south edge that faces the spine. Slices 2 and 3 are the same block
+# mirrored about the x axis.
+source $::env(FLOW_DIR)/scripts/outline.tcl
+set die_area     [list 0 0 $slice_width $slice_height]
+set core_area    [list 1.08 1.35 [expr {$slice_width - 1.08}] [expr {$slice_height - 1.35}]]
+set macro_halo   2.0
+
+# Bank macros stand in facing pairs across a logic channel.
+set bank_channel 17.28
+
+# Utilization target of the plan, with the tolerance of the floorplan check
+set target_utilization 62
+set utilization_tolerance 4
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_edge     bottom
+set pin_layers   {M3 M5}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set grid_script  $::env(FLOW_DIR)/scripts/pdn_partition.tcl
+set strap_pitch  10.8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Ports that reach a partition pin without a buffer of this level
+set unbuffered_ports {}
+
+set place_density 0.68
+set scan_chains   12
+set chain_limit   1500
+set scan_band     5.4
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set min_routing_layer M2
+set max_routing_layer M6
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Pixels across; cells narrower than a pixel are not drawn.
+set image_width 1000

@@ -1,0 +1,54 @@
+# ============================================================================
+# pins.tcl : deagg_top pin placement
+# ============================================================================
+
+# Completions on the west edge, in line with the re-sequencer's pins, and
+# the egress streams on the east edge beside the output stations. The clock,
+# reset and APB pins enter the south edge in the channel between the slice
+# columns, and the scan pins in the channel west of slice 2.
+
+proc ports_matching {patterns} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend found [$bterm getName]
+                break
+            }
+        }
+    }
+    return $found
+}
+
+set strip_right    [expr {$strip_x + $strip_width}]
+set west_right     [expr {$west_column_x + $slice_width}]
+set east_right     [expr {$east_column_x + $slice_width}]
+
+# Each completion pin faces its re-sequencer pin, on the same layer and
+# track, so the 648 wires cross the gap at the strip's west edge straight.
+set block [ord::get_db_block]
+set strip [$block findInst u_resequencer]
+foreach name [ports_matching completion*] {
+    set net [[$block findBTerm $name] getNet]
+    set target ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $strip} { set target $iterm }
+    }
+    if {$target eq ""} {
+        error "$name does not reach the re-sequencer"
+    }
+    set shape [lindex [[lindex [[$target getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [[$shape getTechLayer] getName]
+    set box [$target getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
+}
+
+set_io_pin_constraint -region right:* -pin_names [ports_matching egress*]
+set_io_pin_constraint -region bottom:[expr {$west_right + 0.5}]-[expr {$east_column_x - 0.5}] \
+    -pin_names [ports_matching {core_clk core_reset_n apb_* test_mode interrupt}]
+set_io_pin_constraint -region bottom:[expr {$strip_right + 0.5}]-[expr {$west_column_x - 0.5}] \
+    -pin_names [ports_matching {scan_*}]
+
+place_pins -hor_layers $side_layers -ver_layers $bottom_layers -corner_avoidance 1 \
+    -exclude top:* -exclude left:*

@@ -1,0 +1,32 @@
+# ============================================================================
+# abstract.tcl : partition LEF and Liberty view of one corner
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+read_db $results/3_4_place.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The view's arcs must not hold the port driver that the functional
+# constraints name, or every arc gains its delay, so the constraints are
+# read here without their set_driving_cell lines.
+set source [open $::env(SDC_FILE)]
+set text [read $source]
+close $source
+file mkdir $results/abstract
+set view_sdc $results/abstract/${level}_${corner}_view.sdc
+set copy [open $view_sdc w]
+foreach line [split $text \n] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+        puts $copy $line
+    }
+}
+close $copy
+read_sdc $view_sdc
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner $results/abstract/${level}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $results/abstract/$level.lef
+}

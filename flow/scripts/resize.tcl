@@ -1,0 +1,40 @@
+# ============================================================================
+# resize.tcl : electrical and setup repair after placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+load_database 3_2_scan_stitch.odb
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock  $min_routing_layer-$max_routing_layer
+
+estimate_parasitics -placement
+
+# A buffer at every port: the partitions' pins then drive the top's wires
+# with a known cell, and the top's pins meet the sign-off rule of a buffer at
+# each port. Ports that run straight to a partition pin are left as they
+# are, because the partition buffers them behind its pin.
+set straight_nets {}
+foreach pattern $unbuffered_ports {
+    foreach port [get_ports $pattern] {
+        lappend straight_nets [get_nets -of_objects $port]
+    }
+}
+if {[llength $straight_nets]} {
+    set_dont_touch $straight_nets
+}
+buffer_ports -inputs -outputs
+
+# The scan enable reaches every flip-flop and is held constant by case
+# analysis in the functional constraints, which would leave it unbuffered.
+repair_design -case_ports
+
+repair_timing -setup -setup_margin 0
+
+if {[llength $straight_nets]} {
+    unset_dont_touch $straight_nets
+}
+
+report_worst_slack -max
+report_tns
+write_db $results/3_3_resize.odb

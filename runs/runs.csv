@@ -1,0 +1,7 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+slice_place_01,2026-12-24,deagg_slice,place,20.6,0.0,-9.2,0,,55251,8854.8,first full-size placement; budgets at 0.25 ps/um of wire
+top_place_01,2026-12-24,deagg_top,place,-134.9,-5230.1,-7.1,,,42929,6681.8,slice views; placeholder re-sequencer view; scan ports at half the period
+slice_place_02,2026-12-24,deagg_slice,place,-47.8,-124.6,10.9,0,,57229,8988.5,budgets at 0.8 ps/um and a buffer at every port; chain ends miss
+slice_place_03,2026-12-24,deagg_slice,place,-27.2,-27.2,20.3,0,,56849,8958.6,func scan budgets derived from the top's
+top_place_02,2026-12-24,deagg_top,place,8.2,0.0,21.6,1401,,43027,6653.0,scan ports at a tenth of the period; completion pins placed freely
+top_place_03,2026-12-24,deagg_top,place,24.5,0.0,-7.1,0,,42477,6616.7,completion pins in line with the re-sequencer's
