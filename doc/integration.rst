@@ -42,11 +42,11 @@ synchronizers takes a synchronous reset.
 ============== ==================================== =========================================================
 Reset          Minimum low time                     First access after release
 ============== ==================================== =========================================================
-core_reset_n   16 core_clk cycles (13.6 ns)         completion beats are taken once ``completion*_ready`` is
-                                                    high, within 32 core_clk cycles; APB accesses are certain
-                                                    to complete normally from 5 apb_clk cycles on
-apb_reset_n    4 apb_clk cycles (20 ns)             an APB access may start in the first apb_clk cycle and
-                                                    is held with ``apb_pready`` low until the slave is ready
+core_reset_n   16 core_clk cycles (13.6 ns)         Completion beats are taken once ``completion*_ready`` is
+                                                    high, within 32 core_clk cycles. APB accesses complete
+                                                    normally from 5 apb_clk cycles on.
+apb_reset_n    4 apb_clk cycles (20 ns)             An APB access may start in the first apb_clk cycle. It is
+                                                    held with ``apb_pready`` low for up to 5 cycles.
 ============== ==================================== =========================================================
 
 The two resets are independent. They may be asserted and released in any
@@ -64,9 +64,9 @@ port.
 The block has full scan with ``SCAN_CHAINS`` chains, a constant of the
 package ``deagg_pkg`` that is 68 for the planned size (12 chains in each
 slice, 12 in the re-sequencer and 8 in the top). Every chain holds at most
-1,500 flip-flops of one clock domain, and one of the top's chains holds the
-``apb_clk`` flip-flops. The stitched netlist of the hand-off gives the order
-of every chain and names the ``apb_clk`` chain.
+1,500 flip-flops of one clock domain, and the ``apb_clk`` flip-flops take one
+of the top's chains of their own. The chains are stitched by location in the
+layout, and the final netlist of the hand-off gives their order.
 
 The test controls are set as listed below.
 
@@ -138,8 +138,8 @@ View               Content
 GDS                the merged layout of ``deagg_top`` with both partitions and all macros
 LEF                the abstract of ``deagg_top`` (outline, pins, obstructions), and those of the
                    partitions
-Liberty            timing models of ``deagg_top`` and of the partitions at the slow and fast
-                   corners, functional mode
+Liberty            timing models of ``deagg_top`` and of the partitions at the slow, typical
+                   and fast corners, functional mode
 Netlist            the final Verilog netlist of every level, with the scan chains stitched
 SPEF               the parasitics of every level at each corner
 SDC                the constraints of ``deagg_top`` for ``func`` and ``shift``, and the partition

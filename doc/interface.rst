@@ -92,8 +92,8 @@ the beats that are present while ready is high. Ready falls during a core
 reset and when a beat waits in the port's decision stage long enough to fill
 the two-entry skid buffer. A beat waits there for a slot (section 3.4), for a
 bank that another port is writing (the specification, section 2.1), for a
-slide or synchronization (section 3.1), and for a cycle when the release
-loop cannot take its codeword in that cycle. Out-of-window and duplicate
+slide or synchronization (section 3.1), and for a cycle at a time while
+the release loop cannot take its codeword. Out-of-window and duplicate
 codewords never wait.
 
 2.2 Tag
@@ -244,7 +244,7 @@ outcomes:
 * If the slot of a released codeword has not yet come back from its lane, or
   a codeword of the same user completes in that cycle, the port holds the
   beat with ready low until there is room. The codeword takes effect only
-  when it is taken.
+  when the wait ends.
 * Otherwise the codeword is accepted and discarded and counted as
   ``NO_SLOT``, and its position is marked lost, so release goes on.
 
@@ -346,7 +346,9 @@ sent with its FCS bytes, and delimiters and padding are not sent.
 4.5 End of the PSDU
 -------------------
 
-Bits after the last whole subframe of a PSDU are discarded. An MPDU cut by
+A PSDU also ends when the next codeword that its lane takes for the user
+has ``psdu_first``, at the last bit received before it. Bits after the last
+whole subframe of a PSDU are discarded. An MPDU cut by
 the PSDU end is sent as far as it goes, with the error flag. An MPDU counts as
 started once its first byte has been parsed, and an MPDU cut before that
 sends nothing.

@@ -250,17 +250,17 @@ neither overtake nor interleave each other.
 
 A lane keeps two user contexts in registers, the live one and a shadow, so
 switching between two users costs no memory access. The carry memory of a
-slice holds two 256-bit entries for each context, at address
-2 x ``context_id`` + half. When a lane takes an entry of a third user, it
-writes the shadow to the carry memory and reads the new user's entries into
-the shadow (a reload), while it still parses the previous entry and waits for
-the new entry's reads. A reload reads only a context that the lane saved while a
+slice holds two 256-bit entries for each context, at address 2 x
+``context_id`` + half. When a lane takes an entry of a third user, it writes
+the shadow to the carry memory and reads the new user's entries into the
+shadow (a reload), while it still parses the previous entry and waits for the
+new entry's reads. A reload reads only a context that the lane saved while a
 PSDU of it was open and has not read back since. Any other context starts
 empty, so neither a stale entry nor the memory contents after a reset are
-used. The state covers up to 31 pending egress bytes, the running
-FCS, the descrambler state, the remaining MPDU length, residual bits, the
-delimiter state and flags, within 512 bits. The two lanes of a slice share
-the single-port carry macro in round robin.
+used. The state covers up to 31 pending egress bytes, the running FCS, the
+descrambler state, the remaining MPDU length, residual bits, the delimiter
+state and flags, within 512 bits. The two lanes of a slice share the
+single-port carry macro in round robin.
 
 2.6 Bank read
 -------------
@@ -300,8 +300,8 @@ station register (W1) uses in the same cycle. A lane gets at most one grant
 per cycle, since only its queue head competes. Round robin decides, first
 among the lanes that want one macro and then among the macros of a bank, and
 the next search starts above the last winner, which bounds the wait of every
-request. The grants of
-bank *s* go to slice *s* on ``grant_*``, with the global lane number (3 bits).
+request. The grants of bank *s* go to slice *s* on ``grant_*``, with the
+global lane number (3 bits).
 
 The requests of a lane are granted in order, and everything after the grant
 has a fixed latency. Returns therefore come back to each lane in request
@@ -333,8 +333,9 @@ part of the interface description, since the egress stream shows them.
 
 Each lane reports four events (``EVENT_MPDU``, ``EVENT_FCS_ERROR``,
 ``EVENT_DELIMITER`` and ``EVENT_PSDU_CUT``). The slice merges the events of
-its two lanes onto ``slice_event`` without losing any, and delays a
-coincident event by a cycle where needed.
+its two lanes onto ``slice_event``, one of each kind per cycle, and keeps a
+count of up to 255 coincident events of each kind that are still to be
+sent.
 
 2.8 Egress
 ----------
@@ -447,7 +448,8 @@ Ports                              During the core reset                     Aft
 APB access to a core register      ``apb_pslverr`` = 1, ``apb_prdata`` = 0,  normal from 5 apb_clk cycles on (see below)
                                    no effect
 APB access to ``ID``               normal                                    normal
-``interrupt``                      falls within 4 apb_clk cycles             follows ``IRQ_STATUS`` and ``IRQ_ENABLE``
+``interrupt``                      low within 4 apb_clk cycles of            follows ``IRQ_STATUS`` and ``IRQ_ENABLE``
+                                   ``core_reset_n`` falling
 ================================== ========================================= ===================================================
 
 ``core_reset_n`` must be low for at least 16 ``core_clk`` cycles, with
@@ -889,18 +891,19 @@ loading one macro.
 --------------------
 
 A lane needs no carry access while its entries alternate between two users,
-because the live context and the shadow are both in registers. A lane takes
-an entry that needs a reload only after its previous switch has finished,
-that is after the previous new user's first word has passed the lane's
-stages. With *T* cycles from taking such an entry to the end of its switch,
-a lane whose every entry needs a reload handles codewords of *B* beats at
-*B* / max(*B*, *T*) words per cycle, and the sustained ingress rate is the
-smaller of 4 and eight times that. A reload also takes four accesses of the
-carry macro that the two lanes of a slice share, which allows one reload in
-eight cycles per lane and does not limit further. *T* is set by the lane's
-design: the 8-cycle read, the word buffer and the stages up to the
-realigner. The figures below assume *T* = 15, an estimate that the workload
-run replaces, and show *T* = 11 for comparison.
+because the live context and the shadow are both in registers. A reload starts
+only after the lane's earlier switches have finished, that is after the
+previous new user's first word has passed the lane's stages. The entry that
+needs the reload is taken at once, so its reads overlap that wait, but no
+further switching entry is taken while a reload waits to start. With *T*
+cycles between successive reloads when every entry needs one, a lane handles
+codewords of *B* beats at *B* / max(*B*, *T*) words per cycle, and the
+sustained ingress rate is the smaller of 4 and eight times that. A reload also
+takes four accesses of the carry macro that the two lanes of a slice share,
+which allows one reload in eight cycles per lane and does not limit further.
+*T* is set by the lane's design, mainly by the 8-cycle read, the word buffer
+and the stages up to the realigner. The figures below assume *T* = 15, an
+estimate that the workload run replaces, and show *T* = 11 for comparison.
 
 ====================== ======== =========================== ==========================
 Codeword               Beats    Ingress, *T* = 15           Ingress, *T* = 11
@@ -910,10 +913,10 @@ Codeword               Beats    Ingress, *T* = 15           Ingress, *T* = 11
 ====================== ======== =========================== ==========================
 
 These are the rates when three or more users take turns on every lane, one
-codeword each. Thirteen-beat codewords keep the full ingress rate for *T* up to 26,
-and five-beat codewords for *T* up to 10. With 16 users over eight lanes the binding puts two users
-on each lane, which needs no reload, and a run of one user's codewords needs
-no switch at all.
+codeword each. Thirteen-beat codewords keep the full ingress rate for *T* up
+to 26, and five-beat codewords for *T* up to 10. With 16 users over eight
+lanes the binding puts two users on each lane, which needs no reload, and a
+run of one user's codewords needs no switch at all.
 
 
 10 Sign-off names
