@@ -110,23 +110,21 @@ module deagg_resequencer
   // Releases against credits
   // ---------------------------------------------------------------------------
 
-  int release_credits [NUM_LANES];
-
   always @(posedge core_clk) begin
     for (int l = 0; l < NUM_LANES; l++) begin
       release_valid[l] <= 1'b0;
       if (reset) begin
-        release_credits[l] = LANE_QUEUE_DEPTH;
+        top_unit_pkg::release_credits[l] = LANE_QUEUE_DEPTH;
       end else begin
         if (release_credit[l]) begin
-          release_credits[l]++;
-          if (release_credits[l] > LANE_QUEUE_DEPTH) begin
+          top_unit_pkg::release_credits[l]++;
+          if (top_unit_pkg::release_credits[l] > LANE_QUEUE_DEPTH) begin
             top_unit_pkg::fail($sformatf("lane %0d: release credit overflow", l));
           end
         end
-        if (release_credits[l] > 0 && $urandom_range(99) < top_unit_pkg::release_percent) begin
+        if (top_unit_pkg::release_credits[l] > 0 && $urandom_range(99) < top_unit_pkg::release_percent) begin
           automatic logic [RELEASE_W-1:0] entry = RELEASE_W'($urandom);
-          release_credits[l]--;
+          top_unit_pkg::release_credits[l]--;
           release_valid[l]                          <= 1'b1;
           release_entry[l*RELEASE_W +: RELEASE_W]   <= entry;
           top_unit_pkg::release_expected[l].push_back(entry);
@@ -185,7 +183,8 @@ module deagg_resequencer
     if (!reset) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         if ($urandom_range(99) < top_unit_pkg::discard_percent) begin
-          automatic int reason = $urandom_range(3);
+          automatic int reason = (top_unit_pkg::discard_reason_fixed >= 0)
+                               ? top_unit_pkg::discard_reason_fixed : $urandom_range(3);
           discard_valid[p]                         <= 1'b1;
           discard_reason[p*REASON_W +: REASON_W]   <= REASON_W'(reason);
           top_unit_pkg::discard_count[reason]++;

@@ -280,8 +280,12 @@ module deagg_slice
           end
           top_unit_pkg::returns_seen[lane]++;
           top_unit_pkg::latency_last[lane] = int'(latency);
-          if (latency < top_unit_pkg::latency_min[lane]) top_unit_pkg::latency_min[lane] = int'(latency);
-          if (latency > top_unit_pkg::latency_max[lane]) top_unit_pkg::latency_max[lane] = int'(latency);
+          if (latency < top_unit_pkg::latency_min[lane]) begin
+            top_unit_pkg::latency_min[lane] = int'(latency);
+          end
+          if (latency > top_unit_pkg::latency_max[lane]) begin
+            top_unit_pkg::latency_max[lane] = int'(latency);
+          end
         end
       end
     end

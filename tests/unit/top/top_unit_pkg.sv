@@ -22,6 +22,7 @@ package top_unit_pkg;
   int unsigned egress_percent    = 0;
   int unsigned event_percent     = 0;
   int unsigned discard_percent   = 0;
+  int          discard_reason_fixed = -1;  // fixed reason, or -1 for random
   bit          completion_ready_enable = 1;
   logic [FREE_COUNT_W-1:0] free_count_value = 9'd200;
 
@@ -62,6 +63,7 @@ package top_unit_pkg;
   longint               free_issue       [NUM_LANES][$];
   int                   release_credit_pending [NUM_LANES];
   int                   releases_checked = 0;
+  int                   release_credits  [NUM_LANES];
   int                   frees_checked    = 0;
 
   // egress, per port: words that must show, and users of PSDU ends

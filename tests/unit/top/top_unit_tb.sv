@@ -12,8 +12,8 @@ module top_unit_tb;
 
   // Reset lengths under test, in cycles of their own clock (the minimum
   // lengths by default)
-  int CORE_RESET_CYCLES = 16;
-  int APB_RESET_CYCLES  = 4;
+  int core_reset_cycles = 16;
+  int apb_reset_cycles  = 4;
 
   logic                     core_clk = 1'b0;
   logic                     apb_clk  = 1'b0;
@@ -55,8 +55,8 @@ module top_unit_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("core_reset_cycles=%d", CORE_RESET_CYCLES));
-    void'($value$plusargs("apb_reset_cycles=%d", APB_RESET_CYCLES));
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    void'($value$plusargs("apb_reset_cycles=%d", apb_reset_cycles));
     void'($urandom(seed));
     #(($urandom % APB_PERIOD) + 1);
     forever #(APB_PERIOD / 2) apb_clk = ~apb_clk;
@@ -244,7 +244,9 @@ module top_unit_tb;
     egress_percent   = 0;
     event_percent    = 0;
     discard_percent  = 0;
-    for (int l = 0; l < NUM_LANES; l++) lane_enable[l] = 0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_enable[l] = 0;
+    end
   endtask
 
   task automatic clear_expectations();
@@ -269,26 +271,49 @@ module top_unit_tb;
       egress_recorded[s] = 0;
       egress_accepted[s] = 0;
       dones_seen[s]      = 0;
-      for (int e = 0; e < EVENT_W; e++) slice_event_count[s][e] = 0;
+      for (int e = 0; e < EVENT_W; e++) begin
+        slice_event_count[s][e] = 0;
+      end
     end
-    for (int r = 0; r < 4; r++) discard_count[r] = 0;
-    for (int e = 0; e < EVENT_W; e++) any_event[e] = 0;
+    for (int r = 0; r < 4; r++) begin
+      discard_count[r] = 0;
+    end
+    for (int e = 0; e < EVENT_W; e++) begin
+      any_event[e] = 0;
+    end
     any_discard = 0;
   endtask
 
   task automatic check_drained(input string phase);
     for (int l = 0; l < NUM_LANES; l++) begin
-      if (lane_expected[l].size() != 0) fail($sformatf("%s: lane %0d lost %0d returns", phase, l, lane_expected[l].size()));
-      if (credits[l] != STATION_QUEUE_DEPTH) fail($sformatf("%s: lane %0d holds %0d credits", phase, l, credits[l]));
-      if (release_expected[l].size() != 0) fail($sformatf("%s: lane %0d lost releases", phase, l));
-      if (free_expected[l].size() != 0) fail($sformatf("%s: lane %0d lost frees", phase, l));
+      if (lane_expected[l].size() != 0) begin
+        fail($sformatf("%s: lane %0d lost %0d returns", phase, l, lane_expected[l].size()));
+      end
+      if (credits[l] != STATION_QUEUE_DEPTH) begin
+        fail($sformatf("%s: lane %0d holds %0d credits", phase, l, credits[l]));
+      end
+      if (release_expected[l].size() != 0) begin
+        fail($sformatf("%s: lane %0d lost releases", phase, l));
+      end
+      if (free_expected[l].size() != 0) begin
+        fail($sformatf("%s: lane %0d lost frees", phase, l));
+      end
+      if (release_credits[l] != LANE_QUEUE_DEPTH || release_credit_pending[l] != 0) begin
+        fail($sformatf("%s: lane %0d holds %0d release credits", phase, l, release_credits[l]));
+      end
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (write_expected[b].size() != 0) fail($sformatf("%s: bank %0d lost writes", phase, b));
+      if (write_expected[b].size() != 0) begin
+        fail($sformatf("%s: bank %0d lost writes", phase, b));
+      end
     end
     for (int s = 0; s < NUM_SLICES; s++) begin
-      if (egress_expected[s].size() != 0) fail($sformatf("%s: port %0d lost %0d words", phase, s, egress_expected[s].size()));
-      if (done_expected[s].size() != 0) fail($sformatf("%s: port %0d lost %0d done reports", phase, s, done_expected[s].size()));
+      if (egress_expected[s].size() != 0) begin
+        fail($sformatf("%s: port %0d lost %0d words", phase, s, egress_expected[s].size()));
+      end
+      if (done_expected[s].size() != 0) begin
+        fail($sformatf("%s: port %0d lost %0d done reports", phase, s, done_expected[s].size()));
+      end
     end
   endtask
 
@@ -389,7 +414,9 @@ module top_unit_tb;
     tready_waits    = hot_bank == 3;
     event_percent   = 3;
     discard_percent = 20;
-    for (int l = 0; l < NUM_LANES; l++) lane_enable[l] = 1;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_enable[l] = 1;
+    end
     core_cycles(cycles);
     stop_traffic();
     tready_percent = 100;
@@ -397,7 +424,9 @@ module top_unit_tb;
     tready_waits = 0;
     worst = 0;
     for (int l = 0; l < NUM_LANES; l++) begin
-      if (latency_max[l] > worst) worst = latency_max[l];
+      if (latency_max[l] > worst) begin
+        worst = latency_max[l];
+      end
       if (returns_seen[l] != requests_issued[l]) begin
         fail($sformatf("lane %0d: %0d requests, %0d returns", l, requests_issued[l], returns_seen[l]));
       end
@@ -413,12 +442,16 @@ module top_unit_tb;
     egress_percent = 100;
     tready_percent = 100;
     core_cycles(50);
-    for (int s = 0; s < NUM_SLICES; s++) sent_before[s] = egress_sent[s];
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      sent_before[s] = egress_sent[s];
+    end
     core_cycles(1000);
     for (int s = 0; s < NUM_SLICES; s++) begin
       automatic int sent = egress_sent[s] - sent_before[s];
       $display("FIGURE egress%0d_words_per_1000_cycles %0d", s, sent);
-      if (sent < 995) fail($sformatf("port %0d: %0d words in 1000 cycles", s, sent));
+      if (sent < 995) begin
+        fail($sformatf("port %0d: %0d words in 1000 cycles", s, sent));
+      end
     end
     stop_traffic();
     core_cycles(50);
@@ -433,7 +466,9 @@ module top_unit_tb;
     test_mode = 1'b1;
     resequencer_reset_cycles = 0;
     core_cycles(20);
-    if (resequencer_reset_cycles > 1) fail($sformatf("partition reset stays %0d cycles in test mode", resequencer_reset_cycles));
+    if (resequencer_reset_cycles > 1) begin
+      fail($sformatf("partition reset stays %0d cycles in test mode", resequencer_reset_cycles));
+    end
     core_reset_n = 1'b1;
     core_cycles(5);
     test_mode = 1'b0;
@@ -454,16 +489,22 @@ module top_unit_tb;
       request_bank    = b;
       request_macro   = macro;
       request_percent = 100;
-      for (int l = 0; l < NUM_LANES; l++) lane_enable[l] = 1;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        lane_enable[l] = 1;
+      end
       core_cycles(cycles);
       stop_traffic();
       core_cycles(100);
       worst = 0;
       for (int l = 0; l < NUM_LANES; l++) begin
-        if (head_wait_max[l] > worst) worst = head_wait_max[l];
+        if (head_wait_max[l] > worst) begin
+          worst = head_wait_max[l];
+        end
       end
       $display("FIGURE head_wait_bank%0d_macro%0d_worst %0d", b, macro, worst);
-      if (worst > bound) fail($sformatf("bank %0d: a request waited %0d cycles at the head", b, worst));
+      if (worst > bound) begin
+        fail($sformatf("bank %0d: a request waited %0d cycles at the head", b, worst));
+      end
       check_drained("head wait");
     end
     request_bank  = -1;
@@ -512,13 +553,17 @@ module top_unit_tb;
     end
     apb_write_check(12'h00C, 32'h0000_0000, 0);
     core_cycles(40);
-    if (interrupt !== 1'b0) fail("interrupt stays high with enable 0");
+    if (interrupt !== 1'b0) begin
+      fail("interrupt stays high with enable 0");
+    end
     apb_write_check(12'h008, 32'h0000_0005, 0);
     apb_read_check(12'h008, {28'd0, any_event[EVENT_PSDU_CUT], 1'b0, any_event[EVENT_FCS_ERROR], 1'b0}, 0);
     apb_write_check(12'h008, 32'h0000_000F, 0);
     apb_read_check(12'h008, 32'h0, 0);
     any_discard = 0;
-    for (int e = 0; e < EVENT_W; e++) any_event[e] = 0;
+    for (int e = 0; e < EVENT_W; e++) begin
+      any_event[e] = 0;
+    end
 
     // every counter clears on a write
     for (int r = 0; r < 4; r++) begin
@@ -540,14 +585,20 @@ module top_unit_tb;
     @(negedge core_clk);
     event_percent = 0;
     core_cycles(40);
-    if (interrupt !== 1'b1) fail("no interrupt on an FCS error");
+    if (interrupt !== 1'b1) begin
+      fail("no interrupt on an FCS error");
+    end
     check_registers();
     apb_write_check(12'h008, 32'h0000_0002, 0);
     core_cycles(40);
-    if (interrupt !== 1'b0) fail("interrupt stays high after its status bit was cleared");
+    if (interrupt !== 1'b0) begin
+      fail("interrupt stays high after its status bit was cleared");
+    end
     apb_write_check(12'h00C, 32'h0000_0000, 0);
     apb_write_check(12'h008, 32'h0000_000F, 0);
-    for (int e = 0; e < EVENT_W; e++) any_event[e] = 0;
+    for (int e = 0; e < EVENT_W; e++) begin
+      any_event[e] = 0;
+    end
   endtask
 
   task automatic core_reset_pulse(input int cycles);
@@ -556,6 +607,31 @@ module top_unit_tb;
     #(CORE_PERIOD / 3) core_reset_n = 1'b0;
     core_cycles(cycles);
     #(CORE_PERIOD / 5) core_reset_n = 1'b1;
+  endtask
+
+  // Reads of a counter that counts four events a cycle, so that some reads
+  // meet a carry on its way between the fields of the counter.
+  task automatic test_counter_under_load(input int reads);
+    logic [31:0] value;
+    bit          error;
+    bit          completed;
+    int          count_at_start;
+    $display("-- counter reads while it counts");
+    apb_write_check(12'h010, 32'h0, 0);
+    discard_count[0]     = 0;
+    discard_reason_fixed = 0;
+    discard_percent      = 100;
+    core_cycles(10);
+    for (int i = 0; i < reads; i++) begin
+      count_at_start = discard_count[0];
+      apb_access(0, 12'h010, '0, value, error, completed);
+      if (error || int'(value) < count_at_start - 32 || int'(value) > discard_count[0]) begin
+        fail($sformatf("counter read %0d between counts %0d and %0d", value, count_at_start, discard_count[0]));
+      end
+    end
+    discard_percent      = 0;
+    discard_reason_fixed = -1;
+    core_cycles(20);
   endtask
 
   task automatic test_core_reset();
@@ -572,7 +648,9 @@ module top_unit_tb;
     event_percent   = 5;
     discard_percent = 20;
     completion_valid = 4'b1111;
-    for (int l = 0; l < NUM_LANES; l++) lane_enable[l] = 1;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_enable[l] = 1;
+    end
     core_cycles(100);
     check_enable = 0;
     @(negedge core_clk);
@@ -584,24 +662,40 @@ module top_unit_tb;
       valid_low = -1;
       for (int i = 1; i <= 6; i++) begin
         @(negedge core_clk);
-        if (ready_low < 0 && completion_ready == 4'b0000) ready_low = i;
-        if (valid_low < 0 && tvalid == 4'b0000) valid_low = i;
+        if (ready_low < 0 && completion_ready == 4'b0000) begin
+          ready_low = i;
+        end
+        if (valid_low < 0 && tvalid == 4'b0000) begin
+          valid_low = i;
+        end
       end
       $display("FIGURE reset_assertion_to_ready_low_edges %0d", ready_low);
       $display("FIGURE reset_assertion_to_tvalid_low_edges %0d", valid_low);
-      if (ready_low != 5) fail($sformatf("completion ready fell %0d edges after the reset", ready_low));
-      if (valid_low < 0 || valid_low > 5) fail($sformatf("egress tvalid fell %0d edges after the reset", valid_low));
+      if (ready_low != 5) begin
+        fail($sformatf("completion ready fell %0d edges after the reset", ready_low));
+      end
+      if (valid_low < 0 || valid_low > 5) begin
+        fail($sformatf("egress tvalid fell %0d edges after the reset", valid_low));
+      end
     end
-    for (int i = 0; i < CORE_RESET_CYCLES - 6; i++) begin
-      if (completion_ready !== 4'b0000) fail("completion ready high in core reset");
-      if (tvalid !== 4'b0000) fail("egress tvalid high in core reset");
+    for (int i = 0; i < core_reset_cycles - 6; i++) begin
+      if (completion_ready !== 4'b0000) begin
+        fail("completion ready high in core reset");
+      end
+      if (tvalid !== 4'b0000) begin
+        fail("egress tvalid high in core reset");
+      end
       @(negedge core_clk);
     end
     stop_traffic();
     #(CORE_PERIOD / 5) core_reset_n = 1'b1;
     for (int i = 0; i < 6; i++) begin
-      if (completion_ready !== 4'b0000) fail("completion ready high before the reset ended");
-      if (tvalid !== 4'b0000) fail("egress tvalid high before the reset ended");
+      if (completion_ready !== 4'b0000) begin
+        fail("completion ready high before the reset ended");
+      end
+      if (tvalid !== 4'b0000) begin
+        fail("egress tvalid high before the reset ended");
+      end
       @(negedge core_clk);
     end
     completion_valid = '0;
@@ -631,15 +725,23 @@ module top_unit_tb;
         apb_access(0, 12'h00C, '0, value, error, completed);
         begin
           core_cycles(offset);
-          core_reset_pulse(CORE_RESET_CYCLES);
+          core_reset_pulse(core_reset_cycles);
         end
       join
-      if (!completed) fail("access lost in core reset");
-      if (!error && value !== 32'h3) fail($sformatf("read 0x%08x around a core reset", value));
-      if (error) errors_seen++;
+      if (!completed) begin
+        fail("access lost in core reset");
+      end
+      if (!error && value !== 32'h3) begin
+        fail($sformatf("read 0x%08x around a core reset", value));
+      end
+      if (error) begin
+        errors_seen++;
+      end
       // the first access after the reset sees either an error or the reset value
       apb_access(0, 12'h00C, '0, value, error, completed);
-      if (!error && value !== 32'h0) fail($sformatf("IRQ_ENABLE 0x%08x after a core reset", value));
+      if (!error && value !== 32'h0) begin
+        fail($sformatf("IRQ_ENABLE 0x%08x after a core reset", value));
+      end
       core_cycles(40);
       apb_read_check(12'h00C, 32'h0, 0);
       check_enable = 1;
@@ -652,10 +754,12 @@ module top_unit_tb;
         apb_access(1, 12'h00C, 32'h0000_0005, value, error, completed);
         begin
           core_cycles(offset);
-          core_reset_pulse(CORE_RESET_CYCLES);
+          core_reset_pulse(core_reset_cycles);
         end
       join
-      if (!completed) fail("write lost in core reset");
+      if (!completed) begin
+        fail("write lost in core reset");
+      end
       core_cycles(40);
       apb_read_check(12'h00C, 32'h0, 0);
       check_enable = 1;
@@ -679,12 +783,14 @@ module top_unit_tb;
           apb_reset_n = 1'b0;
           psel = 1'b0;
           penable = 1'b0;
-          repeat (APB_RESET_CYCLES) @(negedge apb_clk);
+          repeat (apb_reset_cycles) @(negedge apb_clk);
           apb_reset_n = 1'b1;
           apb_abandon = 0;
         end
       join
-      if (interrupt !== 1'b0) fail("interrupt high after an APB reset");
+      if (interrupt !== 1'b0) begin
+        fail("interrupt high after an APB reset");
+      end
       // an access in the first cycle after the reset ends
       apb_access(0, 12'h00C, '0, value, error, completed);
       if (error || (value !== 32'h1 && value !== 32'h6)) begin
@@ -712,19 +818,21 @@ module top_unit_tb;
         penable = 1'b0;
         fork
           begin
-            repeat (APB_RESET_CYCLES) @(negedge apb_clk);
+            repeat (apb_reset_cycles) @(negedge apb_clk);
             apb_reset_n = 1'b1;
             apb_abandon = 0;
           end
           begin
-            core_cycles(CORE_RESET_CYCLES);
+            core_cycles(core_reset_cycles);
             core_reset_n = 1'b1;
           end
         join
       end
     join
     apb_access(0, 12'h00C, '0, value, error, completed);
-    if (!error && value !== 32'h0) fail($sformatf("IRQ_ENABLE 0x%08x after both resets", value));
+    if (!error && value !== 32'h0) begin
+      fail($sformatf("IRQ_ENABLE 0x%08x after both resets", value));
+    end
     core_cycles(40);
     apb_read_check(12'h00C, 32'h0, 0);
     check_enable = 1;
@@ -756,8 +864,12 @@ module top_unit_tb;
       test_contention(2000, 3, 100, 100);
     end
     if (test_name == "all" || test_name == "registers") begin
-      if (test_name == "registers") test_contention(1500, -1, 50, 50);
+      if (test_name == "registers") begin
+        test_contention(1500, -1, 50, 50);
+      end
       test_registers();
+      test_counter_under_load(300);
+      check_registers();
     end
     if (test_name == "all" || test_name == "resets") begin
       test_core_reset();
