@@ -19,6 +19,8 @@ const
 
   -- true: a pointer write goes to its copy at once, as without the hold buffer
   NO_HOLD_BUFFER : false;
+  -- true: every codeword has one beat, so it is allocated and completes in one cycle
+  ONE_BEAT       : true;
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -70,6 +72,7 @@ type
     user  : user_t;
     place : place_t;
     slot  : slot_t;
+    ahead : 0..READ_DEPTH;
   end;
 
   owner_rec : record
@@ -137,21 +140,32 @@ begin
   endexists;
 end;
 
--- A pointer whose position has been released is dead, so the model forgets it.
--- A later read of it then fails as a read before its write.
-function Live(c : port_t; u : user_t; p : place_t; s : slot_t) : boolean;
+function PendingReads(c : port_t; u : user_t; p : place_t) : 0..READ_DEPTH;
+var n : 0..READ_DEPTH;
 begin
-  return windows[u].place[p].state != EMPTY & windows[u].place[p].copy = c
-    & windows[u].place[p].slot = s;
+  n := 0;
+  for k := 0 to READ_DEPTH - 1 do
+    if k < read_count[c] then
+      if reads[c][k].user = u & reads[c][k].place = p then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
 end;
 
-procedure Commit(c : port_t; u : user_t; p : place_t; s : slot_t);
+-- A pointer that no position and no queued read still needs is dead, so the
+-- model forgets it. A later read of it then fails as a read before its write.
+procedure ForgetDead();
 begin
-  if Live(c, u, p, s) then
-    pointers[c][u][p] := s;
-  else
-    undefine pointers[c][u][p];
-  endif;
+  for c : port_t do
+    for u : user_t do
+      for p : place_t do
+        if !(windows[u].place[p].state != EMPTY & windows[u].place[p].copy = c)
+          & !ReadPending(c, u, p) then
+          undefine pointers[c][u][p];
+        endif;
+      endfor;
+    endfor;
+  endfor;
 end;
 
 procedure Append(u : user_t; s : slot_t);
@@ -203,6 +217,7 @@ function ActionSingle(a : action_t) : boolean; begin return (a - 2) % 2 = 1; end
 function Allowed(q : port_t; a : action_t; other : action_t; q_other : port_t) : boolean;
 begin
   if a = 0 then return true; endif;
+  if ONE_BEAT & (a = 1 | !ActionSingle(a)) then return false; endif;
   if a = 1 then return ports[q].busy; endif;
   if ports[q].busy then return false; endif;
   if windows[ActionUser(a)].place[ActionPlace(a)].state != EMPTY then return false; endif;
@@ -218,7 +233,7 @@ end;
 -- One clock cycle
 -- -----------------------------------------------------------------------------
 
-procedure Cycle(action : array [port_t] of action_t; lane : pick_t);
+procedure Cycle(action : array [port_t] of action_t; lane_ready : array [user_t] of boolean);
 var completing : array [port_t] of boolean;
     writes     : array [port_t] of hold_rec;
     freed      : array [slot_t] of boolean;
@@ -254,8 +269,16 @@ begin
     if read_count[c] > 0 then
       u := reads[c][0].user;
       p := reads[c][0].place;
-      assert !isundefined(pointers[c][u][p]) "pointer read before its write";
-      value := pointers[c][u][p];
+      if holds[c].valid & holds[c].user = u & holds[c].place = p & holds[c].ahead = 0 then
+        -- younger than the held write: forwarded from the hold buffer
+        value := holds[c].slot;
+      else
+        if holds[c].valid & holds[c].user = u & holds[c].place = p then
+          holds[c].ahead := holds[c].ahead - 1;
+        endif;
+        assert !isundefined(pointers[c][u][p]) "pointer read before its write";
+        value := pointers[c][u][p];
+      endif;
       found := false;
       for j := 0 to RELEASE_DEPTH - 1 do
         if !found & j < release_count then
@@ -276,14 +299,12 @@ begin
       endfor;
       undefine reads[c][READ_DEPTH - 1];
       read_count[c] := read_count[c] - 1;
-      if !Live(c, u, p, value) then undefine pointers[c][u][p]; endif;
     endif;
   endfor;
 
-  -- lane reads the head of its list
-  if lane < USERS then
-    u := lane;
-    if list_count[u] > 0 then
+  -- each lane reads the head of its list
+  for u : user_t do
+    if list_count[u] > 0 & lane_ready[u] then
       s := heads[u];
       assert !owners[s].free & owners[s].user = u & owners[s].index = lane_index[u]
         "lane list holds another codeword";
@@ -293,7 +314,7 @@ begin
       list_count[u] := list_count[u] - 1;
       freed[s] := true;
     endif;
-  endif;
+  endfor;
 
   -- first beats: slot allocation and pointer write
   for q : port_t do
@@ -359,15 +380,16 @@ begin
     endif;
   endfor;
 
-  -- held pointer writes go out once no queued read needs the old byte
+  -- held pointer writes go out once no older queued read needs the old byte
   for c : port_t do
     if holds[c].valid then
-      if !ReadPending(c, holds[c].user, holds[c].place) then
-        Commit(c, holds[c].user, holds[c].place, holds[c].slot);
+      if holds[c].ahead = 0 then
+        pointers[c][holds[c].user][holds[c].place] := holds[c].slot;
         holds[c].valid := false;
         undefine holds[c].user;
         undefine holds[c].place;
         undefine holds[c].slot;
+        undefine holds[c].ahead;
       endif;
     endif;
   endfor;
@@ -377,11 +399,13 @@ begin
       if !NO_HOLD_BUFFER & ReadPending(c, writes[c].user, writes[c].place) then
         assert !holds[c].valid "pointer hold buffer overflow";
         holds[c] := writes[c];
+        holds[c].ahead := PendingReads(c, writes[c].user, writes[c].place);
       else
-        Commit(c, writes[c].user, writes[c].place, writes[c].slot);
+        pointers[c][writes[c].user][writes[c].place] := writes[c].slot;
       endif;
     endif;
   endfor;
+  ForgetDead();
 
   -- slots freed by the lanes are free from the next cycle
   for t : slot_t do
@@ -429,16 +453,19 @@ end;
 -- Clock
 -- -----------------------------------------------------------------------------
 
-ruleset a0 : action_t; a1 : action_t; lane : pick_t do
+ruleset a0 : action_t; a1 : action_t; stall : boolean do
   rule "clock"
     Allowed(0, a0, a1, 1) & Allowed(1, a1, a0, 0)
     & FreeCount() >= (IsFirst(a0) ? 1 : 0) + (IsFirst(a1) ? 1 : 0)
   ==>
   var action : array [port_t] of action_t;
+      lane_ready : array [user_t] of boolean;
   begin
     action[0] := a0;
     action[1] := a1;
-    Cycle(action, lane);
+    -- the lanes read every cycle, or both stall (egress held)
+    for u : user_t do lane_ready[u] := !stall; endfor;
+    Cycle(action, lane_ready);
   endrule;
 endruleset;
 
