@@ -329,7 +329,6 @@ module deagg_parser_lane
   logic                   hold_swap;
   logic                   sum_valid;
   logic                   sum_taken;
-  logic                   sum_swap;
   logic [USER_W-1:0]      sum_user;
   logic [DATA_W-1:0]      sum_data;
   logic [4:0]             sum_low;
@@ -424,7 +423,6 @@ module deagg_parser_lane
     .out_swap_next       (sum_swap_next),
     .out_valid           (sum_valid),
     .out_taken           (sum_taken),
-    .out_swap            (sum_swap),
     .out_user            (sum_user),
     .out_data            (sum_data),
     .out_low             (sum_low),
@@ -446,7 +444,6 @@ module deagg_parser_lane
     .hold_swap          (hold_swap),
     .in_valid           (sum_valid),
     .in_taken           (sum_taken),
-    .in_swap            (sum_swap),
     .in_user            (sum_user),
     .in_data            (sum_data),
     .in_low             (sum_low),

@@ -55,6 +55,9 @@ module lane_context
   logic                  restored;
   logic                  clear_now;
   logic                  done_now;
+  logic                  done_late;
+  logic                  evicting;
+  logic                  loading;
 
   assign granted = carry_valid && carry_ready;
 
@@ -65,12 +68,14 @@ module lane_context
   // A context is read back only if this lane wrote it while its PSDU was open
   // and has not read it since, so neither a stale entry nor the memory after
   // reset is ever used. Otherwise the shadow starts from the closed state.
+  // Writes and reads alternate (write 0, read 0, write 1, read 1): each half
+  // of the shadow is written out before its read data can arrive.
   always_comb begin
     next_step = step;
     clear_now = 1'b0;
     done_now  = 1'b0;
-    evicted      = 1'b0;
-    restored     = 1'b0;
+    evicted   = 1'b0;
+    restored  = 1'b0;
     case (step)
       IDLE: begin
         if (reload_start && shadow_open) begin
@@ -84,24 +89,24 @@ module lane_context
       end
       WRITE0: begin
         if (granted) begin
-          next_step = WRITE1;
+          next_step = loading ? READ0 : WRITE1;
+        end
+      end
+      READ0: begin
+        if (granted) begin
+          next_step = evicting ? WRITE1 : READ1;
         end
       end
       WRITE1: begin
         if (granted) begin
           evicted = 1'b1;
-          if (saved_open[load_address]) begin
-            next_step = READ0;
+          if (loading) begin
+            next_step = READ1;
           end else begin
             next_step = IDLE;
             clear_now = 1'b1;
             done_now  = 1'b1;
           end
-        end
-      end
-      READ0: begin
-        if (granted) begin
-          next_step = READ1;
         end
       end
       READ1: begin
@@ -113,13 +118,19 @@ module lane_context
       WAIT: begin
         if (carry_read_valid && second_read) begin
           next_step = IDLE;
-          done_now  = 1'b1;
         end
       end
       default: begin
         next_step = IDLE;
       end
     endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reload_start && step == IDLE) begin
+      evicting <= shadow_open;
+      loading  <= saved_open[load_context];
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -131,12 +142,12 @@ module lane_context
       carry_write  <= 1'b0;
       upper_half   <= 1'b0;
       clear_shadow <= 1'b0;
-      reload_done  <= 1'b0;
+      done_late    <= 1'b0;
     end else begin
-      // The clear and the done mark follow a cycle late, off the path from
-      // the grant; the waiting word is held until the done mark anyway
+      // A clear and its done mark follow a cycle late, off the path from the
+      // grant. The waiting word is held until the done mark anyway.
       clear_shadow <= clear_now;
-      reload_done  <= done_now;
+      done_late    <= done_now;
       step         <= next_step;
       carry_valid <= next_step == WRITE0 || next_step == WRITE1 || next_step == READ0 || next_step == READ1;
       carry_write <= next_step == WRITE0 || next_step == WRITE1;
@@ -161,6 +172,7 @@ module lane_context
   end
 
   assign reload_busy = (step != IDLE);
+  assign reload_done = done_late || (step == WAIT && carry_read_valid && second_read);
 
   // ---------------------------------------------------------------------------
   // Memory port

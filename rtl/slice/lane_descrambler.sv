@@ -41,10 +41,10 @@ module lane_descrambler
   // Generator algebra
   // ---------------------------------------------------------------------------
 
-  // Each scrambler bit as a mask over the first K bits of a run: the K bits
-  // before a word for the word and the next state, or the first K received
-  // bits of a PSDU for the seed. HE: s[n] = s[n-7] ^ s[n-4]; EHT: s[n] =
-  // s[n-11] ^ s[n-9].
+  // Each scrambler bit is a mask over the first K bits of a run. Those are
+  // the K bits before a word for the word and the next state, or the first K
+  // received bits of a PSDU for the seed. The generators are
+  // s[n] = s[n-7] ^ s[n-4] (HE) and s[n] = s[n-11] ^ s[n-9] (EHT).
 
   localparam int SYMBOLS = DATA_W + 11;
 

@@ -38,7 +38,6 @@ module lane_fcs
   output logic                   out_swap_next,
   output logic                   out_valid,
   input  logic                   out_taken,
-  output logic                   out_swap,
   output logic [USER_W-1:0]      out_user,
   output logic [DATA_W-1:0]      out_data,
   output logic [4:0]             out_low,
@@ -58,7 +57,7 @@ module lane_fcs
   // ---------------------------------------------------------------------------
 
   // Bytes outside the segment are taken as zeros. Leading zeros are absorbed
-  // by starting from the initial value moved back over them; trailing zeros
+  // by starting from the initial value moved back over them. Trailing zeros
   // are absorbed where the result is compared, with the residue moved forward
   // over them. No partial CRC is needed at either end.
 
@@ -176,7 +175,6 @@ module lane_fcs
 
   always_ff @(posedge core_clk) begin
     if (take) begin
-      out_swap            <= in_swap;
       out_user            <= in_user;
       out_data            <= in_data;
       out_low             <= in_low;

@@ -13,7 +13,6 @@ module lane_realign
   output logic                        hold_swap,
   input  logic                        in_valid,
   output logic                        in_taken,
-  input  logic                        in_swap,
   input  logic [USER_W-1:0]           in_user,
   input  logic [DATA_W-1:0]           in_data,
   input  logic [4:0]                  in_low,
@@ -121,7 +120,7 @@ module lane_realign
   assign take      = in_valid && push_space && !flush_pending;
   assign flush_now = flush_pending && push_space;
   assign in_taken  = take;
-  assign swap_done = take && in_swap;
+  assign swap_done = swap_next;
 
   // The exchange is made as the segment that needs it enters, so that the
   // segment finds its bytes in the live registers. Such a segment is held

@@ -109,8 +109,8 @@ module lane_walker
     end
   end
 
-  // The second entry is loaded whenever it is free; its valid bit tells
-  // whether the word went there or straight to the head
+  // The second entry is loaded whenever it is free. Its valid bit tells
+  // whether the word went there or straight to the head.
   always_ff @(posedge core_clk) begin
     if (refill) begin
       word <= second_valid ? second : upstream;
@@ -125,7 +125,7 @@ module lane_walker
   // ---------------------------------------------------------------------------
 
   // A word that holds the end of one MPDU and the start of the next takes
-  // one cycle for each; quad is where the next cycle resumes.
+  // one cycle for each, and quad is where the next cycle resumes.
   walk_t         live;
   walk_t         shadow;
   walk_t         current;

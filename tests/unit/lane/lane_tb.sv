@@ -308,7 +308,7 @@ module lane_tb;
     end
   endfunction
 
-  // Scrambles SERVICE and bytes into the bit pool; returns the bit count
+  // Scrambles SERVICE and bytes into the bit pool and returns the bit count
   function automatic int scramble(input int offset, input int count, input bit eht, output int bit_offset);
     int          k;
     int          total;
@@ -771,7 +771,7 @@ module lane_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Carry memory, shared with a busy neighbour lane
+  // Carry memory, with a busy neighbour lane on the same port
   // ---------------------------------------------------------------------------
 
   logic [255:0] carry_memory [64];
