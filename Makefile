@@ -32,8 +32,9 @@ check:     $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/floorplan_check.txt)
 images:    $(foreach l,$(LEVELS),$(BUILD)/$(l)/images/place.png)
 
 # What CI runs: the layout of every level as far as it goes, its constraints
-# and taps, and the floorplan check.
-ci: place early check
+# and taps, and the floorplan check, two sessions side by side.
+ci:
+	$(MAKE) -j2 place early check
 
 # Per-level targets, such as deagg_slice-place
 $(foreach l,$(LEVELS),$(eval $(l)-synth: $(BUILD)/$(l)/1_synth.v))
@@ -143,8 +144,12 @@ $(BUILD)/%/3_3_resize.odb: $(BUILD)/%/resize.sha
 $(BUILD)/%/detail_place.sha: $(BUILD)/%/3_3_resize.odb FORCE
 	$(call stamp,flow/scripts/detail_place.tcl $(KIT_FILES))
 
-$(BUILD)/%/3_4_place.odb $(BUILD)/%/3_place.def: $(BUILD)/%/detail_place.sha
+$(BUILD)/%/3_4_place.odb: $(BUILD)/%/detail_place.sha
 	$(stage_env) $(call run_layout,flow/scripts/detail_place.tcl,$(BUILD)/$*/logs/3_4_detail_place.log)
+
+# The placed layout as DEF, for the sign-off's early run and the pictures
+$(BUILD)/%/3_place.def: $(BUILD)/%/3_4_place.odb flow/scripts/write_def.tcl
+	$(stage_env) $(call run_layout,flow/scripts/write_def.tcl,$(BUILD)/$*/logs/3_6_write_def.log)
 
 $(BUILD)/%/place_report.sha: $(BUILD)/%/3_4_place.odb FORCE
 	$(call stamp,flow/scripts/place_report.tcl $(KIT_FILES) constraints/$*_func.sdc)

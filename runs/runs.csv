@@ -5,3 +5,6 @@ slice_place_02,2026-12-24,deagg_slice,place,-47.8,-124.6,10.9,0,,57229,8988.5,bu
 slice_place_03,2026-12-24,deagg_slice,place,-27.2,-27.2,20.3,0,,56849,8958.6,func scan budgets derived from the top's
 top_place_02,2026-12-24,deagg_top,place,8.2,0.0,21.6,1401,,43027,6653.0,scan ports at a tenth of the period; completion pins placed freely
 top_place_03,2026-12-24,deagg_top,place,24.5,0.0,-7.1,0,,42477,6616.7,completion pins in line with the re-sequencer's
+reseq_place_01,2026-12-24,deagg_resequencer,place,-86.8,-26224.2,18.7,0,,129443,17553.1,strip widened to 83.808 um; release-loop paths in the RTL miss
+slice_place_04,2026-12-24,deagg_slice,place,34.9,0.0,18.6,0,,57978,9012.9,RTL of 09:40; 62.3% utilization
+top_place_04,2026-12-24,deagg_top,place,27.5,0.0,19.5,0,,40799,6481.5,views of slice_place_04 and reseq_place_01; die 502.848 x 335.88 um

@@ -9,5 +9,4 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-write_db  $results/3_4_place.odb
-write_def $results/3_place.def
+write_db $results/3_4_place.odb

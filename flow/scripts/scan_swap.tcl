@@ -42,11 +42,11 @@ foreach inst [$block getInsts] {
 set plain 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]]} {
+    if {[$master isSequential] && ![$master isBlock] && ![regexp {^(SDFH|ICG)} [$master getName]]} {
         puts "Not on a chain: [$inst getName] ([[$inst getMaster] getName])"
         incr plain
     }
 }
-puts "Scan swap: $swapped flip-flops replaced, $plain sequential cells left plain"
+puts "Scan swap: $swapped flip-flops replaced, $plain left off the chains"
 
 write_db $results/2_2_scan_swap.odb
