@@ -82,5 +82,10 @@ endef
 # simulate FILE_LIST, TOP, SEED
 simulate = $(SIM_CMD) -f $(1) --top $(2) --seed $(3)
 
+# Compiled simulation, the same build the sign-off command makes
+VERILATE_CMD := verilator
+sim_threads   = --threads $(1) --build-threads $(1)
+random_start  = --two-state=random:$(1) --two-state-module $(2)
+
 # prove JOB: the job file names the netlist, the reference and the clocks
 prove = $(EQUIV_CMD) --config $(1)
