@@ -5,7 +5,6 @@
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
-VERILATOR     ?= verilator
 SIM_DIR       ?= build/tb
 SIM_THREADS   ?= 2
 PERIOD_NS     ?= 0.851
@@ -23,15 +22,20 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv))
 BENCH_DEPS  := $(BENCH_FILES) $(wildcard tb/*.svh) $(wildcard tests/cases/*.txt)
 
 # ----------------------------------------------------------------------------
-# Runs, as in the bench section of designs/deagg_top.json
+# Runs, taken from the bench section of designs/deagg_top.json
 # ----------------------------------------------------------------------------
 
-BENCH_RUNS := test=workload:seed=1 test=random:seed=2 test=review:seed=3 test=stall:seed=4 \
-              test=exhaustion:seed=5 test=errors:seed=6 test=resets:seed=7 test=vectors:seed=8
+# Each run's plusargs become one word, such as test=workload:seed=1
+BENCH_RUNS := $(shell python3 -c 'import json; \
+    runs = json.load(open("designs/deagg_top.json"))["bench"]["plusargs"]; \
+    print(" ".join(r.replace("+", "").replace(" ", ":") for r in runs))')
 
 # A run passes when its last line, apart from the simulator's own closing
-# lines, is BENCH PASS and no line says BENCH FAIL
-passed = [ "$$(grep -v '^- ' $(1) | tail -n 1 | cut -d' ' -f1-2)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1)
+# lines, is exactly BENCH PASS and no line says BENCH FAIL
+passed = [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1)
+
+# A tool variable that the include lacks stops the target that needs it
+require = $(if $(value $(1)),,$(error $(TOOLS_MK) defines no $(1)))
 
 .PHONY: sim sim-build sim-four-state sim-random-start
 
@@ -39,10 +43,17 @@ passed = [ "$$(grep -v '^- ' $(1) | tail -n 1 | cut -d' ' -f1-2)" = "BENCH PASS"
 # Two-state runs
 # ----------------------------------------------------------------------------
 
-$(SIM_DIR)/obj/deagg_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_DEPS) sim/sim.mk
+# Split and grouped output at -O1, as in sign-off. One unsplit file of the
+# whole design took over an hour to compile.
+VERILATE_OPTIONS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+                    --x-initial unique --x-assign unique \
+                    --output-split-cfuncs 1000 --output-groups 4 \
+                    -j $(SIM_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+$(SIM_DIR)/obj/deagg_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_DEPS) sim/sim.mk $(TOOLS_MK)
+	$(call require,VERILATE_CMD)
 	mkdir -p $(SIM_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	    --top-module deagg_tb -Itb --Mdir $(SIM_DIR)/obj -j $(SIM_THREADS) -o deagg_tb \
+	$(VERILATE_CMD) $(VERILATE_OPTIONS) --top-module deagg_tb -Itb --Mdir $(SIM_DIR)/obj -o deagg_tb \
 	    $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 || \
 	    (grep -m 20 Error $(SIM_DIR)/build.log; exit 1)
 
@@ -71,12 +82,15 @@ $(SIM_DIR)/four_state.f: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) sim/sim.mk
 
 # Every run from an unknown start; the bench fails on an unknown control output
 sim-four-state: $(SIM_DIR)/four_state.f
+	$(call require,simulate)
+	$(call require,sim_threads)
 	@status=0; for run in $(BENCH_RUNS); do \
 	    seed=$$(echo $$run | sed 's/.*seed=//; s/:.*//'); \
 	    args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); \
 	    log=$(SIM_DIR)/four_state_$$(echo $$run | tr ':=' '_-').log; \
 	    start=$$(date +%s%N); \
-	    $(call simulate,$(SIM_DIR)/four_state.f,deagg_tb,$$seed) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	    $(call simulate,$(SIM_DIR)/four_state.f,deagg_tb,$$seed) $(call sim_threads,$(SIM_THREADS)) \
+	        $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	    took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	    if $(call passed,$$log); then \
 	        echo "pass  $$run  $${took} ms"; \
@@ -85,10 +99,13 @@ sim-four-state: $(SIM_DIR)/four_state.f
 
 # The reset run with the design started from random two-state values
 sim-random-start: $(SIM_DIR)/four_state.f
-	$(if $(value random_start),,$(error $(TOOLS_MK) defines no random_start))
+	$(call require,simulate)
+	$(call require,sim_threads)
+	$(call require,random_start)
 	@status=0; for start in $(RANDOM_STARTS); do \
 	    log=$(SIM_DIR)/random_start_$$start.log; \
-	    $(call simulate,$(SIM_DIR)/four_state.f,deagg_tb,$$start) $(call random_start,$$start,deagg_top) \
+	    $(call simulate,$(SIM_DIR)/four_state.f,deagg_tb,$$start) $(call sim_threads,$(SIM_THREADS)) \
+	        $(call random_start,$$start,deagg_top) \
 	        +test=resets +seed=$$start +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	    if $(call passed,$$log); then \
 	        echo "pass  test=resets from random start $$start"; \

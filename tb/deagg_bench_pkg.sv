@@ -58,8 +58,10 @@ package deagg_bench_pkg;
         return;
       end
       finished = 1;
+      // The closing line stands alone, so the run's details go on the line before
       if (errors == 0) begin
-        $display("BENCH PASS test=%s seed=%0d cycles=%0d", test_name, seed, cycle);
+        $display("test=%s seed=%0d cycles=%0d errors=0", test_name, seed, cycle);
+        $display("BENCH PASS");
       end else begin
         $display("BENCH FAIL %s (%0d errors)", first_error, errors);
       end
@@ -185,6 +187,7 @@ package deagg_bench_pkg;
     // pool and reference bookkeeping
     bit         issued = 0;
     bit         done = 0;
+    longint     done_cycle = 0;
     bit         skip = 0;
     int         fate = 0;
     int         reason = 0;
@@ -1040,6 +1043,10 @@ package deagg_bench_pkg;
   // Decoder pool model: codewords of one user
   // ---------------------------------------------------------------------------
 
+  // A codeword leaves the pool's window pool_margin cycles after its last beat
+  longint pool_now = 0;
+  int     pool_margin = 0;
+
   class user_source;
     int           user = 0;
     int           start_index = 0;
@@ -1110,7 +1117,7 @@ package deagg_bench_pkg;
     endfunction
 
     function void retire();
-      while (window.size() > 0 && window[0].done) begin
+      while (window.size() > 0 && window[0].done && pool_now - window[0].done_cycle >= pool_margin) begin
         void'(window.pop_front());
       end
     endfunction
@@ -1150,6 +1157,7 @@ package deagg_bench_pkg;
         more = !stopped && (psdu_limit < 0 || psdus < psdu_limit);
         if (chosen.skip && (more || window.size() - 1 - position >= WINDOW)) begin
           chosen.done = 1;
+          chosen.done_cycle = pool_now;
           last_skip = chosen.seq;
           continue;
         end

@@ -204,6 +204,23 @@ module deagg_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Assertions at power-on
+  // ---------------------------------------------------------------------------
+
+  // Assertions are off from time 0 until both resets have been held low for
+  // their minimum length. From a random start state the local resets have not
+  // reached the leaves before then, and the design's assertions would judge
+  // registers that no reset has set yet.
+  initial begin
+    $assertoff;
+    fork
+      repeat (CORE_RESET_MIN) @(posedge core_clk);
+      repeat (APB_RESET_MIN) @(posedge apb_clk);
+    join
+    $asserton;
+  end
+
+  // ---------------------------------------------------------------------------
   // Bench state
   // ---------------------------------------------------------------------------
 
@@ -277,6 +294,7 @@ module deagg_tb;
   bit             core_checks_on = 0;
   bit             apb_checks_on = 0;
   longint         core_release_cycle = 0;
+  bit             ready_since_reset[PORTS];
 
   // ---------------------------------------------------------------------------
   // Completion side and egress side, every core_clk edge
@@ -350,6 +368,7 @@ module deagg_tb;
           reference.complete(port_item[p]);
         end
         port_item[p].done = 1;
+        port_item[p].done_cycle = cycle;
       end
     end
 
@@ -376,6 +395,7 @@ module deagg_tb;
         end
         if (port_item[p].beats() == 1) begin
           port_item[p].done = 1;
+          port_item[p].done_cycle = cycle;
         end
       end
     end
@@ -586,9 +606,13 @@ module deagg_tb;
       if (core_reset_active && core_reset_cycles >= CORE_RESET_ENTRY && completion_ready[p] !== 1'b0) begin
         fail($sformatf("completion%0d_ready not low during the core reset", p));
       end
+      // ready must rise within the bound, and may then fall by the normal rules
+      if (core_release_cycle > 0 && cycle > core_release_cycle && completion_ready[p] === 1'b1) begin
+        ready_since_reset[p] = 1;
+      end
       if (core_release_cycle > 0 && cycle == core_release_cycle + READY_AFTER_RESET &&
-          completion_ready[p] !== 1'b1) begin
-        fail($sformatf("completion%0d_ready still low %0d cycles after the core reset", p,
+          !ready_since_reset[p]) begin
+        fail($sformatf("completion%0d_ready did not rise within %0d cycles after the core reset", p,
                        READY_AFTER_RESET));
       end
       if (ready_watch && completion_valid[p] === 1'b1 && completion_ready[p] !== 1'b1) begin
@@ -600,6 +624,7 @@ module deagg_tb;
   always @(posedge core_clk) begin
     cycle++;
     reference.now = cycle;
+    pool_now = cycle;
     if (core_reset_active) begin
       core_reset_cycles++;
       if (core_reset_cycles == CORE_RESET_ENTRY) begin
@@ -791,6 +816,9 @@ module deagg_tb;
     core_reset_n = 1'b1;
     core_reset_active = 0;
     core_release_cycle = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_since_reset[p] = 0;
+    end
     for (int p = 0; p < PORTS; p++) begin
       port_hold[p] = 0;
     end
@@ -1101,6 +1129,7 @@ module deagg_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", log.limit));
+    void'($value$plusargs("margin=%d", pool_margin));
     log.test_name = test_name;
     log.seed = seed;
     verbose = $test$plusargs("verbose");
@@ -1151,7 +1180,11 @@ module deagg_tb;
     apb_paddr = '0;
     apb_pwdata = '0;
 
-    // power-on reset, both domains
+    // Power-on reset of both domains. The resets fall just after time 0 so
+    // that the asynchronous resets see an edge from a two-state start too.
+    core_reset_n = 1'b1;
+    apb_reset_n = 1'b1;
+    #0.001;
     core_reset_n = 1'b0;
     apb_reset_n = 1'b0;
     core_reset_active = 1;

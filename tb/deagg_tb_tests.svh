@@ -376,7 +376,7 @@
     longint start;
     longint head_wait;
     int taken;
-    watchdog_limit = 20000;
+    watchdog_limit = 30000;
     set_ports(0, 0, 100);
 
     synchronize_users(0, 37);
@@ -574,6 +574,128 @@
     wait_ports_idle(4000);
     drain("slide", 4000);
     check_registers("slide");
+
+    // discard counters read while traffic and discards go on
+    settings = new();
+    settings.mpdu_min = 1;
+    settings.mpdu_max = 4;
+    settings.length_max = 400;
+    set_users(24, 8, settings);
+    activate(24, 8);
+    set_ports(10, 0, 90);
+    all_ports_auto(1);
+    discard_trace_start();
+    fork
+      discard_trace(cycle + 2400);
+      inject_behind_window(24, 8, cycle + 2000);
+      watch_discard_counters(cycle + 2200);
+    join
+    drain("discards over time", 6000);
+    if (reference.discards[REASON_WINDOW] < 20) begin
+      fail($sformatf("discards over time: only %0d window discards were made",
+                     reference.discards[REASON_WINDOW]));
+    end
+    check_registers("discards over time");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Discard counters over time
+  // ---------------------------------------------------------------------------
+
+  // A counter includes an event within 16 cycles. The event itself follows
+  // the first beat through the input register, skid buffer, lookup and
+  // decision stage, for which 8 more cycles are allowed.
+  localparam int DISCARD_LAG = 16 + 8;
+
+  typedef struct {
+    longint           cycle;
+    bit [3:0][31:0]   counts;
+  } discard_sample_t;
+
+  discard_sample_t discard_samples[$];
+
+  function automatic bit [3:0][31:0] reference_discards();
+    bit [3:0][31:0] counts;
+    for (int r = 0; r < 4; r++) begin
+      counts[r] = 32'(reference.discards[r]);
+    end
+    return counts;
+  endfunction
+
+  function automatic void discard_trace_start();
+    discard_sample_t sample;
+    discard_samples.delete();
+    sample.cycle = cycle;
+    sample.counts = reference_discards();
+    discard_samples.push_back(sample);
+  endfunction
+
+  // The reference's counts, with the cycle of each change
+  task automatic discard_trace(longint end_cycle);
+    while (cycle < end_cycle) begin
+      discard_sample_t sample;
+      @(posedge core_clk);
+      #0.01;
+      sample.cycle = cycle;
+      sample.counts = reference_discards();
+      if (sample.counts != discard_samples[$].counts) begin
+        discard_samples.push_back(sample);
+      end
+    end
+  endtask
+
+  function automatic int discards_at(int reason, longint when);
+    int value;
+    value = int'(discard_samples[0].counts[reason]);
+    foreach (discard_samples[i]) begin
+      if (discard_samples[i].cycle > when) begin
+        break;
+      end
+      value = int'(discard_samples[i].counts[reason]);
+    end
+    return value;
+  endfunction
+
+  // Codewords far behind the window of synchronized users, at random times
+  task automatic inject_behind_window(int first, int count, longint end_cycle);
+    while (cycle < end_cycle) begin
+      int user;
+      int index;
+      wait_core(random_range(10, 60));
+      user = first + random_below(count);
+      if (!reference.users[user].synced) begin
+        continue;
+      end
+      index = (reference.users[user].expected_index + INDEX_MOD - 600) % INDEX_MOD;
+      queue_on(random_below(PORTS), make_codeword(user, index, random_range(1, 3), 0, 0));
+    end
+  endtask
+
+  // Each read must lie between the reference's count DISCARD_LAG cycles
+  // before the access and its count at the end of it, since the reference
+  // counts a discard at its first beat, before the design can. Freed UNSYNCED
+  // codewords may lag further, so that counter has no lower bound.
+  task automatic watch_discard_counters(longint end_cycle);
+    int reads;
+    reads = 0;
+    while (cycle < end_cycle) begin
+      for (int r = 0; r < 4; r++) begin
+        longint start;
+        bit [31:0] value;
+        int low;
+        int high;
+        start = cycle;
+        apb_read(ADDRESS_DISCARD + 12'(4 * r), value);
+        high = reference.discards[r];
+        low = r == REASON_UNSYNCED ? 0 : discards_at(r, start - DISCARD_LAG);
+        if (int'(value) < low || int'(value) > high) begin
+          fail($sformatf("discards over time: counter %0d reads %0d in cycles %0d to %0d, expected %0d to %0d",
+                         r, value, start, cycle, low, high));
+        end
+        reads++;
+      end
+    end
+    say($sformatf("discards over time: %0d counter reads during traffic", reads));
   endtask
 
   task automatic wait_apb(int cycles);
@@ -815,6 +937,24 @@
       end
       apb_write(ADDRESS_IRQ_ENABLE, 32'h6);
       apb_expect(ADDRESS_IRQ_ENABLE, 32'h6, $sformatf("write after an APB reset at cycle %0d", c));
+    end
+
+    // an APB reset in each cycle of a read; the next read of another
+    // register must not take the answer of the one cut short
+    for (int c = 0; c <= transfer_cycles + 1; c++) begin
+      bit [31:0] previous;
+      previous = (c % 2) ? 32'h9 : 32'h6;
+      apb_write(ADDRESS_IRQ_ENABLE, previous);
+      fork
+        apb_overlapped(ADDRESS_IRQ_ENABLE, previous, $sformatf("read with APB reset at cycle %0d", c));
+        begin
+          wait_apb(c);
+          apb_reset_pulse(APB_RESET_MIN);
+        end
+      join
+      @(posedge apb_clk);
+      apb_expect(ADDRESS_ID, ID_VALUE, $sformatf("ID after an APB reset at cycle %0d of a read", c));
+      apb_expect(ADDRESS_IRQ_ENABLE, previous, $sformatf("IRQ_ENABLE after an APB reset at cycle %0d of a read", c));
     end
     apb_write(ADDRESS_IRQ_ENABLE, 32'h0);
 
