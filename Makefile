@@ -3,6 +3,10 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/equiv.mk
+include model/model.mk
+
+.DEFAULT_GOAL := all
 
 SHELL      := /bin/bash
 BUILD      := build
@@ -11,7 +15,7 @@ PARTITIONS := deagg_slice deagg_resequencer
 LEVELS     := $(PARTITIONS) deagg_top
 CORNERS    := slow typical fast
 
-.PHONY: all synth floorplan place abstracts def early check images pictures ci clean FORCE
+.PHONY: all synth floorplan place abstracts def early check images pictures ci function model-test clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -32,9 +36,31 @@ check:     $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/floorplan_check.txt)
 images:    $(foreach l,$(LEVELS),$(BUILD)/$(l)/images/place.png)
 
 # What CI runs: the layout of every level as far as it goes, its constraints
-# and taps, and the floorplan check, two sessions side by side.
-ci:
+# and taps, and the floorplan check, two sessions side by side. Then the
+# equivalence of every placed netlist with its RTL, and the slack gate.
+ci: function
 	$(MAKE) -j2 place early check
+	$(MAKE) equiv slack
+
+# ----------------------------------------------------------------------------
+# Function: testbench on the RTL at every level, and the reference model
+# ----------------------------------------------------------------------------
+
+# The sign-off command's lock, design and testbench checks. A run that
+# fails stands in signoff/pending, which turns the verdict into OPEN.
+FUNCTION_CHECKS ?= lock,design,bench
+
+function: model-test $(foreach l,$(LEVELS),$(l)-function)
+
+%-function: FORCE
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/$*.function \
+	    > $(BUILD)/signoff/$*.function.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|open|error)' $(BUILD)/signoff/$*.function.log | cut -c1-240; \
+	    test $$status -eq 0
+
+model-test: FORCE
+	python3 -m pytest -q tests/model
 
 # Per-level targets, such as deagg_slice-place
 $(foreach l,$(LEVELS),$(eval $(l)-synth: $(BUILD)/$(l)/1_synth.v))
@@ -147,8 +173,9 @@ $(BUILD)/%/detail_place.sha: $(BUILD)/%/3_3_resize.odb FORCE
 $(BUILD)/%/3_4_place.odb: $(BUILD)/%/detail_place.sha
 	$(stage_env) $(call run_layout,flow/scripts/detail_place.tcl,$(BUILD)/$*/logs/3_4_detail_place.log)
 
-# The placed layout as DEF, for the sign-off's early run and the pictures
-$(BUILD)/%/3_place.def: $(BUILD)/%/3_4_place.odb flow/scripts/write_def.tcl
+# The placed layout as DEF, for the sign-off's early run and the pictures,
+# and as a netlist for the equivalence check
+$(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_4_place.odb flow/scripts/write_def.tcl
 	$(stage_env) $(call run_layout,flow/scripts/write_def.tcl,$(BUILD)/$*/logs/3_6_write_def.log)
 
 $(BUILD)/%/place_report.sha: $(BUILD)/%/3_4_place.odb FORCE
@@ -161,6 +188,69 @@ $(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/place_report.sha
 	@cat $@
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+# Not in ci yet. Each stage reads the previous database and writes its own,
+# a summary (setup at the slow corner, hold at the fast one) and a DEF.
+.PHONY: cts groute route route-images
+cts:          $(foreach l,$(LEVELS),$(BUILD)/$(l)/4_2_cts_repair.odb)
+groute:       $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_1_grt.odb)
+route:        $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_2_route.odb)
+route-images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/images/route.png)
+
+$(foreach l,$(LEVELS),$(eval $(l)-cts: $(BUILD)/$(l)/4_2_cts_repair.odb))
+$(foreach l,$(LEVELS),$(eval $(l)-groute: $(BUILD)/$(l)/5_1_grt.odb))
+$(foreach l,$(LEVELS),$(eval $(l)-route: $(BUILD)/$(l)/5_2_route.odb))
+$(foreach l,$(LEVELS),$(eval $(l)-route-image: $(BUILD)/$(l)/images/route.png))
+.PHONY: $(foreach l,$(LEVELS),$(foreach s,cts groute route route-image,$(l)-$(s)))
+
+ROUTE_FILES = $(KIT_FILES) flow/scripts/corners.tcl constraints/$*_func.sdc
+
+$(BUILD)/%/cts.sha: $(BUILD)/%/3_4_place.odb FORCE
+	$(call stamp,flow/scripts/cts.tcl $(KIT_FILES) constraints/$*_func.sdc)
+
+$(BUILD)/%/4_1_cts.odb: $(BUILD)/%/cts.sha
+	$(stage_env) $(call run_layout,flow/scripts/cts.tcl,$(BUILD)/$*/logs/4_1_cts.log)
+
+$(BUILD)/%/cts_repair.sha: $(BUILD)/%/4_1_cts.odb FORCE
+	$(call stamp,flow/scripts/cts_repair.tcl $(ROUTE_FILES))
+
+$(BUILD)/%/4_2_cts_repair.odb: $(BUILD)/%/cts_repair.sha
+	$(stage_env) $(call run_layout,flow/scripts/cts_repair.tcl,$(BUILD)/$*/logs/4_2_cts_repair.log)
+	@cat $(BUILD)/$*/reports/cts_summary.txt
+
+$(BUILD)/%/global_route.sha: $(BUILD)/%/4_2_cts_repair.odb FORCE
+	$(call stamp,flow/scripts/global_route.tcl $(ROUTE_FILES))
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/global_route.sha
+	$(stage_env) $(call run_layout,flow/scripts/global_route.tcl,$(BUILD)/$*/logs/5_1_global_route.log)
+	@awk '/Final congestion report/ {final = 1} final && $$1 == "Total" {overflow = $$NF} \
+	    END {print "overflow    " overflow}' $(BUILD)/$*/logs/5_1_global_route.log \
+	    >> $(BUILD)/$*/reports/grt_summary.txt
+	@cat $(BUILD)/$*/reports/grt_summary.txt
+
+$(BUILD)/%/detail_route.sha: $(BUILD)/%/5_1_grt.odb FORCE
+	$(call stamp,flow/scripts/detail_route.tcl $(ROUTE_FILES))
+
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/detail_route.sha
+	$(stage_env) $(call run_layout,flow/scripts/detail_route.tcl,$(BUILD)/$*/logs/5_2_detail_route.log)
+	@cat $(BUILD)/$*/reports/route_summary.txt
+
+# The top's tree needs views of blocks with trees of their own: with
+# ABSTRACT_SOURCE_deagg_slice=5_2_route, say, the slice's views come from
+# that stage in place of the placed block.
+$(foreach p,$(PARTITIONS),$(eval ABSTRACT_SOURCE_$(p) ?= 3_4_place))
+$(foreach p,$(PARTITIONS),$(eval $(BUILD)/$(p)/abstract.sha: $(BUILD)/$(p)/$(ABSTRACT_SOURCE_$(p)).odb))
+
+# The top's stages from the tree on read the fast views too.
+$(BUILD)/deagg_top/cts.sha: $(foreach c,$(CORNERS),$(BLOCK_$(c)_deagg_top))
+
+$(BUILD)/%/images/route.png: $(BUILD)/%/5_2_route.odb flow/scripts/image.tcl
+	$(stage_env) LAYOUT_DEF=5_route.def IMAGE_NAME=route \
+	    $(call draw_layout,flow/scripts/image.tcl,$(BUILD)/$*/logs/image_route.log)
+
+# ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
@@ -171,22 +261,52 @@ $(BUILD)/%/abstract.sha: $(BUILD)/%/3_4_place.odb FORCE
 
 $(BUILD)/%/abstract/slow.done: $(BUILD)/%/abstract.sha
 	@mkdir -p $(@D)
-	CORNER=slow $(stage_env) $(call run_layout,flow/scripts/abstract.tcl,$(BUILD)/$*/logs/4_abstract_slow.log)
+	CORNER=slow ABSTRACT_SOURCE=$(ABSTRACT_SOURCE_$*) $(stage_env) \
+	    $(call run_layout,flow/scripts/abstract.tcl,$(BUILD)/$*/logs/4_abstract_slow.log)
 	@touch $@
 
 $(BUILD)/%/abstract/typical.done: $(BUILD)/%/abstract.sha
 	@mkdir -p $(@D)
-	CORNER=typical $(stage_env) $(call run_layout,flow/scripts/abstract.tcl,$(BUILD)/$*/logs/4_abstract_typical.log)
+	CORNER=typical ABSTRACT_SOURCE=$(ABSTRACT_SOURCE_$*) $(stage_env) \
+	    $(call run_layout,flow/scripts/abstract.tcl,$(BUILD)/$*/logs/4_abstract_typical.log)
 	@touch $@
 
 $(BUILD)/%/abstract/fast.done: $(BUILD)/%/abstract.sha
 	@mkdir -p $(@D)
-	CORNER=fast $(stage_env) $(call run_layout,flow/scripts/abstract.tcl,$(BUILD)/$*/logs/4_abstract_fast.log)
+	CORNER=fast ABSTRACT_SOURCE=$(ABSTRACT_SOURCE_$*) $(stage_env) \
+	    $(call run_layout,flow/scripts/abstract.tcl,$(BUILD)/$*/logs/4_abstract_fast.log)
 	@touch $@
 
 $(foreach p,$(PARTITIONS),$(eval $(BUILD)/$(p)/abstract/$(p).lef: $(BUILD)/$(p)/abstract/slow.done))
 $(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS),\
     $(eval $(BUILD)/$(p)/abstract/$(p)_$(c).lib: $(BUILD)/$(p)/abstract/$(c).done)))
+
+# ----------------------------------------------------------------------------
+# Equivalence and slack of the placed levels
+# ----------------------------------------------------------------------------
+
+# The placed netlist, scan flip-flops and chains included, against the RTL.
+# Scan is compared in functional mode (scan_enable low, and test_mode low at
+# the top), so the scan outputs are left out. The top holds the partitions
+# as black boxes in both designs.
+.PHONY: equiv slack
+equiv: $(foreach l,$(LEVELS),$(l)-equiv)
+
+EQUIV_CLOCKS_deagg_slice       := core_clk
+EQUIV_CLOCKS_deagg_resequencer := core_clk
+EQUIV_CLOCKS_deagg_top         := core_clk apb_clk
+EQUIV_HELD_deagg_slice         := scan_enable=0
+EQUIV_HELD_deagg_resequencer   := scan_enable=0
+EQUIV_HELD_deagg_top           := scan_enable=0 test_mode=0
+
+# Not phony: make searches no pattern rule for a phony target.
+%-equiv: $(BUILD)/%/1_synth.v $(BUILD)/%/3_place.v FORCE
+	$(call check_equivalence,$*,$(call rtl_files,$*),constraints/$*_func.sdc,$(BUILD)/$*/1_synth.v,\
+	    $(BUILD)/$*/3_place.v,$(BUILD)/$*/equiv,$(BLACKBOXES_$*),$(EQUIV_CLOCKS_$*),$(EQUIV_HELD_$*),scan_out)
+
+# Negative placed slack fails unless signoff/pending lists the level's row
+slack: $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/place_summary.txt)
+	python3 scripts/check_slack.py --build $(BUILD) --pending signoff/pending $(LEVELS)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures

@@ -20,6 +20,15 @@ gds   = "build/deagg_resequencer/6_final.gds"
 name  = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.sv"]
 
+# The testbench holds the rest of the design, whose bank and carry macros need their models
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -22,6 +22,11 @@ model = ["sim/macros/fakeram_256x128.sv"]
 name  = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.sv"]
 
+# The testbench holds the rest of the design, whose pointer macro needs its model
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
