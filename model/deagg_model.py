@@ -234,7 +234,8 @@ def split_codewords(user, first_index, eht, bits, lengths):
 # Re-sequencer, codeword level
 # -----------------------------------------------------------------------------
 
-EMPTY, ALLOCATED, READY, LOST = "empty", "allocated", "ready", "lost"
+FREE, ALLOCATED, READY, LOST = "free", "allocated", "ready", "lost"
+HALF = INDEX_MOD // 2
 
 
 @dataclass
@@ -252,14 +253,12 @@ class Position:
     state: str
     slot: int = None
     codeword: Codeword = None
-    psdu_last: int = 0
 
 
 @dataclass
 class UserWindow:
     synced: bool = False
     expected: int = 0
-    newest: int = None
     positions: dict = field(default_factory=dict)
 
 
@@ -276,29 +275,33 @@ class Resequencer:
         self.discard_log = []
         self.pending = set()
         self.in_flight = {}
-        self.orphans = {}
 
     # window arithmetic
     @staticmethod
     def distance(index, base):
         return (index - base) % INDEX_MOD
 
+    def leaving(self, window, new_expected):
+        """Indices of the current window that a move to new_expected passes."""
+        span = min(self.distance(new_expected, window.expected), WINDOW)
+        return [(window.expected + k) % INDEX_MOD for k in range(span)]
+
+    def in_flight_among(self, window, indices):
+        return any(window.positions.get(i, Position(FREE)).state == ALLOCATED for i in indices)
+
+    # reservations, synchronized and tentative windows alike
     def reservations(self, exclude=None):
-        count = 0
-        for user, window in self.users.items():
-            if user == exclude or not window.synced:
-                continue
-            if self.needs_reservation(window):
-                count += 1
-        return count
+        return sum(self.needs_reservation(window) for user, window in self.users.items()
+                   if user != exclude)
 
     @staticmethod
-    def needs_reservation(window):
-        head = window.positions.get(window.expected)
-        if head is not None and head.state != EMPTY:
-            return False
-        return any(p.state in (ALLOCATED, READY) for i, p in window.positions.items()
-                   if i != window.expected)
+    def head_free(window):
+        return window.expected not in window.positions
+
+    @classmethod
+    def needs_reservation(cls, window):
+        return cls.head_free(window) and any(p.state in (ALLOCATED, READY)
+                                             for p in window.positions.values())
 
     def discard(self, port, reason, tag):
         self.discards[reason] += 1
@@ -307,16 +310,15 @@ class Resequencer:
 
     # slot admission
     def admit(self, user, window, index):
-        """A codeword is stored only if the free slots still cover every reservation
-        after it. The literal rule lets a non-head take the last unreserved slot."""
-        head = window.synced and index == window.expected
-        if self.literal_reservation:
-            enough = len(self.free) >= 1 if head else len(self.free) > self.reservations()
+        """A head takes any free slot. Any other codeword needs one beyond the
+        reservations, its own included, or two if it starts the user's reservation.
+        The literal rule leaves out the reservation that a codeword creates."""
+        if index == window.expected:
+            enough = len(self.free) >= 1
+        elif self.literal_reservation:
+            enough = len(self.free) > self.reservations()
         else:
-            head_position = window.positions.get(window.expected)
-            head_missing = head_position is None or head_position.state == EMPTY
-            reserve_after = window.synced and not head and head_missing
-            need = 1 + self.reservations(exclude=user) + int(reserve_after)
+            need = 1 + self.reservations(exclude=user) + int(self.head_free(window))
             enough = len(self.free) >= need
         if enough:
             return "store"
@@ -324,23 +326,31 @@ class Resequencer:
             return "hold"
         return "no_slot"
 
-    def allocate(self, port, tag, codeword):
+    def store(self, port, tag, window, codeword):
+        user, index = tag["user"], tag["index"]
+        decision = self.admit(user, window, index)
+        if decision == "hold":
+            return "hold"
+        if decision == "no_slot":
+            self.discard(port, REASON_NO_SLOT, tag)
+            window.positions[index] = Position(LOST)
+            if window.synced:
+                self.run(user)
+            return "discard"
         slot = self.free.pop(0)
-        self.in_flight[port] = (tag["user"], tag["index"], slot, codeword)
-        return slot
+        self.in_flight[port] = (user, index, slot)
+        window.positions[index] = Position(ALLOCATED, slot, codeword)
+        return "store"
 
+    # release
     def release_position(self, user, index, position):
         if position.state == READY:
             self.releases.append(Release(user, False, position.codeword.psdu_last, index,
                                          position.slot, position.codeword))
             self.pending.add(position.slot)
-        elif position.state == ALLOCATED:
-            # Still being written: the position goes out lost and the slot is freed
-            # at the codeword's last beat.
-            self.orphans[position.slot] = REASON_WINDOW
-            self.releases.append(Release(user, True, 0, index))
         else:
-            self.releases.append(Release(user, True, position.psdu_last if position else 0, index))
+            assert position.state != ALLOCATED, "release of a codeword still arriving"
+            self.releases.append(Release(user, True, 0, index))
 
     def run(self, user):
         window = self.users[user]
@@ -352,101 +362,74 @@ class Resequencer:
             del window.positions[window.expected]
             window.expected = (window.expected + 1) % INDEX_MOD
 
-    def slide(self, user, index):
+    def slide(self, user, new_expected):
         window = self.users[user]
-        new_expected = (index - (WINDOW - 1)) % INDEX_MOD
-        old = window.expected
-        for k in range(WINDOW):
-            position_index = (old + k) % INDEX_MOD
-            if self.distance(position_index, old) >= self.distance(new_expected, old):
-                break
-            position = window.positions.pop(position_index, None)
-            self.release_position(user, position_index, position or Position(EMPTY))
+        for index in self.leaving(window, new_expected):
+            self.release_position(user, index, window.positions.pop(index, Position(FREE)))
         window.expected = new_expected
         self.run(user)
 
-    def drop_held(self, window, keep_from):
-        for index in list(window.positions):
-            if keep_from is not None and self.distance(index, keep_from) < WINDOW:
-                continue
-            position = window.positions.pop(index)
-            if position.state == ALLOCATED:
-                self.orphans[position.slot] = REASON_UNSYNCED
-            else:
+    def free_held(self, window, new_expected):
+        """Tentative window: codewords that a move passes are freed, lost marks cleared."""
+        for index in self.leaving(window, new_expected):
+            position = window.positions.pop(index, None)
+            if position is not None and position.state == READY:
                 self.discards[REASON_UNSYNCED] += 1
                 self.free.append(position.slot)
+        window.expected = new_expected
 
+    # first beat
     def first_beat(self, port, tag, codeword=None):
-        """Returns 'store', 'discard' or 'hold'."""
+        """Returns 'store', 'discard', 'hold' (no slot yet) or 'wait' (a move
+        waits for a codeword that it would pass). Both leave the beat to be offered again."""
         user, index = tag["user"], tag["index"]
         window = self.users[user]
-
-        if not window.synced:
-            if tag["psdu_first"]:
-                if window.newest is not None:
-                    start = (window.newest - (WINDOW - 1)) % INDEX_MOD
-                    if self.distance(index, start) >= INDEX_MOD // 2:
-                        return self.discard(port, REASON_UNSYNCED, tag)
-                decision = self.admit(user, window, index)
-                if decision != "store":
-                    return self.refuse(port, decision, tag, window, None)
-                self.drop_held(window, index)
-                window.synced = True
-                window.expected = index
-                window.newest = None
-                slot = self.allocate(port, tag, codeword)
-                window.positions[index] = Position(ALLOCATED, slot, codeword)
-                return "store"
-            if window.newest is not None:
-                start = (window.newest - (WINDOW - 1)) % INDEX_MOD
-                d = self.distance(index, start)
-                if d >= INDEX_MOD // 2:
-                    return self.discard(port, REASON_UNSYNCED, tag)
-                if d < WINDOW and index in window.positions:
-                    return self.discard(port, REASON_DUPLICATE, tag)
-            decision = self.admit(user, window, index)
-            if decision != "store":
-                return self.refuse(port, decision, tag, window, None)
-            if window.newest is None or self.distance(index, window.newest) < INDEX_MOD // 2:
-                window.newest = index
-                self.drop_held(window, (index - (WINDOW - 1)) % INDEX_MOD)
-            slot = self.allocate(port, tag, codeword)
-            window.positions[index] = Position(ALLOCATED, slot, codeword)
-            return "store"
-
         d = self.distance(index, window.expected)
-        if d >= INDEX_MOD // 2:
-            return self.discard(port, REASON_WINDOW, tag)
-        if d < WINDOW and index in window.positions:
-            return self.discard(port, REASON_DUPLICATE, tag)
-        if d >= WINDOW:
-            # Slide first, so the admission sees the reservation state that follows it.
-            self.slide(user, index)
-        decision = self.admit(user, window, index)
-        if decision != "store":
-            return self.refuse(port, decision, tag, window, index)
-        slot = self.allocate(port, tag, codeword)
-        window.positions[index] = Position(ALLOCATED, slot, codeword)
-        return "store"
+        ahead = (index - (WINDOW - 1)) % INDEX_MOD
 
-    def refuse(self, port, decision, tag, window, index):
-        if decision == "hold":
-            return "hold"
-        self.discard(port, REASON_NO_SLOT, tag)
-        if window.synced and index is not None:
-            window.positions[index] = Position(LOST, psdu_last=tag["psdu_last"])
-            self.run(tag["user"])
-        return "discard"
+        if window.synced:
+            if d >= HALF:
+                return self.discard(port, REASON_WINDOW, tag)
+            if d < WINDOW and index in window.positions:
+                return self.discard(port, REASON_DUPLICATE, tag)
+            if d >= WINDOW:
+                if self.in_flight_among(window, self.leaving(window, ahead)):
+                    return "wait"
+                self.slide(user, ahead)
+            return self.store(port, tag, window, codeword)
+
+        empty = not window.positions
+        if tag["psdu_first"]:
+            if not empty:
+                if d >= HALF:
+                    return self.discard(port, REASON_UNSYNCED, tag)
+                if self.in_flight_among(window, self.leaving(window, index)):
+                    return "wait"
+                self.free_held(window, index)
+            window.synced = True
+            window.expected = index
+            if index in window.positions:
+                return self.discard(port, REASON_DUPLICATE, tag)
+            return self.store(port, tag, window, codeword)
+
+        if empty:
+            if d >= WINDOW:
+                window.expected = ahead
+        elif d >= HALF:
+            return self.discard(port, REASON_UNSYNCED, tag)
+        elif d >= WINDOW:
+            if self.in_flight_among(window, self.leaving(window, ahead)):
+                return "wait"
+            self.free_held(window, ahead)
+        elif index in window.positions:
+            return self.discard(port, REASON_DUPLICATE, tag)
+        return self.store(port, tag, window, codeword)
 
     def last_beat(self, port):
         entry = self.in_flight.pop(port, None)
         if entry is None:
             return
-        user, index, slot, codeword = entry
-        if slot in self.orphans:
-            self.discards[self.orphans.pop(slot)] += 1
-            self.free.append(slot)
-            return
+        user, index, slot = entry
         window = self.users[user]
         window.positions[index].state = READY
         if window.synced:
@@ -546,10 +529,10 @@ class ParserLane:
                     self.events["delimiter"] += 1
                 ctx.search = True
                 return
-            if ctx.search:
-                ctx.search = False
-                ctx.error_next = True
+            # A padding delimiter does not end a search.
             if length:
+                ctx.error_next = ctx.search
+                ctx.search = False
                 ctx.mode = "mpdu"
                 ctx.length = length
         elif ctx.mode == "mpdu":
@@ -593,15 +576,13 @@ class ParserLane:
                 self.cut(ctx)
                 self.events["psdu_cut"] += 1
                 ctx.state = "cut"
-            if ctx.state == "cut" and release.psdu_last:
-                self.end_mark(ctx)
             return
 
+        # A first codeword ends an open PSDU without a cut event.
         codeword = release.codeword
         if codeword.psdu_first:
             if ctx.state == "open":
                 self.cut(ctx)
-                self.events["psdu_cut"] += 1
             if ctx.state != "closed":
                 self.end_mark(ctx)
             ctx.reset_psdu(codeword.eht)
@@ -685,7 +666,8 @@ class Block:
 
     def run_ports(self, ports, order=None):
         """Feed whole codewords, port by port in round-robin (or in the given port order).
-        Holds cannot happen here because every released slot is read at once."""
+        Every codeword ends before the next starts, so no move waits, and every
+        released slot is read at once, so nothing holds."""
         queues = {p: gather_codewords(beats) for p, beats in ports.items()}
         positions = dict.fromkeys(queues, 0)
         schedule = order or []
@@ -702,7 +684,7 @@ class Block:
             positions[port] += 1
             codeword = beats_to_codeword(tag, parts)
             decision = self.resequencer.first_beat(port, tag, codeword)
-            assert decision != "hold"
+            assert decision in ("store", "discard")
             self.drain()
             if decision == "store":
                 self.resequencer.last_beat(port)
@@ -750,6 +732,10 @@ def add_psdu(rng, stream, eht, mpdu_lengths, codeword_length=HE_LENGTH, lengths=
     elif corrupt == "delimiter":
         offset = ampdu.index(delimiter_bytes(len(mpdus[0])))
         ampdu[offset + 2] ^= 0x01
+    elif corrupt == "search":
+        bad = bytearray(delimiter_bytes(len(mpdus[0])))
+        bad[2] ^= 0x01
+        ampdu[0:0] = bad + delimiter_bytes(0) + bad
     seed = [rng.getrandbits(1) for _ in range(scrambler_order(eht))]
     seed[rng.randrange(len(seed))] = 1
     bits, lengths = build_psdu_bits(bytes(ampdu), eht, seed, lengths, codeword_length,
@@ -845,7 +831,8 @@ def case_eht_basic(rng):
 def case_out_of_order(rng):
     per_port = {p: [] for p in range(NUM_PORTS)}
 
-    # one user spread over all four ports, wrapping the index
+    # One user spread over all four ports, wrapping the index. Whichever codeword
+    # comes first sets the tentative window, which can leave the PSDU start behind it.
     stream = UserStream(9, next_index=2044)
     add_psdu(rng, stream, 1, [150, 60, 200], codeword_length=SHORT_LENGTH)
     assert len(stream.codewords) <= WINDOW
@@ -921,6 +908,16 @@ def case_errors(rng):
     add_psdu(rng, stream, 0, [60, 200], codeword_length=SHORT_LENGTH, truncate_bits=600)
     add_psdu(rng, stream, 0, [44], codeword_length=SHORT_LENGTH)
     ports[3] = list(stream.codewords)
+
+    # port 2 again: a search past a padding delimiter, then a PSDU that only
+    # the next first codeword ends
+    stream = UserStream(16, next_index=700)
+    add_psdu(rng, stream, 1, [70, 80], codeword_length=SHORT_LENGTH, corrupt="search")
+    unfinished = add_psdu(rng, stream, 0, [60, 150], codeword_length=SHORT_LENGTH,
+                          truncate_bits=500)
+    unfinished[-1].psdu_last = 0
+    add_psdu(rng, stream, 0, [40], codeword_length=SHORT_LENGTH)
+    ports[2] += stream.codewords
     return ports
 
 

@@ -86,6 +86,7 @@ def test_crc32_known_values():
     assert m.fcs_ok(b"\x00\x8d\xef\x02\xd2")
     assert not m.fcs_ok(b"\x01\x8d\xef\x02\xd2")
     assert not m.fcs_ok(b"\x8d\xef\x02")
+    assert m.fcs_ok(bytes(4)) and not m.fcs_ok(b"\x00\x00\x00\x01")
 
 
 def test_scrambler_sequences():
@@ -206,6 +207,119 @@ def test_tentative_window_slides():
     assert [r.index for r in reseq.releases] == [13]
 
 
+def offer_all(reseq, codewords, port=0):
+    """Whole codewords in turn on one port, each complete before the next."""
+    decisions = []
+    for codeword in codewords:
+        decision = reseq.first_beat(port, tag_of(codeword), codeword)
+        decisions.append(decision)
+        if decision == "store":
+            reseq.last_beat(port)
+    return decisions
+
+
+def test_tentative_window_after_reset():
+    # worked examples after a core reset
+    reseq = m.Resequencer()
+    offer_all(reseq, [m.Codeword(3, 1236, 0, 0, 0, [1]), m.Codeword(3, 1234, 0, 1, 0, [1]),
+                      m.Codeword(3, 1235, 0, 0, 0, [1])])
+    assert [(r.index, r.lost) for r in reseq.releases] == [(1234, False), (1235, False), (1236, False)]
+    assert reseq.discards == [0, 0, 0, 0]
+    reseq = m.Resequencer()
+    offer_all(reseq, [m.Codeword(4, 1234, 0, 0, 0, [1]), m.Codeword(4, 1236, 0, 0, 0, [1]),
+                      m.Codeword(4, 1237, 0, 1, 0, [1]), m.Codeword(4, 1235, 0, 0, 0, [1])])
+    assert [r.index for r in reseq.releases] == [1237]
+    assert reseq.discards == [1, 0, 2, 0]
+    # The window starts at 0. With 1 held there, 2047 and 2044 are behind it.
+    reseq = m.Resequencer()
+    decisions = offer_all(reseq, [m.Codeword(9, 1, 0, 0, 0, [1]), m.Codeword(9, 2047, 0, 0, 0, [1]),
+                                  m.Codeword(9, 2044, 0, 1, 0, [1])])
+    assert decisions == ["store", "discard", "discard"]
+    assert reseq.discards == [0, 0, 2, 0]
+    assert not reseq.users[9].synced and reseq.users[9].expected == 0
+    assert len(reseq.free) == m.NUM_SLOTS - 1
+
+
+def test_out_of_order_case_starts_behind_the_tentative_window():
+    block = m.expect_from_stimulus(CASES / "out_of_order.stimulus.txt")
+    window = block.resequencer.users[9]
+    assert block.resequencer.discards == [0, 0, 4, 0]
+    assert block.lane.events["mpdu"] == 16
+    assert not window.synced and sorted(window.positions) == [0, 1, 2]
+    assert len(block.resequencer.free) == m.NUM_SLOTS - 3
+
+
+def test_tentative_move_waits_for_a_codeword_in_flight():
+    reseq = m.Resequencer()
+    slow = m.Codeword(6, 2, 0, 0, 0, [1] * 300)
+    assert reseq.first_beat(1, tag_of(slow), slow) == "store"
+    ahead = m.Codeword(6, 12, 0, 0, 0, [1])
+    assert reseq.first_beat(2, tag_of(ahead), ahead) == "wait"
+    reseq.last_beat(1)
+    assert reseq.first_beat(2, tag_of(ahead), ahead) == "store"
+    assert reseq.discards[m.REASON_UNSYNCED] == 1
+    # a synchronization that would free a codeword still arriving waits too
+    slow = m.Codeword(6, 7, 0, 0, 0, [1] * 300)
+    assert reseq.first_beat(1, tag_of(slow), slow) == "store"
+    start = m.Codeword(6, 9, 0, 1, 0, [1])
+    assert reseq.first_beat(2, tag_of(start), start) == "wait"
+    reseq.last_beat(1)
+    assert reseq.first_beat(2, tag_of(start), start) == "store"
+    reseq.last_beat(2)
+    assert reseq.discards[m.REASON_UNSYNCED] == 2
+    assert [r.index for r in reseq.releases] == [9]
+    assert len(reseq.free) == m.NUM_SLOTS - 2
+
+
+def test_tentative_window_keeps_lost_marks():
+    reseq = m.Resequencer(num_slots=1)
+    # user 1 holds its tentative head in the only slot
+    assert offer_all(reseq, [m.Codeword(1, 0, 0, 0, 0, [1])]) == ["store"]
+    # 3 of user 2 finds no slot and is marked lost, so a copy is a duplicate
+    lost = m.Codeword(2, 3, 0, 0, 0, [1])
+    assert offer_all(reseq, [lost, lost]) == ["discard", "discard"]
+    assert reseq.discards == [0, 1, 0, 1]
+    # 1 synchronizes the user and the lost mark after it stays
+    assert offer_all(reseq, [m.Codeword(2, 1, 0, 1, 0, [1]), m.Codeword(2, 2, 0, 0, 0, [1])]) == [
+        "discard", "discard"]
+    assert [(r.index, r.lost) for r in reseq.releases] == [(1, True), (2, True), (3, True)]
+    assert reseq.discards == [0, 1, 0, 3]
+
+
+def test_lost_entry_carries_no_psdu_last():
+    reseq = m.Resequencer(num_slots=1)
+    offer_all(reseq, [m.Codeword(1, 0, 0, 1, 0, [1])])
+    reseq.lane_free(reseq.releases[0].slot)
+    # the last codeword of the PSDU needs two slots and finds one
+    assert offer_all(reseq, [m.Codeword(1, 2, 0, 0, 1, [1])]) == ["discard"]
+    assert offer_all(reseq, [m.Codeword(1, 1, 0, 0, 0, [1])]) == ["store"]
+    assert [(r.index, r.lost, r.psdu_last) for r in reseq.releases] == [
+        (0, False, 0), (1, False, 0), (2, True, 0)]
+
+
+def test_reservation_of_an_unsynchronized_user():
+    reseq = m.Resequencer(num_slots=3)
+    # 5 is held ahead of the tentative head 0, so user 1 reserves a slot
+    assert offer_all(reseq, [m.Codeword(1, 5, 0, 0, 0, [1])]) == ["store"]
+    assert reseq.reservations() == 1
+    # two free, one reserved: user 2 would need a reservation of its own
+    assert offer_all(reseq, [m.Codeword(2, 4, 0, 0, 0, [1])]) == ["discard"]
+    assert reseq.discards[m.REASON_NO_SLOT] == 1
+    assert offer_all(reseq, [m.Codeword(1, 0, 0, 0, 0, [1])]) == ["store"]
+
+
+def test_head_takes_a_reserved_slot():
+    reseq = m.Resequencer(num_slots=2)
+    offer_all(reseq, [m.Codeword(1, 0, 0, 1, 0, [1])])
+    reseq.lane_free(reseq.releases[0].slot)
+    assert offer_all(reseq, [m.Codeword(1, 3, 0, 0, 0, [1])]) == ["store"]
+    assert len(reseq.free) == 1 and reseq.reservations() == 1
+    # a head takes a slot whenever there is one, the reserved one included
+    assert offer_all(reseq, [m.Codeword(2, 7, 0, 1, 0, [1])]) == ["store"]
+    reseq.lane_free(reseq.releases[-1].slot)
+    assert offer_all(reseq, [m.Codeword(1, 1, 0, 0, 0, [1])]) == ["store"]
+
+
 def test_no_slot_discard_marks_lost():
     rng = random.Random(13)
     a = stream(rng, 1, 0, [[100, 100, 100]])
@@ -257,7 +371,7 @@ def test_literal_reservation_rule_loses_a_head():
     results = {}
     for literal in (True, False):
         reseq = m.Resequencer(num_slots=2, literal_reservation=literal)
-        held = m.Codeword(8, 50, 0, 0, 0, [1])
+        held = m.Codeword(8, 0, 0, 0, 0, [1])
         reseq.first_beat(1, tag_of(held), held)
         reseq.last_beat(1)
         start = m.Codeword(9, 0, 0, 1, 0, [1])
@@ -295,7 +409,7 @@ def test_slide_releases_lost_and_lane_cuts():
     assert block.lane.ends[7] == len(s.mpdus)
 
 
-def test_slide_past_a_codeword_in_flight():
+def test_slide_waits_for_a_codeword_in_flight():
     reseq = m.Resequencer()
     start = m.Codeword(2, 0, 0, 1, 0, [1])
     reseq.first_beat(0, tag_of(start), start)
@@ -303,12 +417,14 @@ def test_slide_past_a_codeword_in_flight():
     slow = m.Codeword(2, 2, 0, 0, 0, [1] * 300)
     assert reseq.first_beat(1, tag_of(slow), slow) == "store"
     far = m.Codeword(2, 10, 0, 0, 0, [1])
-    assert reseq.first_beat(2, tag_of(far), far) == "store"
-    # 1 and 2 leave the window: 2 is still being written, so it goes out lost
-    assert [(r.index, r.lost) for r in reseq.releases] == [(0, False), (1, True), (2, True)]
+    # 1 and 2 leave the window while 2 is still arriving, so the slide waits
+    assert reseq.first_beat(2, tag_of(far), far) == "wait"
+    assert [(r.index, r.lost) for r in reseq.releases] == [(0, False)]
     reseq.last_beat(1)
-    assert reseq.discards[m.REASON_WINDOW] == 1
-    assert len(reseq.free) == m.NUM_SLOTS - 2
+    assert reseq.first_beat(2, tag_of(far), far) == "store"
+    assert [(r.index, r.lost) for r in reseq.releases] == [(0, False), (1, True), (2, False)]
+    assert reseq.discards == [0, 0, 0, 0]
+    assert reseq.users[2].expected == 3
 
 
 def test_lane_lost_entries():
@@ -316,14 +432,19 @@ def test_lane_lost_entries():
     rng = random.Random(5)
     s = stream(rng, 11, 0, [[300], [50]])
     c = s.codewords
+    assert not c[0].psdu_last and c[-2].psdu_last and c[-1].psdu_first
     lane.accept(m.Release(11, False, c[0].psdu_last, 0, 0, c[0]))
-    lane.accept(m.Release(11, True, 1, 1))
-    assert lane.ends[11] == 1 and lane.contexts[11].state == "closed"
-    # a lost entry on a closed user changes nothing and raises no event
+    lane.accept(m.Release(11, True, 0, 1))
+    assert lane.ends[11] == 0 and lane.contexts[11].state == "cut"
+    # a further lost entry of the dropped PSDU raises no event
     lane.accept(m.Release(11, True, 0, 2))
     assert lane.events["psdu_cut"] == 1
-    for codeword in c[1:]:
+    for codeword in c[3:-1]:
         lane.accept(m.Release(11, False, codeword.psdu_last, codeword.index, 0, codeword))
+    # the dropped codeword with psdu_last closes the PSDU
+    assert lane.ends[11] == 1 and lane.contexts[11].state == "closed"
+    lane.accept(m.Release(11, False, c[-1].psdu_last, c[-1].index, 0, c[-1]))
+    assert lane.ends[11] == 2
     got = mpdus_of_lane(lane, 11)
     assert got[0][2] == 1 and s.mpdus[0][0].startswith(got[0][0])
     # the rest of PSDU 0 after the lost codeword is dropped; PSDU 1 parses
@@ -346,6 +467,33 @@ def test_delimiter_search_flags_next_mpdu():
     assert [g[0] for g in got] == s.mpdus[0][1:]
     assert [g[2] for g in got] == [1, 0]
     assert [g[1] for g in got] == [1, 1]
+
+
+def test_first_codeword_ends_an_open_psdu_without_a_cut_event():
+    rng = random.Random(33)
+    s = stream(rng, 22, 0, [[400], [40]])
+    first_of_next = next(c for c in s.codewords[1:] if c.psdu_first)
+    lane = m.ParserLane()
+    lane.accept(m.Release(22, False, 0, 0, 0, s.codewords[0]))
+    lane.accept(m.Release(22, False, 1, first_of_next.index, 0, first_of_next))
+    got = mpdus_of_lane(lane, 22)
+    assert got[0][1:] == (0, 1) and s.mpdus[0][0].startswith(got[0][0])
+    assert [g[0] for g in got[1:]] == s.mpdus[1]
+    assert lane.events["psdu_cut"] == 0 and lane.events["fcs_error"] == 1
+
+
+def test_padding_delimiter_does_not_end_a_search():
+    rng = random.Random(34)
+    bad = bytearray(m.delimiter_bytes(60))
+    bad[2] ^= 0x01
+    mpdu = m.make_mpdu(rng, 60)
+    ampdu = bytes(bad) + m.delimiter_bytes(0) + bytes(bad) + m.build_ampdu([mpdu, mpdu])
+    seed = [1] + [0] * 6
+    bits, lengths = m.build_psdu_bits(ampdu, 0, seed, codeword_length=m.SHORT_LENGTH)
+    codewords = m.split_codewords(23, 0, 0, bits, lengths)
+    block = run({0: codewords})
+    assert block.lane.events["delimiter"] == 1
+    assert mpdus_of(block, 23) == [(mpdu, 1, 1), (mpdu, 1, 0)]
 
 
 def test_mpdu_cut_by_psdu_end():
