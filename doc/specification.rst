@@ -374,8 +374,9 @@ choice of bank, and it treats a codeword as a first and a last beat.
 The model showed five rules that fail as first worded, and the
 specification states them as fixed:
 
-* A codeword is stored only if the free slots cover it, the reservations of
-  the other users and the reservation that it creates itself (section 2.3).
+* A codeword other than a head is stored only if the free slots cover it,
+  the reservations of the other users and the reservation that it creates
+  itself. A head takes any free slot of its bank (section 2.3).
 * An entry of an unbound user that does not start a PSDU is dropped in the
   re-sequencer instead of binding the user (section 2.5).
 * A context is left empty at the end mark of its PSDU, and a user is unbound
