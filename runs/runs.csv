@@ -8,3 +8,6 @@ top_place_03,2026-12-24,deagg_top,place,24.5,0.0,-7.1,0,,42477,6616.7,completion
 reseq_place_01,2026-12-24,deagg_resequencer,place,-86.8,-26224.2,18.7,0,,129443,17553.1,strip widened to 83.808 um; release-loop paths in the RTL miss
 slice_place_04,2026-12-24,deagg_slice,place,34.9,0.0,18.6,0,,57978,9012.9,RTL of 09:40; 62.3% utilization
 top_place_04,2026-12-24,deagg_top,place,27.5,0.0,19.5,0,,40799,6481.5,views of slice_place_04 and reseq_place_01; die 502.848 x 335.88 um
+equiv_01,2026-12-24,deagg_slice,place,34.9,0.0,18.6,0,,57978,9012.9,working tree of 11:06; placed netlist equal to the RTL
+equiv_01,2026-12-24,deagg_resequencer,place,-199.9,-187329.4,15.1,0,,126502,17332.8,working tree of 11:06; placed netlist equal to the RTL
+equiv_01,2026-12-24,deagg_top,place,-70.7,-489.0,15.9,0,,40685,6464.9,working tree of 11:06; placed netlist equal to the RTL; misses with the new re-sequencer view

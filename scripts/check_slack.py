@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_slack.py : placed setup and hold slack of every level
+# ============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+KINDS = {"max": "setup", "min": "hold"}
+SUMMARY_FIELDS = {"setup": "wns_ps", "hold": "hold_ps"}
+SLACK_LINE = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)\)")
+PATH_TYPE = re.compile(r"^Path Type:\s+(max|min)\b")
+PENDING_KEY = re.compile(r"^(\w+)_placed_(setup|hold)$")
+
+
+class ReportError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Timing report
+# ----------------------------------------------------------------------------
+
+def worst_slack(report):
+    """Worst setup and hold slack in ps over the paths of the report."""
+    if not report.is_file():
+        raise ReportError(f"{report} is missing")
+    worst = {}
+    kind = None
+    for line in report.read_text(errors="replace").splitlines():
+        if line.startswith("Startpoint:"):
+            kind = None
+        found = PATH_TYPE.match(line)
+        if found:
+            kind = KINDS[found.group(1)]
+            continue
+        found = SLACK_LINE.match(line)
+        if found:
+            if kind is None:
+                raise ReportError(f"{report}: a slack line outside a path")
+            slack = float(found.group(1))
+            if (slack < 0) != (found.group(2) == "VIOLATED"):
+                raise ReportError(f"{report}: slack {slack} marked {found.group(2)}")
+            worst[kind] = min(slack, worst.get(kind, slack))
+    for name in KINDS.values():
+        if name not in worst:
+            raise ReportError(f"{report}: no {name} path found")
+    return worst
+
+
+# The summary comes from the same session. A worst path missing from the
+# report, for a cut or older file, shows as a difference between the two.
+def compare_summary(summary, worst):
+    if not summary.is_file():
+        raise ReportError(f"{summary} is missing")
+    fields = {}
+    for line in summary.read_text().splitlines():
+        words = line.split()
+        if len(words) == 2:
+            fields[words[0]] = words[1]
+    for kind, field in SUMMARY_FIELDS.items():
+        try:
+            value = float(fields[field])
+        except (KeyError, ValueError):
+            raise ReportError(f"{summary}: no figure for {field}")
+        if abs(value - worst[kind]) > 0.05:
+            raise ReportError(f"{summary}: {field} {value} but the report's worst {kind} path is {worst[kind]}")
+
+
+# ----------------------------------------------------------------------------
+# Pending list
+# ----------------------------------------------------------------------------
+
+def read_pending(path, levels):
+    """Rows of this check, as {(level, kind): reason}, and errors in them."""
+    rows = {}
+    errors = []
+    if not path.is_file():
+        return rows, errors
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#") or ":" in words[0]:
+            continue
+        found = PENDING_KEY.match(words[0])
+        if not found:
+            continue
+        level, kind = found.groups()
+        if level not in levels:
+            errors.append(f"{path}:{number}: {words[0]} names no level that is checked")
+        elif len(words) < 2 or not words[1].strip():
+            errors.append(f"{path}:{number}: {words[0]} gives no reason")
+        else:
+            rows[(level, kind)] = words[1].strip()
+    return rows, errors
+
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Fail on negative placed slack that is not pending.")
+    parser.add_argument("levels", nargs="+")
+    parser.add_argument("--build", default="build", type=Path)
+    parser.add_argument("--pending", default="signoff/pending", type=Path)
+    args = parser.parse_args()
+
+    pending, failures = read_pending(args.pending, args.levels)
+
+    print(f"{'level':<20} {'check':<6} {'slack_ps':>9}  verdict")
+    for level in args.levels:
+        reports = args.build / level / "reports"
+        try:
+            worst = worst_slack(reports / "place_timing.rpt")
+            compare_summary(reports / "place_summary.txt", worst)
+        except ReportError as error:
+            failures.append(str(error))
+            print(f"{level:<20} {'-':<6} {'-':>9}  FAIL (report)")
+            continue
+        for kind in SUMMARY_FIELDS:
+            key = f"{level}_placed_{kind}"
+            slack = worst[kind]
+            listed = (level, kind) in pending
+            if slack < 0 and listed:
+                verdict = "OPEN"
+            elif slack < 0:
+                verdict = "FAIL"
+                failures.append(f"{key}: {kind} slack {slack:.1f} ps and no row in {args.pending}")
+            elif listed:
+                verdict = "FAIL"
+                failures.append(f"{key}: {kind} slack {slack:.1f} ps is met, so its row in {args.pending} must go")
+            else:
+                verdict = "PASS"
+            print(f"{level:<20} {kind:<6} {slack:>9.1f}  {verdict}")
+
+    for failure in failures:
+        print(f"fail: {failure}")
+    print("slack: FAIL" if failures else "slack: PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
