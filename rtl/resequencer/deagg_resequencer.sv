@@ -94,6 +94,8 @@ module deagg_resequencer
   assign completion2_ready  = completion_ready[2];
   assign completion3_ready  = completion_ready[3];
 
+  logic [3*NUM_PORTS-1:0]        queued_first;
+  logic [3*NUM_PORTS*USER_W-1:0] queued_user;
   logic [NUM_PORTS-1:0]          lookup_valid;
   logic [NUM_PORTS*TAG_W-1:0]    lookup_tag;
   logic [NUM_PORTS-1:0]          decide_valid;
@@ -122,6 +124,8 @@ module deagg_resequencer
       .completion_ready (completion_ready[p]),
       .completion_data  (completion_data[p]),
       .completion_tag   (completion_tag[p]),
+      .queued_first     (queued_first[p*3 +: 3]),
+      .queued_user      (queued_user[p*3*USER_W +: 3*USER_W]),
       .lookup_valid     (lookup_valid[p]),
       .lookup_tag       (lookup_tag[p*TAG_W +: TAG_W]),
       .decide_valid     (decide_valid[p]),
@@ -227,6 +231,9 @@ module deagg_resequencer
   resequencer_window u_window (
     .clk             (core_clk),
     .reset           (reset),
+    .queued_first    (queued_first),
+    .queued_user     (queued_user),
+    .lookup_valid    (lookup_valid),
     .lookup_tag      (lookup_tag),
     .decide_valid    (decide_valid),
     .decide_tag      (decide_tag),

@@ -112,8 +112,10 @@ module resequencer_emitter
     end
   end
 
+  // The wide registers take whatever is offered while the emitter is ready,
+  // so that only the control bits wait for the late load decision.
   always_ff @(posedge clk) begin
-    if (job_load) begin
+    if (ready) begin
       item_user      <= job_user;
       item_lane      <= job_lane;
       item_context   <= job_context;

@@ -14,6 +14,10 @@ module resequencer_port
   input  logic [DATA_W-1:0]     completion_data,
   input  logic [TAG_W-1:0]      completion_tag,
 
+  // first beats taken but not yet looked up
+  output logic [2:0]            queued_first,
+  output logic [3*USER_W-1:0]   queued_user,
+
   // lookup stage
   output logic                  lookup_valid,
   output logic [TAG_W-1:0]      lookup_tag,
@@ -38,7 +42,8 @@ module resequencer_port
   output logic [DATA_W-1:0]     write_data
 );
 
-  localparam int HELD = 4;
+  localparam int HELD     = 4;
+  localparam int BEAT_LSB = USER_W + INDEX_W + 1;
 
   // ---------------------------------------------------------------------------
   // Input register
@@ -142,6 +147,11 @@ module resequencer_port
       skid_tag[skid_write] <= input_tag;
     end
   end
+
+  assign queued_first = {input_valid && (input_tag[BEAT_LSB +: 4] == 4'd0),
+                         (skid_count == 2'd2) && (skid_tag[!skid_read][BEAT_LSB +: 4] == 4'd0),
+                         (skid_count != 2'd0) && (skid_tag[skid_read][BEAT_LSB +: 4] == 4'd0)};
+  assign queued_user  = {input_tag[USER_W-1:0], skid_tag[!skid_read][USER_W-1:0], skid_tag[skid_read][USER_W-1:0]};
 
   // Ready is shown only while the buffer can hold the beat in the input
   // register and one more, because the source samples it in the same cycle.

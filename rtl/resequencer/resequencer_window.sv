@@ -8,7 +8,10 @@ module resequencer_window
   input  logic                              clk,
   input  logic                              reset,
 
-  // lookup stage of each port
+  // first beats of each port ahead of its decision stage
+  input  logic [3*NUM_PORTS-1:0]            queued_first,
+  input  logic [3*NUM_PORTS*USER_W-1:0]     queued_user,
+  input  logic [NUM_PORTS-1:0]              lookup_valid,
   input  logic [NUM_PORTS*TAG_W-1:0]        lookup_tag,
 
   // decision stage of each port
@@ -501,6 +504,44 @@ module resequencer_window
       end
     end
   end
+  // Which ports hold a first beat of a decision beat's user ahead of their
+  // own decision stage is registered too, for the lookup beat and for the
+  // decision beat, and the load chooses. A beat taken in between is younger
+  // than any decision beat, and a beat that reaches its decision stage in
+  // between is ordered by the group rules.
+  logic [NUM_PORTS-1:0] queued_lookup [NUM_PORTS];
+  logic [NUM_PORTS-1:0] queued_decide [NUM_PORTS];
+  logic [NUM_PORTS-1:0] loaded_last;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        logic match_lookup;
+        logic match_decide;
+        match_lookup = lookup_valid[q] && (lookup_tag[q*TAG_W + USER_W + INDEX_W + 1 +: 4] == 4'd0) && (lookup_user[q] == lookup_user[p]);
+        match_decide = lookup_valid[q] && (lookup_tag[q*TAG_W + USER_W + INDEX_W + 1 +: 4] == 4'd0) && (lookup_user[q] == decide_user[p]);
+        for (int k = 0; k < 3; k++) begin
+          if (queued_first[q*3 + k] && (queued_user[(q*3 + k)*USER_W +: USER_W] == lookup_user[p])) begin
+            match_lookup = 1'b1;
+          end
+          if (queued_first[q*3 + k] && (queued_user[(q*3 + k)*USER_W +: USER_W] == decide_user[p])) begin
+            match_decide = 1'b1;
+          end
+        end
+        queued_lookup[p][q] <= (q != p) && match_lookup;
+        queued_decide[p][q] <= (q != p) && match_decide;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      loaded_last <= '0;
+    end else begin
+      loaded_last <= decide_load;
+    end
+  end
+
   logic [NUM_PORTS-1:0] serial_block;
   logic [NUM_PORTS-1:0] group_duplicate;
   logic [NUM_PORTS-1:0] store_try;
@@ -513,6 +554,7 @@ module resequencer_window
   logic [REASON_W-1:0]  reason [NUM_PORTS];
   logic [NUM_PORTS-1:0] discard;
   logic [NUM_PORTS-1:0] releasing_user;
+  logic [NUM_PORTS-1:0] order_wait [NUM_PORTS];
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -530,6 +572,15 @@ module resequencer_window
         if ((same_user[p][q] || same_user[q][p]) && last_beat[q] && flight_storing[q] && !first_beat[q]) begin
           releasing_user[p] = 1'b1;
         end
+      end
+    end
+
+    // a first beat of the user in q's decision stage is ordered by the
+    // group rules, and q's later beats wait behind it
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        order_wait[p][q] = (loaded_last[p] ? queued_lookup[p][q] : queued_decide[p][q]) &&
+                           !(first_beat[q] && (same_user[p][q] || same_user[q][p]));
       end
     end
 
@@ -590,12 +641,14 @@ module resequencer_window
       end
 
 
-      // a relocation is processed alone among the first beats of its user
+      // A relocation is processed alone among the first beats of its user.
+      // A slide of a synchronized user also lets the other first beats of
+      // its user go first, because one of them may fill a leaving position.
       serial_block[p]    = 1'b0;
       group_duplicate[p] = 1'b0;
-      for (int q = 0; q < NUM_PORTS; q++) begin
+      for (int q = 0; q < p; q++) begin
         if (same_user[p][q] && first_beat[q]) begin
-          if (kind_move[q] || kind_move[p]) begin
+          if (snapshot[p].synced ? (kind_move[q] && kind_move[p]) : (kind_move[q] || kind_move[p])) begin
             serial_block[p] = 1'b1;
           end
           if (kind_store[q] && kind_store[p] && (tag[q].index[2:0] == tag[p].index[2:0])) begin
@@ -653,6 +706,23 @@ module resequencer_window
         reason[p] = REASON_NO_SLOT;
       end
     end
+
+    // A slide also waits while another port holds a first beat of its user
+    // ahead of that port's decision stage, because that codeword may have
+    // been taken first and may fill a leaving position. Of two slides that
+    // wait on each other's ports, the lower port goes on.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if (first_beat[p] && kind_move[p] && snapshot[p].synced &&
+            (same_user[p][q] || same_user[q][p]) && first_beat[q] && !kind_move[q]) begin
+          serial_block[p] = 1'b1;
+        end
+        if (first_beat[p] && kind_move[p] && snapshot[p].synced && order_wait[p][q] &&
+            !((q < p) && first_beat[q] && kind_move[q] && (order_wait[q] != '0))) begin
+          serial_block[p] = 1'b1;
+        end
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -704,6 +774,10 @@ module resequencer_window
           end
         end
       end
+      // a head left ready by a relocation comes out with the next event
+      if (leader[g] && s.synced && (((s.held & s.complete) | s.lost) & (WINDOW'(1) << s.expected[2:0])) != '0) begin
+        may_release[g] = 1'b1;
+      end
 
       may_read[g] = '0;
       for (int i = 0; i < WINDOW; i++) begin
@@ -723,6 +797,7 @@ module resequencer_window
   // group whose emitter is busy or whose slice has no free context.
   logic [1:0]           offer_turn;
   logic [NUM_PORTS-1:0] clash [NUM_PORTS];
+  logic [NUM_PORTS-1:0] claims;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -739,16 +814,27 @@ module resequencer_window
       chosen_slice[g] = snapshot[g].bound ? 2'(snapshot[g].lane / LANE_W'(LANES_PER_SLICE)) : offered;
       chosen_valid[g] = snapshot[g].bound || slice_ready[offered] || !snapshot[g].synced;
     end
+    // a lower group with a completion or a relocation claims its slice and
+    // copies, so the jobs' sources are known before the releases are
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      claims[g] = 1'b0;
+      for (int r = 0; r < NUM_PORTS; r++) begin
+        claims[g] = claims[g] || (member[g][r] && ((last_beat[r] && !first_beat[r] && flight_storing[r]) || (first_beat[r] && !serial_block[r] && (last_beat[r] || kind_move[r]))));
+      end
+      if (leader[g] && snapshot[g].synced &&
+          ((((snapshot[g].held & snapshot[g].complete) | snapshot[g].lost) & (WINDOW'(1) << snapshot[g].expected[2:0])) != '0)) begin
+        claims[g] = 1'b1;
+      end
+    end
     for (int g = 0; g < NUM_PORTS; g++) begin
       for (int h = 0; h < NUM_PORTS; h++) begin
-        clash[g][h] = (h < g) && leader[h] &&
+        clash[g][h] = (h < g) && claims[h] &&
                       ((chosen_slice[g] == chosen_slice[h]) || ((may_read[g] & may_read[h]) != '0));
       end
     end
     for (int g = 0; g < NUM_PORTS; g++) begin
       group_ok[g] = leader[g] &&
-                    !(may_release[g] && (!chosen_valid[g] || !emitter_ready[chosen_slice[g]] ||
-                                         ((clash[g] & may_release) != '0)));
+                    !(may_release[g] && (!chosen_valid[g] || !emitter_ready[chosen_slice[g]] || (clash[g] != '0)));
     end
   end
 
@@ -857,7 +943,7 @@ module resequencer_window
       run_mask = '0;
       for (int i = 0; i < WINDOW; i++) begin
         logic all_ready;
-        all_ready = s.synced && !move_valid;
+        all_ready = s.synced && !move_valid && may_release[g];
         for (int k = 0; k < WINDOW; k++) begin
           if (((3'(k) - start) <= (3'(i) - start)) && !ready[k]) begin
             all_ready = 1'b0;
@@ -950,6 +1036,20 @@ module resequencer_window
   end
 
   // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // A release must come from the group whose job data the emitter takes.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int g = 0; g < NUM_PORTS; g++) begin
+        assert (!(group_ok[g] && may_release[g] && job_any[g]) || claims[g])
+          else $error("release of group %0d without its job", g);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Port results
   // ---------------------------------------------------------------------------
 
@@ -980,8 +1080,13 @@ module resequencer_window
     job_read    = '0;
     for (int t = 0; t < NUM_SLICES; t++) begin
       for (int g = 0; g < NUM_PORTS; g++) begin
-        if (group_ok[g] && may_release[g] && (chosen_slice[g] == 2'(t))) begin
-          job_valid[t]                               = target[g][t];
+        if (group_ok[g] && may_release[g] && target[g][t]) begin
+          job_valid[t] = 1'b1;
+        end
+      end
+      // only the lowest group that claims a slice can give it a job
+      for (int g = NUM_PORTS - 1; g >= 0; g--) begin
+        if (claims[g] && (chosen_slice[g] == 2'(t))) begin
           job_user[t*USER_W +: USER_W]               = decide_user[g];
           job_lane[t*LANE_W +: LANE_W]               = group_lane[g];
           job_context[t*CONTEXT_W +: CONTEXT_W]      = group_context[g];

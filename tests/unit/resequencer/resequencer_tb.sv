@@ -103,6 +103,9 @@ module resequencer_tb;
   bit  cw_assigned [MAX_CODEWORDS];
   int  cw_words    [MAX_CODEWORDS];
   int  cw_taken    [MAX_CODEWORDS];
+  int  cw_ended    [MAX_CODEWORDS];
+  int  cw_after    [MAX_CODEWORDS];
+  int  cw_delay    [MAX_CODEWORDS];
 
   function automatic int new_codeword(int user, int index, int beats, bit first, bit last);
     int serial;
@@ -120,6 +123,9 @@ module resequencer_tb;
     cw_assigned[serial] = 1'b0;
     cw_words[serial]    = 0;
     cw_taken[serial]    = -1;
+    cw_ended[serial]    = -1;
+    cw_after[serial]    = -1;
+    cw_delay[serial]    = 0;
     return serial;
   endfunction
 
@@ -154,6 +160,15 @@ module resequencer_tb;
   int  beats_taken;
   int  reset_quiet;
 
+  function automatic bit may_start(int serial, int beat);
+    int leader;
+    leader = cw_after[serial];
+    if ((beat != 0) || (leader < 0)) begin
+      return 1'b1;
+    end
+    return (cw_ended[leader] >= 0) && (cycle >= cw_ended[leader] + cw_delay[serial]);
+  endfunction
+
   always @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (completion_valid[p] && completion_ready[p]) begin
@@ -162,6 +177,7 @@ module resequencer_tb;
           cw_taken[port_current[p]] = cycle;
         end
         if (port_beat[p] == cw_beats[port_current[p]] - 1) begin
+          cw_ended[port_current[p]] = cycle;
           port_current[p] = -1;
         end else begin
           port_beat[p] = port_beat[p] + 1;
@@ -174,8 +190,9 @@ module resequencer_tb;
         port_current[p] = port_queue[p].pop_front();
         port_beat[p]    = 0;
       end
-      // a beat refused by ready is offered again in the next cycle
-      if ((reset_quiet == 0) && (port_current[p] >= 0) &&
+      // a beat refused by ready is offered again in the next cycle, and a
+      // first beat waits for the last beat of the codeword that it follows
+      if ((reset_quiet == 0) && (port_current[p] >= 0) && may_start(port_current[p], port_beat[p]) &&
           ((completion_valid[p] && !completion_ready[p]) || ($urandom_range(99, 0) >= port_gap_percent))) begin
         completion_valid[p] <= 1'b1;
         completion_data[p]  <= beat_data(port_current[p], port_beat[p]);
@@ -509,6 +526,11 @@ module resequencer_tb;
     if (missing != unreleased) begin
       $display("ERROR: %s: %0d stored codewords never released, expected %0d", name, missing, unreleased);
       errors++;
+      for (int i = 0; i < codewords; i++) begin
+        if (cw_stored[i] && !cw_released[i]) begin
+          $display("  not released: user %0d index %0d", cw_user[i], cw_index[i]);
+        end
+      end
     end
     if ((window >= 0) && ((discards[0] != window) || (discards[1] != duplicate) || (discards[2] != unsynced) || (discards[3] != no_slot))) begin
       $display("ERROR: %s: discards window %0d duplicate %0d unsynced %0d no-slot %0d, expected %0d %0d %0d %0d", name,
@@ -744,7 +766,17 @@ module resequencer_tb;
     step(60);
     for (int u = 0; u < 37; u++) begin
       for (int i = 2; i < ((u == 36) ? 6 : 9); i++) begin
-        send(0, new_codeword(20 + u, i, 2, 1'b0, 1'b0));
+        send((u < 32) ? ((i - 1) % NUM_PORTS) : 0, new_codeword(20 + u, i, (u < 32) ? 1 : 2, 1'b0, 1'b0));
+      end
+      if (u < 32) begin
+        wait_ports();
+      end
+      if (u == 31) begin
+        step(30);
+        if ((free_slot_count != FREE_COUNT_W'(32)) || (discards[3] != 0)) begin
+          $display("ERROR: exhaustion: %0d free slots and %0d discards after 32 users", free_slot_count, discards[3]);
+          errors++;
+        end
       end
     end
     wait_ports();
@@ -937,7 +969,171 @@ module resequencer_tb;
     lane_hold_max = 2;
   endtask
 
+  // A codeword far ahead slides the window: the missing head leaves as a
+  // lost entry, the held codewords that leave come out, and the late head is
+  // behind the window.
+  task automatic case_slide();
+    strict_order = 1'b0;
+    prime(30, 200, 0);
+    step(30);
+    for (int i = 202; i < 205; i++) begin
+      send(1, new_codeword(30, i, 2, 1'b0, 1'b0));
+    end
+    wait_ports();
+    step(20);
+    send(2, new_codeword(30, 211, 3, 1'b0, 1'b0));
+    wait_ports();
+    step(30);
+    for (int i = 205; i < 211; i++) begin
+      send(3, new_codeword(30, i, 1, 1'b0, i == 210));
+    end
+    wait_ports();
+    step(20);
+    send(0, new_codeword(30, 201, 2, 1'b0, 1'b0));
+    drain("slide", 1, 0, 0, 0, 0, 1);
+    if (user_last_index[30] != 211) begin
+      $display("ERROR: slide: user 30 ended at index %0d", user_last_index[30]);
+      errors++;
+    end
+  endtask
+
+  // Codewords skipped or sent far out of order, so that windows slide,
+  // positions are lost and late codewords fall behind; every codeword that
+  // was stored must still come out once and in index order.
+  task automatic case_lossy();
+    int limit;
+    strict_order = 1'b0;
+    lane_hold_max = 2;
+    for (int u = 0; u < 8; u++) begin
+      prime(56 + u, 600, u % NUM_PORTS);
+    end
+    wait_ports();
+    build_sequences(56, 8, 60, 601, -1);
+    for (int u = 56; u < 64; u++) begin
+      foreach (user_sequence[u][k]) begin
+        cw_first[user_sequence[u][k]] = 1'b0;
+        cw_last[user_sequence[u][k]]  = 1'b0;
+        if ($urandom_range(19, 0) == 0) begin
+          cw_assigned[user_sequence[u][k]] = 1'b1;
+        end
+      end
+    end
+    limit = 0;
+    while (!sequences_sent(56, 8) && (limit < 20000)) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (port_queue[p].size() < 2) begin
+          int u;
+          int low;
+          u   = 56 + $urandom_range(7, 0);
+          low = 0;
+          while ((low < user_sequence[u].size()) && cw_assigned[user_sequence[u][low]]) begin
+            low++;
+          end
+          for (int attempt = 0; attempt < 4; attempt++) begin
+            int k;
+            k = low + $urandom_range(11, 0);
+            if ((k < user_sequence[u].size()) && !cw_assigned[user_sequence[u][k]]) begin
+              send(p, user_sequence[u][k]);
+              break;
+            end
+          end
+        end
+      end
+      step(1);
+      limit++;
+    end
+    // eight more in order push every window past the codewords left waiting
+    wait_ports();
+    for (int u = 56; u < 64; u++) begin
+      for (int i = 661; i < 669; i++) begin
+        send(u % NUM_PORTS, new_codeword(u, i, 1, 1'b0, 1'b0));
+      end
+    end
+    drain("lossy", -1, 0, 0, 0, 0, -1);
+  endtask
+
+
+  // The first beat of index i taken a few cycles after the last beat of
+  // index i - 8, which completes the run up to i - 1, so i is in the window.
+  task automatic case_margin();
+    strict_order  = 1'b1;
+    lane_hold_max = 0;
+    for (int k = 0; k < 24; k++) begin
+      int user;
+      int base;
+      int late;
+      int ahead;
+      user = 24 + (k % 8);
+      base = 100 + 10 * (k / 8);
+      prime(user, base, k % NUM_PORTS);
+      wait_ports();
+      step(20);
+      for (int i = 2; i < 8; i++) begin
+        send(1 + (i % 3), new_codeword(user, base + i, 1 + (i % 2), 1'b0, 1'b0));
+      end
+      wait_ports();
+      step(10);
+      late  = new_codeword(user, base + 1, (k % 2 == 0) ? 13 : 3, 1'b0, 1'b0);
+      ahead = new_codeword(user, base + 9, 1 + (k % 3), 1'b0, 1'b1);
+      send(0, late);
+      send(1 + (k % 3), new_codeword(user, base + 8, 1, 1'b0, 1'b0));
+      cw_after[ahead] = late;
+      cw_delay[ahead] = (k / 2) % 5;
+      send(1 + ((k + 1) % 3), ahead);
+      wait_ports();
+      step(30);
+    end
+    drain("margin", 0, 0, 0, 0, 0, 0);
+    lane_hold_max = 2;
+  endtask
+
+  // A port whose decision stage waits keeps the head of another user in its
+  // skid buffer, while a third port takes that user's index eight ahead
+  // right after the head's last beat. The head was taken first, so the
+  // window must not pass it.
+  task automatic case_order();
+    strict_order  = 1'b1;
+    lane_hold_max = 0;
+    for (int k = 0; k < 4; k++) begin
+      int slow;
+      int wait_user;
+      int head_user;
+      int head;
+      int ahead;
+      wait_user = 2 * k;
+      head_user = 2 * k + 1;
+      prime(wait_user, 300, 0);
+      prime(head_user, 500, 1);
+      wait_ports();
+      step(20);
+      for (int i = 2; i < 9; i++) begin
+        send(2, new_codeword(wait_user, 300 + i, 1, 1'b0, 1'b0));
+        send(2, new_codeword(head_user, 500 + i, 1, 1'b0, 1'b0));
+      end
+      wait_ports();
+      step(10);
+      slow  = new_codeword(wait_user, 301, 13, 1'b0, 1'b0);
+      head  = new_codeword(head_user, 501, 1, 1'b0, 1'b0);
+      ahead = new_codeword(head_user, 509, 1, 1'b0, 1'b1);
+      send(3, slow);
+      step(2);
+      send(0, new_codeword(wait_user, 309, 1, 1'b0, 1'b1));
+      send(0, head);
+      cw_after[ahead] = head;
+      cw_delay[ahead] = k;
+      send(1, ahead);
+      wait_ports();
+      step(30);
+    end
+    drain("order", 0, 0, 0, 0, 0, 0);
+    lane_hold_max = 2;
+  endtask
+
   task automatic run_cases();
+    apply_reset();
+    case_margin();
+    apply_reset();
+    case_order();
     apply_reset();
     case_synchronize();
     apply_reset();
@@ -956,6 +1152,10 @@ module resequencer_tb;
     case_lane_stall();
     apply_reset();
     case_workload();
+    apply_reset();
+    case_slide();
+    apply_reset();
+    case_lossy();
     apply_reset();
     case_bank_change();
     apply_reset();
@@ -998,14 +1198,15 @@ module resequencer_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL with %0d errors", errors);
+      $error("%0d checks failed", errors);
     end
     $finish;
   end
 
   initial begin
     #(851 * 400000);
-    $display("ERROR: watchdog expired");
     $display("BENCH FAIL watchdog");
+    $error("watchdog expired");
     $finish;
   end
 
