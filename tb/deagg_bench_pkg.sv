@@ -557,9 +557,10 @@ package deagg_bench_pkg;
           offset++;
           if (delimiter_bytes == 4) begin
             delimiter_bytes = 0;
+            // A padding delimiter is skipped and does not end a search
             if (delimiter[31:24] == 8'h4E && delimiter[23:16] == delimiter_crc(delimiter[15:0])) begin
-              searching = 0;
               if (delimiter[15:2] != 0) begin
+                searching = 0;
                 state = PARSE_MPDU;
                 length = int'(delimiter[15:2]);
                 taken = 0;
@@ -947,23 +948,26 @@ package deagg_bench_pkg;
           discard(item, REASON_UNSYNCED);
           return 1;
         end
-        // held codewords before this index are freed, later ones kept
+        // held codewords before this index are freed, later ones and later lost marks kept
         for (int p = 0; p < WINDOW; p++) begin
-          if (r.held[p] && !r.lost[p] && precedes(r.entry[p].index, item.index) && !r.entry[p].done) begin
+          if (r.held[p] && !r.lost[p] && passes(r, p, item.index) && !r.entry[p].done) begin
             return 0;
           end
         end
         for (int p = 0; p < WINDOW; p++) begin
-          if (r.held[p] && (r.lost[p] || precedes(r.entry[p].index, item.index))) begin
+          if (r.held[p] && passes(r, p, item.index)) begin
             free_held(r, p);
           end
         end
-        if (r.held[position]) begin
-          discard(item, REASON_DUPLICATE);
-          return 1;
-        end
         r.synced = 1;
         r.expected_index = item.index;
+
+        // The user stays synchronized when its own position is taken
+        if (r.held[position]) begin
+          discard(item, REASON_DUPLICATE);
+          release_run(r);
+          return 1;
+        end
         store(r, item);
         return 1;
       end
@@ -981,7 +985,7 @@ package deagg_bench_pkg;
           return 0;
         end
         for (int p = 0; p < WINDOW; p++) begin
-          if (r.held[p] && (r.lost[p] || precedes(r.entry[p].index, new_index))) begin
+          if (r.held[p] && passes(r, p, new_index)) begin
             free_held(r, p);
           end
         end
@@ -1000,9 +1004,16 @@ package deagg_bench_pkg;
       return 1;
     endfunction
 
-    // index a comes before index b, within half the index range
-    function bit precedes(int a, int b);
-      return ((a - b + INDEX_MOD) % INDEX_MOD) >= 1024;
+    // Index of a position in the window from the expected index
+    function int window_index(user_reference r, int position);
+      return (r.expected_index + (position - r.expected_index % WINDOW + WINDOW) % WINDOW) % INDEX_MOD;
+    endfunction
+
+    // A move of the window to new_index passes the position. A lost mark that
+    // is passed is cleared without a count.
+    function bit passes(user_reference r, int position, int new_index);
+      return (window_index(r, position) - r.expected_index + INDEX_MOD) % INDEX_MOD <
+             (new_index - r.expected_index + INDEX_MOD) % INDEX_MOD;
     endfunction
 
     function void free_held(user_reference r, int position);

@@ -372,6 +372,10 @@
 
   task automatic run_exhaustion();
     codeword lists[37][$];
+    codeword tentative[$];
+    codeword marked;
+    codeword copy;
+    psdu_settings tentative_settings;
     bit [31:0] value;
     longint start;
     longint head_wait;
@@ -404,6 +408,34 @@
       fail($sformatf("exhaustion: STATUS shows %0d free slots with 224 stored, expected 32", value));
     end
 
+    // lost marks in a tentative window
+    // User 60 is unsynchronized, so indices 1 and 5 find no slot and are
+    // marked lost. The first codeword at 3 clears the mark at 1 without a
+    // count and keeps the one at 5, which is released once 4 arrives.
+    tentative_settings = new();
+    tentative_settings.codeword_bits = 540;
+    tentative_settings.padding_percent = 0;
+    tentative_settings.mpdu_min = 4;
+    tentative_settings.mpdu_max = 5;
+    tentative_settings.length_min = 60;
+    tentative_settings.length_max = 120;
+    sources[60].start_index = (3 - sources[60].next_seq + INDEX_MOD) % INDEX_MOD;
+    tentative = next_psdu(60, tentative_settings);
+    marked = make_codeword(60, 1, 2, 0, 0);
+    queue_on(0, marked);
+    wait_done(marked, 2000);
+    queue_on(1, tentative[2]);
+    wait_done(tentative[2], 2000);
+    queue_on(2, tentative[0]);
+    wait_done(tentative[0], 2000);
+    wait_core(40);
+    if (reference.discards[REASON_NO_SLOT] != 34 || reference.discards[REASON_UNSYNCED] != 0 ||
+        !reference.users[60].synced || reference.users[60].expected_index != 4) begin
+      fail($sformatf("tentative window: the reference gives NO_SLOT %0d, UNSYNCED %0d and user 60 at %0d, not 34, 0 and 4",
+                     reference.discards[REASON_NO_SLOT], reference.discards[REASON_UNSYNCED],
+                     reference.users[60].expected_index));
+    end
+
     // the heads, in user order
     for (int u = 0; u < 37; u++) begin
       queue_on(u % PORTS, lists[u][0]);
@@ -431,7 +463,24 @@
       end
     end
     wait_ports_idle(8000);
+
+    // Index 4 releases the lost mark at 5, which cuts the PSDU, and 5 sent
+    // again is then behind the window. The wait keeps 5 clear of that release.
+    queue_on(0, tentative[1]);
+    wait_done(tentative[1], 2000);
+    wait_core(40);
+    copy = new tentative[2];
+    copy.done = 0;
+    queue_on(0, copy);
+    for (int i = 3; i < tentative.size(); i++) begin
+      queue_on(0, tentative[i]);
+    end
+    wait_ports_idle(4000);
     drain("exhaustion", 8000);
+    if (reference.discards[REASON_WINDOW] != 1 || reference.users[60].psdu_cuts != 1) begin
+      fail($sformatf("tentative window: the reference gives %0d WINDOW discards and %0d PSDU cuts for user 60, not 1 and 1",
+                     reference.discards[REASON_WINDOW], reference.users[60].psdu_cuts));
+    end
     check_registers("exhaustion");
 
     // normal traffic afterwards
@@ -574,6 +623,40 @@
     wait_ports_idle(4000);
     drain("slide", 4000);
     check_registers("slide");
+
+    // a first codeword whose position is taken in a tentative window
+    // User 40 holds a copy of the first codeword without psdu_first. The
+    // first codeword synchronizes the user and is discarded as DUPLICATE, and
+    // the rest of that PSDU is released and dropped in the lane.
+    settings = new();
+    settings.codeword_bits = 540;
+    settings.mpdu_min = 2;
+    settings.mpdu_max = 3;
+    settings.length_max = 120;
+    list = next_psdu(40, settings);
+    copy = new list[0];
+    copy.first = 0;
+    copy.done = 0;
+    queue_on(0, copy);
+    wait_done(copy, 2000);
+    queue_on(1, list[0]);
+    wait_done(list[0], 2000);
+    for (int i = 1; i < list.size(); i++) begin
+      queue_on(0, list[i]);
+    end
+    wait_ports_idle(4000);
+    list = next_psdu(40, settings);
+    foreach (list[i]) begin
+      queue_on(0, list[i]);
+    end
+    wait_ports_idle(4000);
+    drain("taken first", 4000);
+    if (reference.discards[REASON_DUPLICATE] != 1 || reference.discards[REASON_UNSYNCED] != 0 ||
+        !reference.users[40].synced) begin
+      fail($sformatf("taken first: the reference gives DUPLICATE %0d and UNSYNCED %0d, not 1 and 0",
+                     reference.discards[REASON_DUPLICATE], reference.discards[REASON_UNSYNCED]));
+    end
+    check_registers("taken first");
 
     // discard counters read while traffic and discards go on
     settings = new();
@@ -1005,11 +1088,12 @@
           vector_reference.total_fcs_errors() != events[1] ||
           vector_reference.total_delimiter_errors() != events[2] ||
           vector_reference.total_psdu_cuts() != events[3]) begin
-        say($sformatf("%s: reference note: the bench's own reference gives discards %0d %0d %0d %0d and events %0d %0d %0d %0d",
-                 vector_cases[k], vector_reference.discards[0], vector_reference.discards[1],
-                 vector_reference.discards[2], vector_reference.discards[3], vector_reference.total_mpdus(),
-                 vector_reference.total_fcs_errors(), vector_reference.total_delimiter_errors(),
-                 vector_reference.total_psdu_cuts()));
+        fail($sformatf("%s: the bench's own reference gives discards %0d %0d %0d %0d and events %0d %0d %0d %0d, the vectors %0d %0d %0d %0d and %0d %0d %0d %0d",
+                  vector_cases[k], vector_reference.discards[0], vector_reference.discards[1],
+                  vector_reference.discards[2], vector_reference.discards[3], vector_reference.total_mpdus(),
+                  vector_reference.total_fcs_errors(), vector_reference.total_delimiter_errors(),
+                  vector_reference.total_psdu_cuts(), discards[0], discards[1], discards[2], discards[3],
+                  events[0], events[1], events[2], events[3]));
       end
       for (int r = 0; r < 4; r++) begin
         apb_expect(ADDRESS_DISCARD + 12'(4 * r), discards[r], $sformatf("%s: discard counter %0d",
