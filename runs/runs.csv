@@ -11,3 +11,12 @@ top_place_04,2026-12-24,deagg_top,place,27.5,0.0,19.5,0,,40799,6481.5,views of s
 equiv_01,2026-12-24,deagg_slice,place,34.9,0.0,18.6,0,,57978,9012.9,working tree of 11:06; placed netlist equal to the RTL
 equiv_01,2026-12-24,deagg_resequencer,place,-199.9,-187329.4,15.1,0,,126502,17332.8,working tree of 11:06; placed netlist equal to the RTL
 equiv_01,2026-12-24,deagg_top,place,-70.7,-489.0,15.9,0,,40685,6464.9,working tree of 11:06; placed netlist equal to the RTL; misses with the new re-sequencer view
+slice_route_01,2026-12-24,deagg_slice,cts,5.4,0.0,-5.7,,,59844,9226.8,hold at the fast corner from here on; SRAM clocks on buffers of their own
+slice_route_01,2026-12-24,deagg_slice,groute,6.2,0.0,-2.4,0,,60720,9299.1,two request_credit inputs miss hold
+slice_route_01,2026-12-24,deagg_slice,route,9.2,0.0,-2.4,,0,60720,9299.1,extracted; hold -10.3 at the slow corner on the same two inputs
+reseq_route_01,2026-12-24,deagg_resequencer,cts,-120.8,-93851.2,1.0,,,126651,17441.6,RTL being changed; release loop misses
+reseq_route_01,2026-12-24,deagg_resequencer,groute,-144.9,-124974.4,-1.2,0,,127858,17611.4,not routed in detail
+top_route_02,2026-12-24,deagg_top,groute,-89.8,-5939.5,7.5,13,,58571,7851.2,views with trees; repair buffered 12609 nets over the partitions
+top_route_03,2026-12-24,deagg_top,cts,-57.2,-924.4,-5.6,,,41409,6532.9,completion inputs into the re-sequencer miss
+top_route_03,2026-12-24,deagg_top,groute,-78.4,-4860.1,3.9,0,,43593,6842.2,completion inputs only
+top_route_03,2026-12-24,deagg_top,route,,,,,117,43593,6842.2,pins on the die edge beside supply straps; not extracted

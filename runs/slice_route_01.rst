@@ -10,7 +10,7 @@ The slice was taken from its placement (slice_place_04, 57,978 cells) through
 the clock tree, timing repair behind the tree, global routing and detailed
 routing on M2 to M6. It routed without overflow and with no router
 violation, and setup holds 9.2 ps at the slow corner on extracted wires. Two
-input ports still miss hold by a few picoseconds. The four stages take
+input ports still miss hold, by up to 10 ps. The four stages take
 about a minute on 8 threads (4 s for the tree, 23 s for its repair, 14 s for
 global routing and about 20 s for detailed routing and extraction).
 
@@ -19,20 +19,20 @@ Clock tree
 
 The tree was built at the slow corner with BUFx12 at the root, BUFx4 to
 BUFx12 below it and a skew limit of 30 ps, with clock wires priced on M5. It
-holds about 500 buffers over 12,302 sinks, at 244 to 262 ps of latency and
-18.5 ps of skew by the tree builder's count::
-
-    [INFO CTS-0901]  Latency 243.8 - 262.4 ps, skew 18.5 ps, largest slew at a register 37.6 ps, wire 15697 um
+holds 496 buffers over 12,302 sinks, at 244 to 262 ps of latency and
+18.5 ps of skew by the tree builder's count, with 37.6 ps of slew at the
+registers and 15.7 mm of clock wire.
 
 The five SRAM clock pins are taken off the net before the tree is built and
 get a BUFx12 each afterwards. In the first run each pin was hung straight on
 the input net of the nearest leaf buffer. The long wire from that net to the
 macro's pin made the SRAMs 26 ps later than their write registers at the
 fast corner, where the plan asks for about 30 ps earlier. With a buffer of
-their own, fed from three levels above the nearest leaf buffer, the SRAMs are
-clocked 2 to 10 ps ahead of their registers at the fast corner, and only 19
-hold buffers sit on SRAM inputs. The tree cannot place them a full 30 ps
-ahead at that feed, because the nets higher up are long.
+their own, fed from three levels above the nearest leaf buffer, the four bank
+macros are clocked 6 to 10 ps ahead of their write registers at the fast
+corner on global routes (the carry macro 2 ps behind its own), and only 19
+hold buffers sit on SRAM inputs. A feed nearer the root, for the full
+30 ps, was not tried.
 
 Timing repair
 =============
@@ -69,9 +69,11 @@ The constraints give these ports a hold budget of 0 ps from the registers'
 mean clock arrival, and their registers are clocked after that mean. The
 same path has a setup budget of 699 ps (a far input), which leaves about
 20 ps of setup slack, so the repair refuses the hold buffers that would take
-it (RSZ-9487). The top's clock-to-output (39 ps or more at the fast corner)
+it. The top's clock-to-output (39 ps or more at the fast corner)
 would meet the check, so a hold budget from the top's side or a register
-moved to an earlier branch will close it. Both are open.
+moved to an earlier branch will close it. Both are open. A second hold pass
+without margin in both repair stages left them failing and cost 6 ps of
+setup, so it was taken out again.
 
 Not checked
 ===========

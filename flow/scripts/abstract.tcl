@@ -3,7 +3,13 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/load.tcl
-read_db $results/3_4_place.odb
+
+# The placed block, or a later stage whose clock tree the view then carries
+# (its latency and the root buffer's pin load, in place of every register's)
+set stage [expr {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) ne "" \
+    ? $::env(ABSTRACT_SOURCE) : "3_4_place"}]
+set ::clock_tree_built [expr {$stage ne "3_4_place"}]
+read_db $results/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The view's arcs must not hold the port driver that the functional
@@ -24,7 +30,16 @@ close $copy
 read_sdc $view_sdc
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer M5
+    set_routing_layers -clock M4-$max_routing_layer
+}
+if {$stage eq "5_2_route"} {
+    read_spef $results/5_route.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner $results/abstract/${level}_$corner.lib
 if {$corner eq "slow"} {

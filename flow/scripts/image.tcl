@@ -1,19 +1,21 @@
 # ============================================================================
-# image.tcl : layout pictures from a placed DEF
+# image.tcl : layout pictures from a placed or routed DEF
 # ============================================================================
 
 # Run in OpenROAD, which reads the router's layout as DEF and draws it
-# off screen.
+# off screen. The placed layout unless LAYOUT_DEF and IMAGE_NAME name another.
 set name    $::env(DESIGN_NAME)
 set images  $::env(RESULTS_DIR)/images
 set drawing [expr {[info exists ::env(CONGESTION_IMAGE)] && $::env(CONGESTION_IMAGE)}]
+set layout  [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "3_place.def"}]
+set picture [expr {[info exists ::env(IMAGE_NAME)] ? $::env(IMAGE_NAME) : "place"}]
 file mkdir $images
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
     read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/3_place.def
+read_def $::env(RESULTS_DIR)/$layout
 source $::env(FLOW_DIR)/$name/settings.tcl
 
 # Congestion needs a global route on the router's layers.
@@ -31,7 +33,7 @@ gui::show "
     gui::set_display_controls {Nets/Power}  visible false
     gui::set_display_controls {Nets/Ground} visible false
     gui::set_display_controls {Misc/Scale bar} visible true
-    save_image -width $image_width $images/place.png
+    save_image -width $image_width $images/$picture.png
     if {$drawing} {
         gui::set_display_controls {Nets/*} visible false
         gui::set_display_controls {Instances/StdCells/*} visible false

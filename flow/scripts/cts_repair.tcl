@@ -1,0 +1,46 @@
+# ============================================================================
+# cts_repair.tcl : setup and hold repair behind the clock tree
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/corners.tcl
+load_database 4_1_cts.odb
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup at the slow corner first, then hold, which is mostly at the fast
+# corner.
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report $reports/cts_timing.rpt
+report_clock_skew > $report
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+    -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Hold into the SRAMs, which the tree clocks ahead of their registers
+set sram_pins [get_pins -quiet -hierarchical *u_macro/*]
+if {[llength $sram_pins]} {
+    report_checks -path_delay min -corner fast -to $sram_pins \
+        -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+}
+
+write_summary $reports/cts_summary.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $results/4_2_cts_repair.odb
+write_def $results/4_cts.def

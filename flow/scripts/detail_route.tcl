@@ -1,0 +1,72 @@
+# ============================================================================
+# detail_route.tcl : detailed route and extracted timing
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/corners.tcl
+load_database 5_1_grt.odb
+
+# Detailed routing takes most of the flow's time, so it starts only from a
+# global route without overflow.
+set summary [open $reports/grt_summary.txt]
+set overflow [lindex [regexp -inline -line {^overflow\s+(\d+)} [read $summary]] 1]
+close $summary
+if {$overflow eq "" || $overflow > 0} {
+    error "global route overflow '$overflow': not routed in detail"
+}
+
+# A route that has not converged within the hour is stopped with its
+# violations left, for a look at where they gather.
+detailed_route \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer \
+    -droute_end_iter 64 \
+    -droute_time_limit 3600 \
+    -output_drc $reports/route_drc.rpt \
+    -verbose 1
+
+check_placement -verbose
+write_db $results/5_2_route.odb
+write_def $results/5_route.def
+
+# Taps carry no logic and have no timing view, so the netlist leaves them out.
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $results/5_route.v
+
+# Extraction refuses a layout with shorts, so a route that leaves violations
+# ends here with their count.
+set markers [open $reports/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $markers]]
+close $markers
+if {$violations > 0} {
+    set summary [open $reports/route_summary.txt w]
+    puts $summary [format "drc         %d" $violations]
+    close $summary
+    error "$violations router violations left: $reports/route_drc.rpt"
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# After the database and DEF are written: extraction drops the router's
+# patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/5_route.spef
+read_spef -corner slow $results/5_route.spef
+read_spef -corner fast $results/5_route.spef
+
+set report $reports/route_timing.rpt
+report_clock_skew > $report
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+    -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+write_summary $reports/route_summary.txt
+set summary [open $reports/route_summary.txt a]
+puts $summary [format "drc         %d" $violations]
+close $summary
+report_worst_slack -max
+report_worst_slack -min
+report_tns
