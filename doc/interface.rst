@@ -487,9 +487,12 @@ order is free, is listed below.
      - Outcome
    * - Two ports start codewords of one user in one cycle
      - Checked in port order, port 0 first. With equal indices the lower
-       port's codeword is stored and the other is a duplicate. A slide or
+       port's codeword is stored and the other is a duplicate. A
        synchronization is taken alone, and the other first beats of that
-       user wait a cycle.
+       user wait a cycle. A slide of a synchronized user lets the other
+       first beats of that user go first, and waits while another port
+       still holds a first beat of the user; of two such slides the lower
+       port's goes on.
    * - Two ports complete codewords of one user in one cycle
      - Merged in the release loop and released in index order. The ports do
        not stall.

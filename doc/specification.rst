@@ -184,8 +184,13 @@ Each slice has one release unit, which emits the codewords of its job in index
 order, one per cycle. Two groups that release to one slice or read one
 pointer copy in the same cycle conflict, and the higher group waits a cycle
 as a whole, as does a group whose release unit is busy or whose chosen slice
-has no free context. A slide or a synchronization is applied alone among the
-first beats of its user and costs the beat one cycle.
+has no free context. A synchronization is applied alone among the first
+beats of its user and costs the beat one cycle. A slide of a synchronized
+user waits while another port holds a first beat of the same user in its
+input register, skid buffer or lookup stage (as seen one cycle earlier), and
+lets the other first beats of that user in the decision stages go first.
+When two slides wait on each other, the lower port's slide goes on. This
+keeps a codeword that was taken earlier from being passed by a slide.
 
 The slot of a codeword that completes in the cycle of its release comes from
 its port's allocation register. The slots of codewords that waited are read
