@@ -11,9 +11,13 @@ the port and register description [doc/interface.rst](doc/interface.rst).
 
 ![Top level after placement](runs/images/deagg_top_place.png)
 
-**The design is not signed off.** It is at the trial-netlist stage: every level
-is synthesized and placed at full size; clock trees, routing, GDS and the whole
-sign-off run are open.
+**The design is not signed off.** Every level is synthesized and placed at
+full size and proved equal to its RTL after placement. The slice is routed
+clean; the re-sequencer stops at global route and the top routes with 117
+violations at its edge pins. The re-sequencer misses the clock, is nearly three
+times its planned size, and fails three testbench runs. No whole sign-off run,
+GDS, IR analysis or flat timing has been made yet. The figures below come from
+commit 66049b3 and earlier.
 
 ## Targets and results
 
@@ -22,14 +26,18 @@ The figures below come from the runs named in the last column (records in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 851 ps | placed WNS slice +34.9 ps, top +27.5 ps, re-sequencer -86.8 ps | slice_place_04, top_place_04, reseq_place_01 |
+| Core clock at SS, 5% OCV (setup) | 851 ps | slice +9.2 ps routed and extracted; re-sequencer -144.9 ps at global route; top -78.4 ps at global route | slice_route_01, reseq_route_01, top_route_03 |
+| Hold at FF | met | slice -2.4 ps on two request-credit inputs (routed); re-sequencer -1.2 ps, top +3.9 ps (global route) | same |
 | Cells (about 280,000 planned) | 54,000 x 4 + 40,000 + 22,000 | 53,504 x 4 + 112,273 + 31,594 = 357,883 synthesized | slice_place_04, reseq_place_01, top_place_04 |
 | Utilization | 62% slices, 64% re-sequencer | 62.3%, 63.4% | slice_place_04, reseq_place_01 |
 | SLVT share | at most 28% per level | 4.7% slice, 14.0% re-sequencer, 2.8% top (placed) | same |
-| Ingress throughput (workload run) | at least 3.96 beats per cycle | 3.778 | testbench +test=workload |
-| Read latency, lane to farthest bank | 8 cycles | 8 for every lane and bank pair (top unit bench, RTL) | tests/unit/top |
+| Ingress throughput | at least 3.96 beats per cycle | 3.778 | testbench +test=workload |
+| Read latency, lane to farthest bank | 8 cycles | 8 for every lane and bank pair (RTL) | tests/unit/top |
 | Scan chains | at most 1,500 flip-flops, one clock each | longest 1,026 / 1,356 / 1,428 | floorplan check |
-| Hold at FF, IR drop, DRC, LVS, flat timing | see specification | not run yet | |
+| Router violations | none | slice 0, top 117 | slice_route_01, top_route_03 |
+| Equivalence, placed netlist to RTL | proved | proved at every level | equiv_01 |
+| Testbench on the RTL | every run passes | 5 of 8 pass (review, exhaustion, errors fail) | sign-off bench check |
+| IR drop, DRC, LVS, flat timing, port skew | see specification | not run yet | |
 
 ## Layout of the repository
 
@@ -57,8 +65,10 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design and testbench checks at every
 level, the reference model's self-tests, the full-size flow of every level as
-far as it goes (now placement), the early sign-off on each placed DEF and the
-floorplan and scan check. Other targets: `make place`, `make model` (protocol
-models, outside CI), `make pictures`.
+far as it goes in CI (placement), the early sign-off on each placed DEF, the
+floorplan and scan check, the equivalence of each placed netlist with its
+RTL, and the slack gate against the pending list. Other targets: `make place`, `make route` (clock tree and routing, outside
+CI for now), `make model` (protocol models, outside CI; the message model's
+liveness run fails on a known gap), `make pictures`.
 
 Open items with their figures are listed in [signoff/pending](signoff/pending).
