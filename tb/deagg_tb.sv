@@ -855,7 +855,7 @@ module deagg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Traffic helpers
+  // Traffic routines
   // ---------------------------------------------------------------------------
 
   function automatic void activate(int first, int count);

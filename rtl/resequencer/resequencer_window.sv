@@ -142,7 +142,7 @@ module resequencer_window
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Ring helpers
+  // Ring arithmetic
   // ---------------------------------------------------------------------------
 
   function automatic logic [WINDOW-1:0] rotate_left(input logic [WINDOW-1:0] value, input logic [2:0] amount);

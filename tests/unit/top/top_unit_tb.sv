@@ -229,7 +229,7 @@ module top_unit_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Helpers
+  // Shared routines
   // ---------------------------------------------------------------------------
 
   task automatic core_cycles(input int count);
