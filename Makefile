@@ -5,6 +5,8 @@
 include tools/tools.mk
 include tools/equiv.mk
 include model/model.mk
+include tools/checks.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := all
 
