@@ -20,3 +20,4 @@ top_route_02,2026-12-24,deagg_top,groute,-89.8,-5939.5,7.5,13,,58571,7851.2,view
 top_route_03,2026-12-24,deagg_top,cts,-57.2,-924.4,-5.6,,,41409,6532.9,completion inputs into the re-sequencer miss
 top_route_03,2026-12-24,deagg_top,groute,-78.4,-4860.1,3.9,0,,43593,6842.2,completion inputs only
 top_route_03,2026-12-24,deagg_top,route,,,,,117,43593,6842.2,pins on the die edge beside supply straps; not extracted
+slice_signoff_01,2026-12-24,deagg_slice,signoff,19.0,0.0,-12.1,0,0,60720,9299.1,sign-off checks on the routed DEF without GDS; fails slack (hold), electrical, structure, ir
