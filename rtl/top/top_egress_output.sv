@@ -96,9 +96,10 @@ module top_egress_output
     end
   end
 
+  // The head word has no reset, so tlast is gated to stay known while idle
   assign tdata = head_word.data;
   assign tkeep = head_word.keep;
-  assign tlast = head_word.last;
+  assign tlast = head_word.last & tvalid;
   assign tuser = head_word.user;
 
   // ---------------------------------------------------------------------------
