@@ -138,10 +138,19 @@ Sixty-four users with eight-position windows can name 512 codewords against
 256 slots. Slots are therefore reserved to keep each user's head reachable. A
 user whose head position is free while later positions are stored holds one
 reserved slot. The head is index *e* of a synchronized user and the first
-position of the tentative window of an unsynchronized one. A head codeword
-takes a slot whenever its port's bank has one. Any other codeword needs a
-free slot beyond the reserved ones, and the first later codeword of a user
-whose head is free needs two, one for itself and one to reserve.
+position of the tentative window of an unsynchronized one. The head codeword
+of a synchronized user, and the codeword that synchronizes a user, take a
+slot whenever the port's bank has one. Any other codeword of a synchronized
+user needs a free slot beyond the reserved ones, and the first later
+codeword of a user whose head is free needs two, one for itself and one to
+reserve.
+
+A codeword held in a tentative window needs one free slot more than that,
+and it is never a head. At the first position of its window it needs two
+free slots beyond the reservations of the other users. Tentative codewords
+are released only if their user synchronizes, so without the extra slot they
+could take every slot after a core reset, and every synchronizing codeword
+would then wait for a slot that never frees (section 2.9).
 
 When a codeword needs room that is not there, the outcome depends on whether
 slots are only waiting to be drained:
@@ -157,9 +166,15 @@ slots are only waiting to be drained:
 The decision stage takes a store at once when the room exceeds what four
 ports can take in two cycles. Closer to the limit it decides only after two
 cycles in which no count changed, so a discard is never caused by a count
-that was about to change. Nothing is discarded for lack of a slot while at
-most 32 users each hold seven codewords ahead of a missing head
-(32 x 8 = 256).
+that was about to change. There it also decides the first beats in the order
+in which the ports took them, the lower port first within a cycle, so that a
+later codeword never takes room from an earlier one. For this each port
+keeps, for every undecided first beat, the number of undecided first beats of
+each other port taken before it. First beats of one user in the decision
+stages follow the group rules of section 2.4 instead. A discard for lack of
+room needs no bank and is decided while the port waits for one. Nothing is
+discarded for lack of a slot while at most 32 synchronized users each hold
+seven codewords ahead of a missing head (32 x 8 = 256).
 
 2.4 Release loop
 ----------------
@@ -178,19 +193,31 @@ decision stages take it over a bypass. The interface description states the
 acceptance, discard, slide and synchronization rules as outcomes, including
 the order in which the beats of one cycle are taken.
 
-A group of one cycle becomes a release job for the slice of the user's lane,
-or for a drop unit that frees the slots of codewords that are not delivered.
-Each slice has one release unit, which emits the codewords of its job in index
-order, one per cycle. Two groups that release to one slice or read one
-pointer copy in the same cycle conflict, and the higher group waits a cycle
-as a whole, as does a group whose release unit is busy or whose chosen slice
-has no free context. A synchronization is applied alone among the first
-beats of its user and costs the beat one cycle. A slide of a synchronized
-user waits while another port holds a first beat of the same user in its
-input register, skid buffer or lookup stage (as seen one cycle earlier), and
-lets the other first beats of that user in the decision stages go first.
-When two slides wait on each other, the lower port's slide goes on. This
-keeps a codeword that was taken earlier from being passed by a slide.
+A group of one cycle becomes a release job for the emitter of the user's
+lane. Each lane has an emitter, which emits the codewords of its jobs in
+index order, one per cycle, to the lane's list, or frees the slots of
+codewords that are not delivered. An emitter holds two jobs, the one it
+emits and one waiting. A job of the user of the waiting job that starts at
+the position where that job ends, and uses none of its positions, joins it,
+so a stream of one user never waits for its emitter. Two groups that release
+to one lane, bind in one slice or read one pointer copy in the same cycle
+conflict, and the higher group waits a cycle as a whole, as does a group
+whose emitter can take no job or whose chosen slice has no free context. A
+pointer copy is counted only when the group's run can reach one of its
+waiting codewords in that cycle, or when the group may relocate its window.
+
+A synchronization is applied alone among the first beats of its user and
+costs the beat one cycle. Of two first beats of one unsynchronized user in
+the decision stages, one of them a relocation, the one that the ports took
+first goes on. A slide of a synchronized user waits while another port holds
+a first beat of the same user in its input register, skid buffer or lookup
+stage (as seen one cycle earlier), and lets the other first beats of that
+user in the decision stages go first. When two slides wait on each other,
+the lower port's slide goes on. This keeps a codeword that was taken earlier
+from being passed by a slide. A beat measures its distance from *e* in the
+lookup stage and follows up to two runs (16 positions) committed while it
+moves to the decision stage, so a stream of one user's codewords never
+waits for a new measurement.
 
 The slot of a codeword that completes in the cycle of its release comes from
 its port's allocation register. The slots of codewords that waited are read
@@ -199,18 +226,22 @@ of each copy that holds one of them. That read is issued in the cycle after
 the release and reaches the macro no later than the pointer write of any new
 codeword in a released position, whose write follows its own allocation by a
 cycle. A read and a write of one address in one cycle return the old word, so
-no new codeword can overwrite a pointer byte before its release read.
+no new codeword can overwrite a pointer byte before its release read. The
+emitter keeps the bytes of its job and uses a byte straight from the macro in
+the cycle it arrives.
 
 Released codewords go to the lane of their user. The re-sequencer keeps the
 released entries of each lane as a linked list in one 256-entry node table
 indexed by slot, with a head and a tail for each lane, and the node holds the
 beat count and ``psdu_last`` written at the codeword's last beat. Entries
 leave for the slice's lane queue (``LANE_QUEUE_DEPTH`` = 8 entries) against
-release credits, one lane per cycle. The re-sequencer starts with eight
-credits for each lane, and the slice returns one ``release_credit`` pulse for
-each entry that leaves its lane queue. A lost entry has no slot to link, so
-it waits in its slice's send stage until its lane's list is empty and has a
-credit, and then goes straight out. The entries pass the re-sequencer output
+release credits. An entry goes straight out when its lane's list is empty and
+the lane has a credit, and is linked to the tail of the list otherwise. The
+lists send one entry per cycle over all lanes. The re-sequencer starts with
+eight credits for each lane, and the slice returns one ``release_credit``
+pulse for each entry that leaves its lane queue. A lost entry has no slot to
+link, so it waits in its lane's send stage until the lane's list is empty
+and has a credit, and then goes straight out. The entries pass the re-sequencer output
 register, a top station and the slice input register. A release entry
 (``release_t``) carries ``lost``, ``psdu_last``, the user, ``context_id``,
 the slot and ``beats_m1``. A lane issues exactly the reads of its entry
@@ -233,11 +264,13 @@ a release of the user contains the first codeword of a PSDU while the user is
 not bound. Entries of an unbound user that come before such a codeword (lost
 entries and codewords without ``psdu_first``) cannot belong to an open PSDU.
 They are dropped in the re-sequencer, their slots are freed, and no lane sees
-them. The slice is chosen in order of fewest bound users, the order offered
-to the four ports turning by one each cycle, and within the slice the lane
-with fewer bound users is taken, the even lane on a tie. At most 32 users are
-bound to one slice, one context each, and 64 users cannot fill the 128
-contexts.
+them. The groups of unbound users in one cycle are offered the slices in
+order of fewest bound users, the lowest group the least loaded slice, and
+within the slice the lane with fewest bound users is taken, the lowest lane
+on a tie. The counts include the binds of the previous cycle, and a lane
+taken in one cycle is passed over in the next, so users that start together
+spread over the lanes. At most 32 users are bound to one slice, one context
+each, and 64 users cannot fill the 128 contexts.
 
 A user stays on its lane while any PSDU of it is outstanding. A PSDU is
 outstanding from the release of its first codeword until the top reports its
@@ -376,12 +409,18 @@ user's state, and that no state deadlocks. It leaves out the data and the
 parsing, the cycle timing of the pipelines, the bank arbitration and the
 choice of bank, and it treats a codeword as a first and a last beat.
 
-The model showed five rules that fail as first worded, and the
+The model showed six rules that fail as first worded, and the
 specification states them as fixed:
 
 * A codeword other than a head is stored only if the free slots cover it,
   the reservations of the other users and the reservation that it creates
   itself. A head takes any free slot of its bank (section 2.3).
+* Tentative windows of unsynchronized users can hold every slot after a core
+  reset, and every synchronizing codeword then finds none, so no slot is ever
+  freed. A codeword held in a tentative window therefore leaves one free slot
+  beyond the reservations, and a synchronizing codeword takes a slot like a
+  head (section 2.3). The model states the rule with the reservations of
+  synchronized users only, as it keeps no reservation for tentative windows.
 * An entry of an unbound user that does not start a PSDU is dropped in the
   re-sequencer instead of binding the user (section 2.5).
 * A context is left empty at the end mark of its PSDU, and a user is unbound
@@ -955,3 +994,57 @@ The partitions are tested where they stand, by the top-level testbench.
 Utilization, SLVT share, clock skew, insertion delay, the eight-cycle read
 bound and flat timing across the levels are measured by the project's own
 scripts.
+
+11 Own sign-off checks
+======================
+
+The sign-off command leaves some targets of this specification unmeasured.
+The project's own checks cover them, and ``make own-checks`` runs them all
+after the layouts are built. Each check writes
+``build/checks/CHECK/LEVEL.txt``, whose last line is PASS or FAIL, and the
+target fails if any result is not PASS. The checks read the final database of
+each level unless ``CHECK_STAGE`` names an earlier stage. They are listed
+below.
+
+================= ================ ============================================= ===========================================
+Check             Levels           Input                                         Fails when
+================= ================ ============================================= ===========================================
+scan_shift        each level       netlist of the layout, stitch report          a chain's measured length or polarity
+                                                                                 differs from the stitch report, or a chain
+                                                                                 is broken, missing or unlisted
+xcheck            deagg_top        RTL with the macro models                     a control output is unknown once its reset
+                                                                                 has closed the port, or a register that
+                                                                                 the RTL resets is still unknown
+layout_metrics    each level       layout, slow corner, propagated clocks        SLVT above 28% of the cells, or no clock
+                                                                                 tree
+latency           deagg_top        flat netlist and parasitics, slow corner      a stage of section 2.6 is not found, a hop
+                                                                                 between stages has no path or negative
+                                                                                 slack, or the read has other than 8 hops
+flat_timing       deagg_top        flat netlist and parasitics                   negative setup slack at SS or hold slack at
+                                                                                 FF, in ``func`` or ``shift``
+ir_split          deagg_top        the power check of each level's sign-off run  the top's drop plus the worst partition's
+                                                                                 exceeds 3% on a rail, or a level was not
+                                                                                 judged against its share
+================= ================ ============================================= ===========================================
+
+The scan shift runs every chain from an unknown state with ``scan_enable``
+and ``test_mode`` high for 1,700 cycles, which exceeds the longest chain
+allowed. A chain inverts once per flip-flop, because the ASAP7 scan
+flip-flop has only an inverted output. The top's run holds the partitions'
+netlists, so its 68 chains are traced through every partition.
+
+The reset check starts the RTL from unknown values and holds
+``core_reset_n`` for 16 ``core_clk`` cycles and ``apb_reset_n`` for 4
+``apb_clk`` cycles, together. The control outputs are ``completion*_ready``,
+``egress*_tvalid``, ``egress*_tlast``, ``apb_pready``, ``apb_pslverr`` and
+``interrupt``. Registers without a reset may stay unknown, and are listed.
+
+Utilization is taken as in section 5.2, with the cell area of the database
+after the scan swap and the halos clipped to the core. Insertion delay is the
+mean of the latest rising clock arrival at the flip-flops, and skew its
+spread, with the derates of the constraints.
+
+The latency check follows lanes 0 and 1 of slice 0 to the diagonal bank
+(slice 3) and to the neighbouring one (slice 1). Each hop is a path from the
+registers of one edge to those of the next, timed within one ``core_clk``
+period, since the constraints set no multicycle path.
