@@ -90,11 +90,12 @@ beat offered in that cycle. The pool need not keep a beat offered until it is
 taken, and may withdraw it and offer it again later. The block takes exactly
 the beats that are present while ready is high. Ready falls during a core
 reset and when a beat waits in the port's decision stage long enough to fill
-the two-entry skid buffer. A beat waits there for a slot (section 3.4), for a
-bank that another port is writing (the specification, section 2.1), for a
-slide or synchronization (section 3.1), and for a cycle at a time while
-the release loop cannot take its codeword. Out-of-window and duplicate
-codewords never wait.
+the two-entry skid buffer. A beat waits there for a slot (section 3.4), near
+the slot limit for the first beats that the ports took before it, for a bank
+that another port is writing (the specification, section 2.1), for a slide
+or synchronization (section 3.1), and for a cycle at a time while the
+release loop cannot take its codeword. Out-of-window and duplicate codewords
+never wait.
 
 2.2 Tag
 -------
@@ -174,7 +175,8 @@ whose last beat is taken count as complete before the first beats of that
 cycle are checked. First beats of one user in one cycle are then taken in
 port order, port 0 first, each against the state that the lower ports left.
 A slide or a synchronization is taken alone, and the higher ports' first
-beats of that user wait a cycle.
+beats of that user wait a cycle. Section 3.3 gives the order for an
+unsynchronized user, whose older first beat goes first.
 
 3.2 Release
 -----------
@@ -202,7 +204,10 @@ listed below.
 Case                                Outcome                                                         Counted as
 =================================== =============================================================== ================
 ``psdu_first``, window empty        the user synchronizes with *e* = *i*, and *i* is stored         not counted
-``psdu_first``, *d* < 1024          the user synchronizes with *e* = *i*; held codewords before     the freed ones
+``psdu_first``, *d* < 8, taken      position *i* is held or lost: the user synchronizes with        ``DUPLICATE``, the
+                                    *e* = *i*, held codewords before *i* are freed and those from   freed ones as
+                                    *i* on kept, and *i* is discarded                               ``UNSYNCED``
+``psdu_first``, other *d* < 1024    the user synchronizes with *e* = *i*; held codewords before     the freed ones
                                     *i* are freed and those after *i* kept; *i* is stored           as ``UNSYNCED``
 ``psdu_first``, *d* >= 1024         accepted and discarded                                          ``UNSYNCED``
 other, window empty, *d* < 8        held                                                            not counted
@@ -216,7 +221,10 @@ other, *d* >= 1024                  accepted and discarded                      
 
 A held codeword is released only if its user synchronizes while the codeword
 is in the tentative window. Like a slide, a synchronization waits while a
-codeword that it would free is still being received. The codeword that
+codeword that it would free is still being received. Of two first beats of
+an unsynchronized user in one cycle where one of them moves the window or
+synchronizes the user, the one that its port took first is taken first, the
+lower port first if both were taken in one cycle. The codeword that
 synchronizes its user is the user's head and takes a slot whenever its
 port's bank has one. Two examples after a core reset follow, each codeword arriving
 complete before the next:
@@ -235,11 +243,17 @@ complete before the next:
 
 A user whose head position is free while later positions are stored holds
 one reserved slot. The head is *e* for a synchronized user and the first
-position of the tentative window for an unsynchronized one. A head codeword
-takes a slot whenever its port's bank has one. Any other codeword needs a
-free slot beyond the reserved ones, and the first later codeword of a user
-whose head is free needs two. A codeword that lacks that room has one of two
-outcomes:
+position of the tentative window for an unsynchronized one. The head codeword
+of a synchronized user, and the codeword that synchronizes a user, take a
+slot whenever the port's bank has one. Any other codeword of a synchronized
+user needs a free slot beyond the reserved ones, and the first later
+codeword of a user whose head is free needs two. A codeword held in a
+tentative window needs one free slot more than a codeword of a synchronized
+user at the same position, and at the head of the tentative window it needs
+two free slots beyond the reservations of the other users. Codewords that
+need room are decided in the order in which the ports took their first
+beats, the lower port first within a cycle. A codeword that lacks that room
+has one of two outcomes:
 
 * If the slot of a released codeword has not yet come back from its lane, or
   a codeword of the same user completes in that cycle, the port holds the
@@ -248,9 +262,11 @@ outcomes:
 * Otherwise the codeword is accepted and discarded and counted as
   ``NO_SLOT``, and its position is marked lost, so release goes on.
 
-Nothing is discarded for lack of a slot while at most 32 users each hold
-seven codewords ahead of a missing head. ``STATUS`` shows the number of free
-slots, which is 256 when the block is idle and drained.
+Nothing is discarded for lack of a slot while at most 32 synchronized users
+each hold seven codewords ahead of a missing head. Tentative windows keep at
+least one slot free beyond the reservations, so a synchronizing codeword is
+never refused for good. ``STATUS`` shows the number of free slots, which is
+256 when the block is idle and drained.
 
 3.5 Discards
 ------------
@@ -513,7 +529,9 @@ order is free, is listed below.
      - Held while released slots wait to be freed, else discarded as
        ``NO_SLOT`` (section 3.4).
    * - Several ports held for slots
-     - The order in which they get freed slots is free.
+     - Room beyond the reserved slots goes to the codewords in the order in
+       which the ports took their first beats, the lower port first within a
+       cycle.
    * - A write and a read on one macro in one cycle
      - Never granted together. The write goes first and the read is granted
        in a later cycle. A word is never read and written in one cycle,

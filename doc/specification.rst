@@ -197,14 +197,15 @@ A group of one cycle becomes a release job for the emitter of the user's
 lane. Each lane has an emitter, which emits the codewords of its jobs in
 index order, one per cycle, to the lane's list, or frees the slots of
 codewords that are not delivered. An emitter holds two jobs, the one it
-emits and one waiting. A job of the user of the waiting job that starts at
-the position where that job ends, and uses none of its positions, joins it,
-so a stream of one user never waits for its emitter. Two groups that release
-to one lane, bind in one slice or read one pointer copy in the same cycle
-conflict, and the higher group waits a cycle as a whole, as does a group
-whose emitter can take no job or whose chosen slice has no free context. A
-pointer copy is counted only when the group's run can reach one of its
-waiting codewords in that cycle, or when the group may relocate its window.
+emits and one waiting. A job of the bound user of the waiting job that
+starts at the position where that job ends, and uses none of its positions,
+joins it, so a stream of one user never waits for its emitter. Two groups
+that release to one lane, bind in one slice or read one pointer copy in the
+same cycle conflict, and the higher group waits a cycle as a whole, as does
+a group whose emitter can take no job or whose chosen slice has no free
+context. A pointer copy is counted only when the group's run can reach one
+of its waiting codewords in that cycle, or when the group may relocate its
+window.
 
 A synchronization is applied alone among the first beats of its user and
 costs the beat one cycle. Of two first beats of one unsynchronized user in
@@ -236,8 +237,9 @@ indexed by slot, with a head and a tail for each lane, and the node holds the
 beat count and ``psdu_last`` written at the codeword's last beat. Entries
 leave for the slice's lane queue (``LANE_QUEUE_DEPTH`` = 8 entries) against
 release credits. An entry goes straight out when its lane's list is empty and
-the lane has a credit, and is linked to the tail of the list otherwise. The
-lists send one entry per cycle over all lanes. The re-sequencer starts with
+the lane has a credit, and is linked to the tail of the list otherwise. One
+entry per cycle over all lanes is linked, in round robin, and the lists send
+one entry per cycle over all lanes. The re-sequencer starts with
 eight credits for each lane, and the slice returns one ``release_credit``
 pulse for each entry that leaves its lane queue. A lost entry has no slot to
 link, so it waits in its lane's send stage until the lane's list is empty

@@ -50,4 +50,5 @@ model-counterexamples:
 	$(call model_run,literal_binding,$(MESSAGES),s/LITERAL_BINDING     : false/LITERAL_BINDING     : true/,release of an unbound user)
 	$(call model_run,literal_context,$(MESSAGES),s/LITERAL_CONTEXT     : false/LITERAL_CONTEXT     : true/,one lane per user)
 	$(call model_run,literal_lost,$(MESSAGES),s/LITERAL_LOST        : false/LITERAL_LOST        : true/,release list overflow)
+	$(call model_run,literal_tentative,$(MESSAGES),s/LITERAL_TENTATIVE   : false/LITERAL_TENTATIVE   : true/,every slot can be freed)
 	$(call model_run,no_hold_buffer,$(RELEASE),s/^  SLOTS        : 4;/  SLOTS        : 5;/;s/NO_HOLD_BUFFER : false/NO_HOLD_BUFFER : true/,lane list holds another codeword)

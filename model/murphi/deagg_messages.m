@@ -29,6 +29,7 @@ const
   LITERAL_BINDING     : false;
   LITERAL_CONTEXT     : false;
   LITERAL_LOST        : false;
+  LITERAL_TENTATIVE   : false;
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -477,6 +478,11 @@ begin
   else
     need := 1 + others;
     if w.synced & !head & w.place[w.base % WINDOW].state = EMPTY then
+      need := need + 1;
+    endif;
+    -- A codeword held in a tentative window leaves one slot beyond the
+    -- reservations, so that a synchronizing codeword always finds one.
+    if !w.synced & !PsduFirst(index) & !LITERAL_TENTATIVE then
       need := need + 1;
     endif;
     enough := FreeCount() >= need;

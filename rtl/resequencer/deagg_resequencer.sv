@@ -55,8 +55,8 @@ module deagg_resequencer
   output logic [FREE_COUNT_W-1:0]               free_slot_count
 );
 
-  localparam int EMITTERS = NUM_SLICES;
-  localparam int RETURNS  = NUM_LANES + NUM_SLICES;
+  localparam int EMITTERS = NUM_LANES;
+  localparam int RETURNS  = NUM_LANES + EMITTERS;
 
   // ===========================================================================
   // Reset and scan
@@ -153,7 +153,7 @@ module deagg_resequencer
   logic [RETURNS-1:0]            return_valid;
   logic [RETURNS*SLOT_W-1:0]     return_slot;
   logic [FREE_COUNT_W-1:0]       free_total;
-  logic [3:0]                    returned_count;
+  logic [4:0]                    returned_count;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -200,7 +200,6 @@ module deagg_resequencer
   logic [EMITTERS-1:0]               emitter_busy;
   logic [EMITTERS-1:0]               job_valid;
   logic [EMITTERS*USER_W-1:0]        job_user;
-  logic [EMITTERS*LANE_W-1:0]        job_lane;
   logic [EMITTERS*CONTEXT_W-1:0]     job_context;
   logic [EMITTERS*3-1:0]             job_start;
   logic [EMITTERS*4-1:0]             job_count;
@@ -208,7 +207,11 @@ module deagg_resequencer
   logic [EMITTERS*WINDOW-1:0]        job_direct;
   logic [EMITTERS*WINDOW*SLOT_W-1:0] job_slot;
   logic [EMITTERS*2*WINDOW-1:0]      job_copy;
-  logic [EMITTERS-1:0]               job_read;
+  logic [EMITTERS-1:0]               join_valid;
+  logic [EMITTERS*USER_W-1:0]        join_user;
+  logic [EMITTERS*CONTEXT_W-1:0]     join_context;
+  logic [EMITTERS*3-1:0]             join_next;
+  logic [EMITTERS*WINDOW-1:0]        join_mask;
   logic [NUM_PORTS-1:0]              read_enable;
   logic [NUM_PORTS*USER_W-1:0]       read_address;
   logic [NUM_SLICES-1:0]             slice_ready;
@@ -252,7 +255,6 @@ module deagg_resequencer
     .emitter_ready   (emitter_ready),
     .job_valid       (job_valid),
     .job_user        (job_user),
-    .job_lane        (job_lane),
     .job_context     (job_context),
     .job_start       (job_start),
     .job_count       (job_count),
@@ -260,7 +262,11 @@ module deagg_resequencer
     .job_direct      (job_direct),
     .job_slot        (job_slot),
     .job_copy        (job_copy),
-    .job_read        (job_read),
+    .join_valid      (join_valid),
+    .join_user       (join_user),
+    .join_context    (join_context),
+    .join_next       (join_next),
+    .join_mask       (join_mask),
     .read_enable     (read_enable),
     .read_address    (read_address),
     .slice_ready     (slice_ready),
@@ -331,11 +337,10 @@ module deagg_resequencer
   logic [EMITTERS-1:0]             item_valid;
   logic [EMITTERS-1:0]             item_lost;
   logic [EMITTERS-1:0]             item_free;
-  logic [NUM_SLICES-1:0]           drop_valid;
-  logic [NUM_SLICES*SLOT_W-1:0]    drop_slot;
+  logic [EMITTERS-1:0]             drop_valid;
+  logic [EMITTERS*SLOT_W-1:0]      drop_slot;
   logic [EMITTERS*SLOT_W-1:0]      item_slot;
   logic [EMITTERS*USER_W-1:0]      item_user;
-  logic [EMITTERS*LANE_W-1:0]      item_lane;
   logic [EMITTERS*CONTEXT_W-1:0]   item_context;
   logic [EMITTERS-1:0]             item_accept;
 
@@ -345,7 +350,6 @@ module deagg_resequencer
       .reset        (reset),
       .job_load     (job_valid[t]),
       .job_user     (job_user[t*USER_W +: USER_W]),
-      .job_lane     (job_lane[t*LANE_W +: LANE_W]),
       .job_context  (job_context[t*CONTEXT_W +: CONTEXT_W]),
       .job_start    (job_start[t*3 +: 3]),
       .job_count    (job_count[t*4 +: 4]),
@@ -353,16 +357,19 @@ module deagg_resequencer
       .job_direct   (job_direct[t*WINDOW +: WINDOW]),
       .job_slot     (job_slot[t*WINDOW*SLOT_W +: WINDOW*SLOT_W]),
       .job_copy     (job_copy[t*2*WINDOW +: 2*WINDOW]),
-      .job_read     (job_read[t]),
       .ready        (emitter_ready[t]),
       .busy         (emitter_busy[t]),
+      .join_valid   (join_valid[t]),
+      .join_user    (join_user[t*USER_W +: USER_W]),
+      .join_context (join_context[t*CONTEXT_W +: CONTEXT_W]),
+      .join_next    (join_next[t*3 +: 3]),
+      .join_mask    (join_mask[t*WINDOW +: WINDOW]),
       .pointer_data (pointer_data),
       .item_valid   (item_valid[t]),
       .item_lost    (item_lost[t]),
       .item_free    (item_free[t]),
       .item_slot    (item_slot[t*SLOT_W +: SLOT_W]),
       .item_user    (item_user[t*USER_W +: USER_W]),
-      .item_lane    (item_lane[t*LANE_W +: LANE_W]),
       .item_context (item_context[t*CONTEXT_W +: CONTEXT_W]),
       .item_accept  (item_accept[t])
     );
@@ -371,9 +378,9 @@ module deagg_resequencer
   always_comb begin
     return_valid = {drop_valid, lane_free_valid};
     return_slot  = {drop_slot, lane_free_slot};
-    returned_count = 4'd0;
+    returned_count = 5'd0;
     for (int i = 0; i < RETURNS; i++) begin
-      returned_count = returned_count + 4'(return_valid[i]);
+      returned_count = returned_count + 5'(return_valid[i]);
     end
   end
 
@@ -405,7 +412,6 @@ module deagg_resequencer
     .item_free      (item_free),
     .item_slot      (item_slot),
     .item_user      (item_user),
-    .item_lane      (item_lane),
     .item_context   (item_context),
     .item_accept    (item_accept),
     .drop_valid     (drop_valid),
@@ -424,7 +430,7 @@ module deagg_resequencer
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      lane_idle[l] = list_idle[l] && !emitter_busy[l / LANES_PER_SLICE];
+      lane_idle[l] = list_idle[l] && !emitter_busy[l];
     end
   end
 

@@ -206,21 +206,36 @@ module resequencer_binding
         end
         candidate_valid[s]   <= pick[CONTEXT_W];
         candidate_context[s] <= pick[CONTEXT_W-1:0];
-        // fewer bound users first, the even lane on a tie
-        candidate_lane[s] <= LANE_W'(s * LANES_PER_SLICE);
-        if (lane_users[s * LANES_PER_SLICE + 1] < lane_users[s * LANES_PER_SLICE]) begin
-          candidate_lane[s] <= LANE_W'(s * LANES_PER_SLICE + 1);
+        // Fewer bound users first, the lowest lane on a tie. The counts
+        // include the binds of the last cycle, and a lane taken in this
+        // cycle passes the choice to the next lane of the slice.
+        if (taken[s]) begin
+          candidate_lane[s] <= (candidate_lane[s] == LANE_W'(s * LANES_PER_SLICE + LANES_PER_SLICE - 1)) ?
+                               LANE_W'(s * LANES_PER_SLICE) : candidate_lane[s] + LANE_W'(1);
+        end else begin
+          logic [LANE_W-1:0]  fewest;
+          logic [COUNT_W-1:0] least;
+          fewest = LANE_W'(s * LANES_PER_SLICE);
+          least  = lane_next[s * LANES_PER_SLICE];
+          for (int k = 1; k < LANES_PER_SLICE; k++) begin
+            if (lane_next[s * LANES_PER_SLICE + k] < least) begin
+              fewest = LANE_W'(s * LANES_PER_SLICE + k);
+              least  = lane_next[s * LANES_PER_SLICE + k];
+            end
+          end
+          candidate_lane[s] <= fewest;
         end
       end
       for (int l = 0; l < NUM_LANES; l++) begin
         lane_users[l] <= lane_next[l];
       end
 
-      // slices in order of bound users, the lower index on a tie
+      // slices in order of bound users, counting the binds of the last
+      // cycle, the lower index on a tie
       for (int s = 0; s < NUM_SLICES; s++) begin
         position = 2'd0;
         for (int t = 0; t < NUM_SLICES; t++) begin
-          if ((slice_users[t] < slice_users[s]) || ((slice_users[t] == slice_users[s]) && (t < s))) begin
+          if ((slice_next[t] < slice_next[s]) || ((slice_next[t] == slice_next[s]) && (t < s))) begin
             position = position + 2'd1;
           end
         end

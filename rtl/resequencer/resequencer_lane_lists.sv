@@ -8,17 +8,16 @@ module resequencer_lane_lists
   input  logic                              clk,
   input  logic                              reset,
 
-  // codewords from the slice emitters
-  input  logic [NUM_SLICES-1:0]             item_valid,
-  input  logic [NUM_SLICES-1:0]             item_lost,
-  input  logic [NUM_SLICES-1:0]             item_free,
-  input  logic [NUM_SLICES*SLOT_W-1:0]      item_slot,
-  input  logic [NUM_SLICES*USER_W-1:0]      item_user,
-  input  logic [NUM_SLICES*LANE_W-1:0]      item_lane,
-  input  logic [NUM_SLICES*CONTEXT_W-1:0]   item_context,
-  output logic [NUM_SLICES-1:0]             item_accept,
-  output logic [NUM_SLICES-1:0]             drop_valid,
-  output logic [NUM_SLICES*SLOT_W-1:0]      drop_slot,
+  // codewords from the lane emitters
+  input  logic [NUM_LANES-1:0]              item_valid,
+  input  logic [NUM_LANES-1:0]              item_lost,
+  input  logic [NUM_LANES-1:0]              item_free,
+  input  logic [NUM_LANES*SLOT_W-1:0]       item_slot,
+  input  logic [NUM_LANES*USER_W-1:0]       item_user,
+  input  logic [NUM_LANES*CONTEXT_W-1:0]    item_context,
+  output logic [NUM_LANES-1:0]              item_accept,
+  output logic [NUM_LANES-1:0]              drop_valid,
+  output logic [NUM_LANES*SLOT_W-1:0]       drop_slot,
 
   // codeword descriptors from the bank write buses, at the last beat
   input  logic [NUM_BANKS-1:0]              note_valid,
@@ -88,44 +87,59 @@ module resequencer_lane_lists
   end
 
   // ---------------------------------------------------------------------------
-  // Item buffer and send stage of each slice
+  // Item buffer and send stage of each lane
   // ---------------------------------------------------------------------------
 
-  // Each slice's items wait in a two-entry buffer whose occupancy alone
+  // Each lane's items wait in a two-entry buffer whose occupancy alone
   // tells the emitter whether an item is taken, so no lane state reaches
   // back into the release loop.
-  logic                   buffer_lost [NUM_SLICES][2];
-  logic [SLOT_W-1:0]      buffer_slot [NUM_SLICES][2];
-  logic [USER_W-1:0]      buffer_user [NUM_SLICES][2];
-  logic [LANE_W-1:0]      buffer_lane [NUM_SLICES][2];
-  logic [CONTEXT_W-1:0]   buffer_context [NUM_SLICES][2];
-  logic [1:0]             buffer_count [NUM_SLICES];
-  logic [NUM_SLICES-1:0]  buffer_read;
-  logic [NUM_SLICES-1:0]  buffer_write;
-  logic [NUM_SLICES-1:0]  buffer_push;
-  logic [NUM_SLICES-1:0]  buffer_pop;
+  logic                   buffer_lost [NUM_LANES][2];
+  logic [SLOT_W-1:0]      buffer_slot [NUM_LANES][2];
+  logic [USER_W-1:0]      buffer_user [NUM_LANES][2];
+  logic [CONTEXT_W-1:0]   buffer_context [NUM_LANES][2];
+  logic [1:0]             buffer_count [NUM_LANES];
+  logic [NUM_LANES-1:0]   buffer_read;
+  logic [NUM_LANES-1:0]   buffer_write;
+  logic [NUM_LANES-1:0]   buffer_push;
+  logic [NUM_LANES-1:0]   buffer_pop;
 
-  logic [NUM_SLICES-1:0]  second_valid;
-  release_t               second_entry [NUM_SLICES];
-  logic [LANE_W-1:0]      second_lane [NUM_SLICES];
-  logic [NUM_SLICES-1:0]  second_advance;
-  logic [NUM_SLICES-1:0]  second_direct;
-  logic [NUM_SLICES-1:0]  second_append;
+  logic [NUM_LANES-1:0]   second_valid;
+  release_t               second_entry [NUM_LANES];
+  logic [NUM_LANES-1:0]   second_advance;
+  logic [NUM_LANES-1:0]   second_direct;
+  logic [NUM_LANES-1:0]   second_append;
+  logic [NUM_LANES-1:0]   append_want;
+  logic                   append_valid;
+  logic [LANE_W-1:0]      append_lane;
+  logic [LANE_W-1:0]      append_turn;
 
+  // One entry per cycle is linked to a list, which matches the one entry per
+  // cycle that the lists send, and keeps the node table at one write port.
   always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
+    for (int l = 0; l < NUM_LANES; l++) begin
       logic open;
-      open = !list_valid[second_lane[s]] && can_send[second_lane[s]] && !(read_valid && (read_lane == second_lane[s]));
+      open = !list_valid[l] && can_send[l] && !(read_valid && (read_lane == LANE_W'(l)));
       // A lost entry has no slot to link, so it waits until it can go straight out.
-      second_direct[s]  = second_valid[s] && open;
-      second_append[s]  = second_valid[s] && !open && !second_entry[s].lost;
-      second_advance[s] = second_direct[s] || second_append[s];
-      buffer_pop[s]     = (buffer_count[s] != 2'd0) && (!second_valid[s] || second_advance[s]);
+      second_direct[l] = second_valid[l] && open;
+      append_want[l]   = second_valid[l] && !open && !second_entry[l].lost;
+    end
+    append_valid = 1'b0;
+    append_lane  = '0;
+    for (int k = NUM_LANES - 1; k >= 0; k--) begin
+      if (append_want[append_turn + LANE_W'(k)]) begin
+        append_valid = 1'b1;
+        append_lane  = append_turn + LANE_W'(k);
+      end
+    end
+    for (int l = 0; l < NUM_LANES; l++) begin
+      second_append[l]  = append_valid && (append_lane == LANE_W'(l));
+      second_advance[l] = second_direct[l] || second_append[l];
+      buffer_pop[l]     = (buffer_count[l] != 2'd0) && (!second_valid[l] || second_advance[l]);
       // slots of dropped codewords go straight back
-      item_accept[s]    = item_free[s] || (buffer_count[s] != 2'd2);
-      buffer_push[s]    = item_valid[s] && !item_free[s] && (buffer_count[s] != 2'd2);
-      drop_valid[s]     = item_valid[s] && item_free[s];
-      drop_slot[s*SLOT_W +: SLOT_W] = item_slot[s*SLOT_W +: SLOT_W];
+      item_accept[l]    = item_free[l] || (buffer_count[l] != 2'd2);
+      buffer_push[l]    = item_valid[l] && !item_free[l] && (buffer_count[l] != 2'd2);
+      drop_valid[l]     = item_valid[l] && item_free[l];
+      drop_slot[l*SLOT_W +: SLOT_W] = item_slot[l*SLOT_W +: SLOT_W];
     end
   end
 
@@ -134,46 +148,44 @@ module resequencer_lane_lists
       second_valid <= '0;
       buffer_read  <= '0;
       buffer_write <= '0;
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        buffer_count[s] <= 2'd0;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        buffer_count[l] <= 2'd0;
       end
     end else begin
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        buffer_count[s] <= buffer_count[s] + 2'(buffer_push[s]) - 2'(buffer_pop[s]);
-        if (buffer_push[s]) begin
-          buffer_write[s] <= !buffer_write[s];
+      for (int l = 0; l < NUM_LANES; l++) begin
+        buffer_count[l] <= buffer_count[l] + 2'(buffer_push[l]) - 2'(buffer_pop[l]);
+        if (buffer_push[l]) begin
+          buffer_write[l] <= !buffer_write[l];
         end
-        if (buffer_pop[s]) begin
-          buffer_read[s] <= !buffer_read[s];
-          second_valid[s] <= 1'b1;
-        end else if (second_advance[s]) begin
-          second_valid[s] <= 1'b0;
+        if (buffer_pop[l]) begin
+          buffer_read[l]  <= !buffer_read[l];
+          second_valid[l] <= 1'b1;
+        end else if (second_advance[l]) begin
+          second_valid[l] <= 1'b0;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (buffer_push[s]) begin
-        buffer_lost[s][buffer_write[s]]    <= item_lost[s];
-        buffer_slot[s][buffer_write[s]]    <= item_slot[s*SLOT_W +: SLOT_W];
-        buffer_user[s][buffer_write[s]]    <= item_user[s*USER_W +: USER_W];
-        buffer_lane[s][buffer_write[s]]    <= item_lane[s*LANE_W +: LANE_W];
-        buffer_context[s][buffer_write[s]] <= item_context[s*CONTEXT_W +: CONTEXT_W];
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (buffer_push[l]) begin
+        buffer_lost[l][buffer_write[l]]    <= item_lost[l];
+        buffer_slot[l][buffer_write[l]]    <= item_slot[l*SLOT_W +: SLOT_W];
+        buffer_user[l][buffer_write[l]]    <= item_user[l*USER_W +: USER_W];
+        buffer_context[l][buffer_write[l]] <= item_context[l*CONTEXT_W +: CONTEXT_W];
       end
-      if (buffer_pop[s]) begin
+      if (buffer_pop[l]) begin
         logic              lost;
         logic [SLOT_W-1:0] slot;
-        lost = buffer_lost[s][buffer_read[s]];
-        slot = buffer_slot[s][buffer_read[s]];
-        second_lane[s]             <= buffer_lane[s][buffer_read[s]];
-        second_entry[s].lost       <= lost;
-        second_entry[s].psdu_last  <= lost ? 1'b0 : node_last[slot];
-        second_entry[s].user       <= buffer_user[s][buffer_read[s]];
-        second_entry[s].context_id <= buffer_context[s][buffer_read[s]];
-        second_entry[s].slot       <= lost ? '0 : slot;
-        second_entry[s].beats_m1   <= lost ? '0 : node_beats[slot];
+        lost = buffer_lost[l][buffer_read[l]];
+        slot = buffer_slot[l][buffer_read[l]];
+        second_entry[l].lost       <= lost;
+        second_entry[l].psdu_last  <= lost ? 1'b0 : node_last[slot];
+        second_entry[l].user       <= buffer_user[l][buffer_read[l]];
+        second_entry[l].context_id <= buffer_context[l][buffer_read[l]];
+        second_entry[l].slot       <= lost ? '0 : slot;
+        second_entry[l].beats_m1   <= lost ? '0 : node_beats[slot];
       end
     end
   end
@@ -250,22 +262,10 @@ module resequencer_lane_lists
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      lane_direct[l]       = 1'b0;
-      lane_append[l]       = 1'b0;
-      lane_append_slot[l]  = '0;
-      lane_direct_entry[l] = '0;
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        if (second_lane[s] == LANE_W'(l)) begin
-          if (second_direct[s]) begin
-            lane_direct[l]       = 1'b1;
-            lane_direct_entry[l] = second_entry[s];
-          end
-          if (second_append[s]) begin
-            lane_append[l]      = 1'b1;
-            lane_append_slot[l] = second_entry[s].slot;
-          end
-        end
-      end
+      lane_direct[l]       = second_direct[l];
+      lane_append[l]       = second_append[l];
+      lane_append_slot[l]  = second_entry[l].slot;
+      lane_direct_entry[l] = second_entry[l];
     end
   end
 
@@ -312,12 +312,18 @@ module resequencer_lane_lists
     end
   end
 
-  // one link per slice and cycle, at the tail of the lane it appends to
+  // one link per cycle, at the tail of the list it extends
   always_ff @(posedge clk) begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (second_append[s] && list_valid[second_lane[s]]) begin
-        node_next[list_tail[second_lane[s]]] <= second_entry[s].slot;
-      end
+    if (reset) begin
+      append_turn <= '0;
+    end else if (append_valid) begin
+      append_turn <= append_lane + LANE_W'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append_valid && list_valid[append_lane]) begin
+      node_next[list_tail[append_lane]] <= second_entry[append_lane].slot;
     end
   end
 
@@ -328,12 +334,8 @@ module resequencer_lane_lists
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
       lane_idle[l] = !list_valid[l] && (credit[l] == CREDIT_W'(LANE_QUEUE_DEPTH)) && !credit_return[l] &&
-                     !(read_valid && (read_lane == LANE_W'(l)));
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        if ((s == l / LANES_PER_SLICE) && ((buffer_count[s] != 2'd0) || second_valid[s])) begin
-          lane_idle[l] = 1'b0;
-        end
-      end
+                     !(read_valid && (read_lane == LANE_W'(l))) &&
+                     (buffer_count[l] == 2'd0) && !second_valid[l];
     end
   end
 

@@ -156,7 +156,7 @@ module resequencer_slot_pool
   // ---------------------------------------------------------------------------
 
   // the total is a status figure, so it follows the allocations a cycle late
-  logic [3:0]           returned_total;
+  logic [4:0]           returned_total;
   logic [2:0]           allocated_total;
   logic [NUM_PORTS-1:0] allocated_last;
 
@@ -169,10 +169,10 @@ module resequencer_slot_pool
   end
 
   always_comb begin
-    returned_total  = 4'd0;
+    returned_total  = 5'd0;
     allocated_total = 3'd0;
     for (int i = 0; i < RETURNS; i++) begin
-      returned_total = returned_total + 4'(return_valid[i]);
+      returned_total = returned_total + 5'(return_valid[i]);
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       allocated_total = allocated_total + 3'(allocated_last[p]);

@@ -32,21 +32,24 @@ module resequencer_window
   input  logic [NUM_PORTS-1:0]              candidate_valid,
   input  logic [NUM_PORTS*SLOT_W-1:0]       candidate_slot,
   input  logic [NUM_PORTS-1:0]              port_swapping,
-  input  logic [3:0]                        returned_count,
+  input  logic [4:0]                        returned_count,
 
-  // jobs to the emitters, one per emitter
-  input  logic [NUM_SLICES-1:0]               emitter_ready,
-  output logic [NUM_SLICES-1:0]               job_valid,
-  output logic [NUM_SLICES*USER_W-1:0]        job_user,
-  output logic [NUM_SLICES*LANE_W-1:0]        job_lane,
-  output logic [NUM_SLICES*CONTEXT_W-1:0]     job_context,
-  output logic [NUM_SLICES*3-1:0]             job_start,
-  output logic [NUM_SLICES*4-1:0]             job_count,
-  output logic [NUM_SLICES*2*WINDOW-1:0]      job_action,
-  output logic [NUM_SLICES*WINDOW-1:0]        job_direct,
-  output logic [NUM_SLICES*WINDOW*SLOT_W-1:0] job_slot,
-  output logic [NUM_SLICES*2*WINDOW-1:0]      job_copy,
-  output logic [NUM_SLICES-1:0]               job_read,
+  // jobs to the emitters, one per lane
+  input  logic [NUM_LANES-1:0]                emitter_ready,
+  output logic [NUM_LANES-1:0]                job_valid,
+  output logic [NUM_LANES*USER_W-1:0]         job_user,
+  output logic [NUM_LANES*CONTEXT_W-1:0]      job_context,
+  output logic [NUM_LANES*3-1:0]              job_start,
+  output logic [NUM_LANES*4-1:0]              job_count,
+  output logic [NUM_LANES*2*WINDOW-1:0]       job_action,
+  output logic [NUM_LANES*WINDOW-1:0]         job_direct,
+  output logic [NUM_LANES*WINDOW*SLOT_W-1:0]  job_slot,
+  output logic [NUM_LANES*2*WINDOW-1:0]       job_copy,
+  input  logic [NUM_LANES-1:0]                join_valid,
+  input  logic [NUM_LANES*USER_W-1:0]         join_user,
+  input  logic [NUM_LANES*CONTEXT_W-1:0]      join_context,
+  input  logic [NUM_LANES*3-1:0]              join_next,
+  input  logic [NUM_LANES*WINDOW-1:0]         join_mask,
 
   // pointer reads, registered
   output logic [NUM_PORTS-1:0]              read_enable,
@@ -75,7 +78,8 @@ module resequencer_window
   output logic [NUM_PORTS*REASON_W-1:0]     discard_reason
 );
 
-  localparam int SHIFTS  = WINDOW + 1;
+  localparam int RUNS    = WINDOW + 1;
+  localparam int SHIFTS  = 2 * WINDOW + 1;
   localparam int COUNT_W = FREE_COUNT_W + 2;
 
   localparam logic [1:0] ACTION_NONE = 2'd0;
@@ -190,7 +194,7 @@ module resequencer_window
   user_state_t          new_state [NUM_PORTS];
   logic [NUM_PORTS-1:0] group_ok;
   logic [NUM_PORTS-1:0] group_moved;
-  logic [SHIFTS-1:0]    group_run [NUM_PORTS];
+  logic [RUNS-1:0]      group_run [NUM_PORTS];
   logic [USER_W-1:0]    decide_user [NUM_PORTS];
   logic [USER_W-1:0]    lookup_user [NUM_PORTS];
   logic [INDEX_W-1:0]   lookup_index [NUM_PORTS];
@@ -211,7 +215,7 @@ module resequencer_window
   logic [NUM_PORTS-1:0] back_valid;
   logic [USER_W-1:0]    back_user [NUM_PORTS];
   user_state_t          back_state [NUM_PORTS];
-  logic [SHIFTS-1:0]    back_run [NUM_PORTS];
+  logic [RUNS-1:0]      back_run [NUM_PORTS];
   logic [NUM_PORTS-1:0] back_moved;
 
   always_ff @(posedge clk) begin
@@ -266,9 +270,11 @@ module resequencer_window
   // The distance of each beat from its user's expected index is taken in the
   // lookup stage. An advance of the same user committed in that cycle, or
   // while the beat waits, is kept as a one-hot shift and applied by selection
-  // in the decision stage. A relocation, or advances beyond the window, mark
-  // the distance stale; the beat then waits until a distance measured from
-  // its snapshot in a later cycle is at hand.
+  // in the decision stage. The shift covers two full runs, the one being
+  // written back and the one committed at the lookup, so that a stream of
+  // one user never waits. A relocation, or advances beyond that, mark the
+  // distance stale; the beat then waits until a distance measured from its
+  // snapshot in a later cycle is at hand.
   user_state_t          snapshot [NUM_PORTS];
   logic [3*SHIFTS-1:0]  place [NUM_PORTS];
   logic [SHIFTS-1:0]    shift [NUM_PORTS];
@@ -296,18 +302,18 @@ module resequencer_window
       logic [2*SHIFTS-1:0] moved;
       commit = group_ok[leader_of[p]];
       moved  = '0;
-      for (int k = 0; k < SHIFTS; k++) begin
+      for (int k = 0; k < RUNS; k++) begin
         if (group_run[leader_of[p]][k]) begin
           moved = moved | ({{SHIFTS{1'b0}}, shift[p]} << k);
         end
       end
       if (decide_load[p]) begin
-        logic [SHIFTS-1:0]   base;
+        logic [RUNS-1:0]     base;
         logic [2*SHIFTS-1:0] total;
         logic                relocated;
         user_state_t         read;
         read      = work_form(state[lookup_user[p]]);
-        base      = SHIFTS'(1);
+        base      = RUNS'(1);
         relocated = 1'b0;
         for (int g = 0; g < NUM_PORTS; g++) begin
           if (back_valid[g] && (back_user[g] == lookup_user[p])) begin
@@ -317,14 +323,14 @@ module resequencer_window
           end
         end
         snapshot[p] <= read;
-        total        = {{SHIFTS{1'b0}}, base};
+        total        = (2*SHIFTS)'(base);
         for (int g = 0; g < NUM_PORTS; g++) begin
           if (group_ok[g] && (decide_user[g] == lookup_user[p])) begin
             snapshot[p] <= new_state[g];
             total        = '0;
-            for (int k = 0; k < SHIFTS; k++) begin
+            for (int k = 0; k < RUNS; k++) begin
               if (group_run[g][k]) begin
-                total = total | ({{SHIFTS{1'b0}}, base} << k);
+                total = total | ((2*SHIFTS)'(base) << k);
               end
             end
             relocated = relocated || group_moved[g];
@@ -339,7 +345,7 @@ module resequencer_window
         end
         if (stale_wait[p] == 2'd2) begin
           // the distance of the next cycle is measured from this snapshot
-          shift[p] <= commit ? group_run[leader_of[p]] : SHIFTS'(1);
+          shift[p] <= commit ? SHIFTS'(group_run[leader_of[p]]) : SHIFTS'(1);
           if (!(commit && group_moved[leader_of[p]])) begin
             stale_wait[p] <= 2'd1;
           end
@@ -371,7 +377,7 @@ module resequencer_window
   // Otherwise it is decided exactly after two cycles that changed no count,
   // and waits until then; with no released slot outstanding no slot can come
   // back in between, so a discard is exact.
-  localparam int TABLE_SIZE = 9;
+  localparam int TABLE_SIZE = 10;
 
   logic signed [COUNT_W-1:0] free_count;
   logic signed [COUNT_W-1:0] reserved_count;
@@ -396,7 +402,7 @@ module resequencer_window
 
   always_comb begin
     reserve_change = '0;
-    pending_change = -$signed({3'b0, returned_count});
+    pending_change = -$signed({2'b0, returned_count});
     for (int g = 0; g < NUM_PORTS; g++) begin
       logic [WINDOW-1:0] occupied_back;
       logic              reserve_back;
@@ -449,9 +455,9 @@ module resequencer_window
       quiet           <= quiet_one && !changed_now;
       pending_nonzero <= (pending_seen > 0);
       // A cycle can take four slots and add four reservations, and a port
-      // may meet three lower first beats and a need of two.
+      // may meet three lower first beats and a need of three.
       for (int p = 0; p < NUM_PORTS; p++) begin
-        room_plenty[p] <= (usable_seen >= COUNT_W'(18 + 2 * p));
+        room_plenty[p] <= (usable_seen >= COUNT_W'(19 + 2 * p));
       end
       for (int k = 0; k < TABLE_SIZE; k++) begin
         room_exact[k] <= (usable_seen >= COUNT_W'(k));
@@ -476,6 +482,8 @@ module resequencer_window
   logic [NUM_PORTS-1:0] kind_window;
   logic [NUM_PORTS-1:0] kind_unsynced;
   logic [NUM_PORTS-1:0] move_sync;
+  logic [NUM_PORTS-1:0] sync_taken;
+  logic [NUM_PORTS-1:0] head_store;
   logic [INDEX_W-1:0]   move_target [NUM_PORTS];
   logic [NUM_PORTS-1:0] reserve_now;
   logic [NUM_PORTS-1:0] same_user [NUM_PORTS];
@@ -542,6 +550,97 @@ module resequencer_window
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Arrival order of first beats
+  // ---------------------------------------------------------------------------
+
+  // Near the slot limit a store or discard is decided only for the oldest
+  // first beat still undecided, so that room goes to codewords in the order
+  // the ports took them. Each port keeps, for each of its undecided first
+  // beats in arrival order, how many undecided first beats of every other
+  // port were taken before it (the lower ports first within a cycle). A
+  // decision is counted one cycle later, so a port that decided a first
+  // beat in the last cycle takes its relations as unknown for a cycle.
+  localparam int AHEAD_DEPTH = 5;
+  localparam int AHEAD_W     = 3;
+
+  logic [AHEAD_W-1:0]   ahead [NUM_PORTS][AHEAD_DEPTH][NUM_PORTS];
+  logic [AHEAD_W-1:0]   ahead_count [NUM_PORTS];
+  logic [NUM_PORTS-1:0] decided_last;
+  logic [NUM_PORTS-1:0] arrived;
+  logic [NUM_PORTS-1:0] oldest;
+  logic [NUM_PORTS-1:0] older [NUM_PORTS];
+
+  always_comb begin
+    for (int q = 0; q < NUM_PORTS; q++) begin
+      arrived[q] = queued_first[q*3 + 2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decided_last <= '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        ahead_count[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic [AHEAD_W-1:0] kept;
+        decided_last[p] <= first_beat[p] && decide_advance[p];
+        kept             = ahead_count[p] - AHEAD_W'(decided_last[p]);
+        ahead_count[p]  <= kept + AHEAD_W'(arrived[p]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [AHEAD_W-1:0] kept;
+      kept = ahead_count[p] - AHEAD_W'(decided_last[p]);
+      for (int k = 0; k < AHEAD_DEPTH; k++) begin
+        logic [AHEAD_W-1:0] from;
+        for (int q = 0; q < NUM_PORTS; q++) begin
+          from = decided_last[p] ? ((k + 1 < AHEAD_DEPTH) ? ahead[p][k + 1][q] : '0) : ahead[p][k][q];
+          if ((from != '0) && decided_last[q]) begin
+            from = from - AHEAD_W'(1);
+          end
+          if (arrived[p] && (AHEAD_W'(k) == kept)) begin
+            from = (q == p) ? '0 : ahead_count[q] - AHEAD_W'(decided_last[q]) + AHEAD_W'((q < p) && arrived[q]);
+          end
+          ahead[p][k][q] <= from;
+        end
+      end
+    end
+  end
+
+  // The decision beat of port q was taken before that of port p (older).
+  // First beats of the same user in other decision stages are ordered by
+  // the group rules, so they do not hold a store back (oldest).
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      oldest[p] = (ahead_count[p] != '0) && !decided_last[p];
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        older[q][p] = (q != p) && (((ahead_count[p] != '0) && (ahead[p][0][q] != '0)) || decided_last[p] || decided_last[q]);
+        if ((q != p) && (ahead[p][0][q] != '0) &&
+            !((ahead[p][0][q] == AHEAD_W'(1)) && first_beat[q] && !decided_last[q] &&
+              ((q < p) ? same_user[p][q] : same_user[q][p]))) begin
+          oldest[p] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        assert (!first_beat[p] || (ahead_count[p] != '0))
+          else $error("first beat of port %0d missing from the arrival order", p);
+        assert (ahead_count[p] <= AHEAD_W'(AHEAD_DEPTH))
+          else $error("arrival order of port %0d overflows", p);
+      end
+    end
+  end
+
   logic [NUM_PORTS-1:0] serial_block;
   logic [NUM_PORTS-1:0] group_duplicate;
   logic [NUM_PORTS-1:0] store_try;
@@ -563,7 +662,9 @@ module resequencer_window
       last_beat[p]  = decide_valid[p] && tag[p].beat_last;
       event_beat[p] = first_beat[p] || (last_beat[p] && flight_storing[p]);
     end
+  end
 
+  always_comb begin
     // A head may be arriving while a completion of the same user releases up
     // to it, so a store of that user never counts as out of slots then.
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -640,32 +741,51 @@ module resequencer_window
         move_target[p] = tag[p].index;
       end
 
+      // A first codeword whose own index is held in the tentative window
+      // synchronizes the user and is discarded in the same cycle, before the
+      // held copy can be released and leave it behind the window.
+      sync_taken[p] = move_sync[p] && !snapshot[p].synced && !empty && in_window[p] && taken;
 
       // A relocation is processed alone among the first beats of its user.
       // A slide of a synchronized user also lets the other first beats of
       // its user go first, because one of them may fill a leaving position.
+      // Of an unsynchronized user, the older of the two beats goes first.
       serial_block[p]    = 1'b0;
       group_duplicate[p] = 1'b0;
-      for (int q = 0; q < p; q++) begin
-        if (same_user[p][q] && first_beat[q]) begin
-          if (snapshot[p].synced ? (kind_move[q] && kind_move[p]) : (kind_move[q] || kind_move[p])) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if ((q < p) && same_user[p][q] && first_beat[q]) begin
+          if (snapshot[p].synced && kind_move[q] && kind_move[p]) begin
             serial_block[p] = 1'b1;
           end
           if (kind_store[q] && kind_store[p] && (tag[q].index[2:0] == tag[p].index[2:0])) begin
             group_duplicate[p] = 1'b1;
           end
         end
+        if ((q != p) && ((q < p) ? same_user[p][q] : same_user[q][p]) && first_beat[q] &&
+            !snapshot[p].synced && (kind_move[q] || kind_move[p]) && older[q][p]) begin
+          serial_block[p] = 1'b1;
+        end
       end
       serial_block[p] = serial_block[p] && first_beat[p];
 
       // A non-head store needs one free slot beyond the reserved ones, two if
       // it is the first codeword kept behind a missing head, plus two for
-      // each first beat of a lower port, which may take slots in this cycle.
+      // each first beat of a lower port that may take slots in this cycle.
+      // A codeword held in a tentative window needs one more and is never a
+      // head, so that a synchronizing codeword always finds a slot. At the
+      // first position of that window it takes its user's own reservation.
       reserve_now[p] = !occupied[snapshot[p].expected[2:0]] && (snapshot[p].held != '0);
-      need      = (!occupied[snapshot[p].expected[2:0]] && (snapshot[p].held == '0)) ? 4'd2 : 4'd1;
+      head_store[p]  = head[p] && snapshot[p].synced;
+      if (!snapshot[p].synced && head[p]) begin
+        need = reserve_now[p] ? 4'd1 : 4'd2;
+      end else if (!snapshot[p].synced) begin
+        need = (!occupied[snapshot[p].expected[2:0]] && (snapshot[p].held == '0)) ? 4'd3 : 4'd2;
+      end else begin
+        need = (!occupied[snapshot[p].expected[2:0]] && (snapshot[p].held == '0)) ? 4'd2 : 4'd1;
+      end
       threshold = need;
       for (int q = 0; q < NUM_PORTS; q++) begin
-        if ((q < p) && first_beat[q]) begin
+        if ((q < p) && first_beat[q] && (room_plenty[q] || oldest[q])) begin
           threshold = threshold + 4'd2;
         end
       end
@@ -676,19 +796,21 @@ module resequencer_window
       allocate[p]    = 1'b0;
       no_slot[p]     = 1'b0;
       store_stall[p] = 1'b0;
+      // A discard for lack of room needs no bank, so it is decided even while
+      // the port waits for one.
       if (store_try[p]) begin
-        if (!candidate_valid[p] || port_swapping[p]) begin
-          store_stall[p] = 1'b1;
-        end else if (head[p] || room_now) begin
+        if ((head_store[p] || room_now) && (room_plenty[p] || oldest[p]) && candidate_valid[p] && !port_swapping[p]) begin
           allocate[p] = 1'b1;
-        end else if (room_none && !pending_nonzero && !releasing_user[p]) begin
+        end else if (!head_store[p] && room_none && !pending_nonzero && !releasing_user[p] && oldest[p]) begin
           no_slot[p] = 1'b1;
         end else begin
           store_stall[p] = 1'b1;
         end
       end
-      decide_blocked[p] = store_try[p] && !candidate_valid[p];
-      decide_wanting[p] = store_try[p];
+      // Only a store that may go ahead now asks for another bank or keeps
+      // its own, so that a bank is not passed among ports that wait their turn.
+      decide_blocked[p] = store_try[p] && !candidate_valid[p] && (room_plenty[p] || oldest[p]);
+      decide_wanting[p] = store_try[p] && (room_plenty[p] || oldest[p]);
 
       completing[p]        = last_beat[p] && (first_beat[p] ? allocate[p] : flight_storing[p]);
       complete_position[p] = first_beat[p] ? tag[p].index[2:0] : flight_position[p*3 +: 3];
@@ -696,7 +818,7 @@ module resequencer_window
 
       discard[p] = first_beat[p] && !serial_block[p] && !stale[p] &&
                    (kind_duplicate[p] || group_duplicate[p] || kind_window[p] || kind_unsynced[p] || no_slot[p]);
-      if (kind_duplicate[p] || group_duplicate[p]) begin
+      if (kind_duplicate[p] || group_duplicate[p] || sync_taken[p]) begin
         reason[p] = REASON_DUPLICATE;
       end else if (kind_window[p]) begin
         reason[p] = REASON_WINDOW;
@@ -734,10 +856,9 @@ module resequencer_window
   logic [NUM_PORTS-1:0] may_release;
   logic [NUM_PORTS-1:0] may_read [NUM_PORTS];
   logic [NUM_PORTS-1:0] job_any;
-  logic [NUM_SLICES-1:0]  target [NUM_PORTS];
+  logic [NUM_LANES-1:0] target [NUM_PORTS];
   logic [NUM_PORTS-1:0] read_mask [NUM_PORTS];
   logic [NUM_PORTS-1:0] binding;
-  logic [LANE_W-1:0]    group_lane [NUM_PORTS];
   logic [CONTEXT_W-1:0] group_context [NUM_PORTS];
   logic [3:0]           group_count [NUM_PORTS];
   logic [2*WINDOW-1:0]  group_action [NUM_PORTS];
@@ -749,7 +870,11 @@ module resequencer_window
   logic [NUM_PORTS-1:0] group_stores;
 
   // membership and the conditions that decide a commit
+  logic [WINDOW-1:0]    group_reach [NUM_PORTS];
+  logic [NUM_PORTS-1:0] group_moving;
+  logic [NUM_PORTS-1:0] lane_open;
   logic [1:0]           chosen_slice [NUM_PORTS];
+  logic [LANE_W-1:0]    chosen_lane [NUM_PORTS];
   logic [NUM_PORTS-1:0] chosen_valid;
 
 
@@ -779,39 +904,70 @@ module resequencer_window
         may_release[g] = 1'b1;
       end
 
-      may_read[g] = '0;
-      for (int i = 0; i < WINDOW; i++) begin
-        if (s.held[i] && s.complete[i]) begin
-          may_read[g][s.copy[i*2 +: 2]] = 1'b1;
+      // Positions that the run may reach when every codeword ending in this
+      // cycle completes and every first beat is stored or marked lost, and
+      // the copies that the release may read: those of the waiting codewords
+      // it may reach, or of every waiting codeword when a relocation may
+      // move the window.
+      begin
+        logic [WINDOW-1:0] filled;
+        logic [WINDOW-1:0] reach;
+        logic              moving;
+        filled = (s.held & s.complete) | s.lost;
+        moving = 1'b0;
+        for (int r = 0; r < NUM_PORTS; r++) begin
+          if (member[g][r] && last_beat[r]) begin
+            filled[complete_position[r]] = 1'b1;
+          end
+          if (member[g][r] && first_beat[r]) begin
+            filled[tag[r].index[2:0]] = 1'b1;
+          end
+          if (member[g][r] && first_beat[r] && kind_move[r]) begin
+            moving = 1'b1;
+          end
         end
+        for (int i = 0; i < WINDOW; i++) begin
+          reach[i] = 1'b1;
+          for (int k = 0; k < WINDOW; k++) begin
+            if (((3'(k) - s.expected[2:0]) <= (3'(i) - s.expected[2:0])) && !filled[k]) begin
+              reach[i] = 1'b0;
+            end
+          end
+        end
+        may_read[g] = '0;
+        for (int i = 0; i < WINDOW; i++) begin
+          if (s.held[i] && s.complete[i] && (reach[i] || moving)) begin
+            may_read[g][s.copy[i*2 +: 2]] = 1'b1;
+          end
+        end
+        group_reach[g]  = reach;
+        group_moving[g] = moving;
       end
 
     end
   end
 
-  // A bound user releases to the slice of its lane. Any other user may bind
-  // in the slice that its leading port is offered this cycle: the slices in
-  // order of load, turned by one each cycle so that every port meets every
-  // slice. Two groups that could release to one slice or read one pointer
-  // copy conflict, and the higher one waits a cycle as a whole, as does a
-  // group whose emitter is busy or whose slice has no free context.
-  logic [1:0]           offer_turn;
+  // A bound user releases to the emitter of its lane. Any other user may
+  // bind in the slice that it is offered this cycle: the unbound groups
+  // take the slices in order of load, the lowest group the least loaded.
+  // Two groups that could release to one lane, bind in one slice or read
+  // one pointer copy conflict, and the higher one waits a cycle as a whole,
+  // as does a group whose emitter is full or whose slice has no free
+  // context.
   logic [NUM_PORTS-1:0] clash [NUM_PORTS];
   logic [NUM_PORTS-1:0] claims;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      offer_turn <= '0;
-    end else begin
-      offer_turn <= offer_turn + 2'd1;
-    end
-  end
 
   always_comb begin
     for (int g = 0; g < NUM_PORTS; g++) begin
       logic [1:0] offered;
-      offered         = slice_rank[2'(2'(g) + offer_turn)*2 +: 2];
-      chosen_slice[g] = snapshot[g].bound ? 2'(snapshot[g].lane / LANE_W'(LANES_PER_SLICE)) : offered;
+      logic [1:0] order;
+      order = 2'd0;
+      for (int h = 0; h < g; h++) begin
+        order = order + 2'(leader[h] && !snapshot[h].bound);
+      end
+      offered         = slice_rank[order*2 +: 2];
+      chosen_slice[g] = offered;
+      chosen_lane[g]  = snapshot[g].bound ? snapshot[g].lane : slice_lane[offered*LANE_W +: LANE_W];
       chosen_valid[g] = snapshot[g].bound || slice_ready[offered] || !snapshot[g].synced;
     end
     // a lower group with a completion or a relocation claims its slice and
@@ -819,7 +975,9 @@ module resequencer_window
     for (int g = 0; g < NUM_PORTS; g++) begin
       claims[g] = 1'b0;
       for (int r = 0; r < NUM_PORTS; r++) begin
-        claims[g] = claims[g] || (member[g][r] && ((last_beat[r] && !first_beat[r] && flight_storing[r]) || (first_beat[r] && !serial_block[r] && (last_beat[r] || kind_move[r]))));
+        claims[g] = claims[g] || (member[g][r] && ((last_beat[r] && !first_beat[r] && flight_storing[r]) ||
+                                                   (first_beat[r] && !serial_block[r] &&
+                                                    ((last_beat[r] && (room_plenty[r] || oldest[r])) || kind_move[r]))));
       end
       if (leader[g] && snapshot[g].synced &&
           ((((snapshot[g].held & snapshot[g].complete) | snapshot[g].lost) & (WINDOW'(1) << snapshot[g].expected[2:0])) != '0)) begin
@@ -829,12 +987,27 @@ module resequencer_window
     for (int g = 0; g < NUM_PORTS; g++) begin
       for (int h = 0; h < NUM_PORTS; h++) begin
         clash[g][h] = (h < g) && claims[h] &&
-                      ((chosen_slice[g] == chosen_slice[h]) || ((may_read[g] & may_read[h]) != '0));
+                      ((chosen_lane[g] == chosen_lane[h]) ||
+                       (!snapshot[g].bound && !snapshot[h].bound && (chosen_slice[g] == chosen_slice[h])) ||
+                       ((may_read[g] & may_read[h]) != '0));
       end
+    end
+    // A full emitter still takes a job that continues its waiting job: the
+    // same bound user and context, starting where that job ends, on
+    // positions that it does not use.
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      logic [LANE_W-1:0] l;
+      l = chosen_lane[g];
+      lane_open[g] = emitter_ready[l] ||
+                     (join_valid[l] && snapshot[g].bound && !group_moving[g] &&
+                      (join_user[l*USER_W +: USER_W] == decide_user[g]) &&
+                      (join_context[l*CONTEXT_W +: CONTEXT_W] == snapshot[g].context_id) &&
+                      (join_next[l*3 +: 3] == snapshot[g].expected[2:0]) &&
+                      ((join_mask[l*WINDOW +: WINDOW] & group_reach[g]) == '0));
     end
     for (int g = 0; g < NUM_PORTS; g++) begin
       group_ok[g] = leader[g] &&
-                    !(may_release[g] && (!chosen_valid[g] || !emitter_ready[chosen_slice[g]] || (clash[g] != '0)));
+                    !(may_release[g] && (!chosen_valid[g] || !lane_open[g] || (clash[g] != '0)));
     end
   end
 
@@ -874,7 +1047,7 @@ module resequencer_window
       logic [WINDOW-1:0] ready;
       logic [WINDOW-1:0] run_mask;
       logic [3:0]        run_count;
-      logic [SHIFTS-1:0] run_length;
+      logic [RUNS-1:0]   run_length;
       logic [INDEX_W-1:0] expected_after;
       logic [2:0]        start;
       logic [WINDOW-1:0] send;
@@ -1010,7 +1183,6 @@ module resequencer_window
       end
 
       job_any[g]       = ((send | lost_entry | free) != '0);
-      group_lane[g]    = new_state[g].lane;
       group_context[g] = new_state[g].context_id;
       group_count[g]   = move_apply ? leave_count : run_count;
 
@@ -1024,7 +1196,7 @@ module resequencer_window
 
       target[g] = '0;
       if (job_any[g]) begin
-        target[g][chosen_slice[g]] = 1'b1;
+        target[g][chosen_lane[g]] = 1'b1;
       end
 
       group_starts[g]   = ones(send & ((leaving & s.first) | (run_mask & first_after)));
@@ -1053,12 +1225,17 @@ module resequencer_window
   // Port results
   // ---------------------------------------------------------------------------
 
+  logic [NUM_PORTS-1:0] sync_done;
+  logic [NUM_PORTS-1:0] discard_now;
+
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       logic event_stall;
-      event_stall        = first_beat[p] && (serial_block[p] || kind_move[p] || store_stall[p] || stale[p]);
+      sync_done[p]       = sync_taken[p] && group_moved[leader_of[p]];
+      event_stall        = first_beat[p] && (serial_block[p] || (kind_move[p] && !sync_done[p]) || store_stall[p] || stale[p]);
       decide_advance[p]  = decide_valid[p] && (!event_beat[p] || (group_ok[leader_of[p]] && !event_stall));
       decide_allocate[p] = allocate[p] && group_ok[leader_of[p]];
+      discard_now[p]     = discard[p] || sync_done[p];
     end
   end
 
@@ -1069,7 +1246,6 @@ module resequencer_window
   always_comb begin
     job_valid   = '0;
     job_user    = '0;
-    job_lane    = '0;
     job_context = '0;
     job_start   = '0;
     job_count   = '0;
@@ -1077,18 +1253,16 @@ module resequencer_window
     job_direct  = '0;
     job_slot    = '0;
     job_copy    = '0;
-    job_read    = '0;
-    for (int t = 0; t < NUM_SLICES; t++) begin
+    for (int t = 0; t < NUM_LANES; t++) begin
       for (int g = 0; g < NUM_PORTS; g++) begin
         if (group_ok[g] && may_release[g] && target[g][t]) begin
           job_valid[t] = 1'b1;
         end
       end
-      // only the lowest group that claims a slice can give it a job
+      // only the lowest group that claims a lane can give it a job
       for (int g = NUM_PORTS - 1; g >= 0; g--) begin
-        if (claims[g] && (chosen_slice[g] == 2'(t))) begin
+        if (claims[g] && (chosen_lane[g] == LANE_W'(t))) begin
           job_user[t*USER_W +: USER_W]               = decide_user[g];
-          job_lane[t*LANE_W +: LANE_W]               = group_lane[g];
           job_context[t*CONTEXT_W +: CONTEXT_W]      = group_context[g];
           job_start[t*3 +: 3]                        = snapshot[g].expected[2:0];
           job_count[t*4 +: 4]                        = group_count[g];
@@ -1096,7 +1270,6 @@ module resequencer_window
           job_direct[t*WINDOW +: WINDOW]             = group_direct[g];
           job_slot[t*WINDOW*SLOT_W +: WINDOW*SLOT_W] = group_slot[g];
           job_copy[t*2*WINDOW +: 2*WINDOW]           = snapshot[g].copy;
-          job_read[t]                                = (read_mask[g] != '0);
         end
       end
     end
@@ -1185,7 +1358,7 @@ module resequencer_window
       end
       spent = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (discard[p] && decide_advance[p]) begin
+        if (discard_now[p] && decide_advance[p]) begin
           discard_valid[p]                       <= 1'b1;
           discard_reason[p*REASON_W +: REASON_W] <= reason[p];
         end else if (!spent && (unsynced_waiting != '0)) begin

@@ -694,6 +694,33 @@ module resequencer_tb;
     end
   endtask
 
+  // A first codeword whose index is already held in the tentative window
+  // synchronizes its user and is a duplicate. The held copy does not start
+  // a PSDU, so it and the rest of that PSDU are dropped inside; the next
+  // PSDU comes out.
+  task automatic case_taken_first();
+    strict_order = 1'b0;
+    send(0, new_codeword(9, 700, 2, 1'b0, 1'b0));
+    wait_ports();
+    step(20);
+    send(1, new_codeword(9, 700, 2, 1'b1, 1'b0));
+    wait_ports();
+    step(20);
+    for (int i = 701; i < 704; i++) begin
+      send(0, new_codeword(9, i, 1, 1'b0, i == 703));
+    end
+    wait_ports();
+    step(20);
+    for (int i = 704; i < 707; i++) begin
+      send(2, new_codeword(9, i, 3, i == 704, i == 706));
+    end
+    drain("taken first", 0, 1, 0, 0, 4, 0);
+    if (user_last_index[9] != 706) begin
+      $display("ERROR: taken first: user 9 ended at index %0d", user_last_index[9]);
+      errors++;
+    end
+  endtask
+
   // An index sent twice, in separate cycles and in one cycle.
   task automatic case_duplicate();
     strict_order = 1'b1;
@@ -791,6 +818,61 @@ module resequencer_tb;
     drain("exhaustion", 0, 0, 0, 32, 0, 32);
   endtask
 
+  // Tentative windows after a reset fill the slots: 32 users hold seven
+  // codewords each from their window heads, later users hold one codeword
+  // behind a free head, and further users send their heads. The first
+  // codewords of the users with a free head must then still find slots and
+  // come out. Codewords are sent one at a time, so that arrival order is
+  // fixed.
+  task automatic case_tentative_fill();
+    strict_order = 1'b0;
+    for (int u = 32; u < 64; u++) begin
+      for (int i = 0; i < 7; i++) begin
+        send(i % NUM_PORTS, new_codeword(u, i, 1, 1'b0, 1'b0));
+      end
+      wait_ports();
+    end
+    step(20);
+    for (int u = 0; u < 32; u++) begin
+      send(u % NUM_PORTS, new_codeword(u, 1, 2, 1'b0, 1'b1));
+      wait_ports();
+      step(4);
+    end
+    step(20);
+    for (int u = 15; u < 32; u++) begin
+      send(u % NUM_PORTS, new_codeword(u, 0, 1, 1'b0, 1'b0));
+      wait_ports();
+      step(4);
+    end
+    step(20);
+    if (free_slot_count != FREE_COUNT_W'(16)) begin
+      $display("ERROR: tentative fill: %0d free slots before the first codewords, expected 16", free_slot_count);
+      errors++;
+    end
+    for (int u = 0; u < 15; u++) begin
+      send(u % NUM_PORTS, new_codeword(u, 0, 3, 1'b1, 1'b0));
+    end
+    wait_ports();
+    step(100);
+    for (int u = 0; u < 15; u++) begin
+      if (user_last_index[u] != 1) begin
+        $display("ERROR: tentative fill: user %0d released up to index %0d, expected 1", u, user_last_index[u]);
+        errors++;
+      end
+    end
+    // a PSDU start ahead of every other window frees what it holds
+    for (int u = 0; u < 15; u++) begin
+      send(u % NUM_PORTS, new_codeword(u, 2, 1, 1'b1, 1'b1));
+    end
+    for (int u = 15; u < 64; u++) begin
+      send(u % NUM_PORTS, new_codeword(u, 8, 1, 1'b1, 1'b1));
+    end
+    // freed tentative codewords are counted one per cycle
+    wait_ports();
+    step(300);
+    drain("tentative fill", 0, 0, 225, 33, 225, 0);
+  endtask
+
   // Four users, one per port, one-beat codewords every cycle.
   task automatic case_stream();
     int low_before;
@@ -809,6 +891,52 @@ module resequencer_tb;
       errors++;
     end
     drain("stream", 0, 0, 0, 0, 0, 0);
+    lane_hold_max = 2;
+  endtask
+
+  // Eight users, two per port, one-beat codewords every cycle, each user's
+  // codewords a little out of order, so that most releases read pointers.
+  task automatic case_stream_mixed();
+    int low_before;
+    int order [NUM_PORTS][2][$];
+    strict_order  = 1'b1;
+    lane_hold_max = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        int user;
+        int pool [$];
+        user = 40 + p + 4 * k;
+        prime(user, 7, p);
+        // shuffled in blocks of three
+        for (int i = 1; i < 120; i += 3) begin
+          pool.delete();
+          for (int j = i; (j < i + 3) && (j < 120); j++) begin
+            pool.push_back(new_codeword(user, 7 + j, 1, 1'b0, j == 119));
+          end
+          pool.shuffle();
+          foreach (pool[j]) begin
+            order[p][k].push_back(pool[j]);
+          end
+        end
+      end
+    end
+    wait_ports();
+    step(20);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      while ((order[p][0].size() != 0) || (order[p][1].size() != 0)) begin
+        int k;
+        k = (order[p][0].size() == 0) ? 1 : ((order[p][1].size() == 0) ? 0 : $urandom_range(1, 0));
+        send(p, order[p][k].pop_front());
+      end
+    end
+    step(8);
+    low_before = ready_low_cycles;
+    wait_ports();
+    if (ready_low_cycles != low_before) begin
+      $display("ERROR: mixed stream: ready fell for %0d cycles", ready_low_cycles - low_before);
+      errors++;
+    end
+    drain("mixed stream", 0, 0, 0, 0, 0, 0);
     lane_hold_max = 2;
   endtask
 
@@ -1137,13 +1265,19 @@ module resequencer_tb;
     apply_reset();
     case_synchronize();
     apply_reset();
+    case_taken_first();
+    apply_reset();
     case_duplicate();
     case_heads();
     case_overwrite();
     apply_reset();
     case_exhaustion();
     apply_reset();
+    case_tentative_fill();
+    apply_reset();
     case_stream();
+    apply_reset();
+    case_stream_mixed();
     apply_reset();
     case_random(0, 20, 3);
     apply_reset();
