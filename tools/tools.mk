@@ -37,7 +37,7 @@ export SLOW_CELL_LIBS TYPICAL_CELL_LIBS FAST_CELL_LIBS
 # Commands
 # ----------------------------------------------------------------------------
 
-THREADS ?= 8
+THREADS ?= 6
 
 SYNTH_CMD  := gatesyn
 LAYOUT_CMD := laypnr -threads $(THREADS) -no_splash -exit
@@ -57,7 +57,7 @@ define synthesize
 	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_NETLIST=$(4) \
 	SYNTH_REPORTS=$(5) SYNTH_BLACKBOXES="$(6)" SYNTH_THREADS=$(THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SLOW_MACRO_LIBS="$(MACRO_LIBS)" \
-	$(SYNTH_CMD) tools/synth.tcl > $(5)/synth.log 2>&1 || (tail -30 $(5)/synth.log; exit 1)
+	$(call timed,$(SYNTH_CMD) tools/synth.tcl,$(5)/synth.log) > $(5)/synth.log 2>&1 || (tail -30 $(5)/synth.log; exit 1)
 endef
 SYNTH_EFFORT ?= medium
 
@@ -65,14 +65,39 @@ SYNTH_EFFORT ?= medium
 # Layout
 # ----------------------------------------------------------------------------
 
+# Seconds of each stage, by log, for the run records. The timer takes the
+# command's place, so the variables set ahead of it still reach the tool.
+STAGE_TIMES = $(BUILD)/stage_times.txt
+timed = /usr/bin/time -f "%e $(2)" -a -o $(STAGE_TIMES) $(1)
+
 # run_layout SCRIPT, LOG: one router session on a flow stage script
 define run_layout
-	$(LAYOUT_CMD) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+	$(call timed,$(LAYOUT_CMD) $(1),$(2)) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 endef
 
 # draw_layout SCRIPT, LOG
 define draw_layout
 	$(IMAGE_CMD) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+endef
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout's Python module merges the final DEF with the kit's cell GDS and
+# the partitions' own. The kit ships no layout for its fake SRAMs, so those
+# cells stay empty.
+GDS_CMD         := $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS        := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+# merge_gds LEVEL, DEF, block LEFs, block GDS, output, log
+define merge_gds
+	$(call timed,$(GDS_CMD) flow/scripts/gds_merge.py,$(6)) --top $(1) --def $(2) --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(3) --gds $(CELL_GDS) $(4) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(5) > $(6) 2>&1 || (tail -20 $(6); exit 1)
+	@tail -1 $(6)
 endef
 
 # ----------------------------------------------------------------------------
