@@ -17,7 +17,8 @@ PARTITIONS := deagg_slice deagg_resequencer
 LEVELS     := $(PARTITIONS) deagg_top
 CORNERS    := slow typical fast
 
-.PHONY: all synth floorplan place abstracts def early check images pictures ci function model-test clean FORCE
+.PHONY: all synth floorplan place abstracts views def early check images pictures ci function model-test \
+    final signoff clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -32,17 +33,38 @@ floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/2_3_pdn.odb)
 place:     $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/place_summary.txt)
 abstracts: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef \
              $(foreach c,$(CORNERS),$(BUILD)/$(p)/abstract/$(p)_$(c).lib))
+views:     abstracts
 def:       $(foreach l,$(LEVELS),$(BUILD)/$(l)/3_place.def)
 early:     $(foreach l,$(LEVELS),$(BUILD)/signoff/$(l).early.done)
 check:     $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/floorplan_check.txt)
 images:    $(foreach l,$(LEVELS),$(BUILD)/$(l)/images/place.png)
 
-# What CI runs: the layout of every level as far as it goes, its constraints
-# and taps, and the floorplan check, two sessions side by side. Then the
-# equivalence of every placed netlist with its RTL, and the slack gate.
+# What CI runs: every level to GDS, its constraints and taps on the placed
+# DEF, and the floorplan check, two sessions side by side. Then the
+# equivalence of every final netlist with its RTL, and the slack gate, which
+# also fails on a router violation or an unrouted net. The times of the
+# stages are left in build/stage_times.txt.
 ci: function
-	$(MAKE) -j2 place early check
+	@rm -f $(BUILD)/stage_times.txt
+	$(MAKE) -j2 final early check
 	$(MAKE) equiv slack
+	@sort -k2 $(BUILD)/stage_times.txt
+
+# Sign-off: every level rebuilt from the checkout to GDS, then the sign-off
+# command one level at a time, partitions first, and the project's own
+# checks. A failing level does not stop the others.
+signoff:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
+	$(MAKE) final
+	@mkdir -p $(BUILD)/signoff
+	status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level \
+	        > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
+	    tail -3 $(BUILD)/signoff/$$level.log; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Function: testbench on the RTL at every level, and the reference model
@@ -193,19 +215,21 @@ $(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/place_report.sha
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-# Not in ci yet. Each stage reads the previous database and writes its own,
-# a summary (setup at the slow corner, hold at the fast one) and a DEF.
+# Each stage reads the previous database and writes its own, a summary
+# (setup at the slow corner, hold at the fast one) and a DEF.
 .PHONY: cts groute route route-images
 cts:          $(foreach l,$(LEVELS),$(BUILD)/$(l)/4_2_cts_repair.odb)
 groute:       $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_1_grt.odb)
 route:        $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_2_route.odb)
+final:        $(foreach l,$(LEVELS),$(BUILD)/$(l)/6_final.gds)
 route-images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/images/route.png)
 
 $(foreach l,$(LEVELS),$(eval $(l)-cts: $(BUILD)/$(l)/4_2_cts_repair.odb))
 $(foreach l,$(LEVELS),$(eval $(l)-groute: $(BUILD)/$(l)/5_1_grt.odb))
 $(foreach l,$(LEVELS),$(eval $(l)-route: $(BUILD)/$(l)/5_2_route.odb))
+$(foreach l,$(LEVELS),$(eval $(l)-final: $(BUILD)/$(l)/6_final.gds))
 $(foreach l,$(LEVELS),$(eval $(l)-route-image: $(BUILD)/$(l)/images/route.png))
-.PHONY: $(foreach l,$(LEVELS),$(foreach s,cts groute route route-image,$(l)-$(s)))
+.PHONY: $(foreach l,$(LEVELS),$(foreach s,cts groute route final route-image,$(l)-$(s)))
 
 ROUTE_FILES = $(KIT_FILES) flow/scripts/corners.tcl constraints/$*_func.sdc
 
@@ -239,17 +263,36 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/detail_route.sha
 	$(stage_env) $(call run_layout,flow/scripts/detail_route.tcl,$(BUILD)/$*/logs/5_2_detail_route.log)
 	@cat $(BUILD)/$*/reports/route_summary.txt
 
-# The top's tree needs views of blocks with trees of their own: with
-# ABSTRACT_SOURCE_deagg_slice=5_2_route, say, the slice's views come from
-# that stage in place of the placed block.
-$(foreach p,$(PARTITIONS),$(eval ABSTRACT_SOURCE_$(p) ?= 3_4_place))
+# ----------------------------------------------------------------------------
+# Fill, final views and GDS
+# ----------------------------------------------------------------------------
+
+$(BUILD)/%/final.sha: $(BUILD)/%/5_2_route.odb FORCE
+	$(call stamp,flow/scripts/final.tcl $(ROUTE_FILES))
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/final.sha
+	$(stage_env) $(call run_layout,flow/scripts/final.tcl,$(BUILD)/$*/logs/6_1_final.log)
+	@cat $(BUILD)/$*/reports/final_summary.txt
+
+# The partitions enter the top's GDS as their own final GDS.
+BLOCK_GDS_deagg_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds)
+$(BUILD)/deagg_top/6_final.gds: $(BLOCK_GDS_deagg_top)
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/scripts/gds_merge.py
+	$(call merge_gds,$*,$<,$(BLOCK_LEFS_$*),$(BLOCK_GDS_$*),$@,$(BUILD)/$*/logs/6_2_gds.log)
+
+# The top's tree is balanced against the partitions' own insertion delay,
+# which their views carry: by default they are written from the final
+# block. ABSTRACT_SOURCE_deagg_slice=4_2_cts_repair, say, lets the top start
+# earlier, on a latency that the routed block will not keep.
+$(foreach p,$(PARTITIONS),$(eval ABSTRACT_SOURCE_$(p) ?= 6_final))
 $(foreach p,$(PARTITIONS),$(eval $(BUILD)/$(p)/abstract.sha: $(BUILD)/$(p)/$(ABSTRACT_SOURCE_$(p)).odb))
 
 # The top's stages from the tree on read the fast views too.
 $(BUILD)/deagg_top/cts.sha: $(foreach c,$(CORNERS),$(BLOCK_$(c)_deagg_top))
 
-$(BUILD)/%/images/route.png: $(BUILD)/%/5_2_route.odb flow/scripts/image.tcl
-	$(stage_env) LAYOUT_DEF=5_route.def IMAGE_NAME=route \
+$(BUILD)/%/images/route.png: $(BUILD)/%/6_final.def flow/scripts/image.tcl
+	$(stage_env) LAYOUT_DEF=6_final.def IMAGE_NAME=route \
 	    $(call draw_layout,flow/scripts/image.tcl,$(BUILD)/$*/logs/image_route.log)
 
 # ----------------------------------------------------------------------------
@@ -258,7 +301,7 @@ $(BUILD)/%/images/route.png: $(BUILD)/%/5_2_route.odb flow/scripts/image.tcl
 
 # One session per corner: with several corners loaded, the fast view would
 # take the slow clock-to-output.
-$(BUILD)/%/abstract.sha: $(BUILD)/%/3_4_place.odb FORCE
+$(BUILD)/%/abstract.sha: FORCE
 	$(call stamp,flow/scripts/abstract.tcl $(KIT_FILES) constraints/$*_func.sdc)
 
 $(BUILD)/%/abstract/slow.done: $(BUILD)/%/abstract.sha
@@ -284,10 +327,10 @@ $(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS),\
     $(eval $(BUILD)/$(p)/abstract/$(p)_$(c).lib: $(BUILD)/$(p)/abstract/$(c).done)))
 
 # ----------------------------------------------------------------------------
-# Equivalence and slack of the placed levels
+# Equivalence and slack of the final levels
 # ----------------------------------------------------------------------------
 
-# The placed netlist, scan flip-flops and chains included, against the RTL.
+# The final netlist, scan flip-flops and chains included, against the RTL.
 # Scan is compared in functional mode (scan_enable low, and test_mode low at
 # the top), so the scan outputs are left out. The top holds the partitions
 # as black boxes in both designs.
@@ -302,12 +345,13 @@ EQUIV_HELD_deagg_resequencer   := scan_enable=0
 EQUIV_HELD_deagg_top           := scan_enable=0 test_mode=0
 
 # Not phony: make searches no pattern rule for a phony target.
-%-equiv: $(BUILD)/%/1_synth.v $(BUILD)/%/3_place.v FORCE
+%-equiv: $(BUILD)/%/1_synth.v $(BUILD)/%/6_final.v FORCE
 	$(call check_equivalence,$*,$(call rtl_files,$*),constraints/$*_func.sdc,$(BUILD)/$*/1_synth.v,\
-	    $(BUILD)/$*/3_place.v,$(BUILD)/$*/equiv,$(BLACKBOXES_$*),$(EQUIV_CLOCKS_$*),$(EQUIV_HELD_$*),scan_out)
+	    $(BUILD)/$*/6_final.v,$(BUILD)/$*/equiv,$(BLACKBOXES_$*),$(EQUIV_CLOCKS_$*),$(EQUIV_HELD_$*),scan_out)
 
-# Negative placed slack fails unless signoff/pending lists the level's row
-slack: $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/place_summary.txt)
+# Negative placed or routed slack fails unless signoff/pending lists the
+# level's row; a router violation or an unrouted net always fails.
+slack: $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/place_summary.txt $(BUILD)/$(l)/6_final.odb)
 	python3 scripts/check_slack.py --build $(BUILD) --pending signoff/pending $(LEVELS)
 
 # ----------------------------------------------------------------------------
@@ -334,7 +378,7 @@ $(BUILD)/%/images/place.png: $(BUILD)/%/3_place.def flow/scripts/image.tcl
 	    $(call draw_layout,flow/scripts/image.tcl,$(BUILD)/$*/logs/image.log)
 
 # Small copies for the run records, 1000 pixels across in 64 colours
-pictures: images
+pictures: images route-images
 	@mkdir -p runs/images
 	for l in $(LEVELS); do \
 	    for f in $(BUILD)/$$l/images/*.png; do \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_slack.py : placed setup and hold slack of every level
+# check_slack.py : placed and routed slack of every level
 # ============================================================================
 
 import argparse
@@ -10,9 +10,20 @@ from pathlib import Path
 
 KINDS = {"max": "setup", "min": "hold"}
 SUMMARY_FIELDS = {"setup": "wns_ps", "hold": "hold_ps"}
+
+# Stage, timing report and summary. The routed reports hold hold paths at
+# both corners, so the summary's worst hold is the lower of its two figures.
+STAGES = (
+    ("placed", "place_timing.rpt", "place_summary.txt"),
+    ("routed", "final_timing.rpt", "final_summary.txt"),
+)
+HOLD_FIELDS = ("hold_ps", "hold_slow")
+
+# Router results that no pending row can cover, with the summary they are in
+ROUTE_COUNTS = (("drc", "route_summary.txt"), ("unrouted", "final_summary.txt"))
 SLACK_LINE = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)\)")
 PATH_TYPE = re.compile(r"^Path Type:\s+(max|min)\b")
-PENDING_KEY = re.compile(r"^(\w+)_placed_(setup|hold)$")
+PENDING_KEY = re.compile(r"^(\w+)_(placed|routed)_(setup|hold)$")
 
 
 class ReportError(Exception):
@@ -52,7 +63,7 @@ def worst_slack(report):
 
 # The summary comes from the same session. A worst path missing from the
 # report, for a cut or older file, shows as a difference between the two.
-def compare_summary(summary, worst):
+def summary_fields(summary):
     if not summary.is_file():
         raise ReportError(f"{summary} is missing")
     fields = {}
@@ -60,11 +71,22 @@ def compare_summary(summary, worst):
         words = line.split()
         if len(words) == 2:
             fields[words[0]] = words[1]
+    return fields
+
+
+def summary_figure(summary, fields, field):
+    try:
+        return float(fields[field])
+    except (KeyError, ValueError):
+        raise ReportError(f"{summary}: no figure for {field}")
+
+
+def compare_summary(summary, worst):
+    fields = summary_fields(summary)
     for kind, field in SUMMARY_FIELDS.items():
-        try:
-            value = float(fields[field])
-        except (KeyError, ValueError):
-            raise ReportError(f"{summary}: no figure for {field}")
+        value = summary_figure(summary, fields, field)
+        if kind == "hold" and HOLD_FIELDS[1] in fields:
+            value = min(value, summary_figure(summary, fields, HOLD_FIELDS[1]))
         if abs(value - worst[kind]) > 0.05:
             raise ReportError(f"{summary}: {field} {value} but the report's worst {kind} path is {worst[kind]}")
 
@@ -86,13 +108,13 @@ def read_pending(path, levels):
         found = PENDING_KEY.match(words[0])
         if not found:
             continue
-        level, kind = found.groups()
+        level, stage, kind = found.groups()
         if level not in levels:
             errors.append(f"{path}:{number}: {words[0]} names no level that is checked")
         elif len(words) < 2 or not words[1].strip():
             errors.append(f"{path}:{number}: {words[0]} gives no reason")
         else:
-            rows[(level, kind)] = words[1].strip()
+            rows[(level, stage, kind)] = words[1].strip()
     return rows, errors
 
 
@@ -101,7 +123,9 @@ def read_pending(path, levels):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Fail on negative placed slack that is not pending.")
+    parser = argparse.ArgumentParser(
+        description="Fail on negative placed or routed slack that is not pending, "
+                    "and on any router violation or unrouted net.")
     parser.add_argument("levels", nargs="+")
     parser.add_argument("--build", default="build", type=Path)
     parser.add_argument("--pending", default="signoff/pending", type=Path)
@@ -109,31 +133,44 @@ def main():
 
     pending, failures = read_pending(args.pending, args.levels)
 
-    print(f"{'level':<20} {'check':<6} {'slack_ps':>9}  verdict")
+    print(f"{'level':<20} {'stage':<7} {'check':<8} {'figure':>9}  verdict")
     for level in args.levels:
         reports = args.build / level / "reports"
-        try:
-            worst = worst_slack(reports / "place_timing.rpt")
-            compare_summary(reports / "place_summary.txt", worst)
-        except ReportError as error:
-            failures.append(str(error))
-            print(f"{level:<20} {'-':<6} {'-':>9}  FAIL (report)")
-            continue
-        for kind in SUMMARY_FIELDS:
-            key = f"{level}_placed_{kind}"
-            slack = worst[kind]
-            listed = (level, kind) in pending
-            if slack < 0 and listed:
-                verdict = "OPEN"
-            elif slack < 0:
-                verdict = "FAIL"
-                failures.append(f"{key}: {kind} slack {slack:.1f} ps and no row in {args.pending}")
-            elif listed:
-                verdict = "FAIL"
-                failures.append(f"{key}: {kind} slack {slack:.1f} ps is met, so its row in {args.pending} must go")
-            else:
-                verdict = "PASS"
-            print(f"{level:<20} {kind:<6} {slack:>9.1f}  {verdict}")
+        for stage, report, summary in STAGES:
+            try:
+                worst = worst_slack(reports / report)
+                compare_summary(reports / summary, worst)
+            except ReportError as error:
+                failures.append(str(error))
+                print(f"{level:<20} {stage:<7} {'-':<8} {'-':>9}  FAIL (report)")
+                continue
+            for kind in SUMMARY_FIELDS:
+                key = f"{level}_{stage}_{kind}"
+                slack = worst[kind]
+                listed = (level, stage, kind) in pending
+                if slack < 0 and listed:
+                    verdict = "OPEN"
+                elif slack < 0:
+                    verdict = "FAIL"
+                    failures.append(f"{key}: {kind} slack {slack:.1f} ps and no row in {args.pending}")
+                elif listed:
+                    verdict = "FAIL"
+                    failures.append(f"{key}: {kind} slack {slack:.1f} ps is met, so its row in {args.pending} must go")
+                else:
+                    verdict = "PASS"
+                print(f"{level:<20} {stage:<7} {kind:<8} {slack:>9.1f}  {verdict}")
+
+        for count, summary in ROUTE_COUNTS:
+            try:
+                value = summary_figure(reports / summary, summary_fields(reports / summary), count)
+            except ReportError as error:
+                failures.append(str(error))
+                print(f"{level:<20} {'routed':<7} {count:<8} {'-':>9}  FAIL (report)")
+                continue
+            verdict = "PASS" if value == 0 else "FAIL"
+            if value != 0:
+                failures.append(f"{level}: {value:.0f} {count} after routing")
+            print(f"{level:<20} {'routed':<7} {count:<8} {value:>9.0f}  {verdict}")
 
     for failure in failures:
         print(f"fail: {failure}")

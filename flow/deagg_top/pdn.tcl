@@ -12,28 +12,42 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Offsets count from the core's lower left corner.
+lassign $core_area core_left core_bottom
+proc core_offset {offset pitch origin} {
+    expr {fmod($offset - $origin + $pitch, $pitch)}
+}
+set m5_offset [core_offset $strap_offset $strap_pitch $core_left]
+set m6_offset [core_offset $strap_offset $strap_pitch $core_bottom]
+set m7_start  [core_offset $m7_offset $upper_pitch $core_left]
+set m8_start  [core_offset $m9_offset $upper_pitch $core_bottom]
+set m9_start  [core_offset $m9_offset $upper_pitch $core_left]
+
 # Core
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $upper_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch $upper_pitch -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch $upper_pitch -offset 3.0
+add_pdn_stripe -grid core -layer M5 -width [lindex $m5_strap 0] -spacing [lindex $m5_strap 1] \
+    -pitch $strap_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width [lindex $m6_strap 0] -spacing [lindex $m6_strap 1] \
+    -pitch $strap_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $upper_pitch -offset $m7_start
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch $upper_pitch -offset $m8_start
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch $upper_pitch -offset $m9_start
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The kit's default via arrays break the V6 and V8 spacing rules, so these
-# two connects get their own cut pitch.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# connects get their own cut pitch. Between M6 and M7 the cuts must stand
+# 45 nm apart, which the default pitch misses.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 straps are the supply pins, met by the M7 straps.
 define_pdn_grid -name partitions -macro -cells {deagg_slice deagg_resequencer} \
     -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

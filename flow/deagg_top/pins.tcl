@@ -50,5 +50,23 @@ set_io_pin_constraint -region bottom:[expr {$west_right + 0.5}]-[expr {$east_col
 set_io_pin_constraint -region bottom:[expr {$strip_right + 0.5}]-[expr {$west_column_x - 0.5}] \
     -pin_names [ports_matching {scan_*}]
 
+# Stretches of an edge beside each VDD and VSS strap pair, closed to pins.
+# The pair's first strap is centred at offset, in die coordinates.
+proc strap_bands {edge offset strap pitch length} {
+    lassign $strap width spacing
+    set bands {}
+    for {set start [expr {$offset - $width / 2.0}]} {$start < $length} {set start [expr {$start + $pitch}]} {
+        set begin [expr {max(0.0, $start - $::pin_strap_margin)}]
+        set end   [expr {min($length, $start + 2 * $width + $spacing + $::pin_strap_margin)}]
+        lappend bands -exclude [format "%s:%.3f-%.3f" $edge $begin $end]
+    }
+    return $bands
+}
+
+lassign $die_area die_left die_bottom die_right die_top
+set closed [concat \
+    [strap_bands bottom $strap_offset $m5_strap $strap_pitch $die_right] \
+    [strap_bands right  $strap_offset $m6_strap $strap_pitch $die_top]]
+
 place_pins -hor_layers $side_layers -ver_layers $bottom_layers -corner_avoidance 1 \
-    -exclude top:* -exclude left:*
+    -exclude top:* -exclude left:* {*}$closed

@@ -19,8 +19,11 @@ set spine_top      [expr {$slice_height + $spine_height}]
 set die_height     [expr {$spine_top + $slice_height}]
 
 set die_area       [list 0 0 $die_width $die_height]
-set core_area      $die_area
 set macro_halo     1.08
+
+# The core starts at the re-sequencer's west edge, so that no supply strap
+# reaches the west edge, where the completion pins face the re-sequencer's.
+set core_area      [list $strip_x 0 $die_width $die_height]
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -29,14 +32,27 @@ set macro_halo     1.08
 set side_layers   {M4 M6}
 set bottom_layers {M3 M5}
 
+# Pins keep this far clear of the M5 straps on the south edge and of the M6
+# straps on the east edge, which run out to the die's edge.
+set pin_strap_margin 0.3
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 
+# Strap centres are given in die coordinates, so that they stay where the
+# partitions' and bumps' feed points expect them whatever the core's edge.
 set grid_script   $::env(FLOW_DIR)/deagg_top/pdn.tcl
 set strap_pitch   10.8
+set strap_offset  1.5
 set upper_pitch   21.6
+set m7_offset     2.0
+set m9_offset     3.0
 set bump_pitch    50.0
+
+# Strap widths and spacings within a VDD and VSS pair
+set m5_strap      {0.12 0.072}
+set m6_strap      {0.288 0.096}
 
 # ----------------------------------------------------------------------------
 # Placement

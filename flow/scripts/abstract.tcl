@@ -4,10 +4,11 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 
-# The placed block, or a later stage whose clock tree the view then carries
-# (its latency and the root buffer's pin load, in place of every register's)
+# The final block by default, whose clock tree the view carries (its latency
+# and the root buffer's pin load, in place of every register's), or an
+# earlier stage for a top that starts ahead of the partitions
 set stage [expr {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) ne "" \
-    ? $::env(ABSTRACT_SOURCE) : "3_4_place"}]
+    ? $::env(ABSTRACT_SOURCE) : "6_final"}]
 set ::clock_tree_built [expr {$stage ne "3_4_place"}]
 read_db $results/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -35,7 +36,9 @@ if {$::clock_tree_built} {
     set_wire_rc -clock -layer M5
     set_routing_layers -clock M4-$max_routing_layer
 }
-if {$stage eq "5_2_route"} {
+if {$stage eq "6_final"} {
+    read_spef $results/6_final.spef
+} elseif {$stage eq "5_2_route"} {
     read_spef $results/5_route.spef
 } else {
     estimate_parasitics -placement

@@ -29,6 +29,62 @@ set clock_bottom_layer M4
 # the top reads worse than a block alone
 set hold_margin 6
 
+# Hold repair at the given margin. An input port with no hold budget whose
+# register is clocked after the mean arrival has a window of a few
+# picoseconds between setup and hold at the slow corner, and the smallest
+# hold buffer adds about 18 ps there, so the repair refuses it. Each such
+# register that holds less than port_hold_floor moves to SLVT, whose setup
+# and hold times are 8 and 4 ps shorter, and the cells between its port and
+# its D pin move to RVT one at a time while setup holds. What is left below
+# zero is repaired to zero, and the setup that this costs is won back.
+set port_hold_floor 4
+
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin
+
+    foreach path [find_timing_paths -path_delay min -slack_max $::port_hold_floor \
+                      -group_path_count 100 -endpoint_path_count 1] {
+        set start [get_full_name [get_property $path startpoint]]
+        if {![llength [get_ports -quiet $start]]} continue
+        set end [get_property $path endpoint]
+        set register [$end instance]
+        swap_flavor $register {R L} SL
+        foreach point [get_property $path points] {
+            if {[get_property $end slack_min] >= $::port_hold_floor} break
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [swap_flavor [$pin instance] {SL L} R]
+            if {$cell ne "" && [get_property $end slack_max] < 0} {
+                replace_cell [$pin instance] [lindex [get_lib_cells */$cell] 0]
+                puts "[get_full_name [$pin instance]] back to $cell"
+            }
+        }
+        puts [format "%s from %s: hold %.1f setup %.1f" [get_full_name $end] $start \
+            [get_property $end slack_min] [get_property $end slack_max]]
+    }
+
+    if {[sta::worst_slack_cmd min] < 0} {
+        repair_timing -hold -hold_margin 0
+        repair_timing -setup -setup_margin 0
+    }
+}
+
+# Swaps an instance to the same cell in another Vt and returns the old cell,
+# or nothing if its Vt is not one of from.
+proc swap_flavor {inst from to} {
+    set cell [get_name [get_lib_cells -of_objects $inst]]
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $cell -> stem flavor] || $flavor ni $from} {
+        return ""
+    }
+    set other [lindex [get_lib_cells -quiet */${stem}$to] 0]
+    if {$other eq ""} {
+        return ""
+    }
+    replace_cell $inst $other
+    puts "[get_full_name $inst]: $cell to ${stem}$to"
+    return $cell
+}
+
 # The constraints count port budgets from the built tree's mean arrival.
 proc load_database {name} {
     set ::clock_tree_built 1

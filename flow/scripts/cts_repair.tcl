@@ -9,10 +9,15 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Slew and load once more, now that the tree has moved cells: the scan
+# enable tree left nine scan inputs 8% over the slew limit on routed wires,
+# so a margin of 15% is kept for the routing.
+repair_design -case_ports -slew_margin 15
+
 # Setup at the slow corner first, then hold, which is mostly at the fast
 # corner.
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose

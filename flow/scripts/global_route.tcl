@@ -16,19 +16,27 @@ report_worst_slack -min
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
-# Wires on their real layers move setup and hold by a few picoseconds. The
-# repaired placement is then routed again from the start, which costs
-# seconds here. Slew and load were repaired at placement: on global routes
+# Wires on their real layers move setup and hold by a few picoseconds. Only
+# the nets that the repair touches are routed again, so that the routes it
+# judged stay as they were: a full new route had taken a slice output from
+# -6 to -22 ps. Slew and load were repaired at placement: on global routes
 # the router's repair buffered 12,000 nets over the partitions at the top
 # and overflowed.
+global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
-
-global_route -allow_congestion -verbose \
+global_route -end_incremental -allow_congestion \
     -congestion_report_file $reports/congestion_grt.rpt
 estimate_parasitics -global_routing
+
+# The kit has no antenna rules and no diode cell, so a violation here can
+# only be mended by hand and stops the flow.
+set antennas [check_antennas -report_file $reports/antenna_grt.rpt]
+if {$antennas > 0} {
+    error "$antennas antenna violations on global routes: $reports/antenna_grt.rpt"
+}
 
 # ----------------------------------------------------------------------------
 # Reports
