@@ -21,3 +21,17 @@ top_route_03,2026-12-24,deagg_top,cts,-57.2,-924.4,-5.6,,,41409,6532.9,completio
 top_route_03,2026-12-24,deagg_top,groute,-78.4,-4860.1,3.9,0,,43593,6842.2,completion inputs only
 top_route_03,2026-12-24,deagg_top,route,,,,,117,43593,6842.2,pins on the die edge beside supply straps; not extracted
 slice_signoff_01,2026-12-24,deagg_slice,signoff,19.0,0.0,-12.1,0,0,60720,9299.1,sign-off checks on the routed DEF without GDS; fails slack (hold), electrical, structure, ir
+top_route_04,2026-12-24,deagg_top,cts,-58.8,-5617.9,6.3,,,40774,6486.7,core from the re-sequencer's west edge; pins clear of strap bands
+top_route_04,2026-12-24,deagg_top,groute,-92.1,-22933.1,6.7,0,,45919,6979.5,
+top_route_04,2026-12-24,deagg_top,route,-47.4,-3379.2,7.2,,0,45919,6979.5,117 router violations to none; completion inputs miss
+slice_route_02,2026-12-24,deagg_slice,route,2.9,0.0,2.8,0,0,60923,9304.3,credit registers in SLVT; sign-off slack pass; scan-enable slew fails
+slice_route_03,2026-12-24,deagg_slice,route,-0.3,-0.4,2.5,0,0,60486,9314.1,5.4 um partition straps and slew repair; sign-off hold -0.1 ps on request_credit[0]
+slice_route_04,2026-12-24,deagg_slice,cts,0.4,0.0,5.0,,,59674,9235.2,4 ps floor on input-port hold by Vt swap
+slice_route_04,2026-12-24,deagg_slice,groute,-6.3,-13.0,3.9,0,,60485,9315.0,
+slice_route_04,2026-12-24,deagg_slice,route,-2.9,-6.6,3.4,,0,60485,9315.0,sign-off slack 36/36 and electrical 13/13 pass (setup +12.9 ps)
+reseq_route_02,2026-12-24,deagg_resequencer,cts,-121.9,-92772.0,1.5,,,126980,17484.7,RTL of commit 4907463
+reseq_route_02,2026-12-24,deagg_resequencer,groute,-138.0,-121954.1,3.0,0,,128036,17619.0,
+reseq_route_02,2026-12-24,deagg_resequencer,route,-131.5,-110648.8,2.9,,0,128036,17619.0,release loop; GDS written
+top_route_05,2026-12-24,deagg_top,cts,-34.6,-1468.3,-4.5,,,41276,6522.2,views of slice_route_04 and reseq_route_02
+top_route_05,2026-12-24,deagg_top,groute,-56.1,-4876.4,7.0,0,,47463,7092.6,
+top_route_05,2026-12-24,deagg_top,route,-29.9,-1029.4,-4.3,,0,47463,7092.6,completion inputs into the re-sequencer; hold on completion0_tag[4] and egress stations
