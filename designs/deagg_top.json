@@ -57,7 +57,9 @@
       "+test=exhaustion +seed=5",
       "+test=errors +seed=6",
       "+test=resets +seed=7",
-      "+test=vectors +seed=8"
+      "+test=vectors +seed=8",
+      "+test=tentative +seed=9",
+      "+test=parser +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

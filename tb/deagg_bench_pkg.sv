@@ -842,17 +842,29 @@ package deagg_bench_pkg;
     // A codeword that needs room beyond the reserved slots and finds none is
     // discarded. A released slot still with its lane would make the port wait
     // instead, which the reference cannot see, so it assumes drained lanes.
+    // A codeword held in a tentative window leaves one more slot free, which
+    // keeps a slot for a synchronizing codeword.
     function bit lacks_slot(user_reference r, codeword item);
+      bit head;
       bit head_free;
       bit later;
+      int spare;
+      int need;
       int room;
-      if (item.index == r.expected_index || SLOTS - stored > USERS + 2) begin
+      head = r.synced && item.index == r.expected_index;
+      spare = r.synced ? 0 : 1;
+      if (head || SLOTS - stored > USERS + 3) begin
         return 0;
       end
       head_free = !r.held[r.expected_index % WINDOW];
       later = has_later(r);
-      room = SLOTS - stored - reserved_slots(r.user) - ((head_free && later) ? 1 : 0);
-      if (room < ((head_free && !later) ? 2 : 1)) begin
+      room = SLOTS - stored - reserved_slots(r.user) -
+             ((head_free && later && item.index != r.expected_index) ? 1 : 0);
+      need = 1 + spare;
+      if (head_free && !later && item.index != r.expected_index) begin
+        need++;
+      end
+      if (room < need) begin
         if (now - last_release < 64) begin
           notes.push_back($sformatf("user %0d index %0d: NO_SLOT predicted %0d cycles after a release, a lane may still hold that slot",
                                     r.user, item.index, now - last_release));

@@ -272,6 +272,10 @@ module deagg_tb;
   int             stall_user = 0;
   int             stall_cycles = 0;
   bit             stall_armed = 0;
+  bit             interleave_watch = 0;
+  int             port_words[PORTS];
+  int             port_switches[PORTS];
+  int             port_last_user[PORTS];
 
   // measurement
   longint         accepted_beats = 0;
@@ -584,6 +588,13 @@ module deagg_tb;
           note($sformatf("egress%0d stalled for %0d cycles at user %0d", p, stall_cycles, stall_user));
         end
         check_word(p, word);
+        if (interleave_watch) begin
+          if (port_words[p] > 0 && int'(word.tuser[5:0]) != port_last_user[p]) begin
+            port_switches[p]++;
+          end
+          port_last_user[p] = int'(word.tuser[5:0]);
+          port_words[p]++;
+        end
       end
     end
   endfunction
@@ -1213,6 +1224,8 @@ module deagg_tb;
       "errors":     run_errors();
       "resets":     run_resets();
       "vectors":    run_vectors();
+      "tentative":  run_tentative();
+      "parser":     run_parser();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

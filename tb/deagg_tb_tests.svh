@@ -293,6 +293,7 @@
 
   task automatic run_stall();
     psdu_settings settings;
+    codeword list[$];
     longint start;
     longint held;
     watchdog_limit = 30000;
@@ -364,6 +365,43 @@
     wait_core(2000);
     drain("stall among others", 8000);
     check_registers("stall among others");
+
+    // Eighty one-codeword PSDUs of user 20 wait behind stalled ports, which
+    // keeps more PSDUs of one user outstanding than a small count holds.
+    // The next PSDU follows as soon as the ports run again.
+    synchronize_users(20, 1);
+    drain("synchronize", 4000);
+    check_registers("synchronize");
+    settings = new();
+    settings.codeword_bits = BEAT_BITS;
+    settings.mpdu_min = 1;
+    settings.mpdu_max = 1;
+    settings.length_min = 4;
+    settings.length_max = 8;
+    settings.padding_percent = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      stall_until[p] = cycle + 1500;
+    end
+    for (int k = 0; k < 80; k++) begin
+      list = next_psdu(20, settings);
+      queue_on(k % PORTS, list[0]);
+    end
+    wait_ports_idle(1500);
+    while (cycle < stall_until[0]) begin
+      @(posedge core_clk);
+    end
+    settings.codeword_bits = SHORT_BITS;
+    settings.mpdu_max = 3;
+    settings.length_max = 200;
+    for (int k = 0; k < 4; k++) begin
+      list = next_psdu(20, settings);
+      foreach (list[i]) begin
+        queue_on((k + i) % PORTS, list[i]);
+      end
+    end
+    wait_ports_idle(2000);
+    drain("many PSDUs outstanding", 6000);
+    check_registers("many PSDUs outstanding");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -497,6 +535,128 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Tentative windows that hold every slot after a core reset
+  // ---------------------------------------------------------------------------
+
+  // Fails when a port refuses an offered beat for longer than the limit, or
+  // when the ports do not empty in time
+  task automatic wait_accepting(int limit, string phase);
+    int     refused[PORTS];
+    longint start;
+    for (int p = 0; p < PORTS; p++) begin
+      refused[p] = 0;
+    end
+    start = cycle;
+    while (!ports_idle()) begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (completion_valid[p] === 1'b1 && completion_ready[p] !== 1'b1) begin
+          refused[p]++;
+        end else begin
+          refused[p] = 0;
+        end
+        if (refused[p] > limit) begin
+          fail($sformatf("%s: completion%0d refused %s for %0d cycles (%s)", phase, p,
+                         port_item[p] == null ? "a beat" : port_item[p].name(), limit, port_status()));
+          return;
+        end
+      end
+      if (cycle - start > 40 * limit) begin
+        fail($sformatf("%s: the ports never emptied", phase));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_tentative();
+    psdu_settings settings;
+    codeword      list[$];
+    int           base[32];
+    bit [31:0]    value;
+    watchdog_limit = 20000;
+    set_ports(0, 0, 100);
+
+    // synchronized traffic, then a core reset from the drained state
+    reset_traffic(48, 8);
+    wait_core(400);
+    drain("before the reset", 6000);
+    check_registers("before the reset");
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core(READY_AFTER_RESET);
+
+    // Users 0 to 31 send eight one-beat codewords each without psdu_first,
+    // in falling index order, which would fill all 256 slots with tentative
+    // codewords. Each window moves once, and the eighth codeword of each
+    // user is its head. The codewords that find no room are discarded, as
+    // no released slot is on its way back.
+    for (int u = 0; u < 32; u++) begin
+      base[u] = (sources[u].start_index + sources[u].next_seq) % INDEX_MOD;
+      sources[u].start_index = (sources[u].start_index + WINDOW) % INDEX_MOD;
+    end
+    for (int j = 0; j < WINDOW; j++) begin
+      for (int u = 0; u < 32; u++) begin
+        queue_on((u + j) % PORTS, make_codeword(u, base[u] + WINDOW - 1 - j, 1, 0, 0));
+      end
+    end
+    wait_accepting(400, "tentative fill");
+
+    // the later phases have no meaning once a port is stuck
+    if (errors > 0) begin
+      return;
+    end
+    wait_core(40);
+    if (reference.stored < SLOTS - 4) begin
+      fail($sformatf("tentative fill: the reference holds only %0d codewords, so the case is not reached",
+                     reference.stored));
+    end
+    apb_read(ADDRESS_STATUS, value);
+    if (value != SLOTS - reference.stored) begin
+      fail($sformatf("tentative fill: STATUS shows %0d free slots, expected %0d", value,
+                     SLOTS - reference.stored));
+    end
+    say($sformatf("tentative fill: %0d codewords held, %0d discarded as NO_SLOT", reference.stored,
+                  reference.discards[REASON_NO_SLOT]));
+
+    // PSDUs of fresh users on every port while tentative codewords hold the
+    // slots. Each user's codewords go in order through one port, so every
+    // codeword is its user's head when it arrives.
+    settings = new();
+    settings.mpdu_min = 1;
+    settings.mpdu_max = 3;
+    settings.length_min = 20;
+    settings.length_max = 240;
+    for (int u = 40; u < 48; u++) begin
+      settings.codeword_bits = (u % 2 == 0) ? BEAT_BITS : SHORT_BITS;
+      list = next_psdu(u, settings);
+      foreach (list[i]) begin
+        queue_on(u % PORTS, list[i]);
+      end
+    end
+    wait_accepting(400, "synchronizing codewords");
+    if (errors > 0) begin
+      return;
+    end
+    drain("synchronizing codewords", 6000);
+
+    // The tentative users synchronize just ahead of their windows, which
+    // frees whatever they still hold
+    settings.codeword_bits = SHORT_BITS;
+    for (int u = 0; u < 32; u++) begin
+      list = next_psdu(u, settings);
+      foreach (list[i]) begin
+        queue_on(u % PORTS, list[i]);
+      end
+    end
+    wait_accepting(400, "tentative users synchronizing");
+    drain("tentative users synchronizing", 8000);
+    if (reference.stored != 0 || reference.discards[REASON_UNSYNCED] + reference.discards[REASON_NO_SLOT] != SLOTS) begin
+      fail($sformatf("tentative users synchronizing: the reference gives %0d stored, %0d UNSYNCED and %0d NO_SLOT",
+                     reference.stored, reference.discards[REASON_UNSYNCED], reference.discards[REASON_NO_SLOT]));
+    end
+    check_registers("tentative users synchronizing");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Errors: delimiters, FCS, truncation, lost codewords, window, interrupt
   // ---------------------------------------------------------------------------
 
@@ -506,7 +666,7 @@
     codeword copy;
     bit [31:0] value;
     bit error;
-    watchdog_limit = 20000;
+    watchdog_limit = 24000;
     apb_write(ADDRESS_IRQ_ENABLE, 32'hF);
     apb_expect(ADDRESS_IRQ_ENABLE, 32'hF, "IRQ_ENABLE");
     wait_apb(6);
@@ -679,6 +839,34 @@
                      reference.discards[REASON_WINDOW]));
     end
     check_registers("discards over time");
+
+    // one index of one user on two ports in one cycle: port 1 stores it and
+    // port 2 finds it a duplicate
+    set_ports(0, 0, 100);
+    synchronize_users(22, 1);
+    list = long_psdu(22, 540, 4);
+    wait_ports_idle(4000);
+    queue_on(0, list[0]);
+    wait_done(list[0], 2000);
+    copy = new list[2];
+    copy.done = 0;
+    queue_on(1, list[2]);
+    queue_on(2, copy);
+    wait_ports_idle(2000);
+    if (list[2].done_cycle != copy.done_cycle) begin
+      fail("duplicate in one cycle: the two copies did not arrive together");
+    end
+    for (int i = 1; i < list.size(); i++) begin
+      if (i != 2) begin
+        queue_on(0, list[i]);
+      end
+    end
+    wait_ports_idle(4000);
+    drain("duplicate in one cycle", 4000);
+    if (reference.discards[REASON_DUPLICATE] != 1 || copy.fate != FATE_DISCARD) begin
+      fail("duplicate in one cycle: the reference did not discard the copy on port 2");
+    end
+    check_registers("duplicate in one cycle");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1052,6 +1240,115 @@
     bit [31:0] value;
     bit error;
     apb_transfer(1, address, data, value, error);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Parser edges: PSDUs inside the SERVICE field, MPDUs of a few bytes
+  // ---------------------------------------------------------------------------
+
+  // One codeword of a few bits at the user's next index
+  function automatic codeword tiny_codeword(int user, int bits, bit first, bit last);
+    codeword item;
+    item = make_codeword(user, sources[user].start_index + sources[user].next_seq, 1, first, last);
+    item.bits = bits;
+    sources[user].next_seq++;
+    return item;
+  endfunction
+
+  task automatic run_parser();
+    psdu_settings settings;
+    codeword      list[$];
+    codeword      heads[8][$];
+    int           user;
+    watchdog_limit = 12000;
+    set_ports(0, 0, 100);
+    synchronize_users(56, 4);
+    drain("synchronize", 4000);
+    check_registers("synchronize");
+
+    settings = new();
+    settings.codeword_bits = BEAT_BITS;
+    settings.mpdu_min = 1;
+    settings.mpdu_max = 2;
+    settings.length_min = 20;
+    settings.length_max = 100;
+    for (int k = 0; k < 4; k++) begin
+      user = 56 + k;
+      settings.force_eht = k % 2;
+
+      // a whole PSDU of fewer than 16 bits, which gives nothing
+      queue_on(k, tiny_codeword(user, 1 + 7 * k, 1, 1));
+
+      // a PSDU whose first codeword ends inside the SERVICE field, ended
+      // by the next first codeword
+      queue_on(k, tiny_codeword(user, 12, 1, 0));
+      list = next_psdu(user, settings);
+      foreach (list[i]) begin
+        queue_on(k, list[i]);
+      end
+
+      // the same PSDU cut by a lost codeword, which the window releases as
+      // lost when the eighth codeword after it arrives
+      queue_on(k, tiny_codeword(user, 15, 1, 0));
+      sources[user].next_seq++;
+      list = long_psdu(user, BEAT_BITS, WINDOW + 1);
+      foreach (list[i]) begin
+        queue_on(k, list[i]);
+      end
+    end
+    wait_ports_idle(4000);
+    drain("short PSDUs", 4000);
+    if (reference.total_psdu_cuts() != 4) begin
+      fail($sformatf("short PSDUs: the reference predicts %0d PSDU cuts, not 4", reference.total_psdu_cuts()));
+    end
+    check_registers("short PSDUs");
+
+    // Both lanes of every slice parse MPDUs of 1 to 12 bytes at once, which
+    // gives more than one word a cycle per port and coincident events. The
+    // eight users hold their PSDUs behind the head codeword, and the heads
+    // then arrive together.
+    synchronize_users(0, 8);
+    drain("synchronize", 4000);
+    check_registers("synchronize");
+    settings = new();
+    settings.codeword_bits = LONG_BITS;
+    settings.mpdu_min = 40;
+    settings.mpdu_max = 48;
+    settings.length_min = 1;
+    settings.length_max = 12;
+    settings.padding_percent = 0;
+    for (int u = 0; u < 8; u++) begin
+      heads[u] = next_psdu(u, settings);
+      for (int i = 1; i < heads[u].size(); i++) begin
+        queue_on(u % PORTS, heads[u][i]);
+      end
+    end
+    wait_ports_idle(2000);
+    wait_core(20);
+    for (int p = 0; p < PORTS; p++) begin
+      port_words[p] = 0;
+      port_switches[p] = 0;
+    end
+    interleave_watch = 1;
+    for (int u = 0; u < 8; u++) begin
+      queue_on(u % PORTS, heads[u][0]);
+    end
+    wait_ports_idle(2000);
+    drain("tiny MPDUs", 4000);
+    interleave_watch = 0;
+
+    // The slice takes its two lanes in turn, so the two users of a port
+    // alternate while both lanes have words. A lane that always won would
+    // leave about one change in three words.
+    for (int p = 0; p < PORTS; p++) begin
+      say($sformatf("tiny MPDUs: egress%0d sent %0d words with %0d changes of user", p, port_words[p],
+                    port_switches[p]));
+      if (port_switches[p] < port_words[p] / 2) begin
+        fail($sformatf("tiny MPDUs: egress%0d changed user only %0d times in %0d words", p,
+                       port_switches[p], port_words[p]));
+      end
+    end
+    check_registers("tiny MPDUs");
   endtask
 
   // ---------------------------------------------------------------------------
