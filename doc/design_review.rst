@@ -34,8 +34,8 @@ marks a run that does not exist yet.
      - Stage table with the capture register at edge 5 and the slice input
        register as the lane input register at edge 8.
      - ``tests/unit/top/``, round trip of 8 for every lane and bank pair,
-       and planned: the latency report of the routed top from slice 0 to
-       bank 3
+       and the own check ``latency`` on the routed top, lanes 0 and 1 of
+       slice 0 to the banks of slices 3 and 1
    * - R3
      - A user switched out mid-MPDU leaves about 270 to 320 bits of state
        against one 256-bit carry entry.
@@ -73,15 +73,18 @@ marks a run that does not exist yet.
      - Serious
      - Clock gates held open during their local reset, and leaf reset pulses
        of at least two cycles.
-     - ``+test=resets``, and planned: the four-state simulation from all-X
+     - ``+test=resets``, and the own check ``xcheck``, both resets at their
+       minimum length from an unknown start
    * - R8
      - 36 users seven ahead and one four ahead fill all 256 slots with every
        head missing, and ready stays low for good.
      - Serious
      - One reserved slot per user with a missing head, and a non-head
        codeword without a slot discarded and marked lost.
-     - ``+test=exhaustion``, the 37-user case and its heads, and the
-       protocol model (``make model``) for deadlock
+     - ``+test=exhaustion``, the 37-user case and its heads, the protocol
+       model (``make model``) for deadlock, and ``+test=tentative``, its
+       counterexample with tentative codewords in every slot after a core
+       reset
    * - R9
      - After a core reset alone the block expects index 0 while the pool is
        at 1,235, and every codeword falls out of the window.
@@ -119,8 +122,9 @@ marks a run that does not exist yet.
      - Minor
      - Macros clocked about 30 ps early, about 1,000 hold cells per slice in
        the estimate, and a wider halo on the carry macro's pin side.
-     - planned: FF hold report after slice placement, hold cells against
-       the 1,000 allowed
+     - hold at FF after routing in runs slice_route_04 and
+       slice_signoff_01; the count of hold cells against the 1,000 allowed
+       is not yet reported
    * - R14
      - A six-stage tree puts about 300 ps of latency on the ready registers
        against a 278 ps budget.
@@ -128,8 +132,9 @@ marks a run that does not exist yet.
      - Port budgets count from the mean clock arrival at the registers, so
        latency cancels. The interface registers are kept within 30 ps of
        their mean.
-     - planned: post-tree port timing at SS and FF, and the port skew items
-       of the clocks check
+     - post-tree port timing at SS and FF in the sign-off's slack check,
+       and the port skew items of its clocks check (run slice_signoff_01
+       for the slice; the top is open)
    * - S1
      - Codewords discarded before synchronization, or ahead of the window,
        leave a gap that stalls the user.
@@ -177,4 +182,6 @@ marks a run that does not exist yet.
        carries no resistance data.
      - Not checked
      - The first grid analysis at each level must show it.
-     - planned: static IR analysis of each level in sign-off
+     - the sign-off's ir check at each level (run slice_signoff_01: the
+       slice fell from 2.41% to 0.72% with the finer partition grid) and the
+       own check ``ir_split`` for the sum across the levels
