@@ -182,6 +182,7 @@ marks a run that does not exist yet.
        carries no resistance data.
      - Not checked
      - The first grid analysis at each level must show it.
-     - the sign-off's ir check at each level (run slice_signoff_01: the
-       slice fell from 2.41% to 0.72% with the finer partition grid) and the
-       own check ``ir_split`` for the sum across the levels
+     - the sign-off's ir check at each level (the slice read 2.41% in run
+       slice_signoff_01 and 0.72% with the finer partition grid of run
+       grid_ir_01) and the own check ``ir_split`` for the sum across the
+       levels

@@ -35,3 +35,5 @@ reseq_route_02,2026-12-24,deagg_resequencer,route,-131.5,-110648.8,2.9,,0,128036
 top_route_05,2026-12-24,deagg_top,cts,-34.6,-1468.3,-4.5,,,41276,6522.2,views of slice_route_04 and reseq_route_02
 top_route_05,2026-12-24,deagg_top,groute,-56.1,-4876.4,7.0,0,,47463,7092.6,
 top_route_05,2026-12-24,deagg_top,route,-29.9,-1029.4,-4.3,,0,47463,7092.6,completion inputs into the re-sequencer; hold on completion0_tag[4] and egress stations
+grid_ir_01,2026-12-24,deagg_slice,route,,,,0,0,,,partition grid at 5.4 um; sign-off IR 0.715% VDD (limit 0.8%)
+grid_ir_01,2026-12-24,deagg_resequencer,route,,,,0,0,,,partition grid at 5.4 um; sign-off IR 1.12% VDD (limit 0.8%); west VSS column unfed
