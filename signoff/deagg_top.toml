@@ -117,6 +117,31 @@ scheme = "qualified"
 from = ["u_apb_slave.request_write", "u_apb_slave.request_address", "u_apb_slave.request_data"]
 reason = "The command registers are loaded in the idle state and held while the request is up; the core samples them only on the synchronized request's rising edge."
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.core_running"]
+reason = "Level that tells the APB slave whether the core domain is out of reset, through a two-flop synchronizer; it changes only at a core reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.interrupt_level"]
+reason = "Interrupt level from the core-domain status and enable registers into the APB domain, through a two-flop synchronizer ahead of the interrupt output register."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.response_data"]
+to = ["u_apb_slave.apb_prdata"]
+reason = "Read data is loaded before the acknowledge rises and held until the request falls; the APB slave samples it only once the synchronized acknowledge is seen."
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "No register holds more than four bits of write data (IRQ_STATUS and IRQ_ENABLE), and a write to a counter clears it whatever the data, so write data bits 31 to 4 are never read."
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
@@ -198,3 +223,17 @@ sources.VSS = [
     ["M9", 479.000, 212.000], ["M9", 479.000, 216.000], ["M9", 479.000, 220.000], ["M9", 479.000, 224.000],
     ["M9", 479.000, 312.000], ["M9", 479.000, 316.000], ["M9", 479.000, 320.000], ["M9", 479.000, 324.000],
 ]
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "lane_context"
+text = ["default: begin"]
+reason = "step takes only its six named states from reset on, so the default arm of its case is never entered"
+
+[[coverage.exclude]]
+module = "lane_aligner"
+text = ["end else if (current.open && head_psdu_last) begin"]
+reason = "a lost entry always has psdu_last = 0 (specification, section 2.4), so a lost head never ends the PSDU in this arm"
