@@ -41,9 +41,27 @@ set_load 5 [all_outputs]
 # Partition budgets
 # ----------------------------------------------------------------------------
 
-# Completion ports take the specification's 553 ps outside the die, plus
-# 10 um of top wire from the die edge to the strip's west edge at
-# 0.8 ps/um, so 561 ps.
+# Completion ports take the specification's 553 ps outside the die, which
+# the top counts from its register nearest the mean clock arrival. The
+# routed top and strip give these arrivals in ps, setup at the slow corner
+# and hold at the fast one:
+#
+#   top register nearest the mean              575.4   314.2
+#   strip clock pin                            232.6   160.9
+#   strip register nearest its mean, from pin  295.3   154.3
+#   top wire and pin, die edge to strip pin      3.7     1.4
+#
+# The strip's reference is thus clocked 47.5 ps before the top's at the
+# slow corner and 1.0 ps after it at the fast one: the top's tree to its
+# own registers is mostly cell delay, and the branch to the strip mostly
+# wire. From the strip's reference, a completion input arrives at most
+# 553 + 3.7 + 47.5 = 604.2 ps and at least 1.4 - 1.0 = 0.4 ps after the
+# edge, and 605 and 0 ps are kept. A ready output has 553 + 3.7 - 47.5 =
+# 509.2 ps outside the strip by the same figures, and the former 561 ps is
+# kept. These figures move by some 20 ps from one top layout to the next,
+# with the register that each level takes as its reference.
+# The input registers sit at their pins (placement settings), so that the
+# hold delay goes in as cells, which scale with the tree across corners.
 #
 # Other ports are estimates until the top is placed. Each port is registered
 # next to its pin on both levels, and each side of a port path is estimated
@@ -68,20 +86,22 @@ proc outside_share {top_side part_side} {
     expr {round(($::period - $::uncertainty) * $top_side / ($top_side + $part_side))}
 }
 
-set completion  [expr {553 + 10 * $wire_rate}]
-set near_input  [outside_share [expr {50 + $near * $wire_rate + 50}] $strip_side]
-set far_input   [outside_share [expr {50 + $far  * $wire_rate + 50}] $strip_side]
-set far_output  [outside_share [expr {$far  * $wire_rate + 20 + 50}] $strip_side]
+set completion_max 605
+set completion_min 0
+set ready_max      561
+set near_input     [outside_share [expr {50 + $near * $wire_rate + 50}] $strip_side]
+set far_input      [outside_share [expr {50 + $far  * $wire_rate + 50}] $strip_side]
+set far_output     [outside_share [expr {$far  * $wire_rate + 20 + 50}] $strip_side]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Decoder completions
 set completion_inputs [get_ports {completion*_valid completion*_data completion*_tag}]
-set_input_delay  {*}$outside -max $completion $completion_inputs
-set_input_delay  {*}$outside -min 0           $completion_inputs
-set_output_delay {*}$outside -max $completion [get_ports completion*_ready]
-set_output_delay {*}$outside -min 0           [get_ports completion*_ready]
+set_input_delay  {*}$outside -max $completion_max $completion_inputs
+set_input_delay  {*}$outside -min $completion_min $completion_inputs
+set_output_delay {*}$outside -max $ready_max      [get_ports completion*_ready]
+set_output_delay {*}$outside -min 0               [get_ports completion*_ready]
 
 # Reset, from the top's distribution tree
 set_input_delay {*}$outside -max $near_input [get_ports core_reset]

@@ -52,7 +52,11 @@ def worst_slack(report):
             if kind is None:
                 raise ReportError(f"{report}: a slack line outside a path")
             slack = float(found.group(1))
-            if (slack < 0) != (found.group(2) == "VIOLATED"):
+            violated = found.group(2) == "VIOLATED"
+            # A miss under 0.05 ps is printed as 0.0 and still marked VIOLATED.
+            if slack == 0 and violated:
+                slack = -1e-9
+            if (slack < 0) != violated:
                 raise ReportError(f"{report}: slack {slack} marked {found.group(2)}")
             worst[kind] = min(slack, worst.get(kind, slack))
     for name in KINDS.values():

@@ -42,10 +42,17 @@ set strap_pitch  10.8
 # Ports that reach a partition pin without a buffer of this level
 set unbuffered_ports {}
 
+# Input ports whose registers are placed at their pins
+set pin_registers {}
+
 set place_density 0.68
 set scan_chains   12
 set chain_limit   1500
 set scan_band     5.4
+
+# Hold margin of every repair after the tree, for the few picoseconds that
+# flat timing at the top reads worse than a block alone
+set hold_margin 6
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -61,10 +61,18 @@ set m6_strap      {0.288 0.096}
 # Ports that reach a partition pin without a buffer of this level
 set unbuffered_ports {completion*}
 
+# Input ports whose registers are placed at their pins
+set pin_registers {}
+
 set place_density 0.60
 set scan_chains   8
 set chain_limit   1500
 set scan_band     5.4
+
+# Hold margin of every repair after the tree. Detailed routing has taken
+# up to 11 ps of hold from the scan links in the egress stations after the
+# last repair on global routes.
+set hold_margin 12
 
 # ----------------------------------------------------------------------------
 # Routing

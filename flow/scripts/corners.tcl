@@ -25,10 +25,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4_ASAP7* *DFFLQ*_ASAP7* *SDFL*_ASA
 # Clock nets are routed on M4 and above, mostly M5, and priced so.
 set clock_bottom_layer M4
 
-# Hold margin of every repair, for the few picoseconds that flat timing at
-# the top reads worse than a block alone
-set hold_margin 6
-
 # Hold repair at the given margin. An input port with no hold budget whose
 # register is clocked after the mean arrival has a window of a few
 # picoseconds between setup and hold at the slow corner, and the smallest
@@ -85,16 +81,36 @@ proc swap_flavor {inst from to} {
     return $cell
 }
 
-# The constraints count port budgets from the built tree's mean arrival.
 proc load_database {name} {
-    set ::clock_tree_built 1
     read_db $::results/$name
-    read_sdc $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
     set_routing_layers -clock  $::clock_bottom_layer-$::max_routing_layer
+}
+
+# The constraints count port budgets from the register nearest the built
+# tree's mean arrival, which the sign-off picks with the wires in place.
+# Read without parasitics, they had picked another register on the slice
+# (a credit input register instead of a bank output register), so every
+# port path was timed against another edge. The parasitics come first, from
+# the given SPEF or by placement, and again after the constraints, whose
+# port loads are timed wrongly until then. A session reads the constraints
+# once: a port delay with a reference pin cannot be replaced.
+proc read_constraints {{spef ""}} {
+    set ::clock_tree_built 1
+    foreach step {before after} {
+        if {$spef eq ""} {
+            estimate_parasitics -placement
+        } else {
+            read_spef -corner slow $spef
+            read_spef -corner fast $spef
+        }
+        if {$step eq "before"} {
+            read_sdc $::env(SDC_FILE)
+            set_propagated_clock [all_clocks]
+        }
+    }
 
     # Ports wired straight to a partition pin stay unbuffered, as at placement.
     foreach pattern $::unbuffered_ports {

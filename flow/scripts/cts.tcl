@@ -129,7 +129,8 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 # The constraints are read again so that the port budgets count from the
-# tree's mean arrival at the registers.
+# tree's mean arrival at the registers, measured on the estimated wires.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
 load_database 4_1_cts.odb
-estimate_parasitics -placement
+read_constraints
 
 report_worst_slack -max
 report_worst_slack -min

@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl : detailed route and extracted timing
+# detail_route.tcl : fill, detailed route and extracted timing
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
@@ -13,6 +13,23 @@ close $summary
 if {$overflow eq "" || $overflow > 0} {
     error "global route overflow '$overflow': not routed in detail"
 }
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Decap cells first, widest first, then the plain fillers, each in every Vt
+# so that a gap takes the implant of its neighbours. They go in before the
+# route, because their M1 shapes can break spacing to wires drawn earlier,
+# and the wide cells keep the count of fill instances down.
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
 
 # A route that has not converged within the hour is stopped with its
 # violations left, for a look at where they gather.
@@ -28,8 +45,10 @@ check_placement -verbose
 write_db $results/5_2_route.odb
 write_def $results/5_route.def
 
-# Taps carry no logic and have no timing view, so the netlist leaves them out.
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $results/5_route.v
+# Taps and fill carry no logic and have no timing view, so the netlist
+# leaves them out.
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*} \
+    $results/5_route.v
 
 # Extraction refuses a layout with shorts, so a route that leaves violations
 # ends here with their count.
@@ -52,8 +71,7 @@ if {$violations > 0} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/5_route.spef
-read_spef -corner slow $results/5_route.spef
-read_spef -corner fast $results/5_route.spef
+read_constraints $results/5_route.spef
 
 set report $reports/route_timing.rpt
 report_clock_skew > $report

@@ -1,17 +1,11 @@
 # ============================================================================
-# final.tcl : fill, final database, netlist and extracted timing
+# final.tcl : final database, netlist and extracted timing
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
 load_database 5_2_route.odb
 
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# Plain fillers only: decap cells placed after routing can break spacing to
-# the wires above them.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# The fill went in before detailed routing.
 global_connect
 check_placement -verbose
 
@@ -23,8 +17,8 @@ check_placement -verbose
 write_db $results/6_final.odb
 write_def $results/6_final.def
 
-# Taps and fillers carry no logic and have no timing view.
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} \
+# Taps and fill carry no logic and have no timing view.
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*} \
     $results/6_final.v
 
 # ----------------------------------------------------------------------------
@@ -34,8 +28,7 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_* FILLERxp5_AS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/6_final.spef
-read_spef -corner slow $results/6_final.spef
-read_spef -corner fast $results/6_final.spef
+read_constraints $results/6_final.spef
 
 set report $reports/final_timing.rpt
 report_clock_skew > $report

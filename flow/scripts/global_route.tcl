@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
 load_database 4_2_cts_repair.odb
+read_constraints
 
 global_route -allow_congestion -verbose \
     -congestion_report_file $reports/congestion_grt.rpt

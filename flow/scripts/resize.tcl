@@ -13,7 +13,9 @@ estimate_parasitics -placement
 # A buffer at every port: the partitions' pins then drive the top's wires
 # with a known cell, and the top's pins meet the sign-off rule of a buffer at
 # each port. Ports that run straight to a partition pin are left as they
-# are, because the partition buffers them behind its pin.
+# are, because the partition buffers them behind its pin. Output buffers are
+# SLVT and kept so: output registers behind a clock gate are clocked late,
+# and the repair behind the tree had swapped these buffers to RVT.
 set straight_nets {}
 foreach pattern $unbuffered_ports {
     foreach port [get_ports $pattern] {
@@ -23,7 +25,15 @@ foreach pattern $unbuffered_ports {
 if {[llength $straight_nets]} {
     set_dont_touch $straight_nets
 }
-buffer_ports -inputs -outputs
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_SL
+set output_buffers {}
+foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects [all_outputs]] -filter "direction == output"] {
+    if {[string match BUF* [get_name [get_lib_cells -of_objects [$pin instance]]]]} {
+        lappend output_buffers [$pin instance]
+    }
+}
+set_dont_touch $output_buffers
 
 # The scan enable reaches every flip-flop and is held constant by case
 # analysis in the functional constraints, which would leave it unbuffered.

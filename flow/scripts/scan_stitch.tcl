@@ -90,9 +90,37 @@ proc connect_new_net {block name iterm_or_bterm_list} {
     return $net
 }
 
+# A net without a load goes with its drivers, and so on back to the tie cell.
+proc remove_unloaded {net} {
+    if {[$net getBTermCount] > 0} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { return 0 }
+    }
+    set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+    set inputs {}
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || $other eq $net} continue
+            if {[$iterm isOutputSignal]} { return 0 }
+            if {[$iterm isInputSignal]} { lappend inputs $other }
+        }
+    }
+    set removed [llength $drivers]
+    foreach inst $drivers {
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach other [lsort -unique $inputs] {
+        incr removed [remove_unloaded $other]
+    }
+    return $removed
+}
+
 # Serpentine order and stitching
 set next_port 0
 set longest 0
+set removed 0
 foreach entry $order {
     lassign $entry source flops
     set chains [dict get $counts $source]
@@ -138,10 +166,16 @@ foreach entry $order {
             [$to findITerm SI] connect $link
         }
 
-        # Chain tail: the RTL ties scan_out low, so the port leaves its tie net.
+        # Chain tail: the RTL ties scan_out low, so the port leaves its tie
+        # net. That net keeps the name scan_out[i] and its buffer, so read
+        # flat it would give the port a second driver: it goes at once, with
+        # the cells behind it that drive nothing else.
         set tail [lindex $members end 2]
         set old_net [$scan_out getNet]
-        if {$old_net ne "NULL"} { $scan_out disconnect }
+        if {$old_net ne "NULL"} {
+            $scan_out disconnect
+            incr removed [remove_unloaded $old_net]
+        }
         set tail_net [[$tail findITerm QN] getNet]
         if {$tail_net eq "NULL"} {
             set tail_net [connect_new_net $block "scan_out\[$index\]" [list [$tail findITerm QN]]]
@@ -151,17 +185,7 @@ foreach entry $order {
     }
 }
 
-# Tie cells that only fed scan_out go
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    set used 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set used 1 }
-    }
-    if {!$used} { odb::dbInst_destroy $inst }
-}
+puts "Cells removed behind the old scan_out nets: $removed"
 
 puts "Scan chains: $next_port, longest $longest flip-flops (limit $chain_limit)"
 if {$longest > $chain_limit} {
