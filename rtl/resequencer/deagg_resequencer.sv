@@ -202,8 +202,10 @@ module deagg_resequencer
   logic [EMITTERS*USER_W-1:0]        job_user;
   logic [EMITTERS*CONTEXT_W-1:0]     job_context;
   logic [EMITTERS*3-1:0]             job_start;
-  logic [EMITTERS*4-1:0]             job_count;
+  logic [EMITTERS*(WINDOW+1)-1:0]    job_length;
+  logic [EMITTERS*(WINDOW+1)-1:0]    job_run;
   logic [EMITTERS*2*WINDOW-1:0]      job_action;
+  logic [EMITTERS-1:0]               job_drop;
   logic [EMITTERS*WINDOW-1:0]        job_direct;
   logic [EMITTERS*WINDOW*SLOT_W-1:0] job_slot;
   logic [EMITTERS*2*WINDOW-1:0]      job_copy;
@@ -222,7 +224,7 @@ module deagg_resequencer
   logic [NUM_PORTS*2-1:0]            bind_slice;
   logic [NUM_PORTS-1:0]              start_valid;
   logic [NUM_PORTS*USER_W-1:0]       start_user;
-  logic [NUM_PORTS*4-1:0]            start_count;
+  logic [NUM_PORTS*WINDOW-1:0]       start_mask;
   logic                              unbind_valid;
   logic [USER_W-1:0]                 unbind_user;
   logic [NUM_USERS-1:0]              state_bound;
@@ -257,8 +259,10 @@ module deagg_resequencer
     .job_user        (job_user),
     .job_context     (job_context),
     .job_start       (job_start),
-    .job_count       (job_count),
+    .job_length      (job_length),
+    .job_run         (job_run),
     .job_action      (job_action),
+    .job_drop        (job_drop),
     .job_direct      (job_direct),
     .job_slot        (job_slot),
     .job_copy        (job_copy),
@@ -277,7 +281,7 @@ module deagg_resequencer
     .bind_slice      (bind_slice),
     .start_valid     (start_valid),
     .start_user      (start_user),
-    .start_count     (start_count),
+    .start_mask      (start_mask),
     .unbind_valid    (unbind_valid),
     .unbind_user     (unbind_user),
     .state_bound     (state_bound),
@@ -352,8 +356,10 @@ module deagg_resequencer
       .job_user     (job_user[t*USER_W +: USER_W]),
       .job_context  (job_context[t*CONTEXT_W +: CONTEXT_W]),
       .job_start    (job_start[t*3 +: 3]),
-      .job_count    (job_count[t*4 +: 4]),
+      .job_length   (job_length[t*(WINDOW+1) +: WINDOW+1]),
+      .job_run      (job_run[t*(WINDOW+1) +: WINDOW+1]),
       .job_action   (job_action[t*2*WINDOW +: 2*WINDOW]),
+      .job_drop     (job_drop[t]),
       .job_direct   (job_direct[t*WINDOW +: WINDOW]),
       .job_slot     (job_slot[t*WINDOW*SLOT_W +: WINDOW*SLOT_W]),
       .job_copy     (job_copy[t*2*WINDOW +: 2*WINDOW]),
@@ -393,6 +399,7 @@ module deagg_resequencer
   logic [NUM_BANKS-1:0]           note_last;
   logic [NUM_LANES-1:0]           list_idle;
   logic [NUM_LANES-1:0]           lane_idle;
+  logic [NUM_BANKS-1:0]           write_last;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -475,7 +482,7 @@ module deagg_resequencer
     .bind_slice    (bind_slice),
     .start_valid   (start_valid),
     .start_user    (start_user),
-    .start_count   (start_count),
+    .start_mask    (start_mask),
     .done_valid    (psdu_done_valid),
     .done_user     (psdu_done_user),
     .state_bound   (state_bound),
@@ -495,7 +502,6 @@ module deagg_resequencer
   // Ports in flight hold distinct banks, so at most one port drives a bus.
   // The data and fields follow the port that may write the bank, which is
   // known early, and only the valid bit waits for the decision.
-  logic [NUM_BANKS-1:0] write_last;
   logic [NUM_PORTS-1:0] may_write [NUM_BANKS];
 
   always_comb begin

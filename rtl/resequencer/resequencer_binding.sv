@@ -19,7 +19,7 @@ module resequencer_binding
   // PSDU starts released and ends reported
   input  logic [NUM_PORTS-1:0]              start_valid,
   input  logic [NUM_PORTS*USER_W-1:0]       start_user,
-  input  logic [NUM_PORTS*4-1:0]            start_count,
+  input  logic [NUM_PORTS*WINDOW-1:0]       start_mask,
   input  logic [NUM_SLICES-1:0]             done_valid,
   input  logic [NUM_SLICES*USER_W-1:0]      done_user,
 
@@ -76,7 +76,8 @@ module resequencer_binding
   logic [OUTSTANDING_W-1:0]    outstanding [NUM_USERS];
   logic [NUM_PORTS-1:0]        started_valid;
   logic [NUM_PORTS*USER_W-1:0] started_user;
-  logic [NUM_PORTS*4-1:0]      started_count;
+  logic [NUM_PORTS*WINDOW-1:0] started_mask;
+  logic [3:0]                  started_count [NUM_PORTS];
   logic [USER_W-1:0]        scan_user;
   logic [LANE_W-1:0]        scan_lane;
   logic [1:0]               scan_slice;
@@ -258,9 +259,53 @@ module resequencer_binding
 
   always_ff @(posedge clk) begin
     started_user  <= start_user;
-    started_count <= start_count;
+    started_mask  <= start_mask;
   end
 
+  // one start per user and cycle
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int g = 0; g < NUM_PORTS; g++) begin
+        for (int h = 0; h < g; h++) begin
+          assert (!(started_valid[g] && started_valid[h] &&
+                    (started_user[g*USER_W +: USER_W] == started_user[h*USER_W +: USER_W])))
+            else $error("PSDU starts of one user from two groups");
+        end
+      end
+    end
+  end
+
+  // PSDU starts counted from the released positions
+  always_comb begin
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      started_count[g] = '0;
+      for (int i = 0; i < WINDOW; i++) begin
+        started_count[g] = started_count[g] + 4'(started_mask[g*WINDOW + i]);
+      end
+    end
+  end
+
+  // PSDU ends are decoded by user a cycle ahead of the count. A later
+  // decrement only delays an unbind.
+  logic [2:0] ended [NUM_USERS];
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < NUM_USERS; u++) begin
+      logic [2:0] count;
+      count = '0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        count = count + 3'(done_valid[s] && (done_user[s*USER_W +: USER_W] == USER_W'(u)));
+      end
+      if (reset) begin
+        ended[u] <= '0;
+      end else begin
+        ended[u] <= count;
+      end
+    end
+  end
+
+  // The groups of one cycle name different users, so at most one start
+  // count matches a user and the counts are merged without an adder.
   always_ff @(posedge clk) begin
     for (int u = 0; u < NUM_USERS; u++) begin
       if (reset) begin
@@ -268,18 +313,15 @@ module resequencer_binding
       end else begin
         logic [OUTSTANDING_W:0] added;
         logic [OUTSTANDING_W:0] removed;
-        added   = {1'b0, outstanding[u]};
-        removed = '0;
+        logic [3:0]             starts;
+        starts  = '0;
         for (int g = 0; g < NUM_PORTS; g++) begin
           if (started_valid[g] && (started_user[g*USER_W +: USER_W] == USER_W'(u))) begin
-            added = added + (OUTSTANDING_W + 1)'(started_count[g*4 +: 4]);
+            starts = starts | started_count[g];
           end
         end
-        for (int s = 0; s < NUM_SLICES; s++) begin
-          if (done_valid[s] && (done_user[s*USER_W +: USER_W] == USER_W'(u))) begin
-            removed = removed + (OUTSTANDING_W + 1)'(1);
-          end
-        end
+        added   = {1'b0, outstanding[u]} + (OUTSTANDING_W + 1)'(starts);
+        removed = (OUTSTANDING_W + 1)'(ended[u]);
         if (removed > added) begin
           outstanding[u] <= '0;
         end else if ((added - removed) > (OUTSTANDING_W + 1)'((1 << OUTSTANDING_W) - 1)) begin

@@ -13,8 +13,10 @@ module resequencer_emitter
   input  logic [USER_W-1:0]           job_user,
   input  logic [CONTEXT_W-1:0]        job_context,
   input  logic [2:0]                  job_start,
-  input  logic [3:0]                  job_count,
+  input  logic [WINDOW:0]             job_length,
+  input  logic [WINDOW:0]             job_run,
   input  logic [2*WINDOW-1:0]         job_action,
+  input  logic                        job_drop,
   input  logic [WINDOW-1:0]           job_direct,
   input  logic [WINDOW*SLOT_W-1:0]    job_slot,
   input  logic [2*WINDOW-1:0]         job_copy,
@@ -59,6 +61,7 @@ module resequencer_emitter
   logic [2:0]           entry_start [2];
   logic [3:0]           entry_count [2];
   logic [2*WINDOW-1:0]  entry_action [2];
+  logic [1:0]           entry_drop;
   logic [SLOT_W-1:0]    entry_slot [2][WINDOW];
   logic [2*WINDOW-1:0]  entry_copy [2];
   logic [WINDOW-1:0]    entry_mask [2];
@@ -71,6 +74,8 @@ module resequencer_emitter
   logic                 joining;
   logic [WINDOW-1:0]    job_mask;
   logic [WINDOW-1:0]    job_reads;
+  logic [3:0]           job_count;
+  logic [3:0]           joined_count;
 
   // A full emitter takes a job in the cycle that its head job finishes, into
   // the entry that the head job leaves.
@@ -80,10 +85,26 @@ module resequencer_emitter
   assign ready   = !full || finish;
   assign busy    = (entry_valid != 2'b00);
 
+  // The job length comes one-hot, so the joined count is picked from sums
+  // of the waiting count that are formed ahead. A joining job never
+  // relocates its window, so its length is that of its run.
+  always_comb begin
+    job_count    = '0;
+    joined_count = '0;
+    for (int k = 0; k <= WINDOW; k++) begin
+      if (job_length[k]) begin
+        job_count = job_count | 4'(k);
+      end
+      if (job_run[k]) begin
+        joined_count = joined_count | (entry_count[!head] + 4'(k));
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
-      job_mask[i]  = (job_action[i*2 +: 2] != ACTION_NONE);
-      job_reads[i] = ((job_action[i*2 +: 2] == ACTION_SEND) || (job_action[i*2 +: 2] == ACTION_FREE)) && !job_direct[i];
+      job_mask[i]  = (job_action[i*2 +: 2] == ACTION_SEND) || ((job_action[i*2 +: 2] == ACTION_LOST) && !job_drop);
+      job_reads[i] = (job_action[i*2 +: 2] == ACTION_SEND) && !job_direct[i];
     end
   end
 
@@ -131,13 +152,23 @@ module resequencer_emitter
     end
   end
 
+  // A dropped job frees the slots of its codewords and emits no lost entry.
+  logic [1:0] emit_action;
+
+  always_comb begin
+    emit_action = current_action;
+    if (entry_drop[head]) begin
+      emit_action = (current_action == ACTION_SEND) ? ACTION_FREE : ACTION_NONE;
+    end
+  end
+
   assign can_emit = entry_valid[head] && !waiting;
-  assign advance  = can_emit && ((current_action == ACTION_NONE) || item_accept);
+  assign advance  = can_emit && ((emit_action == ACTION_NONE) || item_accept);
   assign finish   = advance && last;
 
-  assign item_valid   = can_emit && (current_action != ACTION_NONE);
-  assign item_lost    = (current_action == ACTION_LOST);
-  assign item_free    = (current_action == ACTION_FREE);
+  assign item_valid   = can_emit && (emit_action != ACTION_NONE);
+  assign item_lost    = (emit_action == ACTION_LOST);
+  assign item_free    = (emit_action == ACTION_FREE);
   assign item_user    = entry_user[head];
   assign item_context = entry_context[head];
 
@@ -181,7 +212,7 @@ module resequencer_emitter
       last      <= 1'b0;
     end else if (from_job) begin
       remaining <= job_count;
-      last      <= (job_count == 4'd1);
+      last      <= job_length[1];
     end else if (finish) begin
       remaining <= entry_count[!head];
       last      <= (entry_count[!head] == 4'd1);
@@ -215,6 +246,7 @@ module resequencer_emitter
         entry_start[k]   <= job_start;
         entry_count[k]   <= job_count;
         entry_action[k]  <= job_action;
+        entry_drop[k]    <= job_drop;
         entry_copy[k]    <= job_copy;
         entry_mask[k]    <= job_mask;
         for (int i = 0; i < WINDOW; i++) begin
@@ -222,7 +254,7 @@ module resequencer_emitter
         end
       end else begin
         if (joining && (1'(k) == !head)) begin
-          entry_count[k]  <= entry_count[k] + job_count;
+          entry_count[k]  <= joined_count;
           entry_action[k] <= entry_action[k] | job_action;
           entry_mask[k]   <= entry_mask[k] | job_mask;
         end
@@ -246,6 +278,10 @@ module resequencer_emitter
 
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (!joining || (job_run == job_length))
+        else $error("a joining job relocated its window");
+      assert (!joining || (job_drop == entry_drop[!head]))
+        else $error("a dropped job joined a kept one");
       assert (!joining || ((job_user == entry_user[!head]) && (job_start == join_next) &&
                            ((job_mask & entry_mask[!head]) == '0) && ((entry_count[!head] + job_count) <= 4'd8)))
         else $error("job joined a waiting job it does not continue");

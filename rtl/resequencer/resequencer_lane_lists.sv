@@ -198,6 +198,7 @@ module resequencer_lane_lists
   // when the lane is passed over, so that the new head is in place before
   // the lane can be picked again.
   logic [NUM_LANES-1:0] pop_ready;
+  logic [NUM_LANES-1:0] list_more;
   logic [NUM_LANES-1:0] pop;
   logic [LANE_W-1:0]    pop_lane;
   logic                 pop_valid;
@@ -210,6 +211,7 @@ module resequencer_lane_lists
     pop_valid = 1'b0;
     pop_lane  = '0;
     for (int l = 0; l < NUM_LANES; l++) begin
+      list_more[l] = (list_head[l] != list_tail[l]);
       pop_ready[l] = list_valid[l] && can_send[l] && !(read_valid && (read_lane == LANE_W'(l)));
     end
     for (int k = NUM_LANES - 1; k >= 0; k--) begin
@@ -239,7 +241,7 @@ module resequencer_lane_lists
   always_ff @(posedge clk) begin
     read_lane <= pop_lane;
     read_slot <= list_head[pop_lane];
-    read_more <= (list_head[pop_lane] != list_tail[pop_lane]);
+    read_more <= list_more[pop_lane];
   end
 
   always_comb begin

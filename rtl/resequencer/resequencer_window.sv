@@ -40,8 +40,10 @@ module resequencer_window
   output logic [NUM_LANES*USER_W-1:0]         job_user,
   output logic [NUM_LANES*CONTEXT_W-1:0]      job_context,
   output logic [NUM_LANES*3-1:0]              job_start,
-  output logic [NUM_LANES*4-1:0]              job_count,
+  output logic [NUM_LANES*(WINDOW+1)-1:0]     job_length,
+  output logic [NUM_LANES*(WINDOW+1)-1:0]     job_run,
   output logic [NUM_LANES*2*WINDOW-1:0]       job_action,
+  output logic [NUM_LANES-1:0]                job_drop,
   output logic [NUM_LANES*WINDOW-1:0]         job_direct,
   output logic [NUM_LANES*WINDOW*SLOT_W-1:0]  job_slot,
   output logic [NUM_LANES*2*WINDOW-1:0]       job_copy,
@@ -64,7 +66,7 @@ module resequencer_window
   output logic [NUM_PORTS*2-1:0]            bind_slice,
   output logic [NUM_PORTS-1:0]              start_valid,
   output logic [NUM_PORTS*USER_W-1:0]       start_user,
-  output logic [NUM_PORTS*4-1:0]            start_count,
+  output logic [NUM_PORTS*WINDOW-1:0]       start_mask,
   input  logic                              unbind_valid,
   input  logic [USER_W-1:0]                 unbind_user,
   output logic [NUM_USERS-1:0]              state_bound,
@@ -85,7 +87,6 @@ module resequencer_window
   localparam logic [1:0] ACTION_NONE = 2'd0;
   localparam logic [1:0] ACTION_SEND = 2'd1;
   localparam logic [1:0] ACTION_LOST = 2'd2;
-  localparam logic [1:0] ACTION_FREE = 2'd3;
 
   typedef struct packed {
     logic [INDEX_W-1:0]   expected;
@@ -170,6 +171,25 @@ module resequencer_window
       result = result + 4'(value[i]);
     end
     return result;
+  endfunction
+
+  // Positions from the start up to and including the first marked one
+  function automatic logic [WINDOW-1:0] before_first(input logic [WINDOW-1:0] marked, input logic [2:0] start);
+    logic [WINDOW-1:0] result;
+    for (int k = 0; k < WINDOW; k++) begin
+      result[k] = 1'b1;
+      for (int j = 0; j < WINDOW; j++) begin
+        if (((3'(j) - start) < (3'(k) - start)) && marked[j]) begin
+          result[k] = 1'b0;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // A run reaches the end of a span when every position of the span is filled
+  function automatic logic reaches(input logic [WINDOW-1:0] filled, input logic [WINDOW-1:0] span);
+    return ((span & ~filled) == '0);
   endfunction
 
   // Where a distance from the expected index falls, for each advance of the
@@ -308,33 +328,53 @@ module resequencer_window
         end
       end
       if (decide_load[p]) begin
-        logic [RUNS-1:0]     base;
-        logic [2*SHIFTS-1:0] total;
-        logic                relocated;
-        user_state_t         read;
-        read      = work_form(state[lookup_user[p]]);
-        base      = RUNS'(1);
+        logic [NUM_PORTS-1:0] back_hit;
+        logic [NUM_PORTS-1:0] now_hit;
+        logic [RUNS-1:0]      base;
+        logic [2*SHIFTS-1:0]  total;
+        logic [2*SHIFTS-1:0]  now_total;
+        logic                 relocated;
+        user_state_t          read;
+        user_state_t          now_state;
+
+        // The groups of a cycle, and those of the write-back registers,
+        // name different users, so at most one of each matches.
+        read      = '0;
+        base      = '0;
         relocated = 1'b0;
         for (int g = 0; g < NUM_PORTS; g++) begin
-          if (back_valid[g] && (back_user[g] == lookup_user[p])) begin
-            read      = back_state[g];
-            base      = back_run[g];
-            relocated = back_moved[g];
+          back_hit[g] = back_valid[g] && (back_user[g] == lookup_user[p]);
+          if (back_hit[g]) begin
+            read      = user_state_t'(read | back_state[g]);
+            base      = base | back_run[g];
+            relocated = relocated || back_moved[g];
           end
         end
-        snapshot[p] <= read;
-        total        = (2*SHIFTS)'(base);
+        if (back_hit == '0) begin
+          read = work_form(state[lookup_user[p]]);
+          base = RUNS'(1);
+        end
+
+        now_state = '0;
+        now_total = '0;
         for (int g = 0; g < NUM_PORTS; g++) begin
-          if (group_ok[g] && (decide_user[g] == lookup_user[p])) begin
-            snapshot[p] <= new_state[g];
-            total        = '0;
+          now_hit[g] = group_ok[g] && (decide_user[g] == lookup_user[p]);
+          if (now_hit[g]) begin
+            now_state = user_state_t'(now_state | new_state[g]);
             for (int k = 0; k < RUNS; k++) begin
               if (group_run[g][k]) begin
-                total = total | ((2*SHIFTS)'(base) << k);
+                now_total = now_total | ((2*SHIFTS)'(base) << k);
               end
             end
             relocated = relocated || group_moved[g];
           end
+        end
+        if (now_hit == '0) begin
+          snapshot[p] <= read;
+          total        = (2*SHIFTS)'(base);
+        end else begin
+          snapshot[p] <= now_state;
+          total        = now_total;
         end
         place[p]      <= lookup_place[p];
         shift[p]      <= total[SHIFTS-1:0];
@@ -361,6 +401,20 @@ module resequencer_window
           end else begin
             stale_wait[p] <= 2'd0;
           end
+        end
+      end
+    end
+  end
+
+  // one group per user
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int g = 0; g < NUM_PORTS; g++) begin
+        for (int h = 0; h < g; h++) begin
+          assert (!(group_ok[g] && group_ok[h] && (decide_user[g] == decide_user[h])))
+            else $error("two groups of user %0d in one cycle", decide_user[g]);
+          assert (!(back_valid[g] && back_valid[h] && (back_user[g] == back_user[h])))
+            else $error("two write-backs of user %0d in one cycle", back_user[g]);
         end
       end
     end
@@ -396,9 +450,11 @@ module resequencer_window
   logic                      quiet_one;
   logic                      quiet;
   logic [NUM_PORTS-1:0]      back_reserve;
-  logic [3:0]                pending_step [NUM_PORTS];
+  logic [WINDOW-1:0]         pending_mask [NUM_PORTS];
   logic [2:0]                allocated_now;
   logic                      changed_now;
+  logic [NUM_PORTS-1:0]      may_release;
+  logic [NUM_PORTS-1:0]      group_stores;
 
   always_comb begin
     reserve_change = '0;
@@ -411,7 +467,7 @@ module resequencer_window
       if (back_valid[g]) begin
         reserve_change = reserve_change + 4'(reserve_back) - 4'(back_reserve[g]);
       end
-      pending_change = pending_change + $signed({3'b0, pending_step[g]});
+      pending_change = pending_change + $signed({3'b0, ones(pending_mask[g])});
     end
     pending_now = pending_base + COUNT_W'(pending_change);
     // released slots before this cycle's returns: when none are out, no
@@ -500,14 +556,17 @@ module resequencer_window
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int q = 0; q < NUM_PORTS; q++) begin
-        logic [USER_W-1:0] user_p;
-        logic [USER_W-1:0] user_q;
-        user_p = decide_load[p] ? lookup_user[p] : decide_user[p];
-        user_q = decide_load[q] ? lookup_user[q] : decide_user[q];
+        logic [3:0] equal;
+        logic       match;
+        equal[0] = (decide_user[p] == decide_user[q]);
+        equal[1] = (lookup_user[p] == decide_user[q]);
+        equal[2] = (decide_user[p] == lookup_user[q]);
+        equal[3] = (lookup_user[p] == lookup_user[q]);
+        match    = equal[{decide_load[q], decide_load[p]}];
         if (reset) begin
           same_user[p][q] <= 1'b0;
         end else begin
-          same_user[p][q] <= (q < p) && decide_next[p] && decide_next[q] && (user_p == user_q);
+          same_user[p][q] <= (q < p) && decide_next[p] && decide_next[q] && match;
         end
       end
     end
@@ -692,10 +751,6 @@ module resequencer_window
       logic [SHIFTS-1:0] window_choice;
       logic [SHIFTS-1:0] head_choice;
       logic [SHIFTS-1:0] behind_choice;
-      logic [3:0]        need;
-      logic [3:0]        threshold;
-      logic              room_now;
-      logic              room_none;
 
       window_choice = place[p][0 +: SHIFTS];
       head_choice   = place[p][SHIFTS +: SHIFTS];
@@ -745,6 +800,19 @@ module resequencer_window
       // synchronizes the user and is discarded in the same cycle, before the
       // held copy can be released and leave it behind the window.
       sync_taken[p] = move_sync[p] && !snapshot[p].synced && !empty && in_window[p] && taken;
+    end
+
+    // every kind is known before the group rules compare ports
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [WINDOW-1:0] occupied;
+      logic [3:0]        need;
+      logic [3:0]        room_at;
+      logic [1:0]        lower;
+      logic              room_now;
+      logic              room_none;
+      logic              store_block;
+
+      occupied = snapshot[p].held | snapshot[p].lost;
 
       // A relocation is processed alone among the first beats of its user.
       // A slide of a synchronized user also lets the other first beats of
@@ -783,16 +851,28 @@ module resequencer_window
       end else begin
         need = (!occupied[snapshot[p].expected[2:0]] && (snapshot[p].held == '0)) ? 4'd2 : 4'd1;
       end
-      threshold = need;
+      // the room for each count of lower first beats is looked up ahead
+      for (int n = 0; n < NUM_PORTS; n++) begin
+        room_at[n] = room_exact[need + 4'(2 * n)];
+      end
+      lower = '0;
       for (int q = 0; q < NUM_PORTS; q++) begin
         if ((q < p) && first_beat[q] && (room_plenty[q] || oldest[q])) begin
-          threshold = threshold + 4'd2;
+          lower = lower + 2'd1;
         end
       end
-      room_now  = room_plenty[p] || (quiet && room_exact[threshold]);
+      room_now  = room_plenty[p] || (quiet && room_at[lower]);
       room_none = quiet && !room_exact[need];
 
-      store_try[p]   = first_beat[p] && kind_store[p] && !serial_block[p] && !group_duplicate[p] && !stale[p];
+      // Of the group rules only the order of an unsynchronized user can hold
+      // a store back, so the store needs the moves of the other ports alone.
+      store_block = 1'b0;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if ((q != p) && ((q < p) ? same_user[p][q] : same_user[q][p]) && first_beat[q] && kind_move[q] && older[q][p]) begin
+          store_block = !snapshot[p].synced;
+        end
+      end
+      store_try[p]   = first_beat[p] && kind_store[p] && !store_block && !group_duplicate[p] && !stale[p];
       allocate[p]    = 1'b0;
       no_slot[p]     = 1'b0;
       store_stall[p] = 1'b0;
@@ -853,25 +933,26 @@ module resequencer_window
 
   logic [NUM_PORTS-1:0] leader;
   logic [NUM_PORTS-1:0] member [NUM_PORTS];
-  logic [NUM_PORTS-1:0] may_release;
   logic [NUM_PORTS-1:0] may_read [NUM_PORTS];
   logic [NUM_PORTS-1:0] job_any;
   logic [NUM_LANES-1:0] target [NUM_PORTS];
   logic [NUM_PORTS-1:0] read_mask [NUM_PORTS];
   logic [NUM_PORTS-1:0] binding;
   logic [CONTEXT_W-1:0] group_context [NUM_PORTS];
-  logic [3:0]           group_count [NUM_PORTS];
+  logic [RUNS-1:0]      group_length [NUM_PORTS];
   logic [2*WINDOW-1:0]  group_action [NUM_PORTS];
+  logic [NUM_PORTS-1:0] group_drop;
   logic [WINDOW-1:0]    group_direct [NUM_PORTS];
   logic [WINDOW*SLOT_W-1:0] group_slot [NUM_PORTS];
-  logic [3:0]           group_starts [NUM_PORTS];
-  logic [3:0]           group_pending [NUM_PORTS];
-  logic [3:0]           group_unsynced [NUM_PORTS];
-  logic [NUM_PORTS-1:0] group_stores;
+  logic [WINDOW-1:0]    group_starts [NUM_PORTS];
+  logic [WINDOW-1:0]    group_pending [NUM_PORTS];
+  logic [WINDOW-1:0]    group_unsynced [NUM_PORTS];
 
   // membership and the conditions that decide a commit
-  logic [WINDOW-1:0]    group_reach [NUM_PORTS];
+  logic [WINDOW-1:0]    group_filled [NUM_PORTS];
   logic [NUM_PORTS-1:0] group_moving;
+  logic [NUM_PORTS-1:0] head_ready;
+  logic [NUM_PORTS-1:0] alloc_held;
   logic [NUM_PORTS-1:0] lane_open;
   logic [1:0]           chosen_slice [NUM_PORTS];
   logic [LANE_W-1:0]    chosen_lane [NUM_PORTS];
@@ -911,7 +992,6 @@ module resequencer_window
       // move the window.
       begin
         logic [WINDOW-1:0] filled;
-        logic [WINDOW-1:0] reach;
         logic              moving;
         filled = (s.held & s.complete) | s.lost;
         moving = 1'b0;
@@ -926,21 +1006,17 @@ module resequencer_window
             moving = 1'b1;
           end
         end
-        for (int i = 0; i < WINDOW; i++) begin
-          reach[i] = 1'b1;
-          for (int k = 0; k < WINDOW; k++) begin
-            if (((3'(k) - s.expected[2:0]) <= (3'(i) - s.expected[2:0])) && !filled[k]) begin
-              reach[i] = 1'b0;
-            end
+        // The run reaches a waiting codeword of a copy exactly when it
+        // reaches the first one from the start, so each copy needs only the
+        // positions up to that one, which follow from registers.
+        for (int c = 0; c < NUM_PORTS; c++) begin
+          logic [WINDOW-1:0] waiting;
+          for (int i = 0; i < WINDOW; i++) begin
+            waiting[i] = s.held[i] && s.complete[i] && (s.copy[i*2 +: 2] == 2'(c));
           end
+          may_read[g][c] = (waiting != '0) && (moving || reaches(filled, before_first(waiting, s.expected[2:0])));
         end
-        may_read[g] = '0;
-        for (int i = 0; i < WINDOW; i++) begin
-          if (s.held[i] && s.complete[i] && (reach[i] || moving)) begin
-            may_read[g][s.copy[i*2 +: 2]] = 1'b1;
-          end
-        end
-        group_reach[g]  = reach;
+        group_filled[g] = filled;
         group_moving[g] = moving;
       end
 
@@ -957,18 +1033,33 @@ module resequencer_window
   logic [NUM_PORTS-1:0] clash [NUM_PORTS];
   logic [NUM_PORTS-1:0] claims;
 
+  // lane, context room and emitter of each rank, ahead of the choice
+  logic [LANE_W-1:0]     rank_lane [NUM_SLICES];
+  logic [NUM_SLICES-1:0] rank_ready;
+  logic [NUM_SLICES-1:0] rank_open;
+  logic [NUM_PORTS-1:0]  emitter_open;
+
+  always_comb begin
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      logic [1:0] slice;
+      slice         = slice_rank[k*2 +: 2];
+      rank_lane[k]  = slice_lane[slice*LANE_W +: LANE_W];
+      rank_ready[k] = slice_ready[slice];
+      rank_open[k]  = emitter_ready[rank_lane[k]];
+    end
+  end
+
   always_comb begin
     for (int g = 0; g < NUM_PORTS; g++) begin
-      logic [1:0] offered;
       logic [1:0] order;
       order = 2'd0;
       for (int h = 0; h < g; h++) begin
         order = order + 2'(leader[h] && !snapshot[h].bound);
       end
-      offered         = slice_rank[order*2 +: 2];
-      chosen_slice[g] = offered;
-      chosen_lane[g]  = snapshot[g].bound ? snapshot[g].lane : slice_lane[offered*LANE_W +: LANE_W];
-      chosen_valid[g] = snapshot[g].bound || slice_ready[offered] || !snapshot[g].synced;
+      chosen_slice[g] = slice_rank[order*2 +: 2];
+      chosen_lane[g]  = snapshot[g].bound ? snapshot[g].lane : rank_lane[order];
+      chosen_valid[g] = snapshot[g].bound || rank_ready[order] || !snapshot[g].synced;
+      emitter_open[g] = snapshot[g].bound ? emitter_ready[snapshot[g].lane] : rank_open[order];
     end
     // a lower group with a completion or a relocation claims its slice and
     // copies, so the jobs' sources are known before the releases are
@@ -995,15 +1086,17 @@ module resequencer_window
     // A full emitter still takes a job that continues its waiting job: the
     // same bound user and context, starting where that job ends, on
     // positions that it does not use.
+    // A join needs a bound user, so its lane is the registered one.
     for (int g = 0; g < NUM_PORTS; g++) begin
       logic [LANE_W-1:0] l;
-      l = chosen_lane[g];
-      lane_open[g] = emitter_ready[l] ||
+      l = snapshot[g].lane;
+      lane_open[g] = emitter_open[g] ||
                      (join_valid[l] && snapshot[g].bound && !group_moving[g] &&
                       (join_user[l*USER_W +: USER_W] == decide_user[g]) &&
                       (join_context[l*CONTEXT_W +: CONTEXT_W] == snapshot[g].context_id) &&
                       (join_next[l*3 +: 3] == snapshot[g].expected[2:0]) &&
-                      ((join_mask[l*WINDOW +: WINDOW] & group_reach[g]) == '0));
+                      ((join_mask[l*WINDOW +: WINDOW] == '0) ||
+                       !reaches(group_filled[g], before_first(join_mask[l*WINDOW +: WINDOW], snapshot[g].expected[2:0]))));
     end
     for (int g = 0; g < NUM_PORTS; g++) begin
       group_ok[g] = leader[g] &&
@@ -1022,6 +1115,35 @@ module resequencer_window
     end
   end
 
+  // What a relocation of group g to the target of port r would leave
+  // behind, taken from registers ahead of the choice of the relocation.
+  // A slide targets index - 7, so its span is the distance less seven,
+  // which is found from the distance without a second subtraction.
+  logic [3:0]        move_leave_count [NUM_PORTS][NUM_PORTS];
+  logic [WINDOW-1:0] move_leave_mask [NUM_PORTS][NUM_PORTS];
+  logic [RUNS-1:0]   move_leave_length [NUM_PORTS][NUM_PORTS];
+
+  always_comb begin
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      for (int r = 0; r < NUM_PORTS; r++) begin
+        logic [INDEX_W-1:0] distance;
+        logic               near;
+        distance = tag[r].index - snapshot[g].expected;
+        near     = (distance >= INDEX_W'(WINDOW - 1)) && (distance < INDEX_W'(2 * WINDOW - 1));
+        move_leave_count[g][r] = 4'd8;
+        if ((r < g) || ((snapshot[g].held | snapshot[g].lost) == '0)) begin
+          move_leave_count[g][r] = 4'd0;
+        end else if (move_sync[r] && (distance[INDEX_W-1:3] == '0)) begin
+          move_leave_count[g][r] = {1'b0, distance[2:0]};
+        end else if (!move_sync[r] && near) begin
+          move_leave_count[g][r] = {1'b0, distance[2:0] + 3'd1};
+        end
+        move_leave_mask[g][r]   = rotate_left(thermometer(move_leave_count[g][r]), snapshot[g].expected[2:0]);
+        move_leave_length[g][r] = RUNS'(1) << move_leave_count[g][r];
+      end
+    end
+  end
+
   // new state and job of each group
   always_comb begin
     for (int g = 0; g < NUM_PORTS; g++) begin
@@ -1032,8 +1154,8 @@ module resequencer_window
       logic [INDEX_W-1:0] target_index;
       logic              target_sync;
       logic [WINDOW-1:0] complete_after;
-      logic [INDEX_W-1:0] span;
-      logic [3:0]        leave_count;
+      logic [WINDOW-1:0] written;
+      logic [RUNS-1:0]   leave_length;
       logic [WINDOW-1:0] leave_mask;
       logic              move_apply;
       logic [WINDOW-1:0] leaving;
@@ -1046,7 +1168,6 @@ module resequencer_window
       logic [WINDOW-1:0] first_after;
       logic [WINDOW-1:0] ready;
       logic [WINDOW-1:0] run_mask;
-      logic [3:0]        run_count;
       logic [RUNS-1:0]   run_length;
       logic [INDEX_W-1:0] expected_after;
       logic [2:0]        start;
@@ -1065,11 +1186,15 @@ module resequencer_window
       move_valid   = 1'b0;
       target_index = '0;
       target_sync  = 1'b0;
+      leave_length = '0;
+      leave_mask   = '0;
       for (int r = 0; r < NUM_PORTS; r++) begin
         if (member[g][r] && first_beat[r] && kind_move[r] && !serial_block[r] && !stale[r]) begin
           move_valid   = 1'b1;
           target_index = move_target[r];
           target_sync  = move_sync[r];
+          leave_length = move_leave_length[g][r];
+          leave_mask   = move_leave_mask[g][r];
         end
       end
 
@@ -1078,6 +1203,7 @@ module resequencer_window
       stored_first    = '0;
       marked_lost     = '0;
       complete_after  = s.complete;
+      written         = s.complete;
       copy_after      = s.copy;
       group_direct[g] = '0;
       group_slot[g]   = '0;
@@ -1090,6 +1216,9 @@ module resequencer_window
         if (member[g][r] && no_slot[r]) begin
           marked_lost[tag[r].index[2:0]] = 1'b1;
         end
+        if (member[g][r] && last_beat[r] && !first_beat[r] && flight_storing[r]) begin
+          written[flight_position[r*3 +: 3]] = 1'b1;
+        end
         if (member[g][r] && completing[r]) begin
           complete_after[complete_position[r]]                 = 1'b1;
           group_direct[g][complete_position[r]]                = 1'b1;
@@ -1097,26 +1226,31 @@ module resequencer_window
         end
       end
 
-      span        = target_index - s.expected;
-      leave_count = empty ? 4'd0 : ((span[INDEX_W-1:3] != '0) ? 4'd8 : {1'b0, span[2:0]});
-      leave_mask  = rotate_left(thermometer(leave_count), start);
-
       // A relocation waits while a leaving position is still being written.
-      move_apply = move_valid && ((leave_mask & s.held & ~complete_after) == '0);
-      leaving    = move_apply ? leave_mask : '0;
+      // A codeword stored in this cycle takes a free position, so only the
+      // last beats of codewords in flight can complete a held one.
+      move_apply    = move_valid && ((leave_mask & s.held & ~written) == '0);
+      alloc_held[g] = ((stored & s.held) != '0);
+      leaving       = move_apply ? leave_mask : '0;
 
       held_after  = (s.held & ~leaving) | stored;
       lost_after  = (s.lost & ~leaving) | marked_lost;
       first_after = (s.first & ~leaving & ~stored) | stored_first;
-      ready       = (complete_after & held_after) | lost_after;
+      // The run is empty in a relocation cycle, so its readiness leaves
+      // out the leaving positions and does not wait for the relocation.
+      ready       = (complete_after & (s.held | stored)) | s.lost | marked_lost;
 
       // Run of present positions from the expected index. The start is a
       // register, so each position only ANDs the ready bits between them.
-      // A relocation cycle releases the leaving positions alone.
+      // A relocation cycle releases the leaving positions alone. A ready
+      // head always makes its group one that may release (a store at the
+      // head is never refused for room), so the run does not wait for that
+      // condition.
+      head_ready[g] = s.synced && !move_valid && ready[start];
       run_mask = '0;
       for (int i = 0; i < WINDOW; i++) begin
         logic all_ready;
-        all_ready = s.synced && !move_valid && may_release[g];
+        all_ready = s.synced && !move_valid && leader[g];
         for (int k = 0; k < WINDOW; k++) begin
           if (((3'(k) - start) <= (3'(i) - start)) && !ready[k]) begin
             all_ready = 1'b0;
@@ -1135,11 +1269,9 @@ module resequencer_window
         stops   = (k == WINDOW) ? 1'b1 : !run_mask[3'(start + 3'(k))];
         run_length[k] = reaches && stops;
       end
-      run_count      = '0;
       expected_after = '0;
       for (int k = 0; k <= WINDOW; k++) begin
         if (run_length[k]) begin
-          run_count      = run_count | 4'(k);
           expected_after = expected_after | (s.expected + INDEX_W'(k));
         end
       end
@@ -1168,8 +1300,15 @@ module resequencer_window
         send_first = 1'b0;
       end
 
-      binding[g] = s.synced && !s.bound && send_first;
-      drop       = !s.synced || (!s.bound && !send_first);
+      // The job carries its positions before the drop decision, which is
+      // late, and the emitter applies the drop as it emits.
+      for (int i = 0; i < WINDOW; i++) begin
+        group_action[g][i*2 +: 2] = (send[i] || free[i]) ? ACTION_SEND : (lost_entry[i] ? ACTION_LOST : ACTION_NONE);
+      end
+
+      binding[g]    = s.synced && !s.bound && send_first;
+      drop          = !s.synced || (!s.bound && !send_first);
+      group_drop[g] = drop;
       if (drop) begin
         free       = free | send;
         send       = '0;
@@ -1183,12 +1322,12 @@ module resequencer_window
       end
 
       job_any[g]       = ((send | lost_entry | free) != '0);
-      group_context[g] = new_state[g].context_id;
-      group_count[g]   = move_apply ? leave_count : run_count;
+      // a user that is not bound drops its job unless it binds now
+      group_context[g] = s.bound ? s.context_id : slice_context[chosen_slice[g]*CONTEXT_W +: CONTEXT_W];
+      group_length[g]  = move_apply ? leave_length : run_length;
 
       read_mask[g] = '0;
       for (int i = 0; i < WINDOW; i++) begin
-        group_action[g][i*2 +: 2] = send[i] ? ACTION_SEND : (lost_entry[i] ? ACTION_LOST : (free[i] ? ACTION_FREE : ACTION_NONE));
         if ((send[i] || free[i]) && !group_direct[g][i]) begin
           read_mask[g][s.copy[i*2 +: 2]] = 1'b1;
         end
@@ -1199,9 +1338,9 @@ module resequencer_window
         target[g][chosen_lane[g]] = 1'b1;
       end
 
-      group_starts[g]   = ones(send & ((leaving & s.first) | (run_mask & first_after)));
-      group_pending[g]  = ones(send | free);
-      group_unsynced[g] = s.synced ? 4'd0 : ones(free);
+      group_starts[g]   = send & ((leaving & s.first) | (run_mask & first_after));
+      group_pending[g]  = send | free;
+      group_unsynced[g] = s.synced ? '0 : free;
 
       group_stores[g] = ((stored | marked_lost) != '0);
     end
@@ -1215,6 +1354,10 @@ module resequencer_window
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int g = 0; g < NUM_PORTS; g++) begin
+        assert (!(leader[g] && head_ready[g] && !may_release[g]))
+          else $error("ready head of group %0d without a release", g);
+        assert (!(leader[g] && alloc_held[g]))
+          else $error("store of group %0d on a held position", g);
         assert (!(group_ok[g] && may_release[g] && job_any[g]) || claims[g])
           else $error("release of group %0d without its job", g);
       end
@@ -1248,8 +1391,10 @@ module resequencer_window
     job_user    = '0;
     job_context = '0;
     job_start   = '0;
-    job_count   = '0;
+    job_length  = '0;
+    job_run     = '0;
     job_action  = '0;
+    job_drop    = '0;
     job_direct  = '0;
     job_slot    = '0;
     job_copy    = '0;
@@ -1265,8 +1410,10 @@ module resequencer_window
           job_user[t*USER_W +: USER_W]               = decide_user[g];
           job_context[t*CONTEXT_W +: CONTEXT_W]      = group_context[g];
           job_start[t*3 +: 3]                        = snapshot[g].expected[2:0];
-          job_count[t*4 +: 4]                        = group_count[g];
+          job_length[t*RUNS +: RUNS]                 = group_length[g];
+          job_run[t*RUNS +: RUNS]                    = group_run[g];
           job_action[t*2*WINDOW +: 2*WINDOW]         = group_action[g];
+          job_drop[t]                                = group_drop[g];
           job_direct[t*WINDOW +: WINDOW]             = group_direct[g];
           job_slot[t*WINDOW*SLOT_W +: WINDOW*SLOT_W] = group_slot[g];
           job_copy[t*2*WINDOW +: 2*WINDOW]           = snapshot[g].copy;
@@ -1304,9 +1451,9 @@ module resequencer_window
     for (int g = 0; g < NUM_PORTS; g++) begin
       bind_commit[g]                 = group_ok[g] && binding[g];
       bind_slice[g*2 +: 2]           = chosen_slice[g];
-      start_valid[g]                 = group_ok[g] && (group_starts[g] != 4'd0);
+      start_valid[g]                 = group_ok[g] && (group_starts[g] != '0);
       start_user[g*USER_W +: USER_W] = decide_user[g];
-      start_count[g*4 +: 4]          = group_starts[g];
+      start_mask[g*WINDOW +: WINDOW] = group_starts[g];
     end
   end
 
@@ -1314,18 +1461,20 @@ module resequencer_window
   // Changes of the counts, applied in the next cycle
   // ---------------------------------------------------------------------------
 
-  logic [3:0] unsynced_step [NUM_PORTS];
+  // The positions are registered and counted in the next cycle, where
+  // the counts are summed.
+  logic [WINDOW-1:0] unsynced_mask [NUM_PORTS];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int g = 0; g < NUM_PORTS; g++) begin
-        pending_step[g]  <= '0;
-        unsynced_step[g] <= '0;
+        pending_mask[g]  <= '0;
+        unsynced_mask[g] <= '0;
       end
     end else begin
       for (int g = 0; g < NUM_PORTS; g++) begin
-        pending_step[g]  <= group_ok[g] ? group_pending[g] : 4'd0;
-        unsynced_step[g] <= group_ok[g] ? group_unsynced[g] : 4'd0;
+        pending_mask[g]  <= group_ok[g] ? group_pending[g] : '0;
+        unsynced_mask[g] <= group_ok[g] ? group_unsynced[g] : '0;
       end
     end
   end
@@ -1354,7 +1503,7 @@ module resequencer_window
       logic                    spent;
       waiting_next = unsynced_waiting;
       for (int g = 0; g < NUM_PORTS; g++) begin
-        waiting_next = waiting_next + FREE_COUNT_W'(unsynced_step[g]);
+        waiting_next = waiting_next + FREE_COUNT_W'(ones(unsynced_mask[g]));
       end
       spent = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
