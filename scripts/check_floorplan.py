@@ -142,16 +142,42 @@ def netlist_cells(path):
 # ----------------------------------------------------------------------------
 
 class Report:
-    def __init__(self):
+    """Items by verdict. A miss whose key has a row in the pending list is
+    OPEN, and a row whose item passes fails, because it must go."""
+
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.failures = 0
 
-    def item(self, passed, text):
-        print(("PASS  " if passed else "FAIL  ") + text)
-        if not passed:
+    def item(self, passed, text, key=None):
+        row = f"{self.level}_floorplan_{key}" if key else None
+        listed = row in self.pending
+        if passed and listed:
+            print(f"FAIL  {text}, but {row} is listed in the pending list")
+            self.failures += 1
+        elif passed:
+            print("PASS  " + text)
+        elif listed:
+            print(f"OPEN  {text} (pending: {row})")
+        else:
+            print("FAIL  " + text)
             self.failures += 1
 
     def note(self, text):
         print("      " + text)
+
+
+def read_pending(path):
+    """Keys of the pending list's rows that have a reason."""
+    keys = set()
+    if not os.path.isfile(path):
+        return keys
+    for line in open(path):
+        words = line.split(None, 1)
+        if len(words) == 2 and not words[0].startswith("#") and words[1].strip():
+            keys.add(words[0])
+    return keys
 
 
 def unit(layout, value):
@@ -201,7 +227,7 @@ def check_utilization(report, level, settings, layout, sizes, netlist, macros):
     if "target_utilization" in settings:
         target = float(settings["target_utilization"])
         tolerance = float(settings["utilization_tolerance"])
-        report.item(abs(utilization - target) <= tolerance,
+        report.item(abs(utilization - target) <= tolerance, key="utilization", text=
                     f"utilization {utilization:.1f}% against {target:.0f}% +- {tolerance:.0f}")
     else:
         report.note(f"utilization {utilization:.1f}% (no target at this level)")
@@ -356,7 +382,7 @@ def check_chains(report, level, layout, limit, planned):
     report.note(f"{count} chains from this level's scan_in ports, "
                 f"{sum(lengths.values())} of {len(scan_flops)} scan flip-flops, longest {longest}")
     report.item(count == planned, f"chain count {count}, package constant {planned}")
-    report.item(longest <= limit, f"longest chain {longest} flip-flops, limit {limit}")
+    report.item(longest <= limit, f"longest chain {longest} flip-flops, limit {limit}", key="chain_length")
     report.item(scan_flops <= chained, "every scan flip-flop on a chain"
                 + (f": {len(scan_flops - chained)} left off" if not scan_flops <= chained else ""))
     report.item(not broken, "every chain ends at the scan_out of its index"
@@ -390,6 +416,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--def", dest="def_file", help="layout to check (default: the placed DEF)")
     parser.add_argument("--settings", help="settings file (default: the level's)")
+    parser.add_argument("--pending", default="signoff/pending", help="pending list whose rows make a miss OPEN")
     arguments = parser.parse_args()
 
     level = arguments.level
@@ -404,7 +431,7 @@ def main():
     sizes = read_lef_sizes(lefs)
     layout = read_def(arguments.def_file or os.path.join(build, "3_place.def"))
 
-    report = Report()
+    report = Report(level, read_pending(arguments.pending))
     print(f"Floorplan check of {level}")
     top_layer = check_layers(report, level, settings, limits)
     macros = check_macros(report, level, settings, layout, sizes)
