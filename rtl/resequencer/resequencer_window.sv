@@ -1207,11 +1207,18 @@ module resequencer_window
       copy_after      = s.copy;
       group_direct[g] = '0;
       group_slot[g]   = '0;
+      // Copies and slots are written per decoded position, because a
+      // part-select written at a computed offset does not simulate the same
+      // once synthesis has written the design back out as Verilog.
       for (int r = 0; r < NUM_PORTS; r++) begin
         if (member[g][r] && allocate[r]) begin
-          stored[tag[r].index[2:0]]            = 1'b1;
-          stored_first[tag[r].index[2:0]]      = tag[r].psdu_first;
-          copy_after[tag[r].index[2:0]*2 +: 2] = 2'(r);
+          stored[tag[r].index[2:0]]       = 1'b1;
+          stored_first[tag[r].index[2:0]] = tag[r].psdu_first;
+          for (int i = 0; i < WINDOW; i++) begin
+            if (tag[r].index[2:0] == 3'(i)) begin
+              copy_after[i*2 +: 2] = 2'(r);
+            end
+          end
         end
         if (member[g][r] && no_slot[r]) begin
           marked_lost[tag[r].index[2:0]] = 1'b1;
@@ -1220,9 +1227,13 @@ module resequencer_window
           written[flight_position[r*3 +: 3]] = 1'b1;
         end
         if (member[g][r] && completing[r]) begin
-          complete_after[complete_position[r]]                 = 1'b1;
-          group_direct[g][complete_position[r]]                = 1'b1;
-          group_slot[g][complete_position[r]*SLOT_W +: SLOT_W] = complete_slot[r];
+          complete_after[complete_position[r]]  = 1'b1;
+          group_direct[g][complete_position[r]] = 1'b1;
+          for (int i = 0; i < WINDOW; i++) begin
+            if (complete_position[r] == 3'(i)) begin
+              group_slot[g][i*SLOT_W +: SLOT_W] = complete_slot[r];
+            end
+          end
         end
       end
 
