@@ -37,3 +37,4 @@ top_route_05,2026-12-24,deagg_top,groute,-56.1,-4876.4,7.0,0,,47463,7092.6,
 top_route_05,2026-12-24,deagg_top,route,-29.9,-1029.4,-4.3,,0,47463,7092.6,completion inputs into the re-sequencer; hold on completion0_tag[4] and egress stations
 grid_ir_01,2026-12-24,deagg_slice,route,,,,0,0,,,partition grid at 5.4 um; sign-off IR 0.715% VDD (limit 0.8%)
 grid_ir_01,2026-12-24,deagg_resequencer,route,,,,0,0,,,partition grid at 5.4 um; sign-off IR 1.12% VDD (limit 0.8%); west VSS column unfed
+slice_signoff_02,2026-12-24,deagg_slice,signoff,7.0,0.0,-0.1,0,0,60485,9314.1,whole sign-off in both modes; FAIL on mutants (25 of 30) gatesim structure ir slack record
