@@ -38,3 +38,8 @@ top_route_05,2026-12-24,deagg_top,route,-29.9,-1029.4,-4.3,,0,47463,7092.6,compl
 grid_ir_01,2026-12-24,deagg_slice,route,,,,0,0,,,partition grid at 5.4 um; sign-off IR 0.715% VDD (limit 0.8%)
 grid_ir_01,2026-12-24,deagg_resequencer,route,,,,0,0,,,partition grid at 5.4 um; sign-off IR 1.12% VDD (limit 0.8%); west VSS column unfed
 slice_signoff_02,2026-12-24,deagg_slice,signoff,7.0,0.0,-0.1,0,0,60485,9314.1,whole sign-off in both modes; FAIL on mutants (25 of 30) gatesim structure ir slack record
+reseq_timing_01,2026-12-24,deagg_resequencer,place,-190.5,-372400.0,,,,122864,,RTL of commit 66bb157: testbench passes; decision loop deep
+reseq_timing_01,2026-12-24,deagg_resequencer,place,-22.3,-14800.0,9.7,,,118653,,RTL of commit b7359ce: decision loop shortened
+ci_01,2026-12-24,deagg_resequencer,route,-82.3,,0.5,0,0,,,CI flow of commit b7359ce (clean clone)
+flow_round_02,2026-12-24,deagg_slice,route,-16.9,-265.6,-5.1,0,0,61389,9349.5,constraints after parasitics: sign-off's reference register
+flow_round_02,2026-12-24,deagg_top,route,-29.7,-67.3,-3.3,0,0,43716,6850.0,completion registers at the strip's pins; valid and ready miss
