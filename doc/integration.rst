@@ -146,3 +146,16 @@ SDC                the constraints of ``deagg_top`` for ``func`` and ``shift``, 
                    budgets
 Reports            the timing and latency reports of the farthest-bank read paths
 ================== ================================================================================
+
+The views are built from a clean checkout with the commands listed below.
+The Makefile has no single hand-off target yet, and the top's own LEF and
+Liberty are not written, so those two rows of the table above are open.
+
+=================== ===============================================================================
+Command             Result
+=================== ===============================================================================
+``make final``      every level to GDS, with its final DEF, netlist and SPEF under ``build/LEVEL``
+``make views``      the partitions' LEF and Liberty, one corner in each session
+``make signoff``    a clean rebuild of every level, the sign-off command on each, and the own checks
+``make own-checks`` the latency report of the farthest-bank paths and the flat timing
+=================== ===============================================================================

@@ -632,6 +632,11 @@ therefore clocks each macro about 30 ps ahead of the registers that drive it,
 which turns the shortfall into about +6 ps before wire delay. Hold buffers fix
 the remaining pins, and the slice estimate includes about 1,000 hold cells.
 
+An input port with no hold budget leaves less room between setup and hold at
+SS than the smallest hold buffer adds (about 18 ps). Port registers that keep
+less than 4 ps of hold are therefore placed in SLVT, and the cells between
+the port and the register in RVT, before any buffer is tried.
+
 
 5 Floorplan
 ===========
@@ -751,6 +756,11 @@ the egress words at the east end. The re-sequencer has the completion pins
 on its west edge and its other pins (about 980) on its east edge within the
 spine band, on M4 and M6.
 
+The top's edge pins keep 0.3 um clear of every supply strap pair that
+reaches the die's edge, the M5 pairs on the south edge and the M6 pairs on
+the east edge. The top's core starts at the re-sequencer's west edge, so no
+strap runs beside the completion pins.
+
 5.5 Macro placement
 -------------------
 
@@ -858,12 +868,18 @@ both           ``scan_in*``, ``scan_out*`` in ``shift`` (5 ns and 420 um of wire
 
 The partitions carry their own grid up to M6: rails on M1 and M2, M5 straps
 up and down the block, also over the bank macros to cross their M4 supply
-stripes, and M6 straps across it as the block's supply pins, at a pitch of
-10.8 um. The top's own rows get the same rails and M5 and M6 straps. M7
-straps run over the whole die and land on the partitions' M6 supply pins,
-and M8 and M9 spread the supply from the bumps on M9. Until the chip's bump
-map is known, the analysis feeds the grid at M9 points on a 50 um pitch
-rather than along whole straps.
+stripes, and M6 straps across it as the block's supply pins. M5 and M6 stand
+at a pitch of 5.4 um, and the M6 pairs fill the core from edge to edge, so
+that no row hangs on an M5 stub. A register file draws about seven times the
+current density of a bank macro, so its M5 straps stand at 1.35 um to share
+the current among more cuts. The top's own rows get rails and M5 and M6
+straps at 10.8 um. M7 straps run over the whole die and land on the
+partitions' M6 supply pins, and M8 and M9 spread the supply from the bumps on
+M9. Strap positions at the top are set in die coordinates, so the
+partitions' feed points and the bump points do not depend on the core's
+edge, and the M6 to M7 vias use a cut pitch of 0.34 by 0.08 um to keep the
+V6 cuts 45 nm apart. Until the chip's bump map is known, the analysis feeds
+the grid at M9 points on a 50 um pitch rather than along whole straps.
 
 The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add. The split is listed below for the 0.63 V supply at
