@@ -74,11 +74,16 @@ signoff:
 # fails stands in signoff/pending, which turns the verdict into OPEN.
 FUNCTION_CHECKS ?= lock,design,bench
 
+# Mutants run where the testbench passes on the RTL as synthesis reads it
+# and the bars are judged: at the slice so far. The re-sequencer's and the
+# top's runs have not yet finished once.
+FUNCTION_CHECKS_deagg_slice ?= $(FUNCTION_CHECKS),mutants
+
 function: model-test $(foreach l,$(LEVELS),$(l)-function)
 
 %-function: FORCE
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/$*.function \
+	signoff run signoff/$*.toml --only $(or $(FUNCTION_CHECKS_$*),$(FUNCTION_CHECKS)) -j 4 --out $(BUILD)/signoff/$*.function \
 	    > $(BUILD)/signoff/$*.function.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|open|error)' $(BUILD)/signoff/$*.function.log | cut -c1-240; \
 	    test $$status -eq 0

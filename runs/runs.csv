@@ -43,3 +43,7 @@ reseq_timing_01,2026-12-24,deagg_resequencer,place,-22.3,-14800.0,9.7,,,118653,,
 ci_01,2026-12-24,deagg_resequencer,route,-82.3,,0.5,0,0,,,CI flow of commit b7359ce (clean clone)
 flow_round_02,2026-12-24,deagg_slice,route,-16.9,-265.6,-5.1,0,0,61389,9349.5,constraints after parasitics: sign-off's reference register
 flow_round_02,2026-12-24,deagg_top,route,-29.7,-67.3,-3.3,0,0,43716,6850.0,completion registers at the strip's pins; valid and ready miss
+top_signoff_01,2026-12-24,deagg_top,signoff,-71.3,,7.8,0,,46655,7304.0,whole sign-off in both modes; FAIL on structure crossings lvs drc rtl electrical slack mutants levels record
+ci_02,2026-12-24,deagg_slice,route,-16.9,-265.6,-5.1,0,0,,,CI flow of commit 5fb21a7 (clean clone)
+ci_02,2026-12-24,deagg_resequencer,route,-82.3,,0.5,0,0,,,CI flow of commit 5fb21a7 (clean clone); placed -22.3
+ci_02,2026-12-24,deagg_top,route,-7.2,-195.9,4.5,0,0,46655,7157.5,CI flow of commit 5fb21a7 (clean clone); placed +49.9

@@ -9,35 +9,47 @@ re-sequencer partition and four slice partitions under a top level, with 24
 SRAM macros. The specification is [doc/specification.rst](doc/specification.rst),
 the port and register description [doc/interface.rst](doc/interface.rst).
 
-![Top level after placement](runs/images/deagg_top_place.png)
+![Top level after routing](runs/images/deagg_top_route.png)
 
-**The design is not signed off.** Every level is synthesized and placed at
-full size and proved equal to its RTL after placement. The slice is routed
-clean; the re-sequencer stops at global route and the top routes with 117
-violations at its edge pins. The re-sequencer misses the clock, is nearly three
-times its planned size, and fails three testbench runs. No whole sign-off run,
-GDS, IR analysis or flat timing has been made yet. The figures below come from
-commit 66049b3 and earlier.
+**The design is not signed off.** Every level runs at full size from
+synthesis through the clock tree, routing, fill and GDS, with no router
+violation and no unrouted net, and its final netlist is proved equal to its
+RTL. Every testbench run passes at every level, and the ingress throughput
+meets its goal. Open are the routed setup of every level and the slice's hold, the
+re-sequencer's size (118,653 cells against 40,000 planned, too large for one
+sign-off run on this machine), the static IR drop of the re-sequencer, the
+top's LVS (mirrored slices in the GDS) and port buffers, flat timing and the
+mutants of the re-sequencer and the top. A whole sign-off run is on record
+for the slice and, in part, for the top. The RTL is not frozen. The figures
+below come from commit 5fb21a7 and the runs named with them.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column (records in
-[runs/](runs/), table in [runs/runs.csv](runs/runs.csv)).
+The figures come from the runs named in the last column (records in
+[runs/](runs/), table in [runs/runs.csv](runs/runs.csv)). Setup is at SS
+with 5% OCV, hold at FF, on the router's extraction unless a sign-off run is
+named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV (setup) | 851 ps | slice +9.2 ps routed and extracted; re-sequencer -144.9 ps at global route; top -78.4 ps at global route | slice_route_01, reseq_route_01, top_route_03 |
-| Hold at FF | met | slice -2.4 ps on two request-credit inputs (routed); re-sequencer -1.2 ps, top +3.9 ps (global route) | same |
-| Cells (about 280,000 planned) | 54,000 x 4 + 40,000 + 22,000 | 53,504 x 4 + 112,273 + 31,594 = 357,883 synthesized | slice_place_04, reseq_place_01, top_place_04 |
-| Utilization | 62% slices, 64% re-sequencer | 62.3%, 63.4% | slice_place_04, reseq_place_01 |
-| SLVT share | at most 28% per level | 4.7% slice, 14.0% re-sequencer, 2.8% top (placed) | same |
-| Ingress throughput | at least 3.96 beats per cycle | 3.778 | testbench +test=workload |
-| Read latency, lane to farthest bank | 8 cycles | 8 for every lane and bank pair (RTL) | tests/unit/top |
-| Scan chains | at most 1,500 flip-flops, one clock each | longest 1,026 / 1,356 / 1,428 | floorplan check |
-| Router violations | none | slice 0, top 117 | slice_route_01, top_route_03 |
-| Equivalence, placed netlist to RTL | proved | proved at every level | equiv_01 |
-| Testbench on the RTL | every run passes | 5 of 8 pass (review, exhaustion, errors fail) | sign-off bench check |
-| IR drop, DRC, LVS, flat timing, port skew | see specification | not run yet | |
+| Core clock, setup | 851 ps | slice -16.9 ps, re-sequencer -82.3 ps, top -7.2 ps (routed); placed: +25.7, -22.3, +49.9 ps | ci_02 |
+| Re-sequencer decision loop | one cycle, placed WNS within 5% | -22.3 ps placed | reseq_timing_01 |
+| Hold at FF | met | slice -5.1 ps (request_credit), re-sequencer +0.5 ps, top +4.5 ps (routed) | ci_02 |
+| Cells (about 280,000 planned) | 54,000 x 4 + 40,000 + 22,000 | 53,356 x 4 + 118,653 + 31,589 = 363,666 synthesized | slice_signoff_02, reseq_timing_01, top_signoff_01 |
+| Utilization | 62% slices, 64% re-sequencer | 62.3%, 70.6% | floorplan check in CI |
+| SLVT share | at most 28% per level | 4.4% slice, 14.6% re-sequencer, 7.0% top | own check layout_metrics |
+| Ingress throughput | at least 3.96 beats per cycle | 3.992 | testbench +test=workload |
+| Read latency, lane to farthest bank | 8 cycles | 8, every hop met at SS (slice 0 to banks of slices 3 and 1) | own check latency, tests/unit/top |
+| Scan chains | at most 1,500 flip-flops, one clock each | longest 1,026 slice, 1,565 re-sequencer | floorplan check in CI |
+| Router violations, unrouted nets | none | none at every level | ci_02 |
+| Static IR drop | 0.8% partitions, 2.2% top | slice 0.72%, re-sequencer 1.12%, top passes | grid_ir_01, top_signoff_01 |
+| Equivalence, final netlist to RTL | proved | proved at every level | CI |
+| Testbench on the RTL | every run passes | 10 of 10 at every level | sign-off bench check in CI |
+| Coverage | 90% of lines and branches | 100% of lines, at least 99.67% of branches | sign-off coverage check |
+| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 and 17 of 20; re-sequencer and top not yet judged | slice_signoff_02 |
+| DRC, LVS | clean | slice clean; top LVS fails on the mirrored slices | slice_signoff_02, top_signoff_01 |
+| Flat timing | same targets | -133.2 ps setup at SS (re-sequencer decision loop, builds before reseq_timing_01) | own check flat_timing |
+| No unknown control output after reset | none | none | own check xcheck |
 
 ## Layout of the repository
 
@@ -64,11 +76,23 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design and testbench checks at every
-level, the reference model's self-tests, the full-size flow of every level as
-far as it goes in CI (placement), the early sign-off on each placed DEF, the
-floorplan and scan check, the equivalence of each placed netlist with its
-RTL, and the slack gate against the pending list. Other targets: `make place`, `make route` (clock tree and routing, outside
-CI for now), `make model` (protocol models, outside CI; the message model's
-liveness run fails on a known gap), `make pictures`.
+level, the reference model's self-tests, the full-size flow of every level
+through detailed routing, fill and GDS, the early sign-off on each placed
+DEF, the floorplan and scan check, the equivalence of each final netlist
+with its RTL, and the slack gate, which fails on a router violation, an
+unrouted net, or negative placed or routed slack that the pending list does
+not name. The mutants run in CI at the slice, where they miss the bar by one
+mutant (a listed item); the re-sequencer's and the top's have not yet
+finished a run and are not in CI.
+
+Other targets: `make final` (every level to GDS), `make views` (partition
+LEF and Liberty, one corner a session), `make signoff` (a clean rebuild of
+every level, the sign-off command one level at a time, then the project's
+own checks), `make own-checks` (scan shift through every chain, unknown
+outputs after reset, layout figures, read latency, flat timing and the
+IR-drop sum across the levels), `make model` (protocol models, outside CI)
+and `make pictures`. The sign-off command measures neither flat timing nor
+the read latency; the own checks do, as the specification's section 11
+describes.
 
 Open items with their figures are listed in [signoff/pending](signoff/pending).
