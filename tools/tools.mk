@@ -70,8 +70,10 @@ SYNTH_EFFORT ?= medium
 STAGE_TIMES = $(BUILD)/stage_times.txt
 timed = /usr/bin/time -f "%e $(2)" -a -o $(STAGE_TIMES) $(1)
 
-# Timing repair on routed wires, which only the router's own command does
+# Timing repair on routed wires, which only the router's own command does,
+# and the router's options beyond OpenROAD's
 export ROUTED_REPAIR_HOOK := $(CURDIR)/tools/routed_repair.tcl
+export LAYOUT_HOOKS       := $(CURDIR)/tools/layout.tcl
 
 # run_layout SCRIPT, LOG: one router session on a flow stage script
 define run_layout
