@@ -137,7 +137,7 @@ rtl_files = $(shell python3 -c 'import glob, json; \
     print(" ".join(f for p in d["files"] for f in sorted(glob.glob(p))))')
 
 LEVEL_SCRIPTS = $(wildcard flow/$(1)/*.tcl)
-KIT_FILES     = tools/tools.mk flow/scripts/load.tcl flow/scripts/outline.tcl
+KIT_FILES     = tools/tools.mk tools/layout.tcl flow/scripts/load.tcl flow/scripts/outline.tcl
 
 # Partition views read by the top
 BLOCK_LEFS_deagg_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef)

@@ -11,6 +11,7 @@ set reports    $::env(REPORTS_DIR)
 file mkdir $results $reports
 
 source $level_dir/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 define_corners slow fast
 foreach lib [concat $::env(SLOW_CELL_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_SLOW_LIBS)] {

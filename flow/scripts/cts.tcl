@@ -38,11 +38,7 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 # Tree
 # ----------------------------------------------------------------------------
 
-clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -no_inverters \
-    -max_skew 30
+build_clock_tree BUFx12_ASAP7_75t_L {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} 30
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
@@ -141,7 +137,7 @@ estimate_parasitics -placement
 # saw 11. A level that sets a skew limit has its tree evened out again on
 # the timer's figures, with the data paths and port budgets judged.
 if {[info exists clock_repair_skew]} {
-    repair_clock_tree -max_skew $clock_repair_skew -rounds 2
+    even_clock_tree $clock_repair_skew 2
     detailed_placement
     estimate_parasitics -placement
 }

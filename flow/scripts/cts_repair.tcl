@@ -17,7 +17,7 @@ if {[info exists repair_case_ports]} {
     unset_case_analysis [get_ports [dict keys $repair_case_ports]]
     estimate_parasitics -placement
 }
-repair_design -case_ports -slew_margin 15
+repair_slew_and_load -slew_margin 15
 if {[info exists repair_case_ports]} {
     dict for {port value} $repair_case_ports {
         set_case_analysis $value [get_ports $port]

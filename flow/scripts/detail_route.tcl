@@ -37,7 +37,7 @@ detailed_route \
     -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer \
     -droute_end_iter 64 \
-    -droute_time_limit 3600 \
+    {*}[route_time_limit 3600] \
     -output_drc $reports/route_drc.rpt \
     -verbose 1
 

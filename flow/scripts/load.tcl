@@ -10,6 +10,7 @@ set reports    $::env(REPORTS_DIR)
 file mkdir $results $reports
 
 source $level_dir/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 # One corner per session, slow unless the stage names another. The macros
 # have a typical view only; the hardened partitions have one per corner.

@@ -44,7 +44,7 @@ if {[info exists repair_case_ports]} {
     unset_case_analysis [get_ports [dict keys $repair_case_ports]]
     estimate_parasitics -placement
 }
-repair_design -case_ports
+repair_slew_and_load
 if {[info exists repair_case_ports]} {
     dict for {port value} $repair_case_ports {
         set_case_analysis $value [get_ports $port]
@@ -57,20 +57,20 @@ if {[info exists repair_case_ports]} {
 # out. The stages behind the tree keep the default, under which their
 # repairs converge.
 if {[info exists area_per_period]} {
-    set_opt_config -area_per_period $area_per_period
+    set_repair_option area_per_period $area_per_period
 }
 if {[info exists close_reachable]} {
-    set_opt_config -close_reachable $close_reachable
+    set_repair_option close_reachable $close_reachable
 }
 
 repair_timing -setup -setup_margin 0
 
 # The database keeps these settings, so the defaults go back in.
 if {[info exists area_per_period]} {
-    set_opt_config -area_per_period 1.2
+    set_repair_option area_per_period 1.2
 }
 if {[info exists close_reachable]} {
-    set_opt_config -close_reachable 0
+    set_repair_option close_reachable 0
 }
 
 if {[llength $straight_nets]} {
