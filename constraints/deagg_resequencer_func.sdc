@@ -75,8 +75,21 @@ set_load 5 [all_outputs]
 #   near                      100 um, the reset tree in the spine
 #   far                       420 um, stations beside the east slices and
 #                             the register file
-# This gives 571 ps outside for near inputs, 699 for far inputs and 691 for
-# far outputs.
+# This gives 571 ps outside for near inputs and 537 for near outputs.
+#
+# The station ports were first estimated as far, at 699 ps in and 691 out.
+# The routed top registers them in its stations beside the strip, and gives
+# these delays outside the strip at SS, counted from the strip's register
+# nearest its mean (224.2 ps at the strip's clock pin and 301.2 behind it):
+#
+#   done_*                 454 ps in     write_*           422 ps out
+#   free_valid             343 ps in     release_entry     365 ps out
+#   free_slot              312 ps in     release_valid     330 ps out
+#   release_credit         314 ps in     discard_*         335 ps out
+#                                        free_slot_count   371 ps out
+#
+# The near budgets cover each with over 110 ps to spare, and take their
+# place.
 set wire_rate  0.8
 set near       100
 set far        420
@@ -90,8 +103,7 @@ set completion_max 605
 set completion_min 0
 set ready_max      561
 set near_input     [outside_share [expr {50 + $near * $wire_rate + 50}] $strip_side]
-set far_input      [outside_share [expr {50 + $far  * $wire_rate + 50}] $strip_side]
-set far_output     [outside_share [expr {$far  * $wire_rate + 20 + 50}] $strip_side]
+set near_output    [outside_share [expr {$near * $wire_rate + 20 + 50}] $strip_side]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
@@ -109,17 +121,17 @@ set_input_delay {*}$outside -min 0           [get_ports core_reset]
 
 # Bank writes and releases, to the stations of every slice
 set station_outputs [get_ports {write_* release_valid release_entry}]
-set_output_delay {*}$outside -max $far_output $station_outputs
+set_output_delay {*}$outside -max $near_output $station_outputs
 set_output_delay {*}$outside -min 0           $station_outputs
 
 # Release credits, freed slots and PSDU ends, from the stations
 set station_inputs [get_ports {release_credit free_valid free_slot done_*}]
-set_input_delay {*}$outside -max $far_input $station_inputs
+set_input_delay {*}$outside -max $near_input $station_inputs
 set_input_delay {*}$outside -min 0          $station_inputs
 
 # Discards and status, to the register file
 set status_outputs [get_ports {discard_* free_slot_count}]
-set_output_delay {*}$outside -max $far_output $status_outputs
+set_output_delay {*}$outside -max $near_output $status_outputs
 set_output_delay {*}$outside -min 0           $status_outputs
 
 # ----------------------------------------------------------------------------

@@ -859,16 +859,23 @@ request credits are the first measured so: on the routed top a credit reaches
 the slice pin at most 468 ps after the slice's mean clock arrival at SS, so
 the near budget of 571 ps covers them, and the far estimate of 699 ps left
 the credit register less room between setup at SS and hold at FF than any
-hold buffer takes.
+hold buffer takes. The re-sequencer's station ports followed. The routed top
+registers them in its stations beside the strip, and measures at most 454 ps
+outside the strip for an input (``done_*``) and 422 ps for an output
+(``write_*``), counted from the strip's register nearest its mean clock
+arrival at SS. The near budgets of 571 and 537 ps cover these with over
+110 ps to spare and replace the far estimates of 699 and 691 ps, under
+which every port path of the strip failed by up to 31 ps.
 
 ============== ======================================================================= ===================
 Partition      Port groups                                                             External delay
 ============== ======================================================================= ===================
 re-sequencer   ``completion*``, in and out                                             561 ps
 re-sequencer   ``core_reset`` (near input)                                             571 ps
-re-sequencer   ``release_credit``, ``free_*``, ``done_*`` (far inputs)                 699 ps
-re-sequencer   ``write_*``, ``release_valid``, ``release_entry``, ``discard_*``,       691 ps
-               ``free_slot_count`` (far outputs)
+re-sequencer   ``release_credit``, ``free_*``, ``done_*`` (inputs, measured on the     571 ps
+               routed top)
+re-sequencer   ``write_*``, ``release_valid``, ``release_entry``, ``discard_*``,       537 ps
+               ``free_slot_count`` (outputs, measured on the routed top)
 slice          ``core_reset``, ``write_*``, ``grant_*``, ``release_valid``,            571 ps
                ``release_entry``, ``lane_return_*``, ``egress_ready`` (near inputs)
 slice          ``request_credit`` (far input, measured on the routed top)              571 ps

@@ -47,8 +47,9 @@ sdc = ["constraints/deagg_resequencer_shift.sdc"]
 
 # The budgets of the strip's constraints: the specification's completion
 # budget carried over the top's wire and its clock offset to the strip, as
-# the routed top gives them, and the other ports shared out from the top's
-# floorplan (estimates). The first entry that matches binds each key.
+# the routed top gives them, and the other ports shared out as near ports,
+# whose budgets cover the delays that the routed top measures outside the
+# strip. The first entry that matches binds each key.
 [[timing.port]]
 name = "completion*"
 modes = ["func"]
@@ -69,8 +70,8 @@ input_ns = [0.0, 0.571]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.699]
-output_ns = [0.0, 0.691]
+input_ns = [0.0, 0.571]
+output_ns = [0.0, 0.537]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
