@@ -101,7 +101,10 @@ set max_routing_layer M6
 
 # Repair on the extracted wires after detailed routing. Routing had read
 # hold at the free-slot inputs 6 ps short where global routing saw it met.
-set routed_repair {-rounds 3 -hold_margin 0 -all_gains}
+# Each round gained with the station budgets met, and the third ended 8 ps
+# short, so more rounds are allowed.
+set routed_repair_rounds      10
+set routed_repair_hold_margin 0
 
 # ----------------------------------------------------------------------------
 # Pictures

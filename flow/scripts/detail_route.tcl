@@ -47,12 +47,11 @@ check_placement -verbose
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-# A level that sets routed_repair, the options of the repair, has setup and
-# hold repaired on the extracted wires, which can read some nets far longer
+# A level that sets routed_repair_rounds has setup and hold repaired on the extracted wires, which can read some nets far longer
 # than their global routes did. The repair routes and extracts again and
 # places its own fill, so the rules are checked once more on its result.
 set constraints_read 0
-if {[info exists routed_repair]} {
+if {[info exists routed_repair_rounds]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $results/5_route.spef
