@@ -6,6 +6,15 @@
 # where they need a command or option that only the router has.
 
 # ----------------------------------------------------------------------------
+# Effort
+# ----------------------------------------------------------------------------
+
+# low, normal, high or top: how long placement, repair and routing work
+proc set_layout_effort {effort} {
+    set_effort $effort
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
