@@ -2,6 +2,10 @@
 # settings.tcl : deagg_resequencer layout settings
 # ============================================================================
 
+# The window's paths miss by under 1% of the period after every repair at
+# the normal effort, so the strip takes the next.
+set layout_effort high
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -12,6 +12,9 @@ file mkdir $results $reports
 
 source $level_dir/settings.tcl
 source $::env(LAYOUT_HOOKS)
+if {[info exists layout_effort]} {
+    set_layout_effort $layout_effort
+}
 
 define_corners slow fast
 foreach lib [concat $::env(SLOW_CELL_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_SLOW_LIBS)] {

@@ -11,6 +11,9 @@ file mkdir $results $reports
 
 source $level_dir/settings.tcl
 source $::env(LAYOUT_HOOKS)
+if {[info exists layout_effort]} {
+    set_layout_effort $layout_effort
+}
 
 # One corner per session, slow unless the stage names another. The macros
 # have a typical view only; the hardened partitions have one per corner.
