@@ -29,6 +29,11 @@ module deagg_tb;
 
   localparam int        APB_TIMEOUT       = 400;
 
+  // The APB master drives this long after the rising edge. Some simulators
+  // run a nonblocking assignment in an initial block as a blocking one, and a
+  // drive at the edge itself then races the APB slave's registers.
+  localparam realtime   APB_DRIVE_DELAY   = 0.5ns;
+
   localparam bit [11:0] ADDRESS_ID         = 12'h000;
   localparam bit [11:0] ADDRESS_STATUS     = 12'h004;
   localparam bit [11:0] ADDRESS_IRQ_STATUS = 12'h008;
@@ -710,19 +715,21 @@ module deagg_tb;
       apb_result_data = 0;
       apb_result_error = 0;
       @(posedge apb_clk);
+      #(APB_DRIVE_DELAY);
       if (apb_reset_active) begin
         apb_aborted = 1;
       end else begin
-        apb_psel    <= 1'b1;
-        apb_penable <= 1'b0;
-        apb_pwrite  <= apb_request_write;
-        apb_paddr   <= apb_request_address;
-        apb_pwdata  <= apb_request_data;
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = apb_request_write;
+        apb_paddr   = apb_request_address;
+        apb_pwdata  = apb_request_data;
         @(posedge apb_clk);
+        #(APB_DRIVE_DELAY);
         if (apb_reset_active) begin
           apb_aborted = 1;
         end else begin
-          apb_penable <= 1'b1;
+          apb_penable = 1'b1;
           waited = 0;
           forever begin
             @(posedge apb_clk);
@@ -745,8 +752,9 @@ module deagg_tb;
             if ($isunknown({apb_pslverr, apb_prdata}) && apb_pslverr !== 1'b1) begin
               fail($sformatf("APB access to %03h: unknown read data or pslverr", apb_request_address));
             end
-            apb_psel    <= 1'b0;
-            apb_penable <= 1'b0;
+            #(APB_DRIVE_DELAY);
+            apb_psel    = 1'b0;
+            apb_penable = 1'b0;
           end
         end
       end
