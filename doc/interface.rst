@@ -170,13 +170,26 @@ received, and the sliding codeword's port holds its beat until that
 codeword's last beat has been taken. The waiting codeword is then released
 as data.
 
-Storing a codeword needs a slot (section 3.4). Within one cycle, codewords
-whose last beat is taken count as complete before the first beats of that
-cycle are checked. First beats of one user in one cycle are then taken in
-port order, port 0 first, each against the state that the lower ports left.
-A slide or a synchronization is taken alone, and the higher ports' first
-beats of that user wait a cycle. Section 3.3 gives the order for an
-unsynchronized user, whose older first beat goes first.
+Storing a codeword needs a slot (section 3.4). A first beat is checked
+against the window and the expected index as they stood at the start of the
+cycle in which its port took it, together with the outcomes of the lower
+ports' first beats of that cycle. Codewords whose last beat is taken in the
+cycle, one-beat codewords included, count as complete before the first beats
+are checked, but a run that they end is released, and *e* advances, only
+from the next cycle on. For example, with *e* = 100 and codeword 101 stored, a
+one-beat codeword 100 on port 0 together with codeword 101 on port 1 makes
+101 a duplicate, and codeword 1,124 on port 1 in that cycle is behind the
+window, although *e* is 102 from the next cycle on.
+
+First beats of one user in one cycle are taken in port order, port 0 first,
+so that of two equal indices the lower port's codeword is stored and the
+other is a duplicate. A slide lets the other first beats of its user go
+first. It waits while another port holds a first beat of that user that is
+not yet checked, such as one taken in the same cycle or in the next. Of two
+slides that wait for each other the lower port's goes first. Section 3.3
+gives the order for an unsynchronized user, whose older first beat goes
+first. A first beat that waits is checked again in a later cycle, against
+the window as it then stands.
 
 3.2 Release
 -----------

@@ -425,15 +425,36 @@ class Resequencer:
             return self.discard(port, REASON_DUPLICATE, tag)
         return self.store(port, tag, window, codeword)
 
-    def last_beat(self, port):
+    def last_beat(self, port, release=True):
+        """Completes the codeword in flight on the port. Without release the
+        run that it ends is left for cycle() to release."""
         entry = self.in_flight.pop(port, None)
         if entry is None:
-            return
+            return None
         user, index, slot = entry
         window = self.users[user]
         window.positions[index].state = READY
-        if window.synced:
+        if release and window.synced:
             self.run(user)
+        return user
+
+    def cycle(self, last_ports=(), first_beats=()):
+        """One clock cycle. The last beats of codewords in flight count as
+        complete first, then the first beats (port, tag, codeword) are checked
+        in port order against the windows as they stood at the start of the
+        cycle, and only then are the runs that the cycle's completions end
+        released. A one-beat codeword completes with its first beat. Returns
+        the decision of each port's first beat."""
+        finished = [self.last_beat(port, release=False) for port in last_ports]
+        decisions = {}
+        for port, tag, codeword in sorted(first_beats, key=lambda beat: beat[0]):
+            decisions[port] = self.first_beat(port, tag, codeword)
+            if decisions[port] == "store" and tag["beat_last"]:
+                finished.append(self.last_beat(port, release=False))
+        for user in dict.fromkeys(finished):
+            if user is not None and self.users[user].synced:
+                self.run(user)
+        return decisions
 
     def lane_free(self, slot):
         self.pending.discard(slot)
@@ -683,11 +704,11 @@ class Block:
             tag, parts = queues[port][positions[port]]
             positions[port] += 1
             codeword = beats_to_codeword(tag, parts)
-            decision = self.resequencer.first_beat(port, tag, codeword)
+            decision = self.resequencer.cycle(first_beats=[(port, tag, codeword)])[port]
             assert decision in ("store", "discard")
             self.drain()
-            if decision == "store":
-                self.resequencer.last_beat(port)
+            if decision == "store" and not tag["beat_last"]:
+                self.resequencer.cycle(last_ports=[port])
             self.drain()
         return self
 

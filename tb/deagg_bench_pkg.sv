@@ -692,6 +692,7 @@ package deagg_bench_pkg;
     longint  last_release = 0;
     bit      verbose = 0;
     string   notes[$];
+    codeword finished[$];
 
     function new();
       for (int u = 0; u < USERS; u++) begin
@@ -730,6 +731,7 @@ package deagg_bench_pkg;
         discards[r] = 0;
       end
       stored = 0;
+      finished.delete();
     endfunction
 
     function int total_mpdus();
@@ -1040,7 +1042,22 @@ package deagg_bench_pkg;
       r.entry[position] = null;
     endfunction
 
-    // Last beat of a codeword, then the first beats that waited for it
+    // Last beat of a codeword. It counts as complete for the first beats of
+    // its cycle, and the run that it ends is released by settle() once they
+    // have been checked.
+    function void finish(codeword item);
+      item.done = 1;
+      finished.push_back(item);
+    endfunction
+
+    function void settle();
+      foreach (finished[i]) begin
+        complete(finished[i]);
+      end
+      finished.delete();
+    endfunction
+
+    // Release after a last beat, then the first beats that waited for it
     function void complete(codeword item);
       user_reference r;
       r = users[item.user];

@@ -354,13 +354,14 @@ module deagg_tb;
               vector_reference.first_beat(vector_item[p]);
             end
             if (tag[22]) begin
-              vector_reference.complete(vector_item[p]);
+              vector_reference.finish(vector_item[p]);
               vector_item[p] = null;
             end
           end
           vector_offer[p] = null;
         end
       end
+      vector_reference.settle();
       return;
     end
 
@@ -370,11 +371,13 @@ module deagg_tb;
       end
     end
 
-    // completions of earlier codewords count before the first beats
+    // Completions of earlier codewords count before the first beats, which
+    // are checked against the windows at the start of the cycle. The runs
+    // that the cycle's completions end are released after them.
     for (int p = 0; p < PORTS; p++) begin
       if (accepted[p] && port_beat[p] != 0 && port_beat[p] == port_item[p].beats() - 1) begin
         if (model_enabled && !core_reset_active) begin
-          reference.complete(port_item[p]);
+          reference.finish(port_item[p]);
         end
         port_item[p].done = 1;
         port_item[p].done_cycle = cycle;
@@ -399,7 +402,7 @@ module deagg_tb;
         if (model_enabled && !core_reset_active) begin
           reference.first_beat(port_item[p]);
           if (port_item[p].beats() == 1) begin
-            reference.complete(port_item[p]);
+            reference.finish(port_item[p]);
           end
         end
         if (port_item[p].beats() == 1) begin
@@ -407,6 +410,9 @@ module deagg_tb;
           port_item[p].done_cycle = cycle;
         end
       end
+    end
+    if (model_enabled && !core_reset_active) begin
+      reference.settle();
     end
 
     for (int p = 0; p < PORTS; p++) begin

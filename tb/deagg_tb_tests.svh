@@ -287,6 +287,8 @@
     check_registers("duplicate");
 
     window_edge(53);
+    slide_order(54);
+    emitter_join(55);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -301,22 +303,21 @@
   // behind in the released run. Each port sees 1,024 and 1,025 behind at
   // each run and delay.
   //
-  // A probe ahead, or one in the released run, in the same cycle as a
-  // one-beat head on port 0 is tried only with +same_cycle_edge. The
-  // reference then measures the probe after the head's run, as the port order
-  // rule reads, while the block measures it from the expected index before
-  // the run and discards a probe that is 1,023 ahead of the new one as WINDOW.
+  // A probe in the same cycle as the head is measured from the expected
+  // index before the run, which the head releases only from the next cycle
+  // on. The probe 1,023 ahead is then behind the window, and the probe in
+  // the run is a duplicate.
   task automatic window_edge(int user);
     int distances[4][3];
     int expected;
     int start_window;
     int behind_probes;
+    int duplicate_probes;
     int head_port;
-    bit same_cycle;
 
     distances = '{'{1023, -2, -2}, '{1024, 1025, 1026}, '{1025, 1024, -1}, '{1027, 1030, 1031}};
-    same_cycle = $test$plusargs("same_cycle_edge");
     behind_probes = 0;
+    duplicate_probes = 0;
     synchronize_users(user, 1);
     drain("synchronize", 4000);
     check_registers("synchronize");
@@ -324,14 +325,13 @@
       for (int delay = 0; delay < 3; delay++) begin
         for (int turn = 0; turn < 2; turn++) begin
           for (int kind = 0; kind < 4; kind++) begin
-            bit early;
+            bit same;
+            bit slides;
             if (run == 0 && (delay > 0 || turn > 0)) begin
               continue;
             end
-            early = run > 0 && delay == 0 && (!same_cycle || turn > 0);
-            if (early && kind == 0) begin
-              continue;
-            end
+            same = run > 0 && delay == 0;
+            slides = kind == 0 && !same;
             head_port = 2 * turn;
             expected = reference.users[user].expected_index;
             for (int k = 1; k < run; k++) begin
@@ -348,17 +348,18 @@
               port = (head_port + 1 + k) % PORTS;
               if (distances[kind][k] >= 0) begin
                 queue_on(port, make_codeword(user, expected + run + distances[kind][k], 1, 0, 0));
-                behind_probes += kind > 0;
-              end else if (distances[kind][k] == -1 && run >= 2 && !early) begin
+                behind_probes += !slides;
+              end else if (distances[kind][k] == -1 && run >= 2) begin
                 queue_on(port, make_codeword(user, expected + run - 1, 1, 0, 0));
-                behind_probes++;
+                behind_probes += !same;
+                duplicate_probes += same;
               end
             end
             wait_ports_idle(1000);
             wait_core(12);
 
             // a probe ahead sits at the end of the slid window, which is then filled
-            if (kind == 0) begin
+            if (slides) begin
               start_window = reference.users[user].expected_index;
               if (start_window != (expected + run + 1023 - (WINDOW - 1)) % INDEX_MOD) begin
                 fail($sformatf("window edge: the reference did not slide for run %0d, delay %0d", run, delay));
@@ -413,11 +414,137 @@
       end
     end
     drain("window edge", 4000);
-    if (reference.discards[REASON_WINDOW] != behind_probes || reference.total_discards() != behind_probes) begin
-      fail($sformatf("window edge: the reference gives %0d WINDOW discards of %0d, not %0d",
-                     reference.discards[REASON_WINDOW], reference.total_discards(), behind_probes));
+    if (reference.discards[REASON_WINDOW] != behind_probes || reference.discards[REASON_DUPLICATE] != duplicate_probes ||
+        reference.total_discards() != behind_probes + duplicate_probes) begin
+      fail($sformatf("window edge: the reference gives %0d WINDOW and %0d DUPLICATE discards of %0d, not %0d and %0d",
+                     reference.discards[REASON_WINDOW], reference.discards[REASON_DUPLICATE],
+                     reference.total_discards(), behind_probes, duplicate_probes));
     end
     check_registers("window edge");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Two slides of one user in one cycle, and a codeword behind both
+  // ---------------------------------------------------------------------------
+
+  // Two ports take codewords 9 and 10 ahead of the expected index in one
+  // cycle, and a third port takes the expected index itself two cycles
+  // later. Of the two slides the lower port's goes first, so the late
+  // codeword is already behind the window (WINDOW). The window is then
+  // filled, so that the user ends with nothing stored. The user has no open
+  // PSDU, so only the counters and STATUS show the outcome.
+  task automatic slide_order(int user);
+    int first_port[6]  = '{1, 1, 1, 1, 0, 2};
+    int second_port[6] = '{2, 3, 2, 3, 3, 3};
+    int late_port[6]   = '{0, 0, 3, 2, 1, 0};
+    int expected;
+    synchronize_users(user, 1);
+    drain("synchronize", 4000);
+    check_registers("synchronize");
+    for (int k = 0; k < 6; k++) begin
+      expected = reference.users[user].expected_index;
+      queue_on(first_port[k], make_codeword(user, expected + WINDOW + 1, 1, 0, 0));
+      queue_on(second_port[k], make_codeword(user, expected + WINDOW + 2, 1, 0, 0));
+      queue_on(late_port[k], make_codeword(user, expected, 1, 0, 0));
+      port_gap[late_port[k]] = 2;
+      wait_ports_idle(1000);
+      wait_core(12);
+      expected = reference.users[user].expected_index;
+      for (int i = 0; i < WINDOW; i++) begin
+        if (!reference.users[user].held[(expected + i) % WINDOW]) begin
+          queue_on(i % PORTS, make_codeword(user, expected + i, 1, 0, 0));
+        end
+      end
+      wait_ports_idle(1000);
+      wait_core(12);
+      if (reference.stored != 0) begin
+        fail($sformatf("slide order: the reference holds %0d codewords after case %0d", reference.stored, k));
+      end
+    end
+    drain("slide order", 4000);
+    if (reference.discards[REASON_WINDOW] != 6 || reference.total_discards() != 6) begin
+      fail($sformatf("slide order: the reference gives %0d WINDOW discards of %0d, not 6",
+                     reference.discards[REASON_WINDOW], reference.total_discards()));
+    end
+    check_registers("slide order");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A release that joins the waiting job of its lane
+  // ---------------------------------------------------------------------------
+
+  // The user binds alone, to the first lane of slice 0, and then receives
+  // codewords 1 to 6 of a block of eight of its PSDU. Codeword 0 releases a
+  // run of seven, 7 follows a cycle later and waits behind that run as a
+  // second job, 9 arrives on another port than 1, and 8 then releases 8 and
+  // 9 as a job that joins the waiting one. The slot of 9 must be read from
+  // the pointer copy of its own port. Five jobs between the two blocks make
+  // the second block start in the other job entry.
+  task automatic emitter_join(int user);
+    psdu_settings settings;
+    codeword      list[$];
+    int           offset[4] = '{0, 7, 9, 8};
+    int           base;
+    int           next;
+    wait_core(200);
+    settings = new();
+    settings.codeword_bits = BEAT_BITS;
+    settings.mpdu_min = 8;
+    settings.mpdu_max = 10;
+    settings.length_min = 80;
+    settings.length_max = 120;
+    settings.padding_percent = 0;
+    list = next_psdu(user, settings);
+    last_port[user] = -1;
+    base = 1;
+    while (list[base].index % WINDOW != 0) begin
+      base++;
+    end
+    if (list.size() < base + 2 * 2 * WINDOW) begin
+      fail($sformatf("emitter join: the PSDU has only %0d codewords", list.size()));
+      return;
+    end
+    for (int i = 0; i < base; i++) begin
+      queue_on(0, list[i]);
+      wait_ports_idle(1000);
+      wait_core(20);
+    end
+
+    for (int block = 0; block < 2; block++) begin
+      for (int k = 1; k < WINDOW - 1; k++) begin
+        queue_on(k % PORTS, list[base + k]);
+      end
+      wait_ports_idle(1000);
+      wait_core(20);
+      for (int p = 0; p < PORTS; p++) begin
+        queue_on(p, list[base + offset[p]]);
+        port_gap[p] = p;
+      end
+      wait_ports_idle(1000);
+      wait_core(20);
+
+      // two codewords in one cycle, then four alone
+      next = base + WINDOW + 2;
+      queue_on(0, list[next]);
+      queue_on(1, list[next + 1]);
+      for (int i = next + 2; i < base + 2 * WINDOW; i++) begin
+        wait_ports_idle(1000);
+        wait_core(20);
+        queue_on(0, list[i]);
+      end
+      wait_ports_idle(1000);
+      wait_core(20);
+      base += 2 * WINDOW;
+    end
+    for (int i = base; i < list.size(); i++) begin
+      queue_on(i % PORTS, list[i]);
+    end
+    wait_ports_idle(1000);
+    drain("emitter join", 4000);
+    if (last_port[user] != 0) begin
+      fail($sformatf("emitter join: user %0d left on egress%0d, not on slice 0", user, last_port[user]));
+    end
+    check_registers("emitter join");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1968,6 +2095,14 @@
         port_hold[long_port[1]] = 0;
         wait_ports_idle(1000);
       end
+
+      // A copy stored by mistake is released once its position comes round
+      // again, so the count and the free slots are checked after every pass.
+      wait_core(40);
+      apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_DUPLICATE), reference.discards[REASON_DUPLICATE],
+                 $sformatf("duplicates in flight: DUPLICATE count after pass %0d", pass));
+      apb_expect(ADDRESS_STATUS, 32'(SLOTS - reference.stored),
+                 $sformatf("duplicates in flight: free slots after pass %0d", pass));
     end
     drain("duplicates in flight", 4000);
     if (reference.discards[REASON_DUPLICATE] != 8 * USERS || reference.total_discards() != 8 * USERS) begin
