@@ -897,7 +897,9 @@ module resequencer_window
           if (snapshot[p].synced && kind_move[q] && kind_move[p]) begin
             serial_block[p] = 1'b1;
           end
-          if (kind_store[q] && kind_store[p] && (tag[q].index[2:0] == tag[p].index[2:0])) begin
+          // A stale beat lies behind the window and stores nothing, so its
+          // position says nothing about the higher port's index.
+          if (kind_store[q] && !stale[q] && kind_store[p] && (tag[q].index[2:0] == tag[p].index[2:0])) begin
             group_duplicate[p] = 1'b1;
           end
         end
