@@ -121,6 +121,13 @@ set max_routing_layer M7
 set routed_port_hold  6
 set routed_hold_floor 3
 
+# Repair on the extracted wires after detailed routing, to the same port
+# hold. The sign-off read completion0_valid 3 ps short of hold at FF into
+# the re-sequencer, where the flow's own extraction read +0.1 ps, and the
+# Vt swaps had no slower buffer left; that path has 25 ps of setup.
+set routed_repair_rounds      3
+set routed_repair_hold_margin 6
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
