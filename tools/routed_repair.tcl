@@ -6,8 +6,12 @@
 # routed_repair_rounds, once its extracted wires are read. The router's own
 # command reroutes and extracts again after each round, takes a round for
 # any gain, and adds rounds where a miss is closing.
+set design_options {}
+if {[info exists routed_repair_slew_margin]} {
+    lappend design_options -design_args [list -slew_margin $routed_repair_slew_margin]
+}
 repair_routed_timing -rounds $routed_repair_rounds -more_rounds \
-    -hold_margin $routed_repair_hold_margin -all_gains \
+    -hold_margin $routed_repair_hold_margin -all_gains {*}$design_options \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
                      -droute_end_iter 64]
