@@ -128,6 +128,10 @@ set routed_hold_floor 3
 set routed_repair_rounds      3
 set routed_repair_hold_margin 6
 
+# The repair's slew fixes on the scan enable tree ended 0.3 ps over the
+# 0.32 ns limit in the sign-off's extraction, so they aim 10% lower.
+set routed_repair_slew_margin 10
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
