@@ -7,8 +7,8 @@
 # command reroutes and extracts again after each round, takes a round for
 # any gain, and adds rounds where a miss is closing.
 set design_options {}
-if {[info exists routed_repair_slew_margin]} {
-    lappend design_options -design_args [list -slew_margin $routed_repair_slew_margin]
+if {[info exists routed_repair_design] && !$routed_repair_design} {
+    lappend design_options -skip_design
 }
 repair_routed_timing -rounds $routed_repair_rounds -more_rounds \
     -hold_margin $routed_repair_hold_margin -all_gains {*}$design_options \
