@@ -128,9 +128,11 @@ set routed_hold_floor 3
 set routed_repair_rounds      3
 set routed_repair_hold_margin 6
 
-# The repair's slew fixes on the scan enable tree ended 0.3 ps over the
-# 0.32 ns limit in the sign-off's extraction, so they aim 10% lower.
-set routed_repair_slew_margin 10
+# The repair's own slew fixes on the scan enable tree ended 0.3 ps over the
+# 0.32 ns limit in the sign-off's extraction, also when aimed 10% lower.
+# Slew and load are repaired before routing, where the sign-off found them
+# met, so the routed repair leaves them alone.
+set routed_repair_design 0
 
 # ----------------------------------------------------------------------------
 # Pictures
