@@ -89,7 +89,7 @@ resets and are not on the chains.
 ====================
 
 The block is one rectangle of 506.736 x 335.88 um, wider east to west. The
-outline is fixed at RTL freeze and may change until then. The block uses M1 to
+outline was fixed at RTL freeze (commit 54335ce). The block uses M1 to
 M7 for signals and M7 to M9 for its power grid, and no chip wiring may cross
 it. The pins are placed by edge as listed below. The block should sit with its
 west edge toward the decoder pool and its east edge toward the MAC receive

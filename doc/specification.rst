@@ -658,7 +658,8 @@ about the x axis (MX), and all four slices face the spine with the same
 edge. Widths are multiples of 0.432 um, so that each block origin sits on the
 M3 and M5 tracks and on the sites, and heights are whole rows of 0.27 um. The
 regions are listed below, with x from the west edge and y from the south
-edge. The outline is fixed at RTL freeze from the placed runs.
+edge. The outline was fixed at RTL freeze (commit 54335ce) from the placed
+runs.
 
 =============== ================== ================== =========================================================
 Region          Size (um)          Lower left (um)    Contents
