@@ -289,6 +289,7 @@
     window_edge(53);
     slide_order(54);
     emitter_join(55);
+    stale_behind_slides(56);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -545,6 +546,108 @@
       fail($sformatf("emitter join: user %0d left on egress%0d, not on slice 0", user, last_port[user]));
     end
     check_registers("emitter join");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Two slides in one cycle and a stale codeword at the first one's position
+  // ---------------------------------------------------------------------------
+
+  // The user's window is empty at expected index E. Two ports take the
+  // one-beat codewords E+8 and E+9 of an open PSDU in one cycle, and another
+  // port takes a codeword E two or three cycles later. Both slides go first,
+  // so E is behind the window (WINDOW), and it must not make E+8, which
+  // holds the same position, a duplicate. E and E+1 leave as lost entries
+  // before the PSDU starts at E+2. Its other codewords follow, and every
+  // MPDU of it must leave complete with a good FCS.
+  //
+  // E one cycle late is left out. The slides then wait for it and it is
+  // stored, while the reference slides at once and counts it as WINDOW.
+  task automatic stale_behind_slides(int user);
+    int first_port[7]  = '{1, 1, 2, 2, 2, 3, 1};
+    int second_port[7] = '{2, 2, 3, 3, 3, 2, 2};
+    int late_port[7]   = '{0, 0, 0, 1, 1, 1, 3};
+    int late_gap[7]    = '{2, 3, 2, 2, 3, 2, 2};
+    psdu_settings settings;
+    codeword      list[$];
+    codeword      stale;
+    int           expected;
+    int           mpdus;
+    int           seen;
+    string        positions;
+
+    settings = new();
+    settings.codeword_bits = BEAT_BITS;
+    settings.mpdu_min = 4;
+    settings.mpdu_max = 5;
+    settings.length_min = 40;
+    settings.length_max = 80;
+    synchronize_users(user, 1);
+    drain("synchronize", 4000);
+    check_registers("synchronize");
+    mpdus = 0;
+    positions = "";
+    for (int k = 0; k < 7; k++) begin
+      expected = reference.users[user].expected_index;
+      positions = {positions, $sformatf(" %0d", expected % WINDOW)};
+      sources[user].next_seq += 2;
+      list = next_psdu(user, settings);
+      mpdus += built_lengths.size();
+      if (list[0].index != (expected + 2) % INDEX_MOD || list.size() < WINDOW + 2) begin
+        fail($sformatf("stale behind slides: PSDU of %0d codewords starts at index %0d, expected index %0d",
+                       list.size(), list[0].index, expected));
+        return;
+      end
+      stale = make_codeword(user, expected, 1, 0, 0);
+      queue_on(first_port[k], list[WINDOW - 2]);
+      queue_on(second_port[k], list[WINDOW - 1]);
+      queue_on(late_port[k], stale);
+      port_gap[late_port[k]] = late_gap[k];
+      wait_ports_idle(1000);
+      wait_core(40);
+
+      // outcome by the window rules alone, before the head arrives
+      if (stale.fate != FATE_DISCARD || stale.reason != REASON_WINDOW ||
+          list[WINDOW - 2].fate != FATE_STORED || list[WINDOW - 1].fate != FATE_STORED) begin
+        fail($sformatf("stale behind slides: the reference did not store %0d and %0d and discard %0d as WINDOW in case %0d",
+                       list[WINDOW - 2].index, list[WINDOW - 1].index, stale.index, k));
+      end
+      apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_WINDOW), k + 1,
+                 $sformatf("stale behind slides: WINDOW count after case %0d", k));
+      apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_DUPLICATE), 0,
+                 $sformatf("stale behind slides: DUPLICATE count after case %0d", k));
+      apb_expect(ADDRESS_STATUS, 32'(SLOTS - 2),
+                 $sformatf("stale behind slides: free slots after case %0d", k));
+
+      // the head run, then the rest of the PSDU
+      for (int i = 0; i < WINDOW - 2; i++) begin
+        queue_on(i % PORTS, list[i]);
+      end
+      wait_ports_idle(1000);
+      wait_core(12);
+      for (int i = WINDOW; i < list.size(); i++) begin
+        queue_on(i % PORTS, list[i]);
+      end
+      wait_ports_idle(1000);
+      drain("stale behind slides", 4000);
+    end
+    say($sformatf("stale behind slides: expected index at positions%s", positions));
+
+    seen = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      seen += seen_mpdus[p];
+      if (seen_fcs_errors[p] != 0) begin
+        fail($sformatf("stale behind slides: egress%0d gave %0d MPDUs with a bad FCS", p, seen_fcs_errors[p]));
+      end
+    end
+    if (seen != mpdus) begin
+      fail($sformatf("stale behind slides: %0d MPDUs left the ports, the PSDUs held %0d", seen, mpdus));
+    end
+    if (reference.discards[REASON_WINDOW] != 7 || reference.total_discards() != 7 ||
+        reference.total_psdu_cuts() != 0) begin
+      fail($sformatf("stale behind slides: the reference gives %0d WINDOW discards of %0d and %0d PSDU cuts, not 7, 7 and 0",
+                     reference.discards[REASON_WINDOW], reference.total_discards(), reference.total_psdu_cuts()));
+    end
+    check_registers("stale behind slides");
   endtask
 
   // ---------------------------------------------------------------------------
