@@ -20,7 +20,7 @@ top_route_02,2026-12-24,deagg_top,groute,-89.8,-5939.5,7.5,13,,58571,7851.2,view
 top_route_03,2026-12-24,deagg_top,cts,-57.2,-924.4,-5.6,,,41409,6532.9,completion inputs into the re-sequencer miss
 top_route_03,2026-12-24,deagg_top,groute,-78.4,-4860.1,3.9,0,,43593,6842.2,completion inputs only
 top_route_03,2026-12-24,deagg_top,route,,,,,117,43593,6842.2,pins on the die edge beside supply straps; not extracted
-slice_signoff_01,2026-12-24,deagg_slice,signoff,19.0,0.0,-12.1,0,0,60720,9299.1,sign-off checks on the routed DEF without GDS; fails slack (hold), electrical, structure, ir
+slice_signoff_01,2026-12-24,deagg_slice,signoff,19.0,0.0,-12.1,0,0,60720,9299.1,"sign-off checks on the routed DEF without GDS; fails slack (hold), electrical, structure, ir"
 top_route_04,2026-12-24,deagg_top,cts,-58.8,-5617.9,6.3,,,40774,6486.7,core from the re-sequencer's west edge; pins clear of strap bands
 top_route_04,2026-12-24,deagg_top,groute,-92.1,-22933.1,6.7,0,,45919,6979.5,
 top_route_04,2026-12-24,deagg_top,route,-47.4,-3379.2,7.2,,0,45919,6979.5,117 router violations to none; completion inputs miss
@@ -60,15 +60,15 @@ grid_ir_02,2026-12-24,deagg_slice,route,,,,0,0,,,M7 at 8.424 um: sign-off IR 0.6
 grid_ir_02,2026-12-24,deagg_resequencer,route,,,,0,0,,,register-file straps across the centres: sign-off IR 0.688% VDD 0.670% VSS (limit 0.8%)
 grid_ir_02,2026-12-24,deagg_top,route,,,,0,,,,partitions' power counted by hand: sign-off IR 6.74% VDD 6.30% VSS (limit 2.2%)
 top_ir_01,2026-12-24,deagg_top,final,-35.0,-546.3,9.7,0,0,48735,7293.2,wide M8 and M9 pairs every 6.25 um and a second VDD M7 strap: sign-off IR 1.984% VDD 1.985% VSS with the partitions' power (limit 2.2%)
-ci_03,2026-12-25,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,CI of commit 74e83cf (clean clone, 78 min): function with mutants 26 of 30 passes; equivalence proved
+ci_03,2026-12-25,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,"CI of commit 74e83cf (clean clone, 78 min): function with mutants 26 of 30 passes; equivalence proved"
 ci_03,2026-12-25,deagg_resequencer,route,-78.8,-91126.5,-9.5,0,0,153373,20831.3,CI of commit 74e83cf (clean clone): mutants 21 of 30 listed; equivalence proved
 ci_03,2026-12-25,deagg_top,route,-21.7,,1.9,0,0,59777,8079.3,CI of commit 74e83cf (clean clone): mutants 24 of 30 listed; equivalence proved; slack gate passes
 slice_signoff_03,2026-12-25,deagg_slice,signoff,15.0,0.0,6.1,0,0,60970,9363.9,whole sign-off recorded; FAIL on ir (0.803% VDD before the second VDD M7 feed points; 0.782% after) and record (pending wildcard); 26 passed
 reseq_ir_03,2026-12-25,deagg_resequencer,route,,,,0,0,,,sign-off IR 1.082% VDD 1.235% VSS (limit 0.8%) on the layout of ci_03; worst at the register files' clock buffers
-reseq_size_02,2026-12-25,deagg_resequencer,route,-111.1,-156035.9,-6.0,0,0,128980,18997.0,clock-gated window state and node table (103,100 synthesized cells); strip 85.104 um at 63.9%; placed -21.6; THREADS 8
+reseq_size_02,2026-12-25,deagg_resequencer,route,-111.1,-156035.9,-6.0,0,0,128980,18997.0,"clock-gated window state and node table (103,100 synthesized cells); strip 85.104 um at 63.9%; placed -21.6; THREADS 8"
 top_route_07,2026-12-25,deagg_top,route,2.8,0.0,6.1,0,0,47557,7130.2,die 506.736 um; scan pins clear of the channel repair straps (7 router shorts before); re-sequencer views of reseq_size_02
 slice_signoff_04,2026-12-25,deagg_slice,signoff,15.0,0.0,6.1,0,0,60970,9363.9,SIGNOFF PASS (28 passed; commit 294a0e8; 42 min at -j 4); IR 0.782%; coverage 100/100; mutants 26 and 17
-reseq_timing_02,2026-12-25,deagg_resequencer,route,-27.6,-19642.2,0.0,0,0,132438,19737.1,job register per emitter; pointer read data registered; routed-wire repair; port paths at zero hold; scan_enable slew repair (106,373 synthesized cells; 66.2%); placed -0.3
+reseq_timing_02,2026-12-25,deagg_resequencer,route,-27.6,-19642.2,0.0,0,0,132438,19737.1,"job register per emitter; pointer read data registered; routed-wire repair; port paths at zero hold; scan_enable slew repair (106,373 synthesized cells; 66.2%); placed -0.3"
 top_route_08,2026-12-25,deagg_top,route,3.2,0.0,5.3,0,0,48856,7235.1,re-sequencer views of reseq_timing_02; slice layout and GDS unchanged (checksum as in slice_signoff_04)
 flat_02,2026-12-25,deagg_top,flat,-27.6,-9823.4,4.5,,,,,own check flat_timing on the layouts of reseq_timing_02 and top_route_08 with every partition's extracted parasitics; shift met; worst path inside u_resequencer (window snapshot)
 top_drc_01,2026-12-25,deagg_top,drc,,,,,42,,,sign-off --only drc on the top of top_route_07 (347 of 1734 windows; 72 min at -j 3): OPEN; M4.W.3 42 markers at the re-sequencer's register-file strap vias; 496005 markers in 17 rules that stock blocks break too
@@ -76,7 +76,11 @@ reseq_grid_03,2026-12-25,deagg_resequencer,route,-33.3,-24345.2,1.7,0,0,131377,1
 top_route_09,2026-12-25,deagg_top,route,1.1,0.0,9.9,0,0,46742,7097.2,re-sequencer views of reseq_grid_03; slice GDS checksum unchanged
 flat_03,2026-12-25,deagg_top,flat,-33.3,-13848.1,2.7,,,,,own check flat_timing on the layouts of reseq_grid_03 and top_route_09; shift met; worst path inside u_resequencer
 flat_04,2026-12-25,deagg_top,flat,-33.3,-13842.7,2.7,,,,,own check flat_timing on the layouts of ci_04 (clean clone of 0e5c24a); shift met; worst path inside u_resequencer
-reseq_signoff_02,2026-12-25,deagg_resequencer,signoff,-21.9,-4716.0,-0.07,0,0,132438,19737.1,whole run on commit c746eb7 (-j 3): slack FAIL, mutants 23 of 30 OPEN, IR 0.68% passes, DRC LVS electrical coverage gatesim equiv pass; the clocks/sdc audit had not ended after 2.5 h
+reseq_signoff_02,2026-12-25,deagg_resequencer,signoff,-21.9,-4716.0,-0.07,0,0,132438,19737.1,"whole run on commit c746eb7 (-j 3): slack FAIL, mutants 23 of 30 OPEN, IR 0.68% passes, DRC LVS electrical coverage gatesim equiv pass; the clocks/sdc audit had not ended after 2.5 h"
 ci_04,2026-12-25,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,CI steps on a clean clone of commit 0e5c24a with an empty HOME (layout half 16 min; function per level): slice function with mutants passes; equivalence proved at every level; slack gate passes
 ci_04,2026-12-25,deagg_resequencer,route,-33.3,-24345.2,1.7,0,0,131377,19615.2,CI of commit 0e5c24a: mutants 23 of 30 listed (control 14 of 20); equivalence proved
 ci_04,2026-12-25,deagg_top,route,3.6,0.0,11.0,0,0,48332,7324.8,CI of commit 0e5c24a: placed +67.3; mutant check without verdict: run stall seed 4 fails on the RTL as Yosys reads it (listed); equivalence proved
+reseq_timing_03,2026-12-25,deagg_resequencer,route,1.0,0.0,5.0,0,0,127504,19436.3,near budgets for the station ports (571 in; 537 out); ten rounds of routed repair; high layout effort; window duplicate fix of commit 54335ce (105477 synthesized cells; 66.1%); placed -15.4; before the fix +0.4 / +6.2 at 128226 cells
+top_route_09,2026-12-25,deagg_top,route,-3.8,-140.3,5.1,0,0,47273,7165.6,views of reseq_timing_03; three rounds of routed repair on timing only to 6 ps of hold; placed +35.5; sign-off slack check: setup +0.5 ps; hold +2.3 ps; electrical passes
+flat_05,2026-12-25,deagg_top,flat,-14.1,-14.1,-4.9,,,,,own check flat_timing on the layouts of top_route_09: completion3_ready setup and ten completion inputs' hold; shift setup met; every other path met
+mutants_02,2026-12-25,deagg_top,function,,,,,,,,APB drive fix of commit a47cadc restores a verdict: 25 of 30 (bar 26); control 18 of 20; the same on the testbench of commit 91a1ee9
