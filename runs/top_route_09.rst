@@ -64,5 +64,7 @@ FF. The completion budgets of the strip (605 ps in, 561 ps out) were derived
 from an earlier top, whose tree to its reference register and to the strip
 stood in another ratio, and the figures move with each top layout. Every
 other path of the flat design meets setup and hold, and shift mode meets
-both except the same hold paths. The top's DRC was run again on layout d
-(run top_drc_02).
+both except the same hold paths. A DRC run of the top on layout d was
+started with two jobs and stopped after 68 of its 347 windows, since at that
+pace it would not have ended within the session; the M4.W.3 markers of run
+top_drc_01 lay in the re-sequencer's GDS, which its own whole run checks.
