@@ -12,21 +12,34 @@ the port and register description [doc/interface.rst](doc/interface.rst).
 ![Top level after routing](runs/images/deagg_top_route.png)
 
 **The design is not signed off.** The slice is signed off: its whole
-sign-off run gives SIGNOFF PASS in both modes (run slice_signoff_04). Every
-level runs at full size from synthesis through the clock tree, routing, fill
-and GDS, with no router violation and no unrouted net, and its final netlist
-is proved equal to its RTL. Every testbench run passes at every level, and
-the ingress throughput meets its goal. The top's routed timing meets setup
-and hold in its own flow. Open are the re-sequencer's routed setup (-33.3
-ps), which flat timing across the levels shows too, the same-cycle head
-case that the block and the reference model measure differently, the
-top's DRC rerun and whole sign-off run, and the
-mutant bars of the re-sequencer and the top, whose mutant check has no
-verdict because one testbench run fails on the RTL as Yosys reads it back
-(signoff/pending). The RTL and the outline are
-not frozen. The figures below come from commit 60ea2c8 and the runs named
-with them; those of the slice's sign-off from commit 294a0e8, whose slice
-layout the later commits rebuild unchanged (same GDS checksum).
+sign-off run gives SIGNOFF PASS in both modes (run slice_signoff_04), and
+later commits rebuild its layout unchanged (same GDS checksum). The
+re-sequencer now meets setup and hold after the clock tree and after
+routing, and its routed layout meets the sign-off's slack check. Its station port budgets were re-derived from the routed top, and
+its layout runs at high effort (run reseq_timing_03). Its whole sign-off
+run on the current layout (run reseq_signoff_03) passed every check that
+ended within the session, slack, IR drop, LVS, coverage and equivalence
+among them, but did not reach the end of its timing audit. The top
+meets the sign-off's slack and electrical checks on its current layout
+(run top_route_09). Every level runs at full size from synthesis through
+the clock tree, routing, fill and GDS, with no router violation and no
+unrouted net. A clean clone rebuilds every layout with the same GDS
+checksums, and each final netlist is proved equal to its RTL. Every
+testbench run passes at every level in both simulators, and the ingress
+throughput meets its goal. The RTL is frozen at commit 54335ce, and the
+outline at the figures of run outline_02.
+
+Open items, each with its figure in [signoff/pending](signoff/pending), are
+the mutant bars of the re-sequencer and the top (25 of 30 each, against
+26), the re-sequencer's timing-audit checks, which the sign-off command
+needs hours for at this size, flat timing across the levels
+on the completion interface (-14.1 ps setup, -4.9 ps hold), the re-sequencer's placed
+setup and the top's routed setup on the router's own extraction (the
+sign-off reads the top met), the top's DRC on its
+current layout, the top's whole sign-off run, the record rows, the IR-drop
+sum across the levels, and a gap of the testbench's reference for a first
+beat taken one cycle after a slide. The figures below come from commit
+91a1ee9 and the runs named with them.
 
 ## Targets and results
 
@@ -37,23 +50,23 @@ named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 851 ps | routed: slice +10.9 ps, re-sequencer -33.3 ps, top +3.6 ps; placed: +28.9, -0.3, +67.3 ps; slice sign-off +15.0 ps, re-sequencer sign-off -21.9 ps | ci_04, slice_signoff_04, reseq_signoff_02 |
-| Re-sequencer decision loop | one cycle, placed WNS within 5% | -0.3 ps placed | reseq_timing_02 |
-| Hold at FF | met | routed: slice +3.9 ps, re-sequencer +1.7 ps, top +11.0 ps; slice sign-off +6.1 ps, re-sequencer sign-off -0.07 ps on one input | ci_04, slice_signoff_04, reseq_signoff_02 |
-| Cells (about 280,000 planned) | 54,000 x 4 + 40,000 + 22,000 | 53,504 x 4 + 106,373 + 31,366 = 351,755 synthesized | slice_signoff_04, reseq_timing_02, ci_03 |
-| Utilization | 62% slices, 64% re-sequencer | 62.3%, 66.2% | floorplan check on the builds of reseq_timing_02 |
-| SLVT share | at most 28% per level | 6.4% slice, 20.1% re-sequencer, 9.4% top | own check layout_metrics on the layouts of ci_04 |
-| Ingress throughput | at least 3.96 beats per cycle | 3.99 | testbench +test=workload |
-| Read latency, lane to farthest bank | 8 cycles | 8, every hop met at SS (slice 0 to banks of slices 3 and 1) | own check latency on the layout of ci_04 |
-| Scan chains | at most 1,500 flip-flops, one clock each | longest 1,026 slice, 1,478 re-sequencer, 1,428 top | floorplan check in CI |
-| Router violations, unrouted nets | none | none at every level | ci_04 |
-| Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.782% and re-sequencer 0.68% (sign-off); top 1.985% with its partitions' power on the 512.784 um die, not rerun; sums 2.77% and 2.67% | slice_signoff_04, reseq_signoff_02, top_ir_01 |
-| Equivalence, final netlist to RTL | proved | proved at every level | slice_signoff_04, reseq_timing_02, ci_03 |
-| Testbench on the RTL | every run passes | 12 of 12 at every level | sign-off bench check in CI |
-| Coverage | 90% of lines and branches | slice 100% of lines and branches; re-sequencer passes with one branch point not reached; top 100% of lines and at least 99.67% of branches (ten runs, not rerun) | slice_signoff_04, reseq_signoff_02 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 26 and 17; re-sequencer 23 and 14; top 24 and 18 before the re-sequencer's clock gates, no verdict since | slice_signoff_04, reseq_signoff_02 and ci_04, mutants_01 |
-| DRC, LVS | clean | slice clean; top LVS passes; top DRC run to its end on 347 of 1,734 windows: one rule, M4.W.3, failed at the re-sequencer's register-file strap vias, since changed and not yet rerun | slice_signoff_04, top_route_06, top_drc_01 |
-| Flat timing | same targets | setup -33.3 ps at SS (inside the re-sequencer), hold +2.7 ps at FF, shift met | own check flat_timing on the layouts of ci_04, flat_04 |
+| Core clock, setup | 851 ps | routed: slice +10.9 ps, re-sequencer +1.0 ps, top -3.8 ps; placed: +28.9, -15.4, +35.5 ps; sign-off: slice +15.0 ps, top +0.5 ps | ci_05, slice_signoff_04, top_route_09 |
+| Re-sequencer decision loop | one cycle, placed WNS within 5% | -15.4 ps placed, +1.0 ps routed | reseq_timing_03 |
+| Hold at FF | met | routed: slice +3.9 ps, re-sequencer +5.0 ps, top +5.1 ps; sign-off: slice +6.1 ps, top +2.3 ps | ci_05, slice_signoff_04, top_route_09 |
+| Cells (about 280,000 planned) | 54,000 x 4 + 40,000 + 22,000 | 53,504 x 4 + 105,477 + 31,366 = 350,859 synthesized | ci_05 |
+| Utilization | 62% slices, 64% re-sequencer | 62.3%, 66.1% | floorplan check in ci_05, outline_02 |
+| SLVT share | at most 28% per level | 6.4% slice, 20.6% re-sequencer, 10.6% top | own check layout_metrics on the layouts of ci_05 |
+| Ingress throughput | at least 3.96 beats per cycle | 3.995 | testbench +test=workload |
+| Read latency, lane to farthest bank | 8 cycles | 8, every hop met at SS (slice 0 to banks of slices 3 and 1) | own check latency on the layouts of ci_05 |
+| Scan chains | at most 1,500 flip-flops, one clock each | longest 1,026 slice, 1,478 re-sequencer, 1,428 top | floorplan check in ci_05 |
+| Router violations, unrouted nets | none | none at every level | ci_05 |
+| Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.782% and re-sequencer 0.77% (sign-off); top 1.985% with its partitions' power on the 512.784 um die, not rerun; sums 2.77% and 2.76% | slice_signoff_04, reseq_signoff_03, top_ir_01 |
+| Equivalence, final netlist to RTL | proved | proved at every level | ci_05 |
+| Testbench on the RTL | every run passes | 12 of 12 at every level, in both simulators | sign-off bench check and the simulator on commit 91a1ee9 |
+| Coverage | 90% of lines and branches | slice 100% of lines and branches; re-sequencer passes; top 100% of lines and at least 99.67% of branches (ten runs, not rerun) | slice_signoff_04, reseq_signoff_03 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 26 and 17; re-sequencer 25 and 17; top 25 and 18 | ci_05, mutants_02 |
+| DRC, LVS | clean | slice clean; re-sequencer LVS passes; top LVS passes; top DRC not rerun since run top_drc_01 (one rule, M4.W.3, at the re-sequencer's register-file strap vias, since changed) | slice_signoff_04, reseq_signoff_03, top_route_06, top_drc_01 |
+| Flat timing | same targets | setup -14.1 ps at SS and hold -4.9 ps at FF on the completion interface; every other path met; shift met | own check flat_timing on the layouts of ci_05, flat_05 |
 | No unknown control output after reset | none | none | own check xcheck |
 | Hold buffers (review finding R13) | about 1,000 per slice | 2,610 per slice, none at a macro input | own check layout_metrics |
 
