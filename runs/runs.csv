@@ -84,3 +84,6 @@ reseq_timing_03,2026-12-25,deagg_resequencer,route,1.0,0.0,5.0,0,0,127504,19436.
 top_route_09,2026-12-25,deagg_top,route,-3.8,-140.3,5.1,0,0,47273,7165.6,views of reseq_timing_03; three rounds of routed repair on timing only to 6 ps of hold; placed +35.5; sign-off slack check: setup +0.5 ps; hold +2.3 ps; electrical passes
 flat_05,2026-12-25,deagg_top,flat,-14.1,-14.1,-4.9,,,,,own check flat_timing on the layouts of top_route_09: completion3_ready setup and ten completion inputs' hold; shift setup met; every other path met
 mutants_02,2026-12-25,deagg_top,function,,,,,,,,APB drive fix of commit a47cadc restores a verdict: 25 of 30 (bar 26); control 18 of 20; the same on the testbench of commit 91a1ee9
+ci_05,2026-12-25,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,CI steps on a clean clone with an empty HOME: layout half on commit 6093552 (every layout equals the integration build's GDS checksum; equivalence proved at every level; slack gate passes with two listed rows); function half on commit bec4d78: slice lock design bench mutants pass (26 of 30; control 17 of 20)
+ci_05,2026-12-25,deagg_resequencer,route,1.0,0.0,5.0,0,0,127504,19436.3,CI of commits 6093552 and bec4d78: placed -15.4 (listed); mutants 25 of 30 listed (control 17 of 20); equivalence proved
+ci_05,2026-12-25,deagg_top,route,-3.8,-140.3,5.1,0,0,47273,7165.6,CI of commits 6093552 and bec4d78: placed +35.5; routed setup listed (sign-off reads +0.5); mutants 25 of 30 listed (control 18 of 20); equivalence proved
