@@ -32,7 +32,8 @@ outline at the figures of run outline_02.
 Open items, each with its figure in [signoff/pending](signoff/pending), are
 the mutant bars of the re-sequencer and the top (25 of 30 each, against
 26), the re-sequencer's timing-audit checks, which the sign-off command
-needs hours for at this size, flat timing across the levels
+needs hours for at this size (a tool item; the same audit on the placed
+DEF and the own layout figures stand in), flat timing across the levels
 on the completion interface (-14.1 ps setup, -4.9 ps hold), the re-sequencer's placed
 setup and the top's routed setup on the router's own extraction (the
 sign-off reads the top met), the top's DRC on its
