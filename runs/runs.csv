@@ -87,3 +87,4 @@ mutants_02,2026-12-25,deagg_top,function,,,,,,,,APB drive fix of commit a47cadc 
 ci_05,2026-12-25,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,CI steps on a clean clone with an empty HOME: layout half on commit 6093552 (every layout equals the integration build's GDS checksum; equivalence proved at every level; slack gate passes with two listed rows); function half on commit bec4d78: slice lock design bench mutants pass (26 of 30; control 17 of 20)
 ci_05,2026-12-25,deagg_resequencer,route,1.0,0.0,5.0,0,0,127504,19436.3,CI of commits 6093552 and bec4d78: placed -15.4 (listed); mutants 25 of 30 listed (control 17 of 20); equivalence proved
 ci_05,2026-12-25,deagg_top,route,-3.8,-140.3,5.1,0,0,47273,7165.6,CI of commits 6093552 and bec4d78: placed +35.5; routed setup listed (sign-off reads +0.5); mutants 25 of 30 listed (control 18 of 20); equivalence proved
+reseq_signoff_03,2026-12-25,deagg_resequencer,signoff,,,,0,0,127504,19436.3,whole run on commit 1eec765 (-j 2; --record); stopped after 2 h 55 min in the timing audit: slack 36 of 36; IR 0.77%; DRC LVS coverage gatesim equiv rtl pass; electrical FAIL (nine pins 10 ps over the slew limit); mutants 25 of 30

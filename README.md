@@ -17,9 +17,10 @@ later commits rebuild its layout unchanged (same GDS checksum). The
 re-sequencer now meets setup and hold after the clock tree and after
 routing, and its routed layout meets the sign-off's slack check. Its station port budgets were re-derived from the routed top, and
 its layout runs at high effort (run reseq_timing_03). Its whole sign-off
-run on the current layout (run reseq_signoff_03) passed every check that
-ended within the session, slack, IR drop, LVS, coverage and equivalence
-among them, but did not reach the end of its timing audit. The top
+run on the current layout (run reseq_signoff_03) passed slack, IR drop,
+DRC, LVS, coverage, gate simulation and equivalence among 22 checks, failed
+electrical on one net's slew (nine pins 10 ps over 0.32 ns) and the mutant
+bar, and did not reach the end of its timing audit. The top
 meets the sign-off's slack and electrical checks on its current layout
 (run top_route_09). Every level runs at full size from synthesis through
 the clock tree, routing, fill and GDS, with no router violation and no
@@ -30,7 +31,7 @@ throughput meets its goal. The RTL is frozen at commit 54335ce, and the
 outline at the figures of run outline_02.
 
 Open items, each with its figure in [signoff/pending](signoff/pending), are
-the mutant bars of the re-sequencer and the top (25 of 30 each, against
+the re-sequencer's slew miss, the mutant bars of the re-sequencer and the top (25 of 30 each, against
 26), the re-sequencer's timing-audit checks, which the sign-off command
 needs hours for at this size (a tool item; the same audit on the placed
 DEF and the own layout figures stand in), flat timing across the levels
@@ -66,7 +67,7 @@ named.
 | Testbench on the RTL | every run passes | 12 of 12 at every level, in both simulators | sign-off bench check and the simulator on commit 91a1ee9 |
 | Coverage | 90% of lines and branches | slice 100% of lines and branches; re-sequencer passes; top 100% of lines and at least 99.67% of branches (ten runs, not rerun) | slice_signoff_04, reseq_signoff_03 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 26 and 17; re-sequencer 25 and 17; top 25 and 18 | ci_05, mutants_02 |
-| DRC, LVS | clean | slice clean; re-sequencer LVS passes; top LVS passes; top DRC not rerun since run top_drc_01 (one rule, M4.W.3, at the re-sequencer's register-file strap vias, since changed) | slice_signoff_04, reseq_signoff_03, top_route_06, top_drc_01 |
+| DRC, LVS | clean | slice clean; re-sequencer DRC and LVS pass; top LVS passes; top DRC not rerun since run top_drc_01 (one rule, M4.W.3, at the re-sequencer's register-file strap vias, since changed) | slice_signoff_04, reseq_signoff_03, top_route_06, top_drc_01 |
 | Flat timing | same targets | setup -14.1 ps at SS and hold -4.9 ps at FF on the completion interface; every other path met; shift met | own check flat_timing on the layouts of ci_05, flat_05 |
 | No unknown control output after reset | none | none | own check xcheck |
 | Hold buffers (review finding R13) | about 1,000 per slice | 2,610 per slice, none at a macro input | own check layout_metrics |
