@@ -15,3 +15,13 @@ repair_routed_timing -rounds $routed_repair_rounds -more_rounds \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
                      -droute_end_iter 64]
+
+# One round on slew and load alone, with no hold repair, for the nets that
+# the caller has just exposed
+proc repair_routed_limits {} {
+    global min_routing_layer max_routing_layer
+    repair_routed_timing -rounds 1 -skip_hold \
+        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+                         -droute_end_iter 64]
+}
