@@ -110,6 +110,11 @@ set max_routing_layer M6
 set routed_repair_rounds      10
 set routed_repair_hold_margin 0
 
+# The scan enable tree ended with nine pins 0.331 ns slow at SS in the
+# sign-off's extraction, behind an inverter that the repairs had sized on
+# estimated wires. Its routed round aims at 0.29 ns.
+set routed_case_port_slew 290
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------

@@ -58,6 +58,23 @@ if {[info exists routed_repair_rounds]} {
     read_constraints $results/5_route.spef
     set constraints_read 1
     source $::env(ROUTED_REPAIR_HOOK)
+
+    # The timer gives a net under case analysis no slew, so the rounds above
+    # never see the scan enable tree, which sign-off judges without the
+    # case. A level that sets routed_case_port_slew takes one more round on
+    # limits alone, with those ports free, their paths false and the slew
+    # limit held that far below the library's for the sign-off's extraction.
+    if {[info exists routed_case_port_slew]} {
+        set case_ports [get_ports [dict keys $repair_case_ports]]
+        unset_case_analysis $case_ports
+        set_false_path -from $case_ports
+        set_max_transition $routed_case_port_slew [current_design]
+        repair_routed_limits
+        report_check_types -max_slew -max_capacitance -violators
+        dict for {port value} $repair_case_ports {
+            set_case_analysis $value [get_ports $port]
+        }
+    }
     check_placement -verbose
     drt::check_drc -output_file $reports/route_drc.rpt
 }
