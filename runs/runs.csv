@@ -88,3 +88,8 @@ ci_05,2026-12-25,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,CI steps on a c
 ci_05,2026-12-25,deagg_resequencer,route,1.0,0.0,5.0,0,0,127504,19436.3,CI of commits 6093552 and bec4d78: placed -15.4 (listed); mutants 25 of 30 listed (control 17 of 20); equivalence proved
 ci_05,2026-12-25,deagg_top,route,-3.8,-140.3,5.1,0,0,47273,7165.6,CI of commits 6093552 and bec4d78: placed +35.5; routed setup listed (sign-off reads +0.5); mutants 25 of 30 listed (control 18 of 20); equivalence proved
 reseq_signoff_03,2026-12-25,deagg_resequencer,signoff,,,,0,0,127504,19436.3,whole run on commit 1eec765 (-j 2; --record); stopped after 2 h 55 min in the timing audit: slack 36 of 36; IR 0.77%; DRC LVS coverage gatesim equiv rtl pass; electrical FAIL (nine pins 10 ps over the slew limit); mutants 25 of 30
+reseq_electrical_01,2026-12-25,deagg_resequencer,route,1.0,0.0,5.0,0,0,127505,19436.3,"routed round on the scan enable tree with its case analysis lifted (commit e21dd45): sign-off electrical passes (worst slew 0.2623 ns), slack 36 of 36 (+0.72 / +5.0 ps), DRC and LVS pass"
+flat_timing_01,2026-12-25,deagg_top,route,-11.6,-1549.1,8.8,0,0,51893,7580.3,"try B: strip's ready budget 626 ps; the top's setup on the completion inputs falls from -3.8 ps; not kept"
+flat_timing_01,2026-12-25,deagg_resequencer,route,2.7,0.0,2.2,0,0,128622,19599.5,"try C: SLVT port paths, completion budgets 618 and -20 ps, ready 626 ps; the strip meets them; not kept"
+flat_timing_01,2026-12-25,deagg_top,route,-9.4,-1378.3,8.6,0,0,54347,7681.8,"try C on the top: sign-off slack -4.5 ps on completion inputs; flat hold -0.7 ps, flat setup -38.8 ps on the ready outputs; not kept"
+top_drc_02,2026-12-25,deagg_top,signoff,,,,0,0,47273,7165.6,"sign-off DRC (347 windows, 2,417 s) and LVS pass on the top of commit e21dd45; slack and electrical pass (+0.5 / +2.3 ps)"

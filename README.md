@@ -14,34 +14,37 @@ the port and register description [doc/interface.rst](doc/interface.rst).
 **The design is not signed off.** The slice is signed off: its whole
 sign-off run gives SIGNOFF PASS in both modes (run slice_signoff_04), and
 later commits rebuild its layout unchanged (same GDS checksum). The
-re-sequencer now meets setup and hold after the clock tree and after
-routing, and its routed layout meets the sign-off's slack check. Its station port budgets were re-derived from the routed top, and
-its layout runs at high effort (run reseq_timing_03). Its whole sign-off
-run on the current layout (run reseq_signoff_03) passed slack, IR drop,
-DRC, LVS, coverage, gate simulation and equivalence among 22 checks, failed
-electrical on one net's slew (nine pins 10 ps over 0.32 ns) and the mutant
-bar, and did not reach the end of its timing audit. The top
-meets the sign-off's slack and electrical checks on its current layout
-(run top_route_09). Every level runs at full size from synthesis through
-the clock tree, routing, fill and GDS, with no router violation and no
-unrouted net. A clean clone rebuilds every layout with the same GDS
-checksums, and each final netlist is proved equal to its RTL. Every
-testbench run passes at every level in both simulators, and the ingress
-throughput meets its goal. The RTL is frozen at commit 54335ce, and the
-outline at the figures of run outline_02.
+re-sequencer meets setup and hold after the clock tree and after routing,
+with station port budgets re-derived from the routed top and its layout at
+high effort (run reseq_timing_03). Its whole sign-off run (run
+reseq_signoff_03) passed slack, IR drop, DRC, LVS, coverage, gate
+simulation and equivalence among 22 checks, failed electrical on the slew
+of one scan enable net and the mutant bar, and did not reach the end of its
+timing audit. A routed round on its scan enable tree has since mended the
+slew: the electrical, slack, DRC and LVS checks pass on the current layout
+(run reseq_electrical_01). The top meets the sign-off's slack, electrical,
+DRC and LVS checks on its current layout (runs top_route_09 and
+top_drc_02). Every level runs at full size from synthesis through the clock
+tree, routing, fill and GDS, with no router violation and no unrouted net.
+A clean clone rebuilds every layout with the same GDS checksums, and each
+final netlist is proved equal to its RTL. Every testbench run passes at
+every level in both simulators, and the ingress throughput meets its goal.
+The RTL is frozen at commit 54335ce, and the outline at the figures of run
+outline_02.
 
 Open items, each with its figure in [signoff/pending](signoff/pending), are
-the re-sequencer's slew miss, the mutant bars of the re-sequencer and the top (25 of 30 each, against
+the mutant bars of the re-sequencer and the top (25 of 30 each, against
 26), the re-sequencer's timing-audit checks, which the sign-off command
 needs hours for at this size (a tool item; the same audit on the placed
-DEF and the own layout figures stand in), flat timing across the levels
-on the completion interface (-14.1 ps setup, -4.9 ps hold), the re-sequencer's placed
-setup and the top's routed setup on the router's own extraction (the
-sign-off reads the top met), the top's DRC on its
-current layout, the top's whole sign-off run, the record rows, the IR-drop
-sum across the levels, and a gap of the testbench's reference for a first
-beat taken one cycle after a slide. The figures below come from commit
-91a1ee9 and the runs named with them.
+DEF and the own layout figures stand in), flat timing across the levels on
+the completion interface (-14.1 ps setup, -4.9 ps hold; three attempts in
+run flat_timing_01 missed), the re-sequencer's placed setup and the top's
+routed setup on the router's own extraction (the sign-off reads the top
+met), the whole sign-off runs of the re-sequencer and the top on their
+current layouts with their record rows, the IR-drop sum across the levels,
+and a gap of the testbench's reference for a first beat taken one cycle
+after a slide. The figures below come from commit e21dd45 and the runs
+named with them.
 
 ## Targets and results
 
@@ -52,9 +55,9 @@ named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 851 ps | routed: slice +10.9 ps, re-sequencer +1.0 ps, top -3.8 ps; placed: +28.9, -15.4, +35.5 ps; sign-off: slice +15.0 ps, top +0.5 ps | ci_05, slice_signoff_04, top_route_09 |
+| Core clock, setup | 851 ps | routed: slice +10.9 ps, re-sequencer +1.0 ps, top -3.8 ps; placed: +28.9, -15.4, +35.5 ps; sign-off: slice +15.0 ps, re-sequencer +0.7 ps, top +0.5 ps | ci_05, slice_signoff_04, reseq_electrical_01, top_drc_02 |
 | Re-sequencer decision loop | one cycle, placed WNS within 5% | -15.4 ps placed, +1.0 ps routed | reseq_timing_03 |
-| Hold at FF | met | routed: slice +3.9 ps, re-sequencer +5.0 ps, top +5.1 ps; sign-off: slice +6.1 ps, top +2.3 ps | ci_05, slice_signoff_04, top_route_09 |
+| Hold at FF | met | routed: slice +3.9 ps, re-sequencer +5.0 ps, top +5.1 ps; sign-off: slice +6.1 ps, re-sequencer +5.0 ps, top +2.3 ps | ci_05, slice_signoff_04, reseq_electrical_01, top_drc_02 |
 | Cells (about 280,000 planned) | 54,000 x 4 + 40,000 + 22,000 | 53,504 x 4 + 105,477 + 31,366 = 350,859 synthesized | ci_05 |
 | Utilization | 62% slices, 64% re-sequencer | 62.3%, 66.1% | floorplan check in ci_05, outline_02 |
 | SLVT share | at most 28% per level | 6.4% slice, 20.6% re-sequencer, 10.6% top | own check layout_metrics on the layouts of ci_05 |
@@ -67,8 +70,8 @@ named.
 | Testbench on the RTL | every run passes | 12 of 12 at every level, in both simulators | sign-off bench check and the simulator on commit 91a1ee9 |
 | Coverage | 90% of lines and branches | slice 100% of lines and branches; re-sequencer passes; top 100% of lines and at least 99.67% of branches (ten runs, not rerun) | slice_signoff_04, reseq_signoff_03 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 26 and 17; re-sequencer 25 and 17; top 25 and 18 | ci_05, mutants_02 |
-| DRC, LVS | clean | slice clean; re-sequencer DRC and LVS pass; top LVS passes; top DRC not rerun since run top_drc_01 (one rule, M4.W.3, at the re-sequencer's register-file strap vias, since changed) | slice_signoff_04, reseq_signoff_03, top_route_06, top_drc_01 |
-| Flat timing | same targets | setup -14.1 ps at SS and hold -4.9 ps at FF on the completion interface; every other path met; shift met | own check flat_timing on the layouts of ci_05, flat_05 |
+| DRC, LVS | clean | pass at every level on the current GDS | slice_signoff_04, reseq_electrical_01, top_drc_02 |
+| Flat timing | same targets | setup -14.1 ps at SS and hold -4.9 ps at FF on the completion interface; every other path met; shift met | own check flat_timing on the layouts of commit e21dd45, flat_timing_01 |
 | No unknown control output after reset | none | none | own check xcheck |
 | Hold buffers (review finding R13) | about 1,000 per slice | 2,610 per slice, none at a macro input | own check layout_metrics |
 
