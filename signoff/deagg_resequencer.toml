@@ -5,6 +5,10 @@
 include = ["signoff/deagg_resequencer.limits.toml", "signoff/deagg_resequencer.power.toml"]
 design = "designs/deagg_resequencer.json"
 
+# The timing audit traces each of the strip's 1,634 ports on its own, about
+# 12 a minute on the routed layout, so it needs over two hours a mode.
+patience = 8
+
 [files]
 synth = "build/deagg_resequencer/1_synth.v"
 def   = "build/deagg_resequencer/6_final.def"
