@@ -113,6 +113,14 @@ block's pins within 553 ps of the clock, and may take up to 553 ps from the
 block's ``ready`` pin to its own registers. The egress ports allow 340 ps
 outside the block and the APB ports 2.5 ns.
 
+The block's sign-off meets these budgets with the partitions read by their
+timing views. Flat timing of the whole block, which counts the budgets from
+a slice register, still reads ``completion3_ready`` 14.1 ps short of setup
+at SS and ten completion inputs 4.9 ps short of hold at FF. Until that is
+closed, chip timing should take the completion ports from the flat netlists
+and parasitics of every level, or allow the decoder pool 14.1 ps less after
+``ready`` and hold its completion outputs 4.9 ps past the clock.
+
 
 5 Power
 =======
