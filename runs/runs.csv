@@ -93,3 +93,6 @@ flat_timing_01,2026-12-25,deagg_top,route,-11.6,-1549.1,8.8,0,0,51893,7580.3,"tr
 flat_timing_01,2026-12-25,deagg_resequencer,route,2.7,0.0,2.2,0,0,128622,19599.5,"try C: SLVT port paths, completion budgets 618 and -20 ps, ready 626 ps; the strip meets them; not kept"
 flat_timing_01,2026-12-25,deagg_top,route,-9.4,-1378.3,8.6,0,0,54347,7681.8,"try C on the top: sign-off slack -4.5 ps on completion inputs; flat hold -0.7 ps, flat setup -38.8 ps on the ready outputs; not kept"
 top_drc_02,2026-12-25,deagg_top,signoff,,,,0,0,47273,7165.6,"sign-off DRC (347 windows, 2,417 s) and LVS pass on the top of commit e21dd45; slack and electrical pass (+0.5 / +2.3 ps)"
+ci_06,2026-12-25,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,"CI on a clean clone of commit 1135dbe with an empty HOME, 61 minutes: every GDS equals the integration build's checksum; slice lock design bench mutants pass"
+ci_06,2026-12-25,deagg_resequencer,route,1.0,0.0,5.0,0,0,127505,19436.3,"CI of commit 1135dbe: mutants 25 of 30 listed (control 17 of 20); equivalence proved; slack gate passes"
+ci_06,2026-12-25,deagg_top,route,-3.8,-140.3,5.1,0,0,47273,7165.6,"CI of commit 1135dbe: mutants 25 of 30 listed (control 18 of 20); equivalence proved; routed setup listed (sign-off reads +0.5)"
