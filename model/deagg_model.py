@@ -262,6 +262,17 @@ class UserWindow:
     positions: dict = field(default_factory=dict)
 
 
+@dataclass
+class Slide:
+    """First beat of a slide that waits for the other first beats of its user."""
+    port: int
+    tag: dict
+    codeword: Codeword
+    due: int
+    complete: bool
+    blocked: bool = False
+
+
 class Resequencer:
     """Accept, discard, slide, sync and reservation rules, one codeword at a time.
     first_beat() decides at the first beat, last_beat() completes and releases."""
@@ -275,6 +286,8 @@ class Resequencer:
         self.discard_log = []
         self.pending = set()
         self.in_flight = {}
+        self.slides = []
+        self.now = 0
 
     # window arithmetic
     @staticmethod
@@ -427,9 +440,14 @@ class Resequencer:
 
     def last_beat(self, port, release=True):
         """Completes the codeword in flight on the port. Without release the
-        run that it ends is left for cycle() to release."""
+        run that it ends is left for cycle() to release. The last beat of a
+        waiting slide marks it complete."""
         entry = self.in_flight.pop(port, None)
         if entry is None:
+            for slide in self.slides:
+                if slide.port == port and not slide.complete:
+                    slide.complete = True
+                    break
             return None
         user, index, slot = entry
         window = self.users[user]
@@ -443,18 +461,52 @@ class Resequencer:
         complete first, then the first beats (port, tag, codeword) are checked
         in port order against the windows as they stood at the start of the
         cycle, and only then are the runs that the cycle's completions end
-        released. A one-beat codeword completes with its first beat. Returns
-        the decision of each port's first beat."""
+        released. A one-beat codeword completes with its first beat. A slide
+        of a synchronized user waits: its decision is 'slide', and it is
+        checked by check_slides() at the end of the next cycle. Returns the
+        decision of each port's first beat."""
+        self.now += 1
         finished = [self.last_beat(port, release=False) for port in last_ports]
         decisions = {}
         for port, tag, codeword in sorted(first_beats, key=lambda beat: beat[0]):
+            window = self.users[tag["user"]]
+            if window.synced and WINDOW <= self.distance(tag["index"], window.expected) < HALF:
+                self.slides.append(Slide(port, tag, codeword, self.now + 1, bool(tag["beat_last"])))
+                decisions[port] = "slide"
+                continue
             decisions[port] = self.first_beat(port, tag, codeword)
             if decisions[port] == "store" and tag["beat_last"]:
                 finished.append(self.last_beat(port, release=False))
         for user in dict.fromkeys(finished):
             if user is not None and self.users[user].synced:
                 self.run(user)
+        self.check_slides()
         return decisions
+
+    def check_slides(self):
+        """A slide lets the first beats of its user taken in its own cycle and
+        the next go first. It is then checked against the window as it stands,
+        the lower port first among the slides of its user, which go together
+        once each of them is due. A slide that would pass a codeword still
+        arriving waits for its last beat and is due a cycle after it."""
+        for user in sorted({slide.tag["user"] for slide in self.slides}):
+            window = self.users[user]
+            waiting = [slide for slide in self.slides if slide.tag["user"] == user]
+            for slide in waiting:
+                ahead = (slide.tag["index"] - (WINDOW - 1)) % INDEX_MOD
+                if slide.blocked and not self.in_flight_among(window, self.leaving(window, ahead)):
+                    slide.blocked = False
+                    slide.due = self.now + 1
+            if any(slide.blocked or slide.due > self.now for slide in waiting):
+                continue
+            for slide in sorted(waiting, key=lambda item: item.port):
+                decision = self.first_beat(slide.port, slide.tag, slide.codeword)
+                if decision in ("wait", "hold"):
+                    slide.blocked = decision == "wait"
+                    break
+                self.slides.remove(slide)
+                if decision == "store" and slide.complete:
+                    self.last_beat(slide.port)
 
     def lane_free(self, slot):
         self.pending.discard(slot)
@@ -687,8 +739,10 @@ class Block:
 
     def run_ports(self, ports, order=None):
         """Feed whole codewords, port by port in round-robin (or in the given port order).
-        Every codeword ends before the next starts, so no move waits, and every
-        released slot is read at once, so nothing holds."""
+        Every codeword ends before the next starts, so no move waits for a
+        codeword still arriving, and every released slot is read at once, so
+        nothing holds. A slide still lets the next codeword's first beat go
+        first, and the last cycle lets a slide at the end go on."""
         queues = {p: gather_codewords(beats) for p, beats in ports.items()}
         positions = dict.fromkeys(queues, 0)
         schedule = order or []
@@ -705,11 +759,14 @@ class Block:
             positions[port] += 1
             codeword = beats_to_codeword(tag, parts)
             decision = self.resequencer.cycle(first_beats=[(port, tag, codeword)])[port]
-            assert decision in ("store", "discard")
+            assert decision in ("store", "discard", "slide")
             self.drain()
-            if decision == "store" and not tag["beat_last"]:
+            if decision in ("store", "slide") and not tag["beat_last"]:
                 self.resequencer.cycle(last_ports=[port])
             self.drain()
+        self.resequencer.cycle()
+        self.drain()
+        assert not self.resequencer.slides, "a slide never went on"
         return self
 
     def expected_lines(self):

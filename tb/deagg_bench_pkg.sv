@@ -192,6 +192,8 @@ package deagg_bench_pkg;
     int         fate = 0;
     int         reason = 0;
     int         port = 0;
+    longint     slide_due = 0;
+    bit         slide_blocked = 0;
 
     function int beats();
       return beat.size();
@@ -446,6 +448,7 @@ package deagg_bench_pkg;
     bit      synced = 0;
     int      expected_index = 0;
     codeword waiting[$];
+    codeword slides[$];
     bit      held[WINDOW];
     bit      lost[WINDOW];
     codeword entry[WINDOW];
@@ -489,6 +492,7 @@ package deagg_bench_pkg;
       synced = 0;
       expected_index = 0;
       waiting.delete();
+      slides.delete();
       for (int i = 0; i < WINDOW; i++) begin
         held[i] = 0;
         lost[i] = 0;
@@ -891,18 +895,79 @@ package deagg_bench_pkg;
       return 0;
     endfunction
 
-    // Tag check at the first beat of a codeword. A slide or synchronization
-    // that would pass a codeword still arriving waits for its last beat.
+    // Tag check at the first beat of a codeword. A synchronization that would
+    // pass a codeword still arriving waits for its last beat, and the later
+    // first beats of its user wait behind it. A slide of a synchronized user
+    // waits instead for the first beats of its user taken in its own cycle
+    // and the next, which go first (see slide_check).
     function void first_beat(codeword item);
       user_reference r;
+      int distance;
       r = users[item.user];
       item.done = 0;
       if (r.waiting.size() > 0) begin
         r.waiting.push_back(item);
         return;
       end
+      distance = (item.index - r.expected_index + INDEX_MOD) % INDEX_MOD;
+      if (r.synced && distance >= WINDOW && distance < 1024) begin
+        item.slide_due = now + 1;
+        item.slide_blocked = 0;
+        r.slides.push_back(item);
+        return;
+      end
       if (!decide(r, item)) begin
         r.waiting.push_back(item);
+      end
+    endfunction
+
+    // Waiting slides are checked again at the end of their due cycle, after
+    // the first beats and completions of that cycle, against the window as
+    // it then stands, the lower port first. A slide that would pass a
+    // codeword still arriving waits for its last beat, and is due at the end
+    // of the cycle after that beat. Slides of one user go together, once
+    // every one of them is due.
+    function void slide_check();
+      for (int u = 0; u < USERS; u++) begin
+        user_reference r;
+        bit due;
+        r = users[u];
+        if (r.slides.size() == 0) begin
+          continue;
+        end
+        due = 1;
+        foreach (r.slides[i]) begin
+          if (r.slides[i].slide_blocked &&
+              !leaving_in_flight(r, (r.slides[i].index - (WINDOW - 1) + INDEX_MOD) % INDEX_MOD)) begin
+            r.slides[i].slide_blocked = 0;
+            r.slides[i].slide_due = now + 1;
+          end
+          if (r.slides[i].slide_blocked || r.slides[i].slide_due > now) begin
+            due = 0;
+          end
+        end
+        if (!due) begin
+          continue;
+        end
+        while (r.slides.size() > 0) begin
+          codeword head;
+          int      chosen;
+          chosen = 0;
+          foreach (r.slides[i]) begin
+            if (r.slides[i].port < r.slides[chosen].port) begin
+              chosen = i;
+            end
+          end
+          head = r.slides[chosen];
+          if (!decide(r, head)) begin
+            head.slide_blocked = 1;
+            break;
+          end
+          r.slides.delete(chosen);
+          if (head.done && head.fate == FATE_STORED && r.synced) begin
+            release_run(r);
+          end
+        end
       end
     endfunction
 
@@ -1055,6 +1120,7 @@ package deagg_bench_pkg;
         complete(finished[i]);
       end
       finished.delete();
+      slide_check();
     endfunction
 
     // Release after a last beat, then the first beats that waited for it

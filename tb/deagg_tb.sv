@@ -646,6 +646,9 @@ module deagg_tb;
   always @(posedge core_clk) begin
     cycle++;
     reference.now = cycle;
+    if (vector_reference != null) begin
+      vector_reference.now = cycle;
+    end
     pool_now = cycle;
     if (core_reset_active) begin
       core_reset_cycles++;

@@ -170,7 +170,7 @@
     codeword list[$];
     codeword copy;
     real rate;
-    watchdog_limit = 40000;
+    watchdog_limit = 50000;
 
     // R1 and R3: HE and EHT through every slice, lengths off the word size
     settings = new();
@@ -258,6 +258,7 @@
     wait_ports_idle(4000);
     drain("heads", 4000);
     check_registers("heads");
+    shared_copy(58, 59);
 
     // R11: an in-window duplicate, then two indices behind the window
     synchronize_users(52, 1);
@@ -290,6 +291,99 @@
     slide_order(54);
     emitter_join(55);
     stale_behind_slides(56);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Two releases in one cycle that read one pointer copy
+  // ---------------------------------------------------------------------------
+
+  // Two users open long PSDUs of one-beat codewords in one cycle, so that they
+  // bind in different slices. In each case both heads are at the same window
+  // position, and both users hold the codeword just after their heads, taken
+  // by one port, so that both releases need that port's pointer copy at the
+  // same byte. The two heads then arrive together on two ports. The cases
+  // cover every copy and every head position, with the lower head on port 0
+  // and on port 1 or 2. Each release must read its own user's slots, so every
+  // word of both users must leave as sent.
+  task automatic shared_copy(int lower_user, int higher_user);
+    codeword lower[$];
+    codeword higher[$];
+    int      next_lower;
+    int      next_higher;
+    int      head_port[2];
+    synchronize_users(lower_user, 1);
+    synchronize_users(higher_user, 1);
+    drain("synchronize", 4000);
+    check_registers("synchronize");
+
+    lower = long_psdu(lower_user, BEAT_BITS, 200);
+    higher = long_psdu(higher_user, BEAT_BITS, 200);
+    wait_ports_idle(4000);
+    last_port[lower_user] = -1;
+    last_port[higher_user] = -1;
+    queue_on(0, lower[0]);
+    queue_on(1, higher[0]);
+    next_lower = 1;
+    next_higher = 1;
+    wait_ports_idle(1000);
+
+    for (int copy = 0; copy < PORTS; copy++) begin
+      for (int k = 0; k < 2 * WINDOW; k++) begin
+        int target;
+        // head positions 0, 2, 4, 6, 1, 3, 5 and 7 in turn
+        target = (2 * (k % WINDOW) + (k % WINDOW) / 4) % WINDOW;
+        if (k < WINDOW) begin
+          head_port[0] = 0;
+          head_port[1] = 1 + (copy + k) % 3;
+        end else begin
+          head_port[0] = 1 + (copy + k) % 2;
+          head_port[1] = 3;
+        end
+        while (lower[next_lower].index % WINDOW != target) begin
+          queue_on((copy + 1) % PORTS, lower[next_lower]);
+          next_lower++;
+        end
+        while (higher[next_higher].index % WINDOW != target) begin
+          queue_on((copy + 2) % PORTS, higher[next_higher]);
+          next_higher++;
+        end
+        wait_ports_idle(1000);
+        queue_on(copy, lower[next_lower + 1]);
+        queue_on(copy, higher[next_higher + 1]);
+        wait_ports_idle(1000);
+        wait_core(6);
+        for (int p = 0; p < PORTS; p++) begin
+          port_gap[p] = 0;
+        end
+        queue_on(head_port[0], lower[next_lower]);
+        queue_on(head_port[1], higher[next_higher]);
+        wait_ports_idle(1000);
+        if (lower[next_lower].done_cycle != higher[next_higher].done_cycle) begin
+          fail($sformatf("shared copy: the heads of case %0d did not arrive together", k));
+        end
+        wait_core(6);
+        next_lower += 2;
+        next_higher += 2;
+        if (next_lower + WINDOW >= lower.size() || next_higher + WINDOW >= higher.size()) begin
+          fail("shared copy: the PSDUs are too short for the cases");
+          return;
+        end
+      end
+    end
+
+    for (int i = next_lower; i < lower.size(); i++) begin
+      queue_on(0, lower[i]);
+    end
+    for (int i = next_higher; i < higher.size(); i++) begin
+      queue_on(1, higher[i]);
+    end
+    wait_ports_idle(4000);
+    drain("shared copy", 4000);
+    if (last_port[lower_user] < 0 || last_port[lower_user] == last_port[higher_user]) begin
+      fail($sformatf("shared copy: users %0d and %0d left on egress%0d and egress%0d, not on two slices",
+                     lower_user, higher_user, last_port[lower_user], last_port[higher_user]));
+    end
+    check_registers("shared copy");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -554,23 +648,25 @@
 
   // The user's window is empty at expected index E. Two ports take the
   // one-beat codewords E+8 and E+9 of an open PSDU in one cycle, and another
-  // port takes a codeword E two or three cycles later. Both slides go first,
-  // so E is behind the window (WINDOW), and it must not make E+8, which
-  // holds the same position, a duplicate. E and E+1 leave as lost entries
-  // before the PSDU starts at E+2. Its other codewords follow, and every
-  // MPDU of it must leave complete with a good FCS.
-  //
-  // E one cycle late is left out. The slides then wait for it and it is
-  // stored, while the reference slides at once and counts it as WINDOW.
+  // port takes a codeword E in the same cycle or up to three cycles later.
+  // The slides let a first beat of their user taken in their own cycle or the
+  // next go first, so E is then stored and leaves as data when the window
+  // slides past it. Taken two or more cycles later, E is behind the window
+  // (WINDOW), and it must not make E+8, which holds the same position, a
+  // duplicate. E+1, and E when it was discarded, leave as lost entries before
+  // the PSDU starts at E+2. Its other codewords follow, and every MPDU of it
+  // must leave complete with a good FCS.
   task automatic stale_behind_slides(int user);
-    int first_port[7]  = '{1, 1, 2, 2, 2, 3, 1};
-    int second_port[7] = '{2, 2, 3, 3, 3, 2, 2};
-    int late_port[7]   = '{0, 0, 0, 1, 1, 1, 3};
-    int late_gap[7]    = '{2, 3, 2, 2, 3, 2, 2};
+    localparam int CASES = 12;
+    int first_port[CASES]  = '{1, 1, 2, 2, 2, 3, 1, 1, 2, 0, 1, 0};
+    int second_port[CASES] = '{2, 2, 3, 3, 3, 2, 2, 2, 3, 2, 2, 3};
+    int late_port[CASES]   = '{0, 0, 0, 1, 1, 1, 3, 0, 1, 3, 3, 2};
+    int late_gap[CASES]    = '{2, 3, 2, 2, 3, 2, 2, 1, 1, 1, 0, 0};
     psdu_settings settings;
     codeword      list[$];
     codeword      stale;
     int           expected;
+    int           behind;
     int           mpdus;
     int           seen;
     string        positions;
@@ -584,9 +680,13 @@
     synchronize_users(user, 1);
     drain("synchronize", 4000);
     check_registers("synchronize");
+    behind = 0;
     mpdus = 0;
     positions = "";
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < CASES; k++) begin
+      bit late;
+      late = late_gap[k] >= 2;
+      behind += late;
       expected = reference.users[user].expected_index;
       positions = {positions, $sformatf(" %0d", expected % WINDOW)};
       sources[user].next_seq += 2;
@@ -601,17 +701,20 @@
       queue_on(first_port[k], list[WINDOW - 2]);
       queue_on(second_port[k], list[WINDOW - 1]);
       queue_on(late_port[k], stale);
+      port_gap[first_port[k]] = 0;
+      port_gap[second_port[k]] = 0;
       port_gap[late_port[k]] = late_gap[k];
       wait_ports_idle(1000);
       wait_core(40);
 
       // outcome by the window rules alone, before the head arrives
-      if (stale.fate != FATE_DISCARD || stale.reason != REASON_WINDOW ||
+      if (stale.fate != (late ? FATE_DISCARD : FATE_STORED) || (late && stale.reason != REASON_WINDOW) ||
           list[WINDOW - 2].fate != FATE_STORED || list[WINDOW - 1].fate != FATE_STORED) begin
-        fail($sformatf("stale behind slides: the reference did not store %0d and %0d and discard %0d as WINDOW in case %0d",
-                       list[WINDOW - 2].index, list[WINDOW - 1].index, stale.index, k));
+        fail($sformatf("stale behind slides: the reference did not store %0d and %0d and %s %0d in case %0d",
+                       list[WINDOW - 2].index, list[WINDOW - 1].index,
+                       late ? "discard as WINDOW" : "store", stale.index, k));
       end
-      apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_WINDOW), k + 1,
+      apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_WINDOW), behind,
                  $sformatf("stale behind slides: WINDOW count after case %0d", k));
       apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_DUPLICATE), 0,
                  $sformatf("stale behind slides: DUPLICATE count after case %0d", k));
@@ -642,10 +745,11 @@
     if (seen != mpdus) begin
       fail($sformatf("stale behind slides: %0d MPDUs left the ports, the PSDUs held %0d", seen, mpdus));
     end
-    if (reference.discards[REASON_WINDOW] != 7 || reference.total_discards() != 7 ||
+    if (reference.discards[REASON_WINDOW] != behind || reference.total_discards() != behind ||
         reference.total_psdu_cuts() != 0) begin
-      fail($sformatf("stale behind slides: the reference gives %0d WINDOW discards of %0d and %0d PSDU cuts, not 7, 7 and 0",
-                     reference.discards[REASON_WINDOW], reference.total_discards(), reference.total_psdu_cuts()));
+      fail($sformatf("stale behind slides: the reference gives %0d WINDOW discards of %0d and %0d PSDU cuts, not %0d, %0d and 0",
+                     reference.discards[REASON_WINDOW], reference.total_discards(), reference.total_psdu_cuts(),
+                     behind, behind));
     end
     check_registers("stale behind slides");
   endtask
@@ -2150,7 +2254,70 @@
     drain("contexts", 8000);
     check_registers("contexts");
 
+    psdu_ended_by_first();
     duplicates_in_flight();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // First codewords that end open PSDUs on every lane
+  // ---------------------------------------------------------------------------
+
+  // Sixteen unbound users open PSDUs four at a time, one on each port, in
+  // four back-to-back cycles, so that by the binding rules every lane holds
+  // two of them and changes user without a carry-memory access. The first
+  // PSDU of each has no psdu_last and is ended by the first codeword of its
+  // second PSDU. The codewords go out one of each user in turn, so every
+  // lane changes user at each codeword, and a first codeword that ends its
+  // user's open PSDU arrives while the other user of that lane is inside a
+  // PSDU. MPDUs of 4 to 8 bytes give most words two subframe starts, and the
+  // egress ports take a word in about one cycle of seven, so the lanes stall
+  // often, also in the cycle after such a first codeword.
+  task automatic psdu_ended_by_first();
+    localparam int ENDING_USERS = 16;
+    codeword_list_t lists[USERS];
+    psdu_settings   settings;
+    int             users[$];
+    int             bound[PORTS];
+    int             rounds;
+    settings = context_settings();
+    settings.length_min = 4;
+    settings.length_max = 8;
+    for (int u = 0; u < ENDING_USERS; u++) begin
+      codeword_list_t second;
+      lists[u] = next_psdu(u, settings);
+      lists[u][lists[u].size() - 1].last = 0;
+      second = next_psdu(u, settings);
+      foreach (second[i]) begin
+        lists[u].push_back(second[i]);
+      end
+      users.push_back(u);
+    end
+    for (int s = 0; s < PORTS; s++) begin
+      bound[s] = 0;
+    end
+    open_together(lists, users, bound);
+    for (int s = 0; s < PORTS; s++) begin
+      if (bound[s] != ENDING_USERS / PORTS) begin
+        fail($sformatf("open PSDUs ended: slice %0d holds %0d users, not %0d", s, bound[s], ENDING_USERS / PORTS));
+      end
+    end
+
+    rounds = 0;
+    for (int u = 0; u < ENDING_USERS; u++) begin
+      rounds = lists[u].size() > rounds ? lists[u].size() : rounds;
+    end
+    set_ports(0, 0, 15);
+    for (int i = 2; i < rounds; i++) begin
+      for (int u = 0; u < ENDING_USERS; u++) begin
+        if (i < lists[u].size()) begin
+          queue_on(u % PORTS, lists[u][i]);
+        end
+      end
+    end
+    wait_ports_idle(8000);
+    drain("open PSDUs ended", 8000);
+    set_ports(0, 0, 100);
+    check_registers("open PSDUs ended");
   endtask
 
   // ---------------------------------------------------------------------------

@@ -427,6 +427,34 @@ def test_slide_waits_for_a_codeword_in_flight():
     assert reseq.users[2].expected == 3
 
 
+def test_slide_lets_first_beats_of_its_cycle_and_the_next_go_first():
+    # 108 and 109 slide in one cycle on ports 1 and 2. 100, the expected index,
+    # is stored when it is taken in that cycle or the next, and is behind the
+    # window two cycles later.
+    for delay, window_discards in ((0, 0), (1, 0), (2, 1)):
+        reseq = m.Resequencer()
+        start = m.Codeword(3, 99, 0, 1, 0, [1])
+        assert reseq.cycle(first_beats=[(0, tag_of(start), start)]) == {0: "store"}
+        far = [m.Codeword(3, 108, 0, 0, 0, [1]), m.Codeword(3, 109, 0, 0, 0, [1])]
+        stale = m.Codeword(3, 100, 0, 0, 0, [1])
+        beats = [(1, tag_of(far[0]), far[0]), (2, tag_of(far[1]), far[1])]
+        if delay == 0:
+            beats.append((3, tag_of(stale), stale))
+        decisions = reseq.cycle(first_beats=beats)
+        assert decisions[1] == decisions[2] == "slide"
+        for k in (1, 2):
+            if k == delay:
+                decisions = reseq.cycle(first_beats=[(0, tag_of(stale), stale)])
+            else:
+                reseq.cycle()
+        assert not reseq.slides
+        releases = [(r.index, r.lost) for r in reseq.releases]
+        assert releases == [(99, False), (100, window_discards == 1), (101, True)]
+        assert reseq.discards == [window_discards, 0, 0, 0]
+        assert reseq.users[3].expected == 102
+        assert sorted(reseq.users[3].positions) == [108, 109]
+
+
 def test_lane_lost_entries():
     lane = m.ParserLane()
     rng = random.Random(5)
