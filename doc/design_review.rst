@@ -99,7 +99,8 @@ marks a run that does not exist yet.
      - Minor
      - Folded into R5.
      - ``+test=review`` and ``tests/unit/resequencer/``, four heads in one
-       cycle with all waiting codewords from port 0
+       cycle with all waiting codewords from port 0, and two heads at one
+       window position whose next codewords came through one port
    * - R11
      - Index 102 of user 2 arrives twice, both copies get slots, and the
        first is never released.

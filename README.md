@@ -33,8 +33,7 @@ The RTL is frozen at commit 54335ce, and the outline at the figures of run
 outline_02.
 
 Open items, each with its figure in [signoff/pending](signoff/pending), are
-the mutant bars of the re-sequencer and the top (25 of 30 each, against
-26), the re-sequencer's timing-audit checks, which the sign-off command
+the re-sequencer's timing-audit checks, which the sign-off command
 needs hours for at this size (a tool item; the same audit on the placed
 DEF and the own layout figures stand in), flat timing across the levels on
 the completion interface (-14.1 ps setup, -4.9 ps hold; three attempts in
@@ -42,8 +41,9 @@ run flat_timing_01 missed), the re-sequencer's placed setup and the top's
 routed setup on the router's own extraction (the sign-off reads the top
 met), the whole sign-off runs of the re-sequencer and the top on their
 current layouts with their record rows, the IR-drop sum across the levels,
-and a gap of the testbench's reference for a first beat taken one cycle
-after a slide. The figures below come from commit e21dd45 and the runs
+and the length of a slide's wait, which the interface description leaves
+open and the testbench's reference takes as two cycles. The mutant bars are
+met at every level (run mutants_03). The figures below come from commit e21dd45 and the runs
 named with them.
 
 ## Targets and results
@@ -67,9 +67,9 @@ named.
 | Router violations, unrouted nets | none | none at every level | ci_05 |
 | Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.782% and re-sequencer 0.77% (sign-off); top 1.985% with its partitions' power on the 512.784 um die, not rerun; sums 2.77% and 2.76% | slice_signoff_04, reseq_signoff_03, top_ir_01 |
 | Equivalence, final netlist to RTL | proved | proved at every level | ci_05 |
-| Testbench on the RTL | every run passes | 12 of 12 at every level, in both simulators | sign-off bench check and the simulator on commit 91a1ee9 |
+| Testbench on the RTL | every run passes | 12 of 12 at every level, in both simulators | sign-off bench check and the simulator, mutants_03 |
 | Coverage | 90% of lines and branches | slice 100% of lines and branches; re-sequencer passes; top 100% of lines and at least 99.67% of branches (ten runs, not rerun) | slice_signoff_04, reseq_signoff_03 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 26 and 17; re-sequencer 25 and 17; top 25 and 18 | ci_05, mutants_02 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 26 and 17; re-sequencer 26 and 18; top 26 and 18 | ci_05, mutants_03 |
 | DRC, LVS | clean | pass at every level on the current GDS | slice_signoff_04, reseq_electrical_01, top_drc_02 |
 | Flat timing | same targets | setup -14.1 ps at SS and hold -4.9 ps at FF on the completion interface; every other path met; shift met | own check flat_timing on the layouts of commit e21dd45, flat_timing_01 |
 | No unknown control output after reset | none | none | own check xcheck |
