@@ -98,3 +98,6 @@ ci_06,2026-12-25,deagg_resequencer,route,1.0,0.0,5.0,0,0,127505,19436.3,"CI of c
 ci_06,2026-12-25,deagg_top,route,-3.8,-140.3,5.1,0,0,47273,7165.6,"CI of commit 1135dbe: mutants 25 of 30 listed (control 18 of 20); equivalence proved; routed setup listed (sign-off reads +0.5)"
 mutants_03,2026-12-25,deagg_resequencer,function,,,,,,,,"new review phase (two heads at one window position, next codewords through one port): 26 of 30 (bar 26), control 18 of 20; bench 15 of 15"
 mutants_03,2026-12-25,deagg_top,function,,,,,,,,"new contexts phase (first codewords that end open PSDUs under egress stalls) and the slide wait in the references: 26 of 30 (bar 26), control 18 of 20; bench 16 of 16, twelve runs in 23.8 s"
+ci_07,2026-12-25,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,"CI (.ci/run) on a clean clone of commit f795cac with an empty HOME, 58 minutes, exit 0: every GDS equals the integration build's checksum; slice lock design bench mutants pass"
+ci_07,2026-12-25,deagg_resequencer,route,1.0,0.0,5.0,0,0,127505,19436.3,"CI of commit f795cac: bench 15 of 15, mutants pass (26 of 30); equivalence proved; slack gate passes"
+ci_07,2026-12-25,deagg_top,route,-3.8,-140.3,5.1,0,0,47273,7165.6,"CI of commit f795cac: bench 16 of 16, mutants pass (26 of 30); equivalence proved; routed setup listed (sign-off reads +0.5)"
