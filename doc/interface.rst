@@ -184,9 +184,12 @@ window, although *e* is 102 from the next cycle on.
 First beats of one user in one cycle are taken in port order, port 0 first,
 so that of two equal indices the lower port's codeword is stored and the
 other is a duplicate. A slide lets the other first beats of its user go
-first. It waits while another port holds a first beat of that user that is
-not yet checked, such as one taken in the same cycle or in the next. Of two
-slides that wait for each other the lower port's goes first. Section 3.3
+first when they are taken no later than the cycle after its own first beat.
+A slide that waits for a codeword still being received goes on in the cycle
+after that codeword's last beat is taken, so the first beats of its user
+that other ports take up to that cycle also go first. First beats of the
+user taken later are checked after the slide, against the moved window. Of
+two slides that wait for each other the lower port's goes first. Section 3.3
 gives the order for an unsynchronized user, whose older first beat goes
 first. A first beat that waits is checked again in a later cycle, against
 the window as it then stands.
@@ -518,10 +521,11 @@ order is free, is listed below.
      - Checked in port order, port 0 first. With equal indices the lower
        port's codeword is stored and the other is a duplicate. A
        synchronization is taken alone, and the other first beats of that
-       user wait a cycle. A slide of a synchronized user lets the other
-       first beats of that user go first, and waits while another port
-       still holds a first beat of the user; of two such slides the lower
-       port's goes on.
+       user wait a cycle. A slide of a synchronized user lets the first
+       beats of that user that other ports take up to the cycle after its
+       own first beat go first, or up to the cycle after the last beat of a
+       codeword that it waits for (section 3.1). Of two such slides the
+       lower port's goes on.
    * - Two ports complete codewords of one user in one cycle
      - Merged in the release loop and released in index order. The ports do
        not stall.
