@@ -187,7 +187,9 @@ package deagg_bench_pkg;
     // pool and reference bookkeeping
     bit         issued = 0;
     bit         done = 0;
+    longint     first_cycle = 0;
     longint     done_cycle = 0;
+    int         beat_gap = 0;       // fixed idle cycles between beats when not 0
     bit         skip = 0;
     int         fate = 0;
     int         reason = 0;

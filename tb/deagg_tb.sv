@@ -387,6 +387,7 @@ module deagg_tb;
     // first beats in port order
     for (int p = 0; p < PORTS; p++) begin
       if (accepted[p] && port_beat[p] == 0) begin
+        port_item[p].first_cycle = cycle;
         if (window_open) begin
           if (port_item[p].beats() <= 5) begin
             window_short++;
@@ -425,7 +426,9 @@ module deagg_tb;
           end
         end else begin
           port_beat[p]++;
-          if (random_chance(gap_percent[p])) begin
+          if (port_item[p].beat_gap > 0) begin
+            port_gap[p] = port_item[p].beat_gap;
+          end else if (random_chance(gap_percent[p])) begin
             port_gap[p] = random_range(1, 3);
           end
         end

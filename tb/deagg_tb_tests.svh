@@ -291,6 +291,7 @@
     slide_order(54);
     emitter_join(55);
     stale_behind_slides(56);
+    slide_wait(57);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -752,6 +753,181 @@
                      behind, behind));
     end
     check_registers("stale behind slides");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A slide that waits for a codeword still arriving
+  // ---------------------------------------------------------------------------
+
+  // One-codeword PSDU with one MPDU at a chosen index
+  function automatic codeword single_psdu(int user, int index, int bits);
+    psdu_settings settings;
+    codeword      list[$];
+    settings = new();
+    settings.codeword_bits = bits;
+    settings.mpdu_min = 1;
+    settings.mpdu_max = 1;
+    settings.length_min = 6;
+    settings.length_max = (bits > BEAT_BITS) ? 48 : 8;
+    settings.padding_percent = 0;
+    sources[user].next_seq = ((index - sources[user].start_index) % INDEX_MOD + INDEX_MOD) % INDEX_MOD;
+    list = next_psdu(user, settings);
+    if (list.size() != 1 || list[0].index != index % INDEX_MOD || !list[0].last) begin
+      fail($sformatf("slide wait: PSDU at index %0d has %0d codewords", index % INDEX_MOD, list.size()));
+    end
+    return list[0];
+  endfunction
+
+  // The window of a synchronized user is empty at expected index E. A slide
+  // S is taken two cycles after the first beat of codeword W, which has five
+  // beats two idle cycles apart and sits in a position that S leaves, so S
+  // waits until the cycle after W's last beat (cycle L). Codeword P, in a
+  // free position that S also leaves, is taken on a third port in cycle
+  // L + k, for k = -1 to 3. Up to L + 1, P goes first and leaves as data.
+  // From L + 2 on, S has moved the window past it, so P is discarded as
+  // WINDOW and its position leaves as a lost entry. W, P and S are
+  // one-codeword PSDUs of one MPDU each, so the egress words show which way P
+  // went. W is at E, P at E+1 and S at E+9 in the first layout, W at E+1 and
+  // P at E in the second, and W at E+1, P at E+2 and S at E+10 behind a free
+  // head in the third.
+  //
+  // A slide that does not wait is swept as well. S is at E+8, E+9 or E+10
+  // and P at E, E+1 or E+2, behind free positions, and P is taken 0 to 3
+  // cycles after S. Up to one cycle after S, P goes first.
+  task automatic slide_wait(int user);
+    int      waited_at[3] = '{0, 1, 1};
+    int      probe_at[3]  = '{1, 0, 2};
+    int      slide_at[3]  = '{9, 9, 10};
+    int      ports[4][3]  = '{'{0, 1, 2}, '{3, 2, 1}, '{1, 3, 0}, '{2, 0, 3}};
+    int      pairs[4][2]  = '{'{0, 3}, '{2, 1}, '{1, 2}, '{3, 0}};
+    codeword waited;
+    codeword probe;
+    codeword slide;
+    int      expected;
+    int      arrangement;
+    int      offset;
+    int      behind;
+    int      mpdus;
+    int      seen;
+    int      cases;
+    bit      goes_first;
+    string   outcome;
+
+    set_ports(0, 0, 100);
+    synchronize_users(user, 1);
+    drain("synchronize", 4000);
+    check_registers("synchronize");
+    behind = 0;
+    mpdus = 0;
+    cases = 0;
+
+    for (int layout = 0; layout < 6; layout++) begin
+      for (int k = -1; k <= 3; k++) begin
+        bit waits;
+        waits = layout < 3;
+        if (!waits && k < 0) begin
+          continue;
+        end
+        goes_first = k <= 1;
+        expected = reference.users[user].expected_index;
+
+        // waiting slide: W, then S two cycles later, then P at L + k
+        if (waits) begin
+          arrangement = (5 * layout + k + 1) % 4;
+          waited = single_psdu(user, expected + waited_at[layout], SHORT_BITS);
+          probe  = single_psdu(user, expected + probe_at[layout], BEAT_BITS);
+          slide  = single_psdu(user, expected + slide_at[layout], BEAT_BITS);
+          waited.beat_gap = 2;
+          queue_on(ports[arrangement][0], waited);
+          queue_on(ports[arrangement][1], slide);
+          queue_on(ports[arrangement][2], probe);
+          port_gap[ports[arrangement][0]] = 0;
+          port_gap[ports[arrangement][1]] = 2;
+          port_gap[ports[arrangement][2]] = (waited.beat_gap + 1) * (waited.beats() - 1) + k;
+        end else begin
+          arrangement = (2 * k + layout) % 4;
+          waited = null;
+          probe  = single_psdu(user, expected + layout - 3, BEAT_BITS);
+          slide  = single_psdu(user, expected + layout - 3 + WINDOW, BEAT_BITS);
+          queue_on(pairs[arrangement][0], slide);
+          queue_on(pairs[arrangement][1], probe);
+          port_gap[pairs[arrangement][0]] = 0;
+          port_gap[pairs[arrangement][1]] = k;
+        end
+        wait_ports_idle(1000);
+        wait_core(60);
+
+        // the cycles in which the ports took the beats
+        if (waits) begin
+          offset = int'(probe.first_cycle - waited.done_cycle);
+          if (slide.first_cycle <= waited.first_cycle || slide.first_cycle + 4 > waited.done_cycle) begin
+            fail($sformatf("slide wait: layout %0d: S taken at cycle %0d, W from %0d to %0d, so S does not wait",
+                           layout, slide.first_cycle, waited.first_cycle, waited.done_cycle));
+          end
+        end else begin
+          offset = int'(probe.first_cycle - slide.first_cycle);
+        end
+        if (offset != k) begin
+          fail($sformatf("slide wait: layout %0d, offset %0d: P was taken at offset %0d", layout, k, offset));
+        end
+
+        // outcome by the window rules alone
+        if (probe.fate != (goes_first ? FATE_STORED : FATE_DISCARD) ||
+            (!goes_first && probe.reason != REASON_WINDOW) ||
+            slide.fate != FATE_STORED || (waits && waited.fate != FATE_STORED)) begin
+          if (goes_first) begin
+            outcome = "store";
+          end else begin
+            outcome = "discard as WINDOW";
+          end
+          fail($sformatf("slide wait: layout %0d, offset %0d: the reference did not %s P (index %0d)",
+                         layout, k, outcome, probe.index));
+        end
+        behind += !goes_first;
+        mpdus += waits + 1 + goes_first;
+        cases++;
+        apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_WINDOW), behind,
+                   $sformatf("slide wait: WINDOW count after layout %0d, offset %0d", layout, k));
+        apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_DUPLICATE), 0,
+                   $sformatf("slide wait: DUPLICATE count after layout %0d, offset %0d", layout, k));
+        apb_expect(ADDRESS_STATUS, 32'(SLOTS - reference.stored),
+                   $sformatf("slide wait: free slots after layout %0d, offset %0d", layout, k));
+
+        // the rest of the window, so that S leaves and nothing stays stored
+        expected = reference.users[user].expected_index;
+        for (int i = 0; i < WINDOW; i++) begin
+          if (!reference.users[user].held[(expected + i) % WINDOW]) begin
+            queue_on(i % PORTS, make_codeword(user, expected + i, 1, 0, 0));
+          end
+        end
+        wait_ports_idle(1000);
+        wait_core(12);
+        if (reference.stored != 0) begin
+          fail($sformatf("slide wait: the reference holds %0d codewords after layout %0d, offset %0d",
+                         reference.stored, layout, k));
+        end
+      end
+    end
+    drain("slide wait", 4000);
+    say($sformatf("slide wait: %0d cases, P behind the window in %0d", cases, behind));
+
+    seen = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      seen += seen_mpdus[p];
+      if (seen_fcs_errors[p] != 0) begin
+        fail($sformatf("slide wait: egress%0d gave %0d MPDUs with a bad FCS", p, seen_fcs_errors[p]));
+      end
+    end
+    if (seen != mpdus) begin
+      fail($sformatf("slide wait: %0d MPDUs left the ports, the cases held %0d", seen, mpdus));
+    end
+    if (reference.discards[REASON_WINDOW] != behind || reference.total_discards() != behind ||
+        reference.total_psdu_cuts() != 0) begin
+      fail($sformatf("slide wait: the reference gives %0d WINDOW discards of %0d and %0d PSDU cuts, not %0d, %0d and 0",
+                     reference.discards[REASON_WINDOW], reference.total_discards(), reference.total_psdu_cuts(),
+                     behind, behind));
+    end
+    check_registers("slide wait");
   endtask
 
   // ---------------------------------------------------------------------------

@@ -455,6 +455,45 @@ def test_slide_lets_first_beats_of_its_cycle_and_the_next_go_first():
         assert sorted(reseq.users[3].positions) == [108, 109]
 
 
+
+@pytest.mark.parametrize("layout", [(0, 1, 9), (1, 0, 9), (1, 2, 10)])
+@pytest.mark.parametrize("offset", [-1, 0, 1, 2, 3])
+def test_waiting_slide_lets_first_beats_up_to_the_cycle_after_the_last_beat_go_first(layout, offset):
+    # W (E + layout[0]) arrives from cycle 0 to 12 and S (E + layout[2]) is
+    # taken in cycle 2, so S waits for W. P (E + layout[1]) is taken in cycle
+    # 12 + offset, and goes first up to cycle 13.
+    expected = 100
+    reseq = m.Resequencer()
+    start = m.Codeword(3, expected - 1, 0, 1, 0, [1])
+    assert reseq.cycle(first_beats=[(0, tag_of(start), start)]) == {0: "store"}
+    waited = m.Codeword(3, expected + layout[0], 0, 0, 0, [1] * 540)
+    probe = m.Codeword(3, expected + layout[1], 0, 0, 0, [1])
+    slide = m.Codeword(3, expected + layout[2], 0, 0, 0, [1])
+    last = 12
+    decision = None
+    for now in range(20):
+        beats = []
+        if now == 0:
+            beats.append((0, tag_of(waited), waited))
+        if now == 2:
+            beats.append((1, tag_of(slide), slide))
+        if now == last + offset:
+            beats.append((2, tag_of(probe), probe))
+        decisions = reseq.cycle(last_ports=[0] if now == last else [], first_beats=beats)
+        if now == last + offset:
+            decision = decisions.get(2)
+    assert not reseq.slides
+    released = {r.index: r.lost for r in reseq.releases}
+    if offset <= 1:
+        assert decision == "store"
+        assert released[probe.index] is False
+        assert reseq.discards[0] == 0
+    else:
+        assert decision == "discard"
+        assert released[probe.index] is True
+        assert reseq.discards[0] == 1
+    assert released[waited.index] is False
+
 def test_lane_lost_entries():
     lane = m.ParserLane()
     rng = random.Random(5)
