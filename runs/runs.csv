@@ -104,3 +104,6 @@ ci_07,2026-12-25,deagg_top,route,-3.8,-140.3,5.1,0,0,47273,7165.6,"CI of commit 
 slide_wait_01,2026-12-25,deagg_top,function,,,,,,,,"review run's slide-wait phase: a first beat from one cycle before to three after the last beat of a codeword that a slide waits for; design follows the interface rule at all 27 offsets; bench passes at every level"
 reseq_signoff_04,2026-12-25,deagg_resequencer,signoff,0.7,0.0,5.0,0,0,127505,19436.3,"whole run, three jobs: 23 checks pass (slack 36 of 36, electrical, IR 0.62%/0.77%, DRC, LVS, mutants 26 of 30); timing audit stopped (needs about nine hours), its four checks listed as a tool item"
 slice_signoff_05,2026-12-26,deagg_slice,signoff,15.0,0.0,6.1,0,0,60970,9363.9,"whole run of commit 9e41d29, three jobs, 58 minutes: SIGNOFF PASS, 27 checks; IR 0.787%/0.793%, power 58.28 mW, mutants 26 of 30"
+ci_08,2026-12-26,deagg_slice,function,,,,,,,,"clean clone of commit 9e41d29 (new testbench), empty HOME, model self-tests and the CI function checks with one or two jobs: lock design bench mutants pass, mutants 26 of 30, control 17 of 20; layout half not rerun (no RTL, constraint or flow change since ci_07)"
+ci_08,2026-12-26,deagg_resequencer,function,,,,,,,,"CI function checks of commit 9e41d29: bench 15 of 15, mutants 26 of 30, control 18 of 20"
+ci_08,2026-12-26,deagg_top,function,,,,,,,,"CI function checks of commit 9e41d29: bench 16 of 16 (twelve runs in 27.9 s), mutants 26 of 30, control 18 of 20"
