@@ -22,3 +22,17 @@ deagg_slice,setup_slack_ns,0.014983
 deagg_slice,synth_cells,53499
 deagg_slice,timed_endpoints,52328
 deagg_slice,wire_length_um,481813
+deagg_top,bench_ingress_beats_per_cycle,3.995
+deagg_top,cell_area_um2,7165.56
+deagg_top,core_area_um2,169767
+deagg_top,die_area_um2,170202
+deagg_top,excepted_endpoints,236
+deagg_top,exceptions,18
+deagg_top,hold_slack_ns,0.002299
+deagg_top,max_delays_ns,15.851
+deagg_top,period_ns,0.851
+deagg_top,power_mw,325.302
+deagg_top,setup_slack_ns,0.000476
+deagg_top,synth_cells,31361
+deagg_top,timed_endpoints,48727
+deagg_top,wire_length_um,1.00075e+06
