@@ -11,40 +11,35 @@ the port and register description [doc/interface.rst](doc/interface.rst).
 
 ![Top level after routing](runs/images/deagg_top_route.png)
 
-**The design is not signed off.** The slice is signed off: its whole
-sign-off run gives SIGNOFF PASS in both modes (run slice_signoff_04), and
-later commits rebuild its layout unchanged (same GDS checksum). The
-re-sequencer meets setup and hold after the clock tree and after routing,
-with station port budgets re-derived from the routed top and its layout at
-high effort (run reseq_timing_03). Its whole sign-off run (run
-reseq_signoff_03) passed slack, IR drop, DRC, LVS, coverage, gate
-simulation and equivalence among 22 checks, failed electrical on the slew
-of one scan enable net and the mutant bar, and did not reach the end of its
-timing audit. A routed round on its scan enable tree has since mended the
-slew: the electrical, slack, DRC and LVS checks pass on the current layout
-(run reseq_electrical_01). The top meets the sign-off's slack, electrical,
-DRC and LVS checks on its current layout (runs top_route_09 and
-top_drc_02). Every level runs at full size from synthesis through the clock
-tree, routing, fill and GDS, with no router violation and no unrouted net.
-A clean clone rebuilds every layout with the same GDS checksums, and each
-final netlist is proved equal to its RTL. Every testbench run passes at
-every level in both simulators, and the ingress throughput meets its goal.
-The RTL is frozen at commit 54335ce, and the outline at the figures of run
-outline_02.
+**The design is not signed off.** The slice is signed off: its whole sign-off
+run gives SIGNOFF PASS in both modes on the current checkout (run
+slice_signoff_05). The re-sequencer's whole run (run reseq_signoff_04) passes
+23 checks on its current layout, slack, electrical, IR drop, DRC, LVS,
+coverage, gate simulation, equivalence and mutants among them, but its timing
+audit, which the clocks, sdc, constrained and exceptions checks read, needs
+about nine hours at this size and was stopped (a tool item; in its place the
+same audit passes on the placed DEF in every CI run, and the own check
+layout_metrics gives the routed tree's skew and insertion delay). The top's
+whole run (run top_signoff_02) passes 28 checks, slack, IR drop with its
+partitions' power, DRC, LVS and mutants among them, and leaves only its levels
+check open on the re-sequencer's audit. The static IR drop of the top and the
+worst partition adds to 2.78% on VDD and 2.73% on VSS against 3% (own check
+ir_split). Every level runs at full size from synthesis through the clock
+tree, routing, fill and GDS, with no router violation and no unrouted net. A
+clean clone rebuilds every layout with the same GDS checksums, and each final
+netlist is proved equal to its RTL. Every testbench run passes at every level
+in both simulators, and the ingress throughput meets its goal. The RTL is
+frozen at commit 54335ce, and the outline at the figures of run outline_02.
 
 Open items, each with its figure in [signoff/pending](signoff/pending), are
-the re-sequencer's timing-audit checks, which the sign-off command
-needs hours for at this size (a tool item; the same audit on the placed
-DEF and the own layout figures stand in), flat timing across the levels on
-the completion interface (-14.1 ps setup, -4.9 ps hold; three attempts in
-run flat_timing_01 missed), the re-sequencer's placed setup and the top's
-routed setup on the router's own extraction (the sign-off reads the top
-met), the whole sign-off runs of the re-sequencer and the top on their
-current layouts with their record rows, the IR-drop sum across the levels,
-and the length of a slide's wait, which the interface description leaves
-open and the testbench's reference takes as two cycles. The mutant bars are
-met at every level (run mutants_03). The figures below come from commit e21dd45 and the runs
-named with them.
+the re-sequencer's timing audit (a tool item, which also keeps the top's
+levels check open), flat timing across the levels on the completion interface
+(-14.1 ps setup, -4.9 ps hold; three attempts in run flat_timing_01 missed),
+and the re-sequencer's placed setup and the top's routed setup on the router's
+own extraction (the sign-off reads both levels met after routing). The mutant
+bars are met at every level (runs reseq_signoff_04, slice_signoff_05 and
+top_signoff_02). The figures below come from commit 8979865 and the runs named
+with them.
 
 ## Targets and results
 
@@ -55,22 +50,22 @@ named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 851 ps | routed: slice +10.9 ps, re-sequencer +1.0 ps, top -3.8 ps; placed: +28.9, -15.4, +35.5 ps; sign-off: slice +15.0 ps, re-sequencer +0.7 ps, top +0.5 ps | ci_05, slice_signoff_04, reseq_electrical_01, top_drc_02 |
+| Core clock, setup | 851 ps | routed: slice +10.9 ps, re-sequencer +1.0 ps, top -3.8 ps; placed: +28.9, -15.4, +35.5 ps; sign-off: slice +15.0 ps, re-sequencer +0.7 ps, top +0.5 ps | ci_05, slice_signoff_05, reseq_signoff_04, top_signoff_02 |
 | Re-sequencer decision loop | one cycle, placed WNS within 5% | -15.4 ps placed, +1.0 ps routed | reseq_timing_03 |
-| Hold at FF | met | routed: slice +3.9 ps, re-sequencer +5.0 ps, top +5.1 ps; sign-off: slice +6.1 ps, re-sequencer +5.0 ps, top +2.3 ps | ci_05, slice_signoff_04, reseq_electrical_01, top_drc_02 |
+| Hold at FF | met | routed: slice +3.9 ps, re-sequencer +5.0 ps, top +5.1 ps; sign-off: slice +6.1 ps, re-sequencer +5.0 ps, top +2.3 ps | ci_05, slice_signoff_05, reseq_signoff_04, top_signoff_02 |
 | Cells (about 280,000 planned) | 54,000 x 4 + 40,000 + 22,000 | 53,504 x 4 + 105,477 + 31,366 = 350,859 synthesized | ci_05 |
 | Utilization | 62% slices, 64% re-sequencer | 62.3%, 66.1% | floorplan check in ci_05, outline_02 |
 | SLVT share | at most 28% per level | 6.4% slice, 20.6% re-sequencer, 10.6% top | own check layout_metrics on the layouts of ci_05 |
-| Ingress throughput | at least 3.96 beats per cycle | 3.995 | testbench +test=workload |
+| Ingress throughput | at least 3.96 beats per cycle | 3.995 | testbench +test=workload, slice_signoff_05 |
 | Read latency, lane to farthest bank | 8 cycles | 8, every hop met at SS (slice 0 to banks of slices 3 and 1) | own check latency on the layouts of ci_05 |
 | Scan chains | at most 1,500 flip-flops, one clock each | longest 1,026 slice, 1,478 re-sequencer, 1,428 top | floorplan check in ci_05 |
 | Router violations, unrouted nets | none | none at every level | ci_05 |
-| Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.782% and re-sequencer 0.77% (sign-off); top 1.985% with its partitions' power on the 512.784 um die, not rerun; sums 2.77% and 2.76% | slice_signoff_04, reseq_signoff_03, top_ir_01 |
+| Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.787% and 0.793%, re-sequencer 0.621% and 0.775%, top 1.997% and 1.934% (VDD and VSS, sign-off); sums 2.784% and 2.728% | slice_signoff_05, reseq_signoff_04, top_signoff_02, own check ir_split |
 | Equivalence, final netlist to RTL | proved | proved at every level | ci_05 |
-| Testbench on the RTL | every run passes | 12 of 12 at every level, in both simulators | sign-off bench check and the simulator, mutants_03 |
-| Coverage | 90% of lines and branches | slice 100% of lines and branches; re-sequencer passes; top 100% of lines and at least 99.67% of branches (ten runs, not rerun) | slice_signoff_04, reseq_signoff_03 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 26 and 17; re-sequencer 26 and 18; top 26 and 18 | ci_05, mutants_03 |
-| DRC, LVS | clean | pass at every level on the current GDS | slice_signoff_04, reseq_electrical_01, top_drc_02 |
+| Testbench on the RTL | every run passes | 12 of 12 at every level, in both simulators | sign-off bench check, ci_08, slide_wait_01 |
+| Coverage | 90% of lines and branches | slice 100% of lines and branches; re-sequencer 100% and 99.78%; top 99.93% and 99.57% | slice_signoff_05, reseq_signoff_04, top_signoff_02 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 26 and 17; re-sequencer 26 and 18; top 26 and 18 | slice_signoff_05, reseq_signoff_04, top_signoff_02, ci_08 |
+| DRC, LVS | clean | pass at every level on the current GDS | slice_signoff_05, reseq_signoff_04, top_signoff_02 |
 | Flat timing | same targets | setup -14.1 ps at SS and hold -4.9 ps at FF on the completion interface; every other path met; shift met | own check flat_timing on the layouts of commit e21dd45, flat_timing_01 |
 | No unknown control output after reset | none | none | own check xcheck |
 | Hold buffers (review finding R13) | about 1,000 per slice | 2,610 per slice, none at a macro input | own check layout_metrics |
