@@ -36,10 +36,11 @@ the re-sequencer's timing audit (a tool item, which also keeps the top's
 levels check open), flat timing across the levels on the completion interface
 (-14.1 ps setup, -4.9 ps hold; three attempts in run flat_timing_01 missed),
 and the re-sequencer's placed setup and the top's routed setup on the router's
-own extraction (the sign-off reads both levels met after routing). The mutant
-bars are met at every level (runs reseq_signoff_04, slice_signoff_05 and
-top_signoff_02). The figures below come from commit 8979865 and the runs named
-with them.
+own extraction (the sign-off reads both levels met after routing). The locked
+limits give planned cell counts twice the requirements' estimates, which is
+listed and not mended here (lock_planned_cells). The mutant bars are met at
+every level (runs reseq_signoff_04, slice_signoff_05 and top_signoff_02). The
+figures below come from commit 8979865 and the runs named with them.
 
 ## Targets and results
 
