@@ -190,4 +190,4 @@ marks a run that does not exist yet.
      - the sign-off's ir check at each level (the slice read 2.41% in run
        slice_signoff_01 and 0.72% with the finer partition grid of run
        grid_ir_01) and the own check ``ir_split`` for the sum across the
-       levels
+       levels (2.78% on VDD and 2.73% on VSS in run top_signoff_02)
