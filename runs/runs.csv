@@ -108,3 +108,4 @@ ci_08,2026-12-26,deagg_slice,function,,,,,,,,"clean clone of commit 9e41d29 (new
 ci_08,2026-12-26,deagg_resequencer,function,,,,,,,,"CI function checks of commit 9e41d29: bench 15 of 15, mutants 26 of 30, control 18 of 20"
 ci_08,2026-12-26,deagg_top,function,,,,,,,,"CI function checks of commit 9e41d29: bench 16 of 16 (twelve runs in 27.9 s), mutants 26 of 30, control 18 of 20"
 top_signoff_02,2026-12-26,deagg_top,signoff,0.5,0.0,2.3,0,0,47273,7165.6,"whole run of commit 89dbca8, four jobs, about 85 minutes: SIGNOFF OPEN, 28 checks pass, levels open on the re-sequencer's audit; IR 1.997%/1.934%; own check ir_split 2.784%/2.728% against 3% passes"
+ci_09,2026-12-26,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,"CI (.ci/run) on a clean clone of commit fe40fd7 with an empty HOME, 63 minutes, exit 0: every GDS equals the integration build's checksum; lock design bench mutants pass at every level; equivalence proved; slack gate passes"
