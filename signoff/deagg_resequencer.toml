@@ -5,9 +5,10 @@
 include = ["signoff/deagg_resequencer.limits.toml", "signoff/deagg_resequencer.power.toml"]
 design = "designs/deagg_resequencer.json"
 
-# The timing audit traces each of the strip's 1,634 ports on its own, about
-# 12 a minute on the routed layout, so it needs over two hours a mode.
-patience = 8
+# The timing audit traces each of the strip's 1,634 ports on its own, twice
+# a mode, about 12 a minute on the routed layout, so each mode's audit needs
+# about 4.5 hours against a time-out of 20 minutes times the patience.
+patience = 20
 
 [files]
 synth = "build/deagg_resequencer/1_synth.v"
