@@ -109,3 +109,6 @@ ci_08,2026-12-26,deagg_resequencer,function,,,,,,,,"CI function checks of commit
 ci_08,2026-12-26,deagg_top,function,,,,,,,,"CI function checks of commit 9e41d29: bench 16 of 16 (twelve runs in 27.9 s), mutants 26 of 30, control 18 of 20"
 top_signoff_02,2026-12-26,deagg_top,signoff,0.5,0.0,2.3,0,0,47273,7165.6,"whole run of commit 89dbca8, four jobs, about 85 minutes: SIGNOFF OPEN, 28 checks pass, levels open on the re-sequencer's audit; IR 1.997%/1.934%; own check ir_split 2.784%/2.728% against 3% passes"
 ci_09,2026-12-26,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,"CI (.ci/run) on a clean clone of commit fe40fd7 with an empty HOME, 63 minutes, exit 0: every GDS equals the integration build's checksum; lock design bench mutants pass at every level; equivalence proved; slack gate passes"
+ci_10,2026-12-26,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,"CI (.ci/run) on a clean clone of commit 7cc965c with an empty HOME on a replaced machine, 96 minutes beside the re-sequencer's audit run, exit 0: every GDS equals the checksum of ci_09; lock design bench mutants pass at every level (slice mutants 26 of 30, control 17 of 20); equivalence proved; slack gate passes"
+ci_10,2026-12-26,deagg_resequencer,route,1.0,0.0,5.0,0,0,127505,19436.3,"CI of commit 7cc965c: bench passes, mutants 26 of 30, control 18 of 20; equivalence proved; slack gate passes"
+ci_10,2026-12-26,deagg_top,route,-3.8,-140.3,5.1,0,0,47273,7165.6,"CI of commit 7cc965c: bench passes, mutants 26 of 30, control 18 of 20; equivalence proved; routed setup listed (sign-off reads +0.5)"
