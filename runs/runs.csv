@@ -112,3 +112,4 @@ ci_09,2026-12-26,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,"CI (.ci/run) o
 ci_10,2026-12-26,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,"CI (.ci/run) on a clean clone of commit 7cc965c with an empty HOME on a replaced machine, 96 minutes beside the re-sequencer's audit run, exit 0: every GDS equals the checksum of ci_09; lock design bench mutants pass at every level (slice mutants 26 of 30, control 17 of 20); equivalence proved; slack gate passes"
 ci_10,2026-12-26,deagg_resequencer,route,1.0,0.0,5.0,0,0,127505,19436.3,"CI of commit 7cc965c: bench passes, mutants 26 of 30, control 18 of 20; equivalence proved; slack gate passes"
 ci_10,2026-12-26,deagg_top,route,-3.8,-140.3,5.1,0,0,47273,7165.6,"CI of commit 7cc965c: bench passes, mutants 26 of 30, control 18 of 20; equivalence proved; routed setup listed (sign-off reads +0.5)"
+reseq_audit_01,2026-12-26,deagg_resequencer,signoff,,,,,,127505,19436.3,"clocks sdc constrained exceptions alone on the layout of ci_10 (same GDS as reseq_signoff_04), patience 20, four jobs: both modes' audits side by side at 6.0 and 6.8 ports a minute, 561 and 611 of 1,634 ports of the first pass after two hours, stopped; one audit needs 8 to 9 hours"

@@ -6,9 +6,10 @@ include = ["signoff/deagg_resequencer.limits.toml", "signoff/deagg_resequencer.p
 design = "designs/deagg_resequencer.json"
 
 # The timing audit traces each of the strip's 1,634 ports on its own, twice
-# a mode, about 12 a minute on the routed layout, so each mode's audit needs
-# about 4.5 hours against a time-out of 20 minutes times the patience.
-patience = 20
+# a mode, at 6 to 12 ports a minute on the routed layout (runs
+# reseq_signoff_04 and reseq_audit_01), so each mode's audit needs 4.5 to 9
+# hours. The time-out is 20 minutes times the patience.
+patience = 30
 
 [files]
 synth = "build/deagg_resequencer/1_synth.v"
