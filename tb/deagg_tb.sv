@@ -1151,6 +1151,8 @@ module deagg_tb;
   // ---------------------------------------------------------------------------
 
   `include "deagg_tb_tests.svh"
+  `include "deagg_tb_cases_resequencer.svh"
+  `include "deagg_tb_cases_slice.svh"
 
   // ---------------------------------------------------------------------------
   // Main

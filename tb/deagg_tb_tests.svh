@@ -1045,6 +1045,7 @@
     wait_ports_idle(2000);
     drain("many PSDUs outstanding", 6000);
     check_registers("many PSDUs outstanding");
+    error_flags_under_stalls();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1599,6 +1600,7 @@
       fail("duplicate in one cycle: the reference did not discard the copy on port 2");
     end
     check_registers("duplicate in one cycle");
+    unsynced_store_order(41, 22);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2103,6 +2105,7 @@
     wait_ports_idle(4000);
     drain("long MPDUs", 4000);
     check_registers("long MPDUs");
+    delimiter_every_word();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2556,6 +2559,7 @@
                      reference.discards[REASON_DUPLICATE], reference.total_discards(), 8 * USERS));
     end
     check_registers("duplicates in flight");
+    cut_psdu_keeps_lane();
   endtask
 
   // ---------------------------------------------------------------------------
