@@ -113,3 +113,6 @@ ci_10,2026-12-26,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,"CI (.ci/run) o
 ci_10,2026-12-26,deagg_resequencer,route,1.0,0.0,5.0,0,0,127505,19436.3,"CI of commit 7cc965c: bench passes, mutants 26 of 30, control 18 of 20; equivalence proved; slack gate passes"
 ci_10,2026-12-26,deagg_top,route,-3.8,-140.3,5.1,0,0,47273,7165.6,"CI of commit 7cc965c: bench passes, mutants 26 of 30, control 18 of 20; equivalence proved; routed setup listed (sign-off reads +0.5)"
 reseq_audit_01,2026-12-26,deagg_resequencer,signoff,,,,,,127505,19436.3,"clocks sdc constrained exceptions alone on the layout of ci_10 (same GDS as reseq_signoff_04), patience 20, four jobs: both modes' audits side by side at 6.0 and 6.8 ports a minute, 561 and 611 of 1,634 ports of the first pass after two hours, stopped; one audit needs 8 to 9 hours"
+mutants_04,2026-12-26,deagg_slice,function,,,,,,,,"testbench with four new phases (commit 2292fbb), make deagg_slice-function: bench 15 of 15, mutants 27 of 30, control 18 of 20; twelve runs 46 s on the replaced machine against 40 s"
+mutants_04,2026-12-26,deagg_resequencer,function,,,,,,,,"make deagg_resequencer-function on the new testbench: bench 15 of 15, mutants 26 of 30, control 18 of 20; survivors argued; twelve runs 45 s"
+mutants_04,2026-12-26,deagg_top,function,,,,,,,,"make deagg_top-function on the new testbench: bench 16 of 16, mutants 26 of 30, control 19 of 20 (realign flush error caught by the stall run); twelve runs 48 s"
