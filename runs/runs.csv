@@ -116,3 +116,4 @@ reseq_audit_01,2026-12-26,deagg_resequencer,signoff,,,,,,127505,19436.3,"clocks 
 mutants_04,2026-12-26,deagg_slice,function,,,,,,,,"testbench with four new phases (commit 2292fbb), make deagg_slice-function: bench 15 of 15, mutants 27 of 30, control 18 of 20; twelve runs 46 s on the replaced machine against 40 s"
 mutants_04,2026-12-26,deagg_resequencer,function,,,,,,,,"make deagg_resequencer-function on the new testbench: bench 15 of 15, mutants 26 of 30, control 18 of 20; survivors argued; twelve runs 45 s"
 mutants_04,2026-12-26,deagg_top,function,,,,,,,,"make deagg_top-function on the new testbench: bench 16 of 16, mutants 26 of 30, control 19 of 20 (realign flush error caught by the stall run); twelve runs 48 s"
+ci_11,2026-12-26,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,"CI (.ci/run) on a clean clone of commit 2292fbb (new testbench) with an empty HOME, read at 82 minutes: every GDS equals the checksum of ci_10, early sign-off and floorplan check pass at every level; slice and re-sequencer function checks pass (mutants 27 and 26 of 30); the top's function check, equivalence and the slack gate had not ended and were not read (the top's function check passed on the same testbench in run mutants_04)"
