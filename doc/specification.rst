@@ -23,19 +23,28 @@ bit stream and the registers) are given in the interface description.
 -----------------------
 
 The top level ``deagg_top`` holds one re-sequencer partition, four slice
-partitions and logic of its own. The units are listed below with the cell
-estimates of the requirements, which the first synthesis replaces.
+partitions and logic of its own. The units are listed below with their
+planned sizes. These are the estimates of the requirements, except the
+re-sequencer's, which is corrected to its synthesized count.
 
 ================ ======================= ============================ ============= ==========================================
 Unit             Module                  Instances                    Cells         Macros
 ================ ======================= ============================ ============= ==========================================
-Re-sequencer     ``deagg_resequencer``   ``u_resequencer``            40,000        4 x fakeregfile_64x64
+Re-sequencer     ``deagg_resequencer``   ``u_resequencer``            105,500       4 x fakeregfile_64x64
 Slice            ``deagg_slice``         ``u_slice0`` to ``u_slice3`` 54,000 each   4 x fakeram_256x128, 1 x fakeram7_64x256
 Top logic        ``deagg_top``           stations, register file,     22,000        none
                                          APB slave, reset, scan
 ================ ======================= ============================ ============= ==========================================
 
-The total is about 278,000 cells and 24 macros. The re-sequencer takes the
+The total is about 344,000 cells and 24 macros. The re-sequencer was
+estimated at 40,000 cells and synthesizes to 105,477, because the window
+state of 64 users and the 256-node table of the lane lists are held in
+flip-flops (one read and update per cycle for up to four users, which a
+macro cannot serve). The ``cells`` limit of each level in the sign-off
+configuration is a ceiling set at twice the estimate, since synthesis
+settings alone move a count by half, and it states no planned size.
+
+The re-sequencer takes the
 four completion ports, allocates slots, keeps a reorder window of eight
 codewords for each of 64 users and releases each user's codewords in order to
 the lane that holds the user. Slice *s* holds reorder bank *s* (slots 64 *s*

@@ -73,3 +73,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_ingress_beats_per_cycle"
 min = 3.96
+
+[[goal]]
+figure = "die_area_um2"
+max = 171074

@@ -37,9 +37,7 @@ the re-sequencer's timing audit (a tool item, which also keeps the top's
 levels check open), flat timing across the levels on the completion interface
 (-14.1 ps setup, -4.9 ps hold; three attempts in run flat_timing_01 missed),
 and the re-sequencer's placed setup and the top's routed setup on the router's
-own extraction (the sign-off reads both levels met after routing). The locked
-limits give planned cell counts twice the requirements' estimates, which is
-listed and not mended here (lock_planned_cells). The mutant bars are met at
+own extraction (the sign-off reads both levels met after routing). The mutant bars are met at
 every level (run mutants_04, where each survivor has a test or a reason).
 The twelve testbench runs take 45 to 48 s together on the replaced machine
 against 40 s (bench_time). The figures below come from commit 8979865, the
