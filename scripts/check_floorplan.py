@@ -195,9 +195,7 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_utilization(report, level, settings, layout, sizes, netlist, macros):
-    core = [float(v) for v in settings["core_area"].split()]
-    halo = float(settings["macro_halo"])
+def free_core(core, halo, macros):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     blocked = 0.0
     for name, (master, place, outline) in macros.items():
@@ -205,7 +203,13 @@ def check_utilization(report, level, settings, layout, sizes, netlist, macros):
                  min(core[2], outline[2] + halo), min(core[3], outline[3] + halo))
         if grown[2] > grown[0] and grown[3] > grown[1]:
             blocked += (grown[2] - grown[0]) * (grown[3] - grown[1])
-    free = core_area - blocked
+    return core_area, blocked, core_area - blocked
+
+
+def check_utilization(report, level, settings, layout, sizes, netlist, macros):
+    core = [float(v) for v in settings["core_area"].split()]
+    halo = float(settings["macro_halo"])
+    core_area, blocked, free = free_core(core, halo, macros)
 
     # Cell area after synthesis, each plain flip-flop counted as its scan twin
     area = 0.0
@@ -224,13 +228,42 @@ def check_utilization(report, level, settings, layout, sizes, netlist, macros):
             placed += sizes[master][0] * sizes[master][1]
     report.note(f"placed cells {placed:.0f} um2, {100.0 * placed / free:.1f}% of the free core")
 
-    if "target_utilization" in settings:
-        target = float(settings["target_utilization"])
-        tolerance = float(settings["utilization_tolerance"])
-        report.item(abs(utilization - target) <= tolerance, key="utilization", text=
-                    f"utilization {utilization:.1f}% against {target:.0f}% +- {tolerance:.0f}")
-    else:
+    if "target_utilization" not in settings:
         report.note(f"utilization {utilization:.1f}% (no target at this level)")
+        return
+
+    # The outline moves in steps of the block width and height grids. Every
+    # outline one step wider, narrower, taller or shorter, with the macros
+    # where they stand, must lie no nearer the target than this one.
+    target = float(settings["target_utilization"])
+    width_step, height_step = (float(v) for v in settings["outline_step"].split())
+    nearer = []
+    for dx, dy in ((width_step, 0), (-width_step, 0), (0, height_step), (0, -height_step)):
+        other = [core[0], core[1], core[2] + dx, core[3] + dy]
+        other_utilization = 100.0 * area / free_core(other, halo, macros)[2]
+        if abs(other_utilization - target) < abs(utilization - target) - 1e-9:
+            nearer.append(f"{other[2] - other[0]:.3f} x {other[3] - other[1]:.3f} um core at "
+                          f"{other_utilization:.2f}%")
+    report.item(not nearer, key="utilization", text=
+                f"utilization {utilization:.2f}% against {target:.0f}%, outline step nearest the target"
+                + (f" (nearer: {'; '.join(nearer)})" if nearer else ""))
+
+
+def check_channels(report, settings, layout, sizes):
+    """Plain channels between partitions side by side, at the top."""
+    limit = float(settings["channel_limit"])
+    blocks = []
+    for name, (master, place) in layout["components"].items():
+        if master in PARTITION_MASTERS and place is not None:
+            x, y, orientation = place
+            blocks.append((name, box(unit(layout, x), unit(layout, y), sizes[master], orientation)))
+    for name, outline in blocks:
+        east = [(other[0] - outline[2], other_name) for other_name, other in blocks
+                if other[0] >= outline[2] - 1e-6 and other[1] < outline[3] and outline[1] < other[3]]
+        if east:
+            gap, neighbour = min(east)
+            report.item(gap <= limit + 1e-6,
+                        f"channel between {name} and {neighbour} {gap:.3f} um, at most {limit:g} um")
 
 
 def check_macros(report, level, settings, layout, sizes):
@@ -443,6 +476,8 @@ def main():
     check_halos(report, settings, layout, sizes, macros)
     check_pins(report, level, settings, layout, top_layer)
     check_utilization(report, level, settings, layout, sizes, os.path.join(build, "1_synth.v"), macros)
+    if level == "deagg_top":
+        check_channels(report, settings, layout, sizes)
     check_chains(report, level, layout, int(settings["chain_limit"]),
                  package_constant(CHAIN_CONSTANTS[level]))
     print(f"{level}: {report.failures} failed")

@@ -20,9 +20,10 @@ set macro_halo   2.0
 set spine_bottom $slice_height
 set spine_top    [expr {$slice_height + $spine_height}]
 
-# Utilization target of the plan, with the tolerance of the floorplan check
+# Utilization target of the plan. The floorplan check holds the outline to
+# the step of the block grids (width, height) that comes nearest it.
 set target_utilization 64
-set utilization_tolerance 4
+set outline_step       {0.432 0.27}
 
 # ----------------------------------------------------------------------------
 # Pins

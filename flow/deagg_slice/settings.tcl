@@ -17,9 +17,10 @@ set macro_halo   2.0
 # Bank macros stand in facing pairs across a logic channel.
 set bank_channel 17.28
 
-# Utilization target of the plan, with the tolerance of the floorplan check
+# Utilization target of the plan. The floorplan check holds the outline to
+# the step of the block grids (width, height) that comes nearest it.
 set target_utilization 62
-set utilization_tolerance 4
+set outline_step       {0.432 0.27}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -25,6 +25,9 @@ set die_height     [expr {$spine_top + $slice_height}]
 set die_area       [list 0 0 $die_width $die_height]
 set macro_halo     1.08
 
+# Widest plain channel between partitions side by side
+set channel_limit  12.0
+
 # The core starts 1.296 um inside the west edge. No supply strap then
 # reaches the edge, where the completion pins face the re-sequencer's, and
 # the M5 strap pair at 1.5 um feeds the rails of the buffer column.
@@ -54,22 +57,22 @@ set strap_offset  1.5
 
 # The slice columns stand 202.176 um apart, 24 M7 pitches, so that every
 # slice is fed at the same points. The offset leaves at most 1.6 um of a
-# slice's core and 4.1 um of the re-sequencer's beyond the outer M7 columns,
+# slice's core and 6.7 um of the re-sequencer's beyond the outer M7 columns,
 # and puts straps of both nets over the re-sequencer's register files.
 set m7_pitch      8.424
-set m7_offset     1.016
+set m7_offset     3.608
 
 # Bumps every 50 um in both directions, VDD and VSS alternating, under
 # 16 um pads. M8 and M9 carry no signals, so their pairs are as wide as the
 # rules allow and stand eight to a bump pitch, centred on every bump row
 # and column. Each pad then covers two straps of its net.
 set bump_pitch    50.0
-set bump_origin   {30.0 18.0}
+set bump_origin   {32.592 18.0}
 set bump_size     16.0
 set m8_pitch      6.25
 set m8_offset     16.5
 set m9_pitch      6.25
-set m9_offset     3.5
+set m9_offset     6.092
 
 # Strap widths and spacings within a VDD and VSS pair
 set m5_strap      {0.12 0.072}

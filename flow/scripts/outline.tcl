@@ -7,16 +7,16 @@
 # heights are whole rows (0.27 um).
 
 # Slices and spine
-set slice_width    190.08
+set slice_width    190.512
 set slice_height   122.85
 set spine_height   90.18
 
 # Re-sequencer strip, the full height of the die
-set strip_width    85.104
+set strip_width    87.696
 set strip_height   [expr {2 * $slice_height + $spine_height}]
 
 # Top channels and strips
 set strip_x        1.728
 set west_channel   10.08
-set column_channel 12.096
-set east_strip     14.976
+set column_channel 11.664
+set east_strip     14.544
