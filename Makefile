@@ -256,7 +256,7 @@ $(foreach l,$(LEVELS),$(eval $(l)-route-image: $(BUILD)/$(l)/images/route.png))
 ROUTE_FILES = $(KIT_FILES) flow/scripts/corners.tcl constraints/$*_func.sdc $(call LEVEL_SCRIPTS,$*)
 
 $(BUILD)/%/cts.sha: $(BUILD)/%/3_4_place.odb FORCE
-	$(call stamp,flow/scripts/cts.tcl $(KIT_FILES) constraints/$*_func.sdc)
+	$(call stamp,flow/scripts/cts.tcl flow/scripts/partition_clock.tcl $(KIT_FILES) constraints/$*_func.sdc)
 
 $(BUILD)/%/4_1_cts.odb: $(BUILD)/%/cts.sha
 	$(stage_env) $(call run_layout,flow/scripts/cts.tcl,$(BUILD)/$*/logs/4_1_cts.log)
@@ -311,7 +311,8 @@ $(foreach p,$(PARTITIONS),$(eval ABSTRACT_SOURCE_$(p) ?= 6_final))
 $(foreach p,$(PARTITIONS),$(eval $(BUILD)/$(p)/abstract.sha: $(BUILD)/$(p)/$(ABSTRACT_SOURCE_$(p)).odb))
 
 # The top's stages from the tree on read the fast views too.
-$(BUILD)/deagg_top/cts.sha: $(foreach c,$(CORNERS),$(BLOCK_$(c)_deagg_top))
+$(BUILD)/deagg_top/cts.sha: $(foreach c,$(CORNERS),$(BLOCK_$(c)_deagg_top)) \
+    $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p)_slow.insertion)
 
 $(BUILD)/%/images/route.png: $(BUILD)/%/6_final.def flow/scripts/image.tcl
 	$(stage_env) LAYOUT_DEF=6_final.def IMAGE_NAME=route \
@@ -346,7 +347,8 @@ $(BUILD)/%/abstract/fast.done: $(BUILD)/%/abstract.sha
 
 $(foreach p,$(PARTITIONS),$(eval $(BUILD)/$(p)/abstract/$(p).lef: $(BUILD)/$(p)/abstract/slow.done))
 $(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS),\
-    $(eval $(BUILD)/$(p)/abstract/$(p)_$(c).lib: $(BUILD)/$(p)/abstract/$(c).done)))
+    $(eval $(BUILD)/$(p)/abstract/$(p)_$(c).lib $(BUILD)/$(p)/abstract/$(p)_$(c).insertion: \
+        $(BUILD)/$(p)/abstract/$(c).done)))
 
 # The top's own views, for the chip, from its final layout
 $(BUILD)/deagg_top/abstract.sha: $(BUILD)/deagg_top/6_final.odb

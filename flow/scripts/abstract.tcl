@@ -45,6 +45,25 @@ if {$stage eq "6_final"} {
 }
 
 write_timing_model -library_name ${level}_$corner $results/abstract/${level}_$corner.lib
+
+# Mean clock arrival at the registers, late and early, from the clock pin.
+# The Liberty view gives only the earliest and latest register, and the top
+# balances its own registers against this mean.
+set late  {}
+set early {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+        lappend late $arrival
+        lappend early [get_property $pin arrival_min_rise]
+    }
+}
+set insertion [open $results/abstract/${level}_$corner.insertion w]
+puts $insertion [format "registers   %d" [llength $late]]
+puts $insertion [format "late_mean   %.2f" [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+puts $insertion [format "early_mean  %.2f" [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
+close $insertion
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $results/abstract/$level.lef
 }

@@ -132,6 +132,20 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Partition clock pins against the top's registers
+# ----------------------------------------------------------------------------
+
+# The tree builder balances a partition's clock pin by the latest register
+# of its view, while the partition's registers lie on average 10 to 25 ps
+# earlier. Every port budget counts from the mean arrival of the registers,
+# so each partition pin is delayed until the mean of its registers, taken
+# from the partition's routed tree, meets the mean of the top's own
+# registers at the slow corner.
+if {[info exists ::env(BLOCK_SLOW_LIBS)] && [llength $::env(BLOCK_SLOW_LIBS)]} {
+    source $::env(FLOW_DIR)/scripts/partition_clock.tcl
+}
+
 # The tree builder balances its own estimate of the wires, and the timer
 # read some leaves of the re-sequencer strip 40 ps apart where the builder
 # saw 11. A level that sets a skew limit has its tree evened out again on
