@@ -232,13 +232,13 @@ def check_utilization(report, level, settings, layout, sizes, netlist, macros):
         report.note(f"utilization {utilization:.1f}% (no target at this level)")
         return
 
-    # The outline moves in steps of the block width and height grids. Every
-    # outline one step wider, narrower, taller or shorter, with the macros
-    # where they stand, must lie no nearer the target than this one.
+    # The outline moves in steps of the block width grid. The outline one
+    # step wider or narrower, with the macros where they stand, must lie no
+    # nearer the target than this one.
     target = float(settings["target_utilization"])
-    width_step, height_step = (float(v) for v in settings["outline_step"].split())
+    width_step = float(settings["outline_step"])
     nearer = []
-    for dx, dy in ((width_step, 0), (-width_step, 0), (0, height_step), (0, -height_step)):
+    for dx, dy in ((width_step, 0), (-width_step, 0)):
         other = [core[0], core[1], core[2] + dx, core[3] + dy]
         other_utilization = 100.0 * area / free_core(other, halo, macros)[2]
         if abs(other_utilization - target) < abs(utilization - target) - 1e-9:

@@ -21,9 +21,10 @@ set spine_bottom $slice_height
 set spine_top    [expr {$slice_height + $spine_height}]
 
 # Utilization target of the plan. The floorplan check holds the outline to
-# the step of the block grids (width, height) that comes nearest it.
+# the width step that comes nearest it. Heights are set by the die, whose
+# height the two slice rows and the spine's routing fix.
 set target_utilization 64
-set outline_step       {0.432 0.27}
+set outline_step       0.432
 
 # ----------------------------------------------------------------------------
 # Pins

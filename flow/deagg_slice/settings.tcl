@@ -18,9 +18,10 @@ set macro_halo   2.0
 set bank_channel 17.28
 
 # Utilization target of the plan. The floorplan check holds the outline to
-# the step of the block grids (width, height) that comes nearest it.
+# the width step that comes nearest it. Heights are set by the die, whose
+# height the two slice rows and the spine's routing fix.
 set target_utilization 62
-set outline_step       {0.432 0.27}
+set outline_step       0.432
 
 # ----------------------------------------------------------------------------
 # Pins
