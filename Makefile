@@ -357,28 +357,65 @@ $(foreach c,$(CORNERS),$(eval $(BUILD)/deagg_top/abstract/deagg_top_$(c).lib: $(
 # Hand-off
 # ----------------------------------------------------------------------------
 
+# The partitions' port budgets, as a table of the integration notes
+BUDGET_TABLE := doc/integration_budgets.rst
+
+.PHONY: budgets
+budgets:
+	python3 scripts/budget_table.py --output $(BUDGET_TABLE)
+
 # Every level's GDS, LEF, Liberty by corner, final netlist, SPEF and SDC by
-# mode, with the latency report of the farthest-bank paths, in one folder.
+# mode, the partitions' budgets and the latency report of the farthest-bank
+# reads, in one folder with a manifest. A missing or empty file fails it.
 HANDOFF := $(BUILD)/handoff
 
+# Entries SOURCE:FILE:LEVEL:VIEW:GENERATOR, FILE under the hand-off folder and
+# an underscore in VIEW for a space
+handoff_level = \
+    $(BUILD)/$(1)/6_final.gds:gds/$(1).gds:$(1):-:flow/scripts/gds_merge.py \
+    $(BUILD)/$(1)/abstract/$(1).lef:lef/$(1).lef:$(1):-:flow/scripts/abstract.tcl \
+    $(foreach c,$(CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(c).lib:lib/$(1)_$(c).lib:$(1):$(c):flow/scripts/abstract.tcl) \
+    $(BUILD)/$(1)/6_final.v:netlist/$(1).v:$(1):-:flow/scripts/final.tcl \
+    $(BUILD)/$(1)/6_final.spef:spef/$(1).spef:$(1):every_corner:flow/scripts/final.tcl \
+    $(foreach m,func shift,constraints/$(1)_$(m).sdc:sdc/$(1)_$(m).sdc:$(1):$(m):source)
+
+HANDOFF_FILES := $(foreach l,$(LEVELS),$(call handoff_level,$(l))) \
+    $(BUDGET_TABLE):reports/partition_budgets.rst:partitions:func_shift:scripts/budget_table.py \
+    $(CHECK_BUILD)/latency/deagg_top.txt:reports/deagg_top_latency.txt:deagg_top:slow_func:scripts/check_latency.py \
+    $(CHECK_BUILD)/latency/deagg_top/stages.txt.paths:reports/deagg_top_latency_paths.txt:deagg_top:slow_func:scripts/latency.tcl \
+    $(BUILD)/deagg_top/reports/final_timing.rpt:reports/deagg_top_final_timing.rpt:deagg_top:slow_fast:flow/scripts/final.tcl
+
 .PHONY: handoff
-handoff: final $(foreach l,$(LEVELS),$(BUILD)/$(l)/abstract/$(l).lef \
-        $(foreach c,$(CORNERS),$(BUILD)/$(l)/abstract/$(l)_$(c).lib))
-	$(MAKE) latency-deagg_top || true
+handoff: final views
+	$(MAKE) budgets
+	$(MAKE) latency-deagg_top
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/reports
-	for level in $(LEVELS); do \
-	    cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/gds/$$level.gds; \
-	    cp $(BUILD)/$$level/abstract/$$level.lef $(HANDOFF)/lef/; \
-	    cp $(foreach c,$(CORNERS),$(BUILD)/$$level/abstract/$${level}_$(c).lib) $(HANDOFF)/lib/; \
-	    cp $(BUILD)/$$level/6_final.v $(HANDOFF)/netlist/$$level.v; \
-	    cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/spef/$$level.spef; \
-	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/sdc/; \
+	mkdir -p $(HANDOFF)
+	@commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) || exit 1; \
+	{ echo "Hand-off of deagg_top (make handoff)"; \
+	  echo "source commit  $$commit"; \
+	  if [ -n "$$changes" ]; then \
+	      echo "tree           dirty, these paths differ from the commit:"; \
+	      echo "$$changes" | sed 's/^/               /'; \
+	  else \
+	      echo "tree           clean"; \
+	  fi; \
+	  echo "built          $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  echo "SPEF           one file per level serves every corner: the kit has one extraction rule set,"; \
+	  echo "               which the layout and the sign-off use for the slow, typical and fast corners"; \
+	  echo "Liberty        one timing session per corner, from the functional SDC without set_driving_cell"; \
+	  echo; \
+	  printf '%-42s %-18s %-13s %s\n' file level view generator; \
+	} > $(HANDOFF)/MANIFEST.txt
+	@for entry in $(HANDOFF_FILES); do \
+	    IFS=: read -r source file level view generator <<< "$$entry"; \
+	    test -s "$$source" || { echo "hand-off: $$source is missing or empty"; rm $(HANDOFF)/MANIFEST.txt; exit 1; }; \
+	    mkdir -p $(HANDOFF)/$$(dirname $$file); \
+	    cp "$$source" $(HANDOFF)/$$file || exit 1; \
+	    printf '%-42s %-18s %-13s %s\n' $$file $$level "$${view//_/ }" $$generator >> $(HANDOFF)/MANIFEST.txt; \
 	done
-	cp $(CHECK_BUILD)/latency/deagg_top.txt $(HANDOFF)/reports/latency.txt
-	cp $(CHECK_BUILD)/latency/deagg_top/stages.txt $(HANDOFF)/reports/latency_stages.txt
-	cp $(BUILD)/deagg_top/reports/final_timing.rpt $(HANDOFF)/reports/timing.rpt
-	@ls -R $(HANDOFF) | head -60
+	@sed '/^file /q' $(HANDOFF)/MANIFEST.txt
+	@echo "$(HANDOFF): $(words $(HANDOFF_FILES)) files"
 
 # ----------------------------------------------------------------------------
 # Equivalence and slack of the final levels

@@ -117,3 +117,5 @@ mutants_04,2026-12-26,deagg_slice,function,,,,,,,,"testbench with four new phase
 mutants_04,2026-12-26,deagg_resequencer,function,,,,,,,,"make deagg_resequencer-function on the new testbench: bench 15 of 15, mutants 26 of 30, control 18 of 20; survivors argued; twelve runs 45 s"
 mutants_04,2026-12-26,deagg_top,function,,,,,,,,"make deagg_top-function on the new testbench: bench 16 of 16, mutants 26 of 30, control 19 of 20 (realign flush error caught by the stall run); twelve runs 48 s"
 ci_11,2026-12-26,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,"CI (.ci/run) on a clean clone of commit 2292fbb (new testbench) with an empty HOME, read at 82 minutes: every GDS equals the checksum of ci_10, early sign-off and floorplan check pass at every level; slice and re-sequencer function checks pass (mutants 27 and 26 of 30); the top's function check, equivalence and the slack gate had not ended and were not read (the top's function check passed on the same testbench in run mutants_04)"
+handoff_01,2026-12-26,deagg_top,handoff,,,,,,,,"make handoff on a copy of the layouts of ci_11 (checkout dbb7cbd with the hand-off changes), four threads, 8 min 51 s: 31 files and manifest; GDS checksums of ci_10; views' core_clk insertion 385.2 to 512.3 ps at SS and 243.0 to 313.8 ps at FF; budget table of 25 port groups; final stages rerun with identical output"
+latency_01,2026-12-26,deagg_top,latency,,,,,,,,"own check latency in make handoff on the layouts of ci_11: lanes 0 and 1 of slice 0 to banks of slices 3 and 1, 8 one-cycle hops each at SS; tightest hop +37.1 ps (request station to bank input register)"

@@ -66,6 +66,10 @@ foreach lane {0 1} {
                         [get_property $path slack] \
                         [get_full_name [get_property $path startpoint]] \
                         [get_full_name [get_property $path endpoint]]]
+                    set heading [open $::env(CHECK_LATENCY).paths a]
+                    puts $heading [format "Lane %d, bank of slice %d, hop into edge %d (%s)\n" \
+                        $lane $bank $edge $name]
+                    close $heading
                     report_checks -from $previous -to $to -path_delay max -fields {slew cap} -digits 1 \
                         >> $::env(CHECK_LATENCY).paths
                 }

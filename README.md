@@ -109,7 +109,9 @@ are missed stand in the pending list.
 
 Other targets: `make final` (every level to GDS), `make views` (LEF and
 Liberty of every level, one corner a session), `make handoff` (the views,
-GDS, netlists, SPEF, SDC and farthest-bank reports in `build/handoff`), `make signoff` (a clean rebuild of
+GDS, netlists, SPEF, SDC, partition budgets and farthest-bank reports in
+`build/handoff`, with a manifest), `make budgets` (the partitions' budget table
+of the integration notes, from their constraints), `make signoff` (a clean rebuild of
 every level, the sign-off command one level at a time, then the project's
 own checks), `make own-checks` (scan shift through every chain, unknown
 outputs after reset, layout figures, read latency, flat timing and the
