@@ -256,7 +256,7 @@ $(foreach l,$(LEVELS),$(eval $(l)-route-image: $(BUILD)/$(l)/images/route.png))
 ROUTE_FILES = $(KIT_FILES) flow/scripts/corners.tcl constraints/$*_func.sdc $(call LEVEL_SCRIPTS,$*)
 
 $(BUILD)/%/cts.sha: $(BUILD)/%/3_4_place.odb FORCE
-	$(call stamp,flow/scripts/cts.tcl flow/scripts/partition_clock.tcl $(KIT_FILES) constraints/$*_func.sdc)
+	$(call stamp,flow/scripts/cts.tcl flow/scripts/partition_clock.tcl $(KIT_FILES) constraints/$*_func.sdc $(call LEVEL_SCRIPTS,$*))
 
 $(BUILD)/%/4_1_cts.odb: $(BUILD)/%/cts.sha
 	$(stage_env) $(call run_layout,flow/scripts/cts.tcl,$(BUILD)/$*/logs/4_1_cts.log)
