@@ -256,7 +256,7 @@ $(foreach l,$(LEVELS),$(eval $(l)-route-image: $(BUILD)/$(l)/images/route.png))
 ROUTE_FILES = $(KIT_FILES) flow/scripts/corners.tcl constraints/$*_func.sdc $(call LEVEL_SCRIPTS,$*)
 
 $(BUILD)/%/cts.sha: $(BUILD)/%/3_4_place.odb FORCE
-	$(call stamp,flow/scripts/cts.tcl flow/scripts/partition_clock.tcl $(KIT_FILES) constraints/$*_func.sdc $(call LEVEL_SCRIPTS,$*))
+	$(call stamp,flow/scripts/cts.tcl flow/scripts/partition_clock.tcl flow/scripts/port_clock.tcl $(KIT_FILES) constraints/$*_func.sdc $(call LEVEL_SCRIPTS,$*))
 
 $(BUILD)/%/4_1_cts.odb: $(BUILD)/%/cts.sha
 	$(stage_env) $(call run_layout,flow/scripts/cts.tcl,$(BUILD)/$*/logs/4_1_cts.log)
@@ -290,10 +290,11 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/detail_route.sha
 # ----------------------------------------------------------------------------
 
 $(BUILD)/%/final.sha: $(BUILD)/%/5_2_route.odb FORCE
-	$(call stamp,flow/scripts/final.tcl $(ROUTE_FILES))
+	$(call stamp,flow/scripts/final.tcl flow/scripts/final_timing.tcl $(ROUTE_FILES))
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/final.sha
 	$(stage_env) $(call run_layout,flow/scripts/final.tcl,$(BUILD)/$*/logs/6_1_final.log)
+	$(stage_env) $(call run_layout,flow/scripts/final_timing.tcl,$(BUILD)/$*/logs/6_3_final_timing.log)
 	@cat $(BUILD)/$*/reports/final_summary.txt
 
 # The partitions enter the top's GDS as their own final GDS.

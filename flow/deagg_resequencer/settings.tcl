@@ -82,6 +82,10 @@ set scan_band     5.4
 # 11 ps.
 set clock_repair_skew 15
 
+# Port registers that come later than this after the mean clock arrival, in
+# ps, are moved up the tree, since every port budget counts from the mean.
+set port_clock_late 10
+
 # Hold margin of every repair after the tree, for the few picoseconds that
 # flat timing at the top reads worse than a block alone
 set hold_margin 6

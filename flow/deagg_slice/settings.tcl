@@ -70,6 +70,13 @@ set scan_chains   12
 set chain_limit   1500
 set scan_band     5.4
 
+# Port registers that come later than this after the mean clock arrival, in
+# ps, are moved up the tree. On the outline of 190.512 um the bank's return
+# registers, behind their output gates, came 41 ps after the reference
+# register and 15 ps short of their output budget, where the tree builder
+# had seen 26.6 ps of skew in all.
+set port_clock_late 10
+
 # Hold margin of every repair after the tree, for the few picoseconds that
 # flat timing at the top reads worse than a block alone
 set hold_margin 6

@@ -156,6 +156,18 @@ if {[info exists clock_repair_skew]} {
     estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the registers, and a leaf far
+# down the tree had put the slice's bank return registers 41 ps after it.
+# A level that sets port_clock_late gives the port registers that come
+# later than that a branch of their own from higher up the tree.
+if {[info exists port_clock_late]} {
+    source $::env(FLOW_DIR)/scripts/port_clock.tcl
+}
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
