@@ -8,7 +8,7 @@
 
 CHECK_BUILD  := build/checks
 CHECK_LEVELS := deagg_slice deagg_resequencer deagg_top
-OWN_CHECKS   := scan_shift xcheck layout_metrics latency flat_timing ir_split
+OWN_CHECKS   := scan_shift xcheck layout_metrics clock_ports latency flat_timing ir_split
 
 # ----------------------------------------------------------------------------
 # Layout inputs
@@ -65,7 +65,7 @@ $(CHECK_BUILD)/cells/cells.v: tools/tools.mk
 
 .PHONY: own-checks $(OWN_CHECKS) $(foreach c,$(OWN_CHECKS),$(foreach l,$(CHECK_LEVELS),$(c)-$(l)))
 
-OWN_CHECK_RESULTS := $(foreach l,$(CHECK_LEVELS),scan_shift/$(l).txt layout_metrics/$(l).txt) \
+OWN_CHECK_RESULTS := $(foreach l,$(CHECK_LEVELS),scan_shift/$(l).txt layout_metrics/$(l).txt clock_ports/$(l).txt) \
                      xcheck/deagg_top.txt latency/deagg_top.txt flat_timing/deagg_top.txt ir_split/deagg_top.txt
 
 own-checks:
@@ -185,6 +185,34 @@ layout_metrics-$(1): FORCE
 	    $(LAYOUT_PARTITIONS_$(1)) --result $(CHECK_BUILD)/layout_metrics/$(1).txt
 endef
 $(foreach l,$(CHECK_LEVELS),$(eval $(call layout_metrics_rule,$(l))))
+
+# ----------------------------------------------------------------------------
+# Clock pin slew and port register skew
+# ----------------------------------------------------------------------------
+
+# Clock pin slew at the typical corner, and every port register's distance
+# from the mean clock arrival at the slow, typical and fast corners, one
+# session each. At the re-sequencer this stands in for the sign-off's clocks
+# check, whose timing audit outlasts a session there.
+CLOCK_CORNERS := slow typical fast
+
+clock_ports: $(foreach l,$(CHECK_LEVELS),clock_ports-$(l))
+
+define clock_ports_rule
+clock_ports-$(1): FORCE
+	@mkdir -p $(CHECK_BUILD)/clock_ports/$(1)
+	@$(call fail_missing,$(call check_database,$(1)),$(CHECK_BUILD)/clock_ports/$(1).txt)
+	@$$(MAKE) --no-print-directory $(call check_spef,$(1)) || \
+	    { python3 scripts/check_result.py $(CHECK_BUILD)/clock_ports/$(1).txt "no parasitics"; exit 1; }
+	@rm -f $(foreach c,$(CLOCK_CORNERS),$(CHECK_BUILD)/clock_ports/$(1)/$(c).txt)
+	-@$(foreach c,$(CLOCK_CORNERS),CHECK_CORNER=$(c) CHECK_RESULT_FILE=$(CHECK_BUILD)/clock_ports/$(1)/$(c).txt \
+	    CHECK_SPEF=$(call check_spef,$(1)) \
+	    $(call check_session,scripts/clock_ports.tcl,$(1),$(CHECK_BUILD)/clock_ports/$(1)/$(c).log);)
+	@python3 scripts/check_clock_ports.py --level $(1) \
+	    $(foreach c,$(CLOCK_CORNERS),--corner $(c):$(CHECK_BUILD)/clock_ports/$(1)/$(c).txt) \
+	    --result $(CHECK_BUILD)/clock_ports/$(1).txt
+endef
+$(foreach l,$(CHECK_LEVELS),$(eval $(call clock_ports_rule,$(l))))
 
 # ----------------------------------------------------------------------------
 # IR drop across the levels

@@ -74,8 +74,11 @@ set scan_band     5.4
 # ps, are moved up the tree. On the outline of 190.512 um the bank's return
 # registers, behind their output gates, came 41 ps after the reference
 # register and 15 ps short of their output budget, where the tree builder
-# had seen 26.6 ps of skew in all.
-set port_clock_late 10
+# had seen 26.6 ps of skew in all. Moved to within 7 to 9 ps of the mean on
+# the estimated wires, they still came 15 ps after it on the routed tree and
+# missed their budget by 3.2 ps, so they aim 10 ps ahead of the mean.
+set port_clock_late   5
+set port_clock_target -10
 
 # Hold margin of every repair after the tree, for the few picoseconds that
 # flat timing at the top reads worse than a block alone
@@ -91,6 +94,13 @@ set port_hold_margin 0
 
 set min_routing_layer M2
 set max_routing_layer M6
+
+# Repair on the extracted wires after detailed routing. Routing left a scan
+# input 0.3 ps short of hold, whose repair on global routes keeps no margin.
+# Slew and load stay with the repairs before routing.
+set routed_repair_rounds      2
+set routed_repair_hold_margin 2
+set routed_repair_design      0
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -41,6 +41,13 @@ foreach port [get_ports *] {
 }
 set mean [clock_mean]
 
+# Where the moved registers should come, from the mean: a level can aim
+# ahead of it where its routed tree has come out later than the estimate.
+if {![info exists port_clock_target]} {
+    set port_clock_target 0
+}
+set aim [expr {$mean + $port_clock_target}]
+
 proc late_port_pins {} {
     set late {}
     foreach name [dict keys $::port_clock_pins] {
@@ -64,8 +71,8 @@ proc clock_driver {iterm} {
 set late [late_port_pins]
 puts [format "port registers more than %.0f ps after the mean of %.1f ps: %d" $port_clock_late $mean [llength $late]]
 
-# Late port registers behind a clock gate: the gate's clock moves one or two
-# buffers up the tree where that brings them nearer the mean. Every
+# Late port registers behind a clock gate: the gate's clock moves up to three
+# buffers up the tree where that brings them nearer the aim. Every
 # register behind the gate moves with it, so gating stays as it is.
 set gates {}
 foreach name $late {
@@ -83,17 +90,17 @@ dict for {gate_name names} $gates {
     set pins [lmap name $names {get_pins $name}]
     set home [$clock_iterm getNet]
     set best $home
-    set best_error [expr {abs([pins_mean $pins] - $mean)}]
+    set best_error [expr {abs([pins_mean $pins] - $aim)}]
     set before $best_error
     set net $home
-    for {set level 1} {$level <= 2} {incr level} {
+    for {set level 1} {$level <= 3} {incr level} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
         set net [[[$driver getInst] findITerm A] getNet]
         $clock_iterm disconnect
         $clock_iterm connect $net
         estimate_parasitics -placement
-        set error [expr {abs([pins_mean $pins] - $mean)}]
+        set error [expr {abs([pins_mean $pins] - $aim)}]
         if {$error < $best_error} {
             set best $net
             set best_error $error
@@ -102,7 +109,8 @@ dict for {gate_name names} $gates {
     $clock_iterm disconnect
     $clock_iterm connect $best
     estimate_parasitics -placement
-    puts [format "%s: clock from %s, %d late port registers %.1f to %.1f ps from the mean" $gate_name         [$best getName] [llength $names] $before $best_error]
+    puts [format "%s: clock from %s, %d late port registers %.1f to %.1f ps from the aim" $gate_name \
+        [$best getName] [llength $names] $before $best_error]
 }
 set late [late_port_pins]
 puts [format "port registers still late: %d" [llength $late]]
@@ -117,7 +125,7 @@ foreach name $late {
 }
 
 # Each group moves to a buffer of its own, fed one or more levels above its
-# leaf, whichever comes nearest the mean, and sized to come nearer still.
+# leaf, whichever comes nearest the aim, and sized to come nearer still.
 set index 0
 dict for {leaf_name iterms} $groups {
     set leaf [$block findInst $leaf_name]
@@ -131,7 +139,7 @@ dict for {leaf_name iterms} $groups {
         if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} break
         set above [[[$output getInst] findITerm A] getNet]
         set start [get_property [get_pins [[$output getInst] getName]/A] arrival_max_rise]
-        if {$start + $leaf_delay < $mean - $port_clock_late} break
+        if {$start + $leaf_delay < $aim - $port_clock_late} break
         set feed $above
     }
 
@@ -162,15 +170,15 @@ dict for {leaf_name iterms} $groups {
     foreach cell $branch_buffers {
         $buffer swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
-        set error [expr {abs([pins_mean $pins] - $mean)}]
+        set error [expr {abs([pins_mean $pins] - $aim)}]
         if {$error < $best_error} {
             set best $cell
             set best_error $error
         }
     }
 
-    # A branch that comes no nearer the mean than the leaf is taken out again.
-    if {$best_error >= $before - $mean} {
+    # A branch that comes no nearer the aim than the leaf is taken out again.
+    if {$best_error >= abs($before - $aim)} {
         foreach iterm $iterms {
             $iterm disconnect
             $iterm connect [[$leaf findITerm Y] getNet]
@@ -178,13 +186,13 @@ dict for {leaf_name iterms} $groups {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
         estimate_parasitics -placement
-        puts [format "%s: %d port registers stay, %.1f ps after the mean" $leaf_name $count [expr {$before - $mean}]]
+        puts [format "%s: %d port registers stay, %.1f ps after the aim" $leaf_name $count [expr {$before - $aim}]]
         continue
     }
     $buffer swapMaster [[ord::get_db] findMaster $best]
     estimate_parasitics -placement
-    puts [format "%s: %d port registers onto %s (%s), %.1f to %.1f ps from the mean" $leaf_name $count \
-        [$buffer getName] $best [expr {$before - $mean}] [expr {[pins_mean $pins] - $mean}]]
+    puts [format "%s: %d port registers onto %s (%s), %.1f to %.1f ps from the aim" $leaf_name $count \
+        [$buffer getName] $best [expr {$before - $aim}] [expr {[pins_mean $pins] - $aim}]]
 }
 detailed_placement
 estimate_parasitics -placement

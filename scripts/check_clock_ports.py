@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_clock_ports.py : clock pin slew and port register skew
+# ============================================================================
+
+import argparse
+import sys
+from pathlib import Path
+
+from check_result import CheckError, table, write_result
+
+# Clock pin slew at the typical corner, and the distance of every port
+# register from the mean clock arrival at every corner: 5% of the period.
+SLEW_LIMIT_PS = 60.0
+PERIOD_PS = 851.0
+PORT_SPREAD_PS = 0.05 * PERIOD_PS
+
+
+def read_corner(path):
+    if not Path(path).is_file():
+        raise CheckError(f"{path} is missing")
+    fields = {}
+    arrivals = {}
+    slews = {}
+    ports = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) == 2 and words[0] in ("corner", "parasitics"):
+            fields[words[0]] = words[1]
+        elif len(words) >= 3 and words[0] == "parasitics":
+            fields["parasitics"] = " ".join(words[1:])
+        elif len(words) == 5 and words[0] == "clock_pin":
+            _, kind, arrival, slew, pin = words
+            arrivals[pin] = float(arrival)
+            slews[pin] = float(slew)
+        elif len(words) == 3 and words[0] == "port_reg":
+            ports.setdefault(words[1], []).append(words[2])
+        else:
+            raise CheckError(f"{path}:{number}: unparsed line: {line[:80]}")
+    if "corner" not in fields or not arrivals or not ports:
+        raise CheckError(f"{path} gives no corner, clock pins or port registers")
+    return fields, arrivals, slews, ports
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--corner", action="append", default=[], help="CORNER:FILE")
+    parser.add_argument("--result", required=True)
+    arguments = parser.parse_args()
+
+    lines = [f"Clock pin slew and port register skew of {arguments.level}", ""]
+    failures = []
+    rows = []
+    for entry in arguments.corner:
+        corner, _, path = entry.partition(":")
+        try:
+            fields, arrivals, slews, ports = read_corner(path)
+        except CheckError as error:
+            failures.append(str(error))
+            continue
+        if fields["corner"] != corner:
+            failures.append(f"{path} is of corner {fields['corner']}, not {corner}")
+        if "extracted" not in fields.get("parasitics", ""):
+            failures.append(f"{corner}: parasitics {fields.get('parasitics', 'unknown')}, not extracted")
+        mean = sum(arrivals.values()) / len(arrivals)
+        missing = [pin for pin in ports if pin not in arrivals]
+        if missing:
+            failures.append(f"{corner}: {len(missing)} port registers have no clock arrival, such as {missing[0]}")
+        offsets = {pin: arrivals[pin] - mean for pin in ports if pin in arrivals}
+        worst_pin = max(offsets, key=lambda pin: abs(offsets[pin]))
+        worst_slew_pin = max(slews, key=slews.get)
+        rows.append([corner, len(arrivals), f"{mean:.1f}", len(offsets), f"{min(offsets.values()):+.1f}",
+                     f"{max(offsets.values()):+.1f}", f"{slews[worst_slew_pin]:.1f}"])
+        if abs(offsets[worst_pin]) > PORT_SPREAD_PS:
+            failures.append(f"{corner}: port register {worst_pin} ({', '.join(ports[worst_pin][:2])}) lies "
+                            f"{offsets[worst_pin]:+.1f} ps from the mean arrival, beyond {PORT_SPREAD_PS:.1f} ps")
+        if corner == "typical" and slews[worst_slew_pin] > SLEW_LIMIT_PS:
+            over = sum(1 for slew in slews.values() if slew > SLEW_LIMIT_PS)
+            failures.append(f"typical: {over} clock pins over {SLEW_LIMIT_PS:.0f} ps of slew, "
+                            f"worst {worst_slew_pin} at {slews[worst_slew_pin]:.1f} ps")
+    if {"slow", "typical", "fast"} - {entry.partition(":")[0] for entry in arguments.corner}:
+        failures.append("not every corner of slow, typical and fast was given")
+
+    lines.append(f"Arrival in ps midway between early and late, at every register and macro clock pin; "
+                 f"port registers within {PORT_SPREAD_PS:.1f} ps of the mean, clock pin slew at typical "
+                 f"at most {SLEW_LIMIT_PS:.0f} ps:")
+    lines.append("")
+    lines.extend(table(["corner", "clock pins", "mean", "port registers", "earliest", "latest", "worst slew"],
+                       rows))
+    return write_result(arguments.result, lines, failures)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
