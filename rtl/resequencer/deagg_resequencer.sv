@@ -255,6 +255,7 @@ module deagg_resequencer
     .decide_blocked  (decide_blocked),
     .decide_wanting  (decide_wanting),
     .flight_storing  (flight_storing),
+    .flight_busy     (flight_busy),
     .flight_position (flight_position),
     .flight_slot     (flight_slot),
     .candidate_valid (candidate_valid),

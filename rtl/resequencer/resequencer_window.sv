@@ -28,6 +28,7 @@ module resequencer_window
 
   // codewords in flight
   input  logic [NUM_PORTS-1:0]              flight_storing,
+  input  logic [NUM_PORTS-1:0]              flight_busy,
   input  logic [NUM_PORTS*3-1:0]            flight_position,
   input  logic [NUM_PORTS*SLOT_W-1:0]       flight_slot,
 
@@ -519,6 +520,7 @@ module resequencer_window
   logic [NUM_PORTS-1:0]      room_plenty;
   logic [TABLE_SIZE-1:0]     room_exact;
   logic                      pending_nonzero;
+  logic [NUM_PORTS-1:0]      head_arriving;
   logic                      quiet_one;
   logic                      quiet;
   logic [NUM_PORTS-1:0]      back_reserve;
@@ -581,7 +583,7 @@ module resequencer_window
       pending_seen    <= pending_before;
       quiet_one       <= !changed_now;
       quiet           <= quiet_one && !changed_now;
-      pending_nonzero <= (pending_seen > 0);
+      pending_nonzero <= (pending_seen > 0) || ((flight_busy & head_arriving) != '0);
       // A cycle can take four slots and add four reservations, and a port
       // may meet three lower first beats and a need of three.
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -994,7 +996,7 @@ module resequencer_window
           serial_block[p] = 1'b1;
         end
         if (first_beat[p] && kind_move[p] && snapshot[p].synced && order_wait[p][q] &&
-            !((q < p) && first_beat[q] && kind_move[q] && (order_wait[q] != '0))) begin
+            !((q > p) && first_beat[q] && kind_move[q] && (order_wait[q] != '0))) begin
           serial_block[p] = 1'b1;
         end
       end
@@ -1567,6 +1569,18 @@ module resequencer_window
   always_ff @(posedge clk) begin
     for (int g = 0; g < NUM_PORTS; g++) begin
       back_reserve[g] <= reserve_now[g];
+    end
+  end
+
+  // A head of a synchronized user that is still arriving is released at its
+  // last beat, so its slot comes back like a released one. The flag is taken
+  // from registers at every first beat, and the port's busy flag tells
+  // whether that codeword took a slot.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (first_beat[p]) begin
+        head_arriving[p] <= head_store[p];
+      end
     end
   end
 
