@@ -4,11 +4,14 @@ Uplink OFDMA Receive De-aggregator: Design Review
 
 The architecture plan was reviewed against the requirements by working
 concrete cases through it. Findings R1 to R14 come from the first review of
-the plan and S1 to S5 from the second. Each row gives the failing case, its
-severity, the fix that the specification now states or the reason for none,
-and the testbench run, unit test or flow run that covers it. Testbench runs
-are named by their plusargs, unit tests by their folder, and "planned"
-marks a run that does not exist yet.
+the plan and S1 to S5 from the second. N1 to N5 come from the review of the
+changed architecture (release arbitration, lane lists, slot reservation,
+tentative windows and pointer reads after release), which read only the
+requirements, the specification and the interface description. Each row gives
+the failing case, its severity, the fix that the specification now states or
+the reason for none, and the testbench run, unit test or flow run that covers
+it. Testbench runs are named by their plusargs, unit tests by their folder,
+and "planned" marks a run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +184,77 @@ marks a run that does not exist yet.
        re-sequencer, and lane queues of eight entries behind release
        credits. A lost entry waits until its lane's list is empty.
      - ``+test=stall``, one user stalled while the other users go on
+   * - N1
+     - The core reset falls while port 0 has taken beats 0 to 5 of the
+       13-beat codeword 307, and the pool then sends beats 6 to 12. No rule
+       said how a first beat is recognized, so the tail could be held in a
+       tentative window and its unwritten words 0 to 5 later read.
+     - Serious
+     - Only a beat with ``beat`` = 0 starts a codeword. Any other beat on a
+       port with no codeword in progress is taken, not written and not
+       counted, so 307 stays free and is released as a lost entry (interface
+       description, section 2.3). The RTL already behaves so.
+     - ``+test=review``, phase reset mid-codeword: the tail after the reset,
+       then 305 to 313 without 307 and a PSDU that slides past it. No
+       discard, one PSDU cut, egress as the reference
+   * - N2
+     - After a core reset user 40 holds 201 in the tentative window 194 to
+       201 and 199 finds no room (``NO_SLOT``). The first codeword at 203
+       synchronizes the user, and a lost mark kept at position 7 would stand
+       for 207 and cut the PSDU.
+     - Serious
+     - A synchronization or a move of a tentative window clears the lost
+       marks before the new *e* like held codewords and keeps those from *e*
+       on (interface description, section 3.3). The RTL already behaves so.
+     - ``+test=review``, phase tentative lost mark: 203 to 211 delivered
+       uncut, ``NO_SLOT`` and ``UNSYNCED`` once each, no ``DUPLICATE``
+   * - N3
+     - Users 1 to 31 hold seven codewords ahead of a missing head and user
+       32 six, which leaves a room of 1. The 13-beat head of user 33 takes
+       that slot, and user 32's seventh codeword three cycles later was
+       discarded as ``NO_SLOT`` within the stated guarantee.
+     - Serious
+     - A head of a synchronized user that is still being received makes the
+       port hold, like a released slot that has not come back
+       (specification, section 2.3). The RTL registers, at each first beat,
+       whether it is such a head (``head_arriving`` in
+       ``resequencer_window.sv``), and a port whose codeword took a slot with
+       that flag set blocks the discard. The port's ``flight_busy`` now also
+       reaches the window. The testbench's reference holds such a codeword
+       too.
+     - ``+test=review``, phase head near the limit: no ``NO_SLOT`` and no
+       PSDU cut. It failed on the RTL before the change
+   * - N4
+     - After a core reset users 0 to 31 send only the tails of their PSDUs,
+       which are held in tentative windows until the room is 1, and then go
+       quiet. The tails are never freed or counted, ``STATUS`` stays at 33
+       while idle, and the next out-of-order PSDU of another user is cut by
+       a ``NO_SLOT`` discard.
+     - Serious
+     - Open. A tentative window needs a way out when its user sends no
+       further first codeword, such as a time limit after which its held
+       codewords are freed as ``UNSYNCED``. That needs a release job without
+       a port beat in the release loop, which is too large a change for now.
+       Until then ``STATUS`` shows 256 when idle only once every user has
+       synchronized again.
+     - ``+test=review +open_findings``, phase tentative exit, which fails on
+       the RTL (``STATUS`` 33, no ``UNSYNCED`` count while idle, and user
+       40's PSDU cut) and is not among the sign-off runs
+   * - N5
+     - U:100 and V:200 arrive on ports 2 and 3. The slides U:110 on port 0
+       and V:210 on port 1 wait for them, and the ports then take V:201 and
+       U:101 behind the slides. Each slide waits for a beat behind the
+       other, which deadlocks or breaks the order rule.
+     - Serious
+     - The lower port's slide goes on, also for slides of two users, and the
+       first beat behind the higher port's slide is checked against the
+       moved window (interface description, section 3.1), so U:101 is
+       discarded as ``WINDOW``. The RTL let the higher port's slide go on
+       and is changed to the lower port's, the exemption of
+       ``serial_block`` in ``resequencer_window.sv``.
+     - ``+test=review``, phase slides across users: one ``WINDOW`` discard,
+       V:201 delivered, both ports take beats again. It failed on the RTL
+       before the change
    * - IR split
      - The split of the 3% IR-drop limit into 2.2% at the top and 0.8% in
        each partition could not be checked, because the technology LEF

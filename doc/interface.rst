@@ -125,7 +125,11 @@ other than the last carries 128 valid bits (``valid_bits_m1`` = 127). The
 valid bits of a beat are ``data[valid_bits_m1:0]``, bit 0 first in time.
 ``user``, ``index``, ``format_eht``, ``psdu_first`` and ``psdu_last`` are the
 same on all beats of a codeword. A one-codeword PSDU has both ``psdu_first``
-and ``psdu_last``. The typical codewords are listed below.
+and ``psdu_last``. Only a beat with ``beat`` = 0 starts a codeword. A beat
+with another ``beat`` value on a port that has no codeword in progress, such
+as the rest of a codeword cut by a core reset, is taken with ready high,
+nothing of it is written, and it is not counted. The typical codewords are
+listed below.
 
 ========================== ============== ======= ==================
 Codeword                   Payload bits   Beats   Last beat
@@ -189,8 +193,12 @@ A slide that waits for a codeword still being received goes on in the cycle
 after that codeword's last beat is taken, so the first beats of its user
 that other ports take up to that cycle also go first. First beats of the
 user taken later are checked after the slide, against the moved window. Of
-two slides that wait for each other the lower port's goes first. Section 3.3
-gives the order for an unsynchronized user, whose older first beat goes
+two slides that wait for each other the lower port's goes first. This also
+holds for slides of two users whose ports each hold a first beat of the
+other's user behind the slide. A first beat held behind the higher port's
+slide is then checked against the window that the lower port's slide moved,
+and it is discarded as ``WINDOW`` when that slide passed its index. Section
+3.3 gives the order for an unsynchronized user, whose older first beat goes
 first. A first beat that waits is checked again in a later cycle, against
 the window as it then stands.
 
@@ -236,8 +244,11 @@ other, *d* >= 1024                  accepted and discarded                      
 =================================== =============================================================== ================
 
 A held codeword is released only if its user synchronizes while the codeword
-is in the tentative window. Like a slide, a synchronization waits while a
-codeword that it would free is still being received. Of two first beats of
+is in the tentative window. A synchronization or a move of the tentative
+window treats lost marks like held codewords. Those before the new *e* are
+cleared without an entry or a count, and those from *e* on are kept, since
+they still name the same indices. Like a slide, a synchronization waits
+while a codeword that it would free is still being received. Of two first beats of
 an unsynchronized user in one cycle where one of them moves the window or
 synchronizes the user, the one that its port took first is taken first, the
 lower port first if both were taken in one cycle. The codeword that
@@ -271,17 +282,19 @@ need room are decided in the order in which the ports took their first
 beats, the lower port first within a cycle. A codeword that lacks that room
 has one of two outcomes:
 
-* If the slot of a released codeword has not yet come back from its lane, or
-  a codeword of the same user completes in that cycle, the port holds the
-  beat with ready low until there is room. The codeword takes effect only
-  when the wait ends.
+* If the slot of a released codeword has not yet come back from its lane, the
+  head of a synchronized user is still being received, or a codeword of the
+  same user completes in that cycle, the port holds the beat with ready low
+  until there is room. The codeword takes effect only when the wait ends.
 * Otherwise the codeword is accepted and discarded and counted as
   ``NO_SLOT``, and its position is marked lost, so release goes on.
 
 Nothing is discarded for lack of a slot while at most 32 synchronized users
-each hold seven codewords ahead of a missing head. Tentative windows keep at
-least one slot free beyond the reservations, so a synchronizing codeword is
-never refused for good. ``STATUS`` shows the number of free slots, which is
+each hold seven codewords ahead of a missing head. A head of another user
+takes a slot beyond these 256 only while it is received, and it is then
+released, so the ports hold meanwhile. Tentative windows keep at least one
+slot free beyond the reservations, so a synchronizing codeword is never
+refused for good. ``STATUS`` shows the number of free slots, which is
 256 when the block is idle and drained.
 
 3.5 Discards

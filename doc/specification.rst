@@ -165,9 +165,10 @@ When a codeword needs room that is not there, the outcome depends on whether
 slots are only waiting to be drained:
 
 * If the slot of any released codeword has not yet come back from its lane,
-  or a codeword of the same user completes in that cycle, the port holds the
-  beat until there is room. Nothing of the codeword takes effect while it is
-  held.
+  the head of a synchronized user is still being received, or a codeword of
+  the same user completes in that cycle, the port holds the beat until there
+  is room. A head in progress counts because it is released at its last
+  beat. Nothing of the codeword takes effect while it is held.
 * Otherwise the codeword is accepted and discarded (``REASON_NO_SLOT``). Its
   position is marked lost to let release go on, and the lane later drops the
   rest of that PSDU and flags the cut MPDU.
@@ -226,11 +227,13 @@ first goes on. A slide of a synchronized user waits while another port holds
 a first beat of the same user in its input register, skid buffer or lookup
 stage (as seen one cycle earlier), and lets the other first beats of that
 user in the decision stages go first. When two slides wait on each other,
-the lower port's slide goes on. This keeps a codeword that was taken earlier
-from being passed by a slide. A beat measures its distance from *e* in the
-lookup stage and follows up to two runs (16 positions) committed while it
-moves to the decision stage, so a stream of one user's codewords never
-waits for a new measurement.
+the lower port's slide goes on, also when they are slides of two users and
+each waits for a first beat held behind the other in its port. This keeps a
+codeword that was taken earlier from being passed by a slide, except behind
+the higher port's slide in that case. A beat measures its distance from *e*
+in the lookup stage and follows up to two runs (16 positions) committed
+while it moves to the decision stage, so a stream of one user's codewords
+never waits for a new measurement.
 
 The slot of a codeword that completes in the cycle of its release comes from
 its port's allocation register. The slots of codewords that waited are read

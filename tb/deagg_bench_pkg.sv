@@ -882,6 +882,20 @@ package deagg_bench_pkg;
       return 0;
     endfunction
 
+    // A head of a synchronized user still arriving is released at its last
+    // beat, so a codeword that lacks room waits for its slot instead
+    function bit head_arriving();
+      for (int u = 0; u < USERS; u++) begin
+        int position;
+        position = users[u].expected_index % WINDOW;
+        if (users[u].synced && users[u].held[position] && !users[u].lost[position] &&
+            users[u].entry[position] != null && !users[u].entry[position].done) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // Positions of a window that a slide to new_index would leave
     function bit leaving_in_flight(user_reference r, int new_index);
       int index;
@@ -1004,6 +1018,9 @@ package deagg_bench_pkg;
         release_run(r);
       end
       if (lacks_slot(r, item)) begin
+        if (head_arriving()) begin
+          return 0;
+        end
         discard(item, REASON_NO_SLOT);
         r.held[position] = 1;
         r.lost[position] = 1;
@@ -1076,6 +1093,9 @@ package deagg_bench_pkg;
         return 1;
       end
       if (lacks_slot(r, item)) begin
+        if (head_arriving()) begin
+          return 0;
+        end
         discard(item, REASON_NO_SLOT);
         r.held[position] = 1;
         r.lost[position] = 1;
@@ -1117,11 +1137,15 @@ package deagg_bench_pkg;
       finished.push_back(item);
     endfunction
 
+    // Codewords that wait for room may go on after any user's release
     function void settle();
       foreach (finished[i]) begin
         complete(finished[i]);
       end
       finished.delete();
+      for (int u = 0; u < USERS; u++) begin
+        retry_waiting(users[u]);
+      end
       slide_check();
     endfunction
 
@@ -1133,6 +1157,10 @@ package deagg_bench_pkg;
       if (item.fate == FATE_STORED && r.synced) begin
         release_run(r);
       end
+      retry_waiting(r);
+    endfunction
+
+    function void retry_waiting(user_reference r);
       while (r.waiting.size() > 0) begin
         codeword head;
         head = r.waiting[0];

@@ -1153,6 +1153,7 @@ module deagg_tb;
   `include "deagg_tb_tests.svh"
   `include "deagg_tb_cases_resequencer.svh"
   `include "deagg_tb_cases_slice.svh"
+  `include "deagg_tb_cases_review.svh"
 
   // ---------------------------------------------------------------------------
   // Main

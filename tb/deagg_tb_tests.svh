@@ -292,6 +292,7 @@
     emitter_join(55);
     stale_behind_slides(56);
     slide_wait(57);
+    review_findings();
   endtask
 
   // ---------------------------------------------------------------------------
