@@ -42,24 +42,17 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # Completion ports take the specification's 553 ps outside the die, which
-# the top counts from its register nearest the mean clock arrival. The
-# routed top and strip give these arrivals in ps, setup at the slow corner
-# and hold at the fast one:
-#
-#   top register nearest the mean              575.4   314.2
-#   strip clock pin                            232.6   160.9
-#   strip register nearest its mean, from pin  295.3   154.3
-#   top wire and pin, die edge to strip pin      3.7     1.4
-#
-# The strip's reference is thus clocked 47.5 ps before the top's at the
-# slow corner and 1.0 ps after it at the fast one: the top's tree to its
-# own registers is mostly cell delay, and the branch to the strip mostly
-# wire. From the strip's reference, a completion input arrives at most
-# 553 + 3.7 + 47.5 = 604.2 ps and at least 1.4 - 1.0 = 0.4 ps after the
-# edge, and 605 and 0 ps are kept. A ready output has 553 + 3.7 - 47.5 =
-# 509.2 ps outside the strip by the same figures, and the former 561 ps is
-# kept. These figures move by some 20 ps from one top layout to the next,
-# with the register that each level takes as its reference.
+# the top counts from its register nearest the mean clock arrival. The top
+# delays each partition's clock pin until the mean arrival of the
+# partition's registers meets the mean of its own, at the slow corner, so
+# the strip's register nearest its mean and the top's stand within a few ps
+# of each other. The routed top gave 3.7 ps of wire and pin from the die's
+# edge to the strip's pins at the slow corner and 1.4 ps at the fast one.
+# A completion input thus arrives at most 553 + 3.7 = 556.7 ps after the
+# strip's reference edge and at least 1.4 ps after it, and 557 and 0 ps are
+# kept. A ready output has 553 + 3.7 = 556.7 ps outside the strip, and 557
+# ps is kept. Flat timing across the levels checks these figures on the
+# routed top.
 # The input registers sit at their pins (placement settings), so that the
 # hold delay goes in as cells, which scale with the tree across corners.
 #
@@ -99,9 +92,9 @@ proc outside_share {top_side part_side} {
     expr {round(($::period - $::uncertainty) * $top_side / ($top_side + $part_side))}
 }
 
-set completion_max 605
+set completion_max 557
 set completion_min 0
-set ready_max      561
+set ready_max      557
 set near_input     [outside_share [expr {50 + $near * $wire_rate + 50}] $strip_side]
 set near_output    [outside_share [expr {$near * $wire_rate + 20 + 50}] $strip_side]
 

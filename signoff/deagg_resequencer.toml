@@ -59,8 +59,8 @@ sdc = ["constraints/deagg_resequencer_shift.sdc"]
 [[timing.port]]
 name = "completion*"
 modes = ["func"]
-input_ns = [0.0, 0.605]
-output_ns = [0.0, 0.561]
+input_ns = [0.0, 0.557]
+output_ns = [0.0, 0.557]
 
 [[timing.port]]
 name = "scan_*"

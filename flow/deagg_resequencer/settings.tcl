@@ -72,7 +72,12 @@ set pin_registers {completion* free_* done_* release_credit}
 # 0.41 ns there.
 set repair_case_ports {scan_enable 0}
 
-set place_density 0.70
+# On the strip of 87.696 um a density of 0.70 spread the cells over 6% more
+# wire than on the narrower strip: 22% of the die asked for more than
+# detailed routing could fill, the router detoured the window's nets (-70 ps
+# after global routing) and detailed routing had not ended after 30 minutes.
+# At 0.74, 11.9% of the die was over and global routing ended at -0.5 ps.
+set place_density 0.74
 set scan_chains   14
 set chain_limit   1500
 set scan_band     5.4
@@ -81,10 +86,6 @@ set scan_band     5.4
 # timer, which read the leaves up to 49 ps apart where the tree builder saw
 # 11 ps.
 set clock_repair_skew 15
-
-# Port registers that come later than this after the mean clock arrival, in
-# ps, are moved up the tree, since every port budget counts from the mean.
-set port_clock_late 10
 
 # Hold margin of every repair after the tree, for the few picoseconds that
 # flat timing at the top reads worse than a block alone
