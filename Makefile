@@ -290,7 +290,7 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/detail_route.sha
 # ----------------------------------------------------------------------------
 
 $(BUILD)/%/final.sha: $(BUILD)/%/5_2_route.odb FORCE
-	$(call stamp,flow/scripts/final.tcl flow/scripts/final_timing.tcl $(ROUTE_FILES))
+	$(call stamp,flow/scripts/final.tcl flow/scripts/final_timing.tcl flow/scripts/partition_clock_trim.tcl $(ROUTE_FILES))
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/final.sha
 	$(stage_env) $(call run_layout,flow/scripts/final.tcl,$(BUILD)/$*/logs/6_1_final.log)

@@ -293,7 +293,9 @@ def check_halos(report, settings, layout, sizes, macros):
         if name in macros or place is None or master not in sizes:
             continue
         cell = box(unit(layout, place[0]), unit(layout, place[1]), sizes[master], place[2])
-        if cell[0] < die[0] or cell[1] < die[1] or cell[2] > die[2] or cell[3] > die[3]:
+        # Edges in um carry floating point rounding; a cell ends on the die's edge.
+        if cell[0] < die[0] - 1e-6 or cell[1] < die[1] - 1e-6 or cell[2] > die[2] + 1e-6 \
+                or cell[3] > die[3] + 1e-6:
             outside.append(name)
         for macro_name, (macro_master, macro_place, outline) in macros.items():
             # A cell may sit on the halo's outer edge, within rounding.

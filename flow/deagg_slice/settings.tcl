@@ -65,6 +65,12 @@ set unbuffered_ports {}
 # came to miss setup behind the hold buffers that its estimate had asked for.
 set pin_registers {grant_* write_*}
 
+# scan_enable is constant in both modes, so the estimate gives its net no
+# wire, and its slew is repaired without the case analysis. Left under it,
+# the routed net reached 0.3249 ns at ten buffers of its tree in the
+# sign-off's extraction, over the 0.32 ns limit.
+set repair_case_ports {scan_enable 0}
+
 set place_density 0.68
 set scan_chains   12
 set chain_limit   1500

@@ -71,9 +71,13 @@ set closed [concat \
 # Where no pair crosses the channel west of slice 2, the grid generator
 # repairs the channel with a pair that starts at its middle, so the scan
 # pins keep clear of that spot too.
-set channel_middle [expr {($strip_right + $west_column_x) / 2.0}]
-lappend closed -exclude [format "bottom:%.3f-%.3f" [expr {$channel_middle - $pin_strap_margin}] \
-    [expr {$channel_middle + 2 * [lindex $m5_strap 0] + [lindex $m5_strap 1] + $pin_strap_margin}]]
+# The column channel of 11.664 um has no pair either, and its repaired pair
+# had shorted two APB pins.
+foreach {west east} [list $strip_right $west_column_x $west_right $east_column_x] {
+    set channel_middle [expr {($west + $east) / 2.0}]
+    lappend closed -exclude [format "bottom:%.3f-%.3f" [expr {$channel_middle - $pin_strap_margin}] \
+        [expr {$channel_middle + 2 * [lindex $m5_strap 0] + [lindex $m5_strap 1] + $pin_strap_margin}]]
+}
 
 place_pins -hor_layers $side_layers -ver_layers $bottom_layers -corner_avoidance 1 \
     -exclude top:* -exclude left:* {*}$closed

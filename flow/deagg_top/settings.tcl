@@ -103,6 +103,14 @@ set scan_chains   8
 set chain_limit   1500
 set scan_band     5.4
 
+# Partition clock pins are delayed until their registers stand this many ps
+# ahead of the top's own on the estimated wires. Routing made the top's tree
+# 17.5 ps faster than its estimate (534.0 to 516.5 ps at SS), and the
+# partitions' branches little, so a strip balanced on the estimate came
+# 19.8 ps late on the routed wires and its ready outputs missed setup by
+# 13.5 ps.
+set partition_clock_allowance 12
+
 # Hold margin of every repair after the tree. Detailed routing has taken
 # up to 11 ps of hold from the scan links in the egress stations after the
 # last repair on global routes.

@@ -13,15 +13,20 @@ check_placement -verbose
 # Vt swaps on the routed wires
 # ----------------------------------------------------------------------------
 
-# A level that sets routed_port_hold and routed_hold_floor mends timing
-# here by Vt swaps, on the router's own extraction, because the estimate of
-# the last repair can be off by more than its margins. A Vt swap keeps the
-# cell's outline and pins, so the wires stay.
-set constraints_read 0
-if {[info exists routed_port_hold] && [info exists routed_hold_floor]} {
-    read_constraints $results/5_route.spef
-    set constraints_read 1
+# Every level mends its last setup misses here by Vt swaps, on the router's
+# own extraction, because the estimate of the last repair can be off by more
+# than its margins, and a level that sets routed_port_hold mends hold too.
+# A Vt swap keeps the cell's outline and pins, so the wires stay.
+if {![info exists routed_hold_floor]} {
+    set routed_hold_floor 3
+}
+read_constraints $results/5_route.spef
 
+if {[llength $::env(BLOCK_SLOW_LIBS)]} {
+    source $::env(FLOW_DIR)/scripts/partition_clock_trim.tcl
+}
+
+if {[info exists routed_port_hold]} {
     # Hold: the endpoint register moves to a faster Vt, whose hold time is
     # shorter, and the cells before it to a slower one, while setup holds.
     # Paths from input ports keep routed_port_hold, the others zero.
@@ -70,33 +75,33 @@ if {[info exists routed_port_hold] && [info exists routed_hold_floor]} {
         puts [format "%s from %s: hold %.1f setup %.1f" [get_full_name $end] $start \
             [get_property $end slack_min] [get_property $end slack_max]]
     }
+}
 
-    # Setup: cells on failing paths move to a faster Vt where the hold
-    # through them stays at or above routed_hold_floor.
-    foreach path [find_timing_paths -path_delay max -slack_max 0 \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-        set end [get_property $path endpoint]
-        foreach point [lreverse [get_property $path points]] {
+# Setup: cells on failing paths move to a faster Vt where the hold
+# through them stays at or above routed_hold_floor.
+foreach path [find_timing_paths -path_delay max -slack_max 0 \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    foreach point [lreverse [get_property $path points]] {
+        if {[get_property $end slack_max] >= 0} break
+        set pin [get_property $point pin]
+        if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [$pin instance]
+        foreach {from to} {R L L SL} {
             if {[get_property $end slack_max] >= 0} break
-            set pin [get_property $point pin]
-            if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
-            if {[get_property $pin direction] ne "output"} continue
-            set inst [$pin instance]
-            foreach {from to} {R L L SL} {
-                if {[get_property $end slack_max] >= 0} break
-                set setup [get_property $end slack_max]
-                set cell [swap_flavor $inst $from $to]
-                if {$cell eq ""} continue
-                if {[get_property $pin slack_min] < $routed_hold_floor
-                        || [get_property $end slack_max] <= $setup} {
-                    replace_cell $inst [lindex [get_lib_cells */$cell] 0]
-                    puts "[get_full_name $inst] back to $cell"
-                    break
-                }
+            set setup [get_property $end slack_max]
+            set cell [swap_flavor $inst $from $to]
+            if {$cell eq ""} continue
+            if {[get_property $pin slack_min] < $routed_hold_floor
+                    || [get_property $end slack_max] <= $setup} {
+                replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+                puts "[get_full_name $inst] back to $cell"
+                break
             }
         }
-        puts [format "%s: setup %.1f" [get_full_name $end] [get_property $end slack_max]]
     }
+    puts [format "%s: setup %.1f" [get_full_name $end] [get_property $end slack_max]]
 }
 
 # ----------------------------------------------------------------------------

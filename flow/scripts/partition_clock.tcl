@@ -4,6 +4,13 @@
 
 set block [ord::get_db_block]
 set balance_margin 3.0
+
+# How early each partition's registers are left against the top's on the
+# estimated wires, in ps, for the routing that makes the top's own tree
+# faster than its estimate
+if {![info exists partition_clock_allowance]} {
+    set partition_clock_allowance 0
+}
 set delay_buffers {}
 foreach size {2 3 4 6f 8 12 16f} {
     foreach flavor {SL L R} {
@@ -58,8 +65,9 @@ foreach inst [$block getInsts] {
     set pin   [get_pins $name/core_clk]
     set behind [dict get $insertion [$master getName]]
     set arrival [get_property $pin arrival_max_rise]
-    set deficit [expr {$top_mean - $arrival - $behind}]
-    puts [format "%s: pin %.1f ps, registers %.1f ps behind it, %.1f ps early" $name $arrival $behind $deficit]
+    set deficit [expr {$top_mean - $arrival - $behind - $partition_clock_allowance}]
+    puts [format "%s: pin %.1f ps, registers %.1f ps behind it, %.1f ps early beyond the allowance" \
+        $name $arrival $behind $deficit]
 
     # One buffer at a time in front of the pin, the one whose delay comes
     # nearest what is missing, until less than the margin is missing.
@@ -105,7 +113,8 @@ foreach inst [$block getInsts] {
         set now [get_property $pin arrival_max_rise]
         set deficit [expr {$deficit - ($now - $arrival)}]
         set arrival $now
-        puts [format "%s: %s in front, pin %.1f ps, %.1f ps early" $name $best $arrival $deficit]
+        puts [format "%s: %s in front, pin %.1f ps, %.1f ps early beyond the allowance" $name $best \
+            $arrival $deficit]
     }
 }
 detailed_placement
