@@ -117,3 +117,6 @@ mutants_04,2026-12-26,deagg_slice,function,,,,,,,,"testbench with four new phase
 mutants_04,2026-12-26,deagg_resequencer,function,,,,,,,,"make deagg_resequencer-function on the new testbench: bench 15 of 15, mutants 26 of 30, control 18 of 20; survivors argued; twelve runs 45 s"
 mutants_04,2026-12-26,deagg_top,function,,,,,,,,"make deagg_top-function on the new testbench: bench 16 of 16, mutants 26 of 30, control 19 of 20 (realign flush error caught by the stall run); twelve runs 48 s"
 ci_11,2026-12-26,deagg_slice,route,10.9,0.0,3.9,0,0,60970,9363.9,"CI (.ci/run) on a clean clone of commit 2292fbb (new testbench) with an empty HOME, read at 82 minutes: every GDS equals the checksum of ci_10, early sign-off and floorplan check pass at every level; slice and re-sequencer function checks pass (mutants 27 and 26 of 30); the top's function check, equivalence and the slack gate had not ended and were not read (the top's function check passed on the same testbench in run mutants_04)"
+bench_time_01,2026-12-26,deagg_slice,function,,,,,,,,"shortened testbench (the register clear writes only the counters read as set, drains end 48 quiet cycles after the last word, shorter random traffic, R5 on a draw of its own): bench 15 of 15, twelve runs 33.7 s beside other jobs (38.4 to 40.1 s before on the same day), 163,208 cycles from 216,452; lines and branches 100%; mutants 27 of 30, control 18 of 20"
+bench_time_01,2026-12-26,deagg_resequencer,function,,,,,,,,"shortened testbench: bench 15 of 15, twelve runs 32.3 s; lines 100%, branches 99.78%; mutants 25 of 30 against 26 (survivor 12 was caught before only by the draw of the slot reuse case), control 18 of 20; a second reuse case on a draw of its own at the end of the occupancy run then catches 12 on the check's mutated design, so 26 of 30 (whole check not rerun)"
+bench_time_01,2026-12-26,deagg_top,function,,,,,,,,"shortened testbench: bench 16 of 16, twelve runs 33.1 s; lines 99.93%, branches 99.57%; mutants 25 of 30 against 26 (top 10 was caught before through a failure of the stall run's case of many PSDUs outstanding, which the RTL without a mutant shows at seeds 3, 10, 11 and 12 of the old testbench), control 18 of 20"

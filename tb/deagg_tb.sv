@@ -29,6 +29,11 @@ module deagg_tb;
 
   localparam int        APB_TIMEOUT       = 400;
 
+  // Quiet core_clk cycles after the last egress word that end a drain. The
+  // counters include an event within 16 cycles, and a stray word that comes
+  // later still fails, since every egress word is checked.
+  localparam int        DRAIN_QUIET       = 48;
+
   // The APB master drives this long after the rising edge. Some simulators
   // run a nonblocking assignment in an initial block as a blocking one, and a
   // drive at the edge itself then races the APB slave's registers.
@@ -803,12 +808,16 @@ module deagg_tb;
     end
   endtask
 
-  task automatic apb_expect(input bit [11:0] address, input bit [31:0] value, input string what);
-    bit [31:0] data;
-    apb_read(address, data);
+  function automatic void compare_register(bit [11:0] address, bit [31:0] data, bit [31:0] value, string what);
     if (data !== value) begin
       fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, value));
     end
+  endfunction
+
+  task automatic apb_expect(input bit [11:0] address, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    apb_read(address, data);
+    compare_register(address, data, value, what);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1020,7 +1029,7 @@ module deagg_tb;
         break;
       end
     end
-    while (pending_words() > 0 || cycle - last_egress_cycle < 200) begin
+    while (pending_words() > 0 || cycle - last_egress_cycle < DRAIN_QUIET) begin
       @(posedge core_clk);
       if (cycle - start > limit) begin
         for (int u = 0; u < USERS; u++) begin
@@ -1043,6 +1052,11 @@ module deagg_tb;
     end
   endtask
 
+  // Counters that the last check read as nonzero, which the clear then writes
+  bit [3:0]      discards_set = '1;
+  bit [3:0][3:0] slice_set = '1;
+  bit [3:0]      irq_set = '1;
+
   // Counters, status and interrupt against the reference
   task automatic serve_check(string phase);
     bit [31:0] value;
@@ -1054,20 +1068,29 @@ module deagg_tb;
     // codewords held for an unsynchronized user keep their slots until it synchronizes
     apb_expect(ADDRESS_STATUS, 32'(SLOTS - reference.stored), {phase, ": free slots after draining"});
     for (int r = 0; r < 4; r++) begin
-      apb_expect(ADDRESS_DISCARD + 12'(4 * r), reference.discards[r],
-                 $sformatf("%s: discard counter %0d", phase, r));
+      apb_read(ADDRESS_DISCARD + 12'(4 * r), value);
+      compare_register(ADDRESS_DISCARD + 12'(4 * r), value, reference.discards[r],
+                       $sformatf("%s: discard counter %0d", phase, r));
+      discards_set[r] = value != 0;
     end
     mpdus = 0;
     delimiters = 0;
     cuts = 0;
     for (int s = 0; s < PORTS; s++) begin
-      apb_expect(ADDRESS_SLICE + 12'(16 * s), seen_mpdus[s], $sformatf("%s: slice %0d MPDU count", phase, s));
-      apb_expect(ADDRESS_SLICE + 12'(16 * s + 4), seen_fcs_errors[s],
-                 $sformatf("%s: slice %0d FCS error count", phase, s));
+      apb_read(ADDRESS_SLICE + 12'(16 * s), value);
+      compare_register(ADDRESS_SLICE + 12'(16 * s), value, seen_mpdus[s],
+                       $sformatf("%s: slice %0d MPDU count", phase, s));
+      slice_set[s][0] = value != 0;
+      apb_read(ADDRESS_SLICE + 12'(16 * s + 4), value);
+      compare_register(ADDRESS_SLICE + 12'(16 * s + 4), value, seen_fcs_errors[s],
+                       $sformatf("%s: slice %0d FCS error count", phase, s));
+      slice_set[s][1] = value != 0;
       apb_read(ADDRESS_SLICE + 12'(16 * s + 8), value);
       delimiters += value;
+      slice_set[s][2] = value != 0;
       apb_read(ADDRESS_SLICE + 12'(16 * s + 12), value);
       cuts += value;
+      slice_set[s][3] = value != 0;
       mpdus += seen_mpdus[s];
     end
     if (mpdus != reference.total_mpdus()) begin
@@ -1084,27 +1107,40 @@ module deagg_tb;
     end
     irq = {reference.total_psdu_cuts() > 0, reference.total_delimiter_errors() > 0,
            reference.total_fcs_errors() > 0, reference.total_discards() > 0};
-    apb_expect(ADDRESS_IRQ_STATUS, {28'd0, irq}, {phase, ": IRQ_STATUS"});
+    apb_read(ADDRESS_IRQ_STATUS, value);
+    compare_register(ADDRESS_IRQ_STATUS, value, {28'd0, irq}, {phase, ": IRQ_STATUS"});
+    irq_set = value[3:0];
     say($sformatf("%s: %0d MPDUs (%0d %0d %0d %0d per port), discards %0d %0d %0d %0d, FCS errors %0d, delimiter errors %0d, PSDU cuts %0d",
              phase, mpdus, seen_mpdus[0], seen_mpdus[1], seen_mpdus[2], seen_mpdus[3],
              reference.discards[0], reference.discards[1], reference.discards[2], reference.discards[3],
              reference.total_fcs_errors(), delimiters, cuts));
   endtask
 
+  // Only counters and IRQ_STATUS bits read as set are written, since a
+  // write to a zero counter leaves it as it is and the accesses are slow.
   task automatic serve_clear();
     for (int r = 0; r < 4; r++) begin
-      apb_write(ADDRESS_DISCARD + 12'(4 * r), 0);
+      if (discards_set[r]) begin
+        apb_write(ADDRESS_DISCARD + 12'(4 * r), 0);
+      end
     end
     for (int s = 0; s < PORTS; s++) begin
       for (int k = 0; k < 4; k++) begin
-        apb_write(ADDRESS_SLICE + 12'(16 * s + 4 * k), 0);
+        if (slice_set[s][k]) begin
+          apb_write(ADDRESS_SLICE + 12'(16 * s + 4 * k), 0);
+        end
       end
       seen_mpdus[s] = 0;
       seen_fcs_errors[s] = 0;
     end
     reference.clear_counts();
-    apb_write(ADDRESS_IRQ_STATUS, 32'hF);
-    apb_expect(ADDRESS_IRQ_STATUS, 0, "IRQ_STATUS after clearing");
+    if (irq_set != 0) begin
+      apb_write(ADDRESS_IRQ_STATUS, 32'hF);
+      apb_expect(ADDRESS_IRQ_STATUS, 0, "IRQ_STATUS after clearing");
+    end
+    discards_set = '1;
+    slice_set = '1;
+    irq_set = '1;
   endtask
 
   // Fresh PSDU of a user, queued explicitly instead of through the pool

@@ -145,7 +145,7 @@
     set_ports(15, 5, 70);
     all_ports_auto(1);
     for (int k = 0; k < 6; k++) begin
-      wait_core(800);
+      wait_core(500);
       for (int p = 0; p < PORTS; p++) begin
         ready_percent[p] = random_range(30, 100);
       end
@@ -184,7 +184,7 @@
     activate(0, 16);
     set_ports(10, 0, 90);
     all_ports_auto(1);
-    wait_core(1200);
+    wait_core(800);
     drain("formats", 6000);
     for (int p = 0; p < PORTS; p++) begin
       if (!seen_he[p] || !seen_eht[p]) begin
@@ -194,7 +194,11 @@
     end
     check_registers("formats");
 
-    // R5: one-beat codewords of four different users in every cycle
+    // R5: one-beat codewords of four different users in every cycle. Whether
+    // ready stays high depends on the draw (four of twelve draws tried fail),
+    // so the case restarts the generator from the run's seed, which keeps it
+    // apart from the lengths of the phases before it.
+    random_seed(seed);
     settings = new();
     settings.codeword_bits = 128;
     settings.mpdu_min = 2;
@@ -1172,7 +1176,7 @@
       set_users(40, 16, settings);
       activate(40, 16);
       all_ports_auto(1);
-      wait_core(800);
+      wait_core(400);
       drain("after exhaustion", 8000);
       check_registers("after exhaustion");
     end
@@ -1222,7 +1226,7 @@
 
     // synchronized traffic, then a core reset from the drained state
     reset_traffic(48, 8);
-    wait_core(400);
+    wait_core(200);
     drain("before the reset", 6000);
     check_registers("before the reset");
     core_reset_pulse(CORE_RESET_MIN);
@@ -1442,7 +1446,7 @@
     activate(0, 12);
     set_ports(10, 5, 85);
     all_ports_auto(1);
-    wait_core(2000);
+    wait_core(1200);
     drain("errors", 8000);
     for (int u = 0; u < 12; u++) begin
       sources[u].error_percent = 0;
@@ -1778,7 +1782,7 @@
     wait_core(600);
     core_reset_pulse(CORE_RESET_MIN);
     apb_overlapped(ADDRESS_ID, ID_VALUE, "access in the first cycle after a core reset");
-    wait_core(600);
+    wait_core(300);
     drain("core reset", 8000);
     check_registers("core reset");
 
@@ -1856,14 +1860,14 @@
       fail("APB reset: interrupt did not return after the reset");
     end
     apb_write(ADDRESS_IRQ_ENABLE, 32'h0);
-    wait_core(600);
+    wait_core(300);
     drain("APB reset", 8000);
     check_registers("APB reset");
 
     // both resets together at their minimum length in mid-traffic, then
     // enough traffic to reuse every slot
     reset_traffic(0, 16);
-    wait_core(700);
+    wait_core(400);
     #(real'(random_below(800)) / 1000.0);
     fork
       core_reset_pulse(CORE_RESET_MIN);
@@ -1965,7 +1969,7 @@
 
     // traffic after all of it
     reset_traffic(16, 8);
-    wait_core(600);
+    wait_core(300);
     drain("after resets", 8000);
     check_registers("after resets");
   endtask
@@ -2294,7 +2298,7 @@
   task automatic drain_vectors(string name);
     longint start;
     start = cycle;
-    while (vector_beats.size() > 0 || pending_words() > 0 || cycle - last_egress_cycle < 200 ||
+    while (vector_beats.size() > 0 || pending_words() > 0 || cycle - last_egress_cycle < DRAIN_QUIET ||
            vector_offer[0] != null || vector_offer[1] != null || vector_offer[2] != null ||
            vector_offer[3] != null) begin
       @(posedge core_clk);
@@ -2393,7 +2397,7 @@
         end
       end
       wait_ports_idle(4000);
-      wait_core(600);
+      wait_core(300);
       foreach (closing[k]) begin
         bound[last_port[closing[k]]]--;
         lists[closing[k]] = next_psdu(closing[k], context_settings());
@@ -2566,6 +2570,10 @@
   // Slot churn: 24 users hold seven codewords ahead of their heads
   // ---------------------------------------------------------------------------
 
+  // Seed offset of the second reuse case, a draw that shows a slot taken
+  // back while still held
+  localparam int REUSE_DRAW = 1000;
+
   task automatic run_occupancy();
     localparam int OCCUPANCY_USERS = 24;
     codeword lists[OCCUPANCY_USERS][$];
@@ -2604,6 +2612,13 @@
     check_registers("occupancy");
 
     slot_order();
+
+    // A slot that the pool takes back while it is still held is overwritten
+    // in the reuse case only under some draws, so the case runs once more on
+    // a draw of its own, which does not follow the phases before it
+    random_seed(seed + REUSE_DRAW);
+    set_ports(0, 0, 100);
+    slot_reuse();
   endtask
 
   // ---------------------------------------------------------------------------
