@@ -18,12 +18,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set early [get_property $pin arrival_min_rise]
     if {$late eq "" || $early eq ""} continue
     set slew [get_property $pin slew_max]
-    set kind [expr {[string match ICG* $master] ? "gate" : "register"}]
-    puts $result [format "clock_pin   %s %.2f %.2f %s" $kind [expr {($late + $early) / 2.0}] $slew [get_full_name $pin]]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    puts $result [format "clock_pin   %s %.2f %.2f %s" $clock [expr {($late + $early) / 2.0}] $slew [get_full_name $pin]]
 }
 
 # Port registers: the first behind each input and the last before each
-# output, by a walk of the netlist
+# output, by a walk of the netlist. A partition's port registers are its
+# own level's.
 foreach port [get_ports *] {
     if {[get_name $port] in {core_clk apb_clk}} continue
     if {[get_property $port direction] eq "input"} {
@@ -35,7 +36,7 @@ foreach port [get_ports *] {
         if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
         set inst [$block findInst [get_full_name $cell]]
         if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
-        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
         foreach clock_pin [get_pins -of_objects $cell -filter "is_clock"] {
             puts $result [format "port_reg    %s %s" [get_full_name $clock_pin] [get_name $port]]
         }
