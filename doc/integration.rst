@@ -3,7 +3,7 @@ Uplink OFDMA Receive De-aggregator: Integration
 ===================================================
 
 The de-aggregator is delivered as one hard block, ``deagg_top``, of
-506.736 x 335.88 um in ASAP7, with the re-sequencer and the four slices
+509.328 x 335.88 um in ASAP7, with the re-sequencer and the four slices
 hardened inside it and 24 SRAM macros. The chip provides two clocks, two
 resets, the scan controls, power at the bumps and a rectangular slot in its
 floorplan. The ports are described in the interface description. Each
@@ -66,10 +66,27 @@ mean at SS only.
 2 Clock arrival across the levels
 =================================
 
-This section is reserved for the table of clock arrival at each level's
-reference registers, counted from the die's ``core_clk`` pin at SS and FF.
-The table and the run that measures it will be added with that run. Until
-then no figure stands here.
+The top's tree delays each partition's clock pin until the mean arrival of
+the partition's registers meets the mean of the top's own. The flat check
+reads the clock arrival at every register of the die, late at SS and early
+at FF, and the distance of each level's mean from the mean of all
+registers of ``core_clk`` is listed below (run flat_timing_02, functional
+mode; the shift mode reads the same).
+
+==================== ============== ==============
+Registers            SS (ps)        FF (ps)
+==================== ============== ==============
+mean of all          522.5          279.3
+top                  -3.1           -7.1
+re-sequencer         +3.6           +5.6
+slices 0 to 3        -2.7 to +0.6   -7.1 to +4.9
+completion ports     +7.0           +7.8
+egress ports         -8.0           -8.0
+==================== ============== ==============
+
+Every port register of the die lies within 42.5 ps (5% of the period) of
+the mean at both corners. The APB registers are clocked by ``apb_clk``
+alone, and its port registers lie within 0.1 ps of that clock's mean.
 
 
 3 Resets
@@ -336,7 +353,6 @@ Re-sequencer's placed setup     -15.4 ps after placement, +1.0 ps routed (ci_05)
 Re-sequencer's size             105,477 synthesized cells against 40,000 planned, within the
                                 sign-off bound of 120,000 (ci_05)
 Testbench run time              45 to 48 s for the twelve runs against 40 s (mutants_04)
-Clock arrival across the levels not measured yet (section 2)
 =============================== ==================================================================
 
 The hand-off of run handoff_01 was built on the layouts of run ci_11 rather

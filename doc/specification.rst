@@ -30,14 +30,14 @@ re-sequencer's, which is corrected to its synthesized count.
 ================ ======================= ============================ ============= ==========================================
 Unit             Module                  Instances                    Cells         Macros
 ================ ======================= ============================ ============= ==========================================
-Re-sequencer     ``deagg_resequencer``   ``u_resequencer``            105,500       4 x fakeregfile_64x64
+Re-sequencer     ``deagg_resequencer``   ``u_resequencer``            106,000       4 x fakeregfile_64x64
 Slice            ``deagg_slice``         ``u_slice0`` to ``u_slice3`` 54,000 each   4 x fakeram_256x128, 1 x fakeram7_64x256
 Top logic        ``deagg_top``           stations, register file,     22,000        none
                                          APB slave, reset, scan
 ================ ======================= ============================ ============= ==========================================
 
 The total is about 344,000 cells and 24 macros. The re-sequencer was
-estimated at 40,000 cells and synthesizes to 105,477, because the window
+estimated at 40,000 cells and synthesizes to 106,050, because the window
 state of 64 users and the 256-node table of the lane lists are held in
 flip-flops (one read and update per cycle for up to four users, which a
 macro cannot serve). The ``cells`` limit of each level in the sign-off

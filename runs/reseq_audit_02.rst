@@ -105,5 +105,20 @@ checks judge on the routed strip is covered as follows.
   reads the same constraints on the placed strip and searches its ports
   together, passes all three.
 
-The shift mode, the pass after the path exceptions and the corners other
-than SS were not timed here.
+The own check on the routed strip of this session's layouts (run
+reseq_audit_02, ``make clock_ports-deagg_resequencer``) gave the figures
+below. Arrival is midway between early and late, in ps.
+
+======== ============ ======= =============== ========== ========= ============
+Corner   Clock pins   Mean    Port registers  Earliest   Latest    Worst slew
+======== ============ ======= =============== ========== ========= ============
+SS       20,692       286.3   1,630           -15.5      +12.4     52.7
+TT       20,692       211.3   1,630           -10.8      +11.5     40.4
+FF       20,692       169.0   1,630           -9.9       +11.7     35.2
+======== ============ ======= =============== ========== ========= ============
+
+Every port register lies within 42.5 ps of the mean at every corner, and
+the worst clock pin slew at TT is 40.4 ps against 60 ps, so the check
+passes. Fed a port register 55.7 ps from the mean, it fails. The shift
+mode, the pass after the path exceptions and the corners other than SS
+were not timed in the searches of section 1.
