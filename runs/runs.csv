@@ -122,3 +122,10 @@ latency_01,2026-12-26,deagg_top,latency,,,,,,,,"own check latency in make handof
 bench_time_01,2026-12-26,deagg_slice,function,,,,,,,,"shortened testbench (the register clear writes only the counters read as set, drains end 48 quiet cycles after the last word, shorter random traffic, R5 on a draw of its own): bench 15 of 15, twelve runs 33.7 s beside other jobs (38.4 to 40.1 s before on the same day), 163,208 cycles from 216,452; lines and branches 100%; mutants 27 of 30, control 18 of 20"
 bench_time_01,2026-12-26,deagg_resequencer,function,,,,,,,,"shortened testbench: bench 15 of 15, twelve runs 32.3 s; lines 100%, branches 99.78%; mutants 25 of 30 against 26 (survivor 12 was caught before only by the draw of the slot reuse case), control 18 of 20; a second reuse case on a draw of its own at the end of the occupancy run then catches 12 on the check's mutated design, so 26 of 30 (whole check not rerun)"
 bench_time_01,2026-12-26,deagg_top,function,,,,,,,,"shortened testbench: bench 16 of 16, twelve runs 33.1 s; lines 99.93%, branches 99.57%; mutants 25 of 30 against 26 (top 10 was caught before through a failure of the stall run's case of many PSDUs outstanding, which the RTL without a mutant shows at seeds 3, 10, 11 and 12 of the old testbench), control 18 of 20"
+slice_route_06,2026-12-26,deagg_slice,route,0.5,0.0,3.6,0,0,61062,9343.1,"outline of 190.512 um (62.05%): port registers aimed 10 ps ahead of the mean clock arrival (bank return gates moved up the tree), routed repair of two rounds, scan enable slew repaired without the case analysis; placed +25.7 ps; before these fixes routed -15.0 ps on the bank return outputs"
+reseq_route_04,2026-12-26,deagg_resequencer,route,-0.6,-0.6,6.2,0,0,128849,19451.7,"outline of 87.696 um (64.09%), RTL with review fixes N3 and N5 (106,050 cells synthesized), completion budgets 557/0/557 ps, density 0.74 (0.70 left 22% of the die over routable and -70 ps after global routing); placed -2.3 ps; one release-loop path -0.6 ps routed, all SLVT"
+top_route_10,2026-12-26,deagg_top,route,-23.4,-1041.7,-3.9,0,0,46253,7107.7,"die 509.328 x 335.88 um; partition clock pins delayed to the top's register mean with 12 ps left for routing, delay buffers trimmed by Vt on routed wires (strip 5.0 ps late, slices within 3.5 ps); completion inputs miss setup and hold (run flat_timing_02)"
+outline_03,2026-12-26,deagg_top,floorplan,,,,,,,,"strip 87.696 um and slice 190.512 um, the width steps nearest 64% and 62%; die 171,073 um2 within the locked goal; column channel 11.664 um; floorplan check holds each level to its nearest step and channels to 12 um"
+extraction_01,2026-12-26,deagg_top,route,-0.1,,,,,,,"router's extraction against the sign-off's on the top of ci_11: resistance within 1.2%, ten worst setup paths within 0.6 ps in a fresh session (sign-off +0.5 ps); the final stage's -3.8 ps came from its session's reference register; final timing now in a session of its own"
+flat_timing_02,2026-12-26,deagg_top,flat,-28.1,-1710.4,-4.3,,,,,"balanced tree on the layouts of this revision: level means within 6.7 ps at SS and 12.7 ps at FF (top +22 ps before); flat and top views agree within 5 ps; completion inputs miss by the derates of unshared clock paths; fourth attempt"
+reseq_audit_02,2026-12-26,deagg_resequencer,signoff,,,,,,,,"per-port search times of the sign-off's audit in a timing session: about 10 s per input port on the strip (3.96 million endpoint paths of the release loop) against 0.6 s on the slice; bounded by the port's endpoint 0.02 s; clock gates 0.9% of paths; own check clock_ports passes as stand-in"
