@@ -340,22 +340,25 @@ with their figures, or were not run for the hand-off.
 =============================== ==================================================================
 Item                            State
 =============================== ==================================================================
-Flat timing                     completion3_ready -14.1 ps setup at SS, ten completion inputs
-                                -4.9 ps hold at FF, every other path met (flat_timing_01)
+Flat timing                     completion inputs -28.1 ps setup at SS and -4.3 ps hold at FF,
+                                every other path met, after four attempts (flat_timing_02)
+Top's routed setup and hold     -23.4 ps and -3.9 ps on the same completion inputs on the
+                                router's extraction (top_route_10)
+Re-sequencer's routed setup     -0.6 ps on one path of the release decision, every cell SLVT
+                                (reseq_route_04)
 Re-sequencer's timing audit     the sign-off's clocks, sdc, constrained and exceptions checks
-                                need 8 to 9 hours on the routed strip and were stopped
-                                (reseq_signoff_04, reseq_audit_01), and pass on the placed DEF
-Top's levels check              open while the re-sequencer's whole run says FAIL on that audit
-                                (top_signoff_02)
-Top's routed setup              -3.8 ps at SS on the router's own extraction, +0.5 ps in the
-                                sign-off on the same layout (top_signoff_02)
-Re-sequencer's placed setup     -15.4 ps after placement, +1.0 ps routed (ci_05)
-Re-sequencer's size             105,477 synthesized cells against 40,000 planned, within the
-                                sign-off bound of 120,000 (ci_05)
-Testbench run time              45 to 48 s for the twelve runs against 40 s (mutants_04)
+                                need 8 to 9 hours a mode on the routed strip (reseq_audit_01,
+                                reseq_audit_02); the own check clock_ports and the early run
+                                stand in
+Top's levels check              open while the re-sequencer's whole run cannot end
+Review finding N4               held tentative codewords have no way out; its directed test
+                                fails and runs only with +open_findings
+Top's mutants                   25 of 30 against 26 (bench_time_01), with a stall-run failure of
+                                the unmodified design at some random draws, cause not found
 =============================== ==================================================================
 
-The hand-off of run handoff_01 was built on the layouts of run ci_11 rather
-than from a clean checkout, and the sign-off command has not read the
-hand-off folder. The latency report is a static check of one-cycle hops
+The hand-off of run handoff_01 was built on the layouts of run ci_11, on the
+earlier outline, rather than from a clean checkout. The figures of sections
+1 and 5 to 8 that name it or earlier runs belong to those layouts. The
+sign-off command has not read the hand-off folder. The latency report is a static check of one-cycle hops
 between the stages, not a simulation of a read.
