@@ -129,3 +129,5 @@ outline_03,2026-12-26,deagg_top,floorplan,,,,,,,,"strip 87.696 um and slice 190.
 extraction_01,2026-12-26,deagg_top,route,-0.1,,,,,,,"router's extraction against the sign-off's on the top of ci_11: resistance within 1.2%, ten worst setup paths within 0.6 ps in a fresh session (sign-off +0.5 ps); the final stage's -3.8 ps came from its session's reference register; final timing now in a session of its own"
 flat_timing_02,2026-12-26,deagg_top,flat,-28.1,-1710.4,-4.3,,,,,"balanced tree on the layouts of this revision: level means within 6.7 ps at SS and 12.7 ps at FF (top +22 ps before); flat and top views agree within 5 ps; completion inputs miss by the derates of unshared clock paths; fourth attempt"
 reseq_audit_02,2026-12-26,deagg_resequencer,signoff,,,,,,,,"per-port search times of the sign-off's audit in a timing session: about 10 s per input port on the strip (3.96 million endpoint paths of the release loop) against 0.6 s on the slice; bounded by the port's endpoint 0.02 s; clock gates 0.9% of paths; own check clock_ports passes as stand-in"
+reseq_signoff_05,2026-12-26,deagg_resequencer,signoff,3.1,0.0,5.7,,,,,"signoff run --only slack,electrical on the layout of reseq_route_04, two jobs: slack 36 of 36 and electrical 13 of 13 pass"
+top_signoff_03,2026-12-26,deagg_top,signoff,-23.3,-1027.0,-3.5,,,,,"signoff run --only slack,electrical on the layouts of top_route_10, three jobs: electrical passes; slack 44 of 48, setup -23.3 ps on 127 completion inputs, hold -3.5 ps on completion0_valid in both modes, the strip's minimum period -0.6 ps"
