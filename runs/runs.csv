@@ -131,3 +131,4 @@ flat_timing_02,2026-12-26,deagg_top,flat,-28.1,-1710.4,-4.3,,,,,"balanced tree o
 reseq_audit_02,2026-12-26,deagg_resequencer,signoff,,,,,,,,"per-port search times of the sign-off's audit in a timing session: about 10 s per input port on the strip (3.96 million endpoint paths of the release loop) against 0.6 s on the slice; bounded by the port's endpoint 0.02 s; clock gates 0.9% of paths; own check clock_ports passes as stand-in"
 reseq_signoff_05,2026-12-26,deagg_resequencer,signoff,3.1,0.0,5.7,,,,,"signoff run --only slack,electrical on the layout of reseq_route_04, two jobs: slack 36 of 36 and electrical 13 of 13 pass"
 top_signoff_03,2026-12-26,deagg_top,signoff,-23.3,-1027.0,-3.5,,,,,"signoff run --only slack,electrical on the layouts of top_route_10, three jobs: electrical passes; slack 44 of 48, setup -23.3 ps on 127 completion inputs, hold -3.5 ps on completion0_valid in both modes, the strip's minimum period -0.6 ps"
+slice_signoff_06,2026-12-26,deagg_slice,signoff,24.1,0.0,3.7,0,0,61062,9343.1,"whole run on the layout of slice_route_06 (outline 190.512 um), three jobs, --record: SIGNOFF PASS, 27 checks; IR 0.72%, power 58.17 mW, bench 15 of 15, mutants pass, coverage 100%"

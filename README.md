@@ -25,7 +25,7 @@ named.
 |---|---|---|---|
 | Core clock, setup | 851 ps | routed: slice +0.5 ps, re-sequencer -0.6 ps, top -23.4 ps; placed: +25.7, -2.3, +54.2 ps | slice_route_06, reseq_route_04, top_route_10 |
 | Hold at FF | met | routed: slice +3.6 ps, re-sequencer +6.2 ps, top -3.9 ps | slice_route_06, reseq_route_04, top_route_10 |
-| Sign-off timing | every mode and corner | see the sign-off rows of the run table | slice_signoff_06, reseq_signoff_05 |
+| Sign-off timing | every mode and corner | slice setup +24.1 ps, hold +3.7 ps (whole run: SIGNOFF PASS); re-sequencer +3.1 and +5.7 ps; top -23.3 and -3.5 ps on the completion inputs | slice_signoff_06, reseq_signoff_05, top_signoff_03 |
 | One-cycle release decision | one cycle | met at placement (-2.3 ps, within 5%), -0.6 ps routed on one path | reseq_route_04 |
 | Cells (about 280,000 estimated) | 54,000 x 4 + 40,000 + 22,000 | 53,504 x 4 + 106,050 + 31,366 = 351,432 synthesized | reseq_route_04 |
 | Utilization | 62% slices, 64% re-sequencer | 62.05% and 64.09%, each the width step nearest its target | outline_03 |
@@ -43,15 +43,17 @@ named.
 | Mutants | 26 of 30, 14 of 20 in control | slice 27 and 18; re-sequencer 26 and 18; top 25 and 18 (listed) | bench_time_01 |
 | Flat timing | same targets | setup -28.1 ps at SS and hold -4.3 ps at FF on the completion inputs; every other path met | flat_timing_02 |
 | No unknown control output after reset | none | none | own check xcheck |
+| Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.72% (this revision); re-sequencer and top not rerun on the new layouts | slice_signoff_06 |
 
 ## State
 
 **The design is not signed off.** Every level was laid out again on the
-outline at the utilization targets in this revision (run outline_03), and
-its sign-off runs are listed in the run table with their verdicts. The slice
-closes on the router's figures. The re-sequencer misses routed setup by
-0.6 ps on one path of the one-cycle release decision, whose cells are all
-SLVT. The top's tree now meets each partition's register mean (run
+outline at the utilization targets in this revision (run outline_03). The
+slice is signed off: its whole sign-off run on the new layout says SIGNOFF
+PASS (run slice_signoff_06). The re-sequencer's sign-off slack and
+electrical checks pass on its new layout (run reseq_signoff_05); its other
+checks were not rerun on it, and its whole run cannot end (below). The router's own extraction reads the re-sequencer 0.6 ps short on one
+path of the one-cycle release decision, whose cells are all SLVT. The top's tree now meets each partition's register mean (run
 flat_timing_02), after which flat timing and the top's own view agree, and
 both miss on the completion inputs (-28.1 and -23.4 ps of setup, -4.3 and
 -3.9 ps of hold): the 5% derates of the clock paths that the top's reference
