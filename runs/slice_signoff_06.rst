@@ -34,16 +34,16 @@ without the case analysis, as the re-sequencer and the top do.
 The run says ``SIGNOFF PASS deagg_slice: 27 passed``. Its main figures are
 listed below with those of run slice_signoff_05 on the earlier outline.
 
-=========================== ======================= =======================
-Figure                      slice_signoff_05         slice_signoff_06
-=========================== ======================= =======================
-Setup, every mode and corner +15.0 ps               +24.1 ps
-Hold                        +6.1 ps                 +3.7 ps
-Static IR drop, worst rail  0.793%                  0.72%
-Power                       58.28 mW                58.17 mW
-Wire length                 481,813 um              475,705 um
-Ingress throughput          3.995                   3.995
-=========================== ======================= =======================
+============================ ======================= =======================
+Figure                       slice_signoff_05        slice_signoff_06
+============================ ======================= =======================
+Setup, every mode and corner +15.0 ps                +24.1 ps
+Hold                         +6.1 ps                 +3.7 ps
+Static IR drop, worst rail   0.793%                  0.72%
+Power                        58.28 mW                58.17 mW
+Wire length                  481,813 um              475,705 um
+Ingress throughput           3.995                   3.995
+============================ ======================= =======================
 
 The bench check notes 43 s for the twelve runs under the load of the CI run
 and two sign-off runs beside it (27.9 to 33.7 s alone, run bench_time_01);
