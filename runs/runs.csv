@@ -132,3 +132,6 @@ reseq_audit_02,2026-12-26,deagg_resequencer,signoff,,,,,,,,"per-port search time
 reseq_signoff_05,2026-12-26,deagg_resequencer,signoff,3.1,0.0,5.7,,,,,"signoff run --only slack,electrical on the layout of reseq_route_04, two jobs: slack 36 of 36 and electrical 13 of 13 pass"
 top_signoff_03,2026-12-26,deagg_top,signoff,-23.3,-1027.0,-3.5,,,,,"signoff run --only slack,electrical on the layouts of top_route_10, three jobs: electrical passes; slack 44 of 48, setup -23.3 ps on 127 completion inputs, hold -3.5 ps on completion0_valid in both modes, the strip's minimum period -0.6 ps"
 slice_signoff_06,2026-12-26,deagg_slice,signoff,24.1,0.0,3.7,0,0,61062,9343.1,"whole run on the layout of slice_route_06 (outline 190.512 um), three jobs, --record: SIGNOFF PASS, 27 checks; IR 0.72%, power 58.17 mW, bench 15 of 15, mutants pass, coverage 100%"
+ci_12,2026-12-26,deagg_slice,route,0.5,0.0,3.6,0,0,61062,9343.1,"CI (.ci/run) on a clean clone of commit 1f4dcb6 with an empty HOME, read at 125 minutes before its end: every GDS equals this revision's build (slice 5ef42605d0c7, re-sequencer 5150e73b3bd6, top 4607c9d3d5a9); early sign-off and the floorplan check pass at every level; lock design bench mutants pass at the slice (bench 15 of 15)"
+ci_12,2026-12-26,deagg_resequencer,route,-0.6,-0.6,6.2,0,0,128849,19451.7,"CI of commit 1f4dcb6: design, bench 15 of 15 and mutants pass; equivalence of the same netlists proved in a local run (exit 0 at every level)"
+ci_12,2026-12-26,deagg_top,route,-23.4,-1041.7,-3.9,0,0,46253,7107.7,"CI of commit 1f4dcb6: design and bench 16 of 16 pass; its mutant check, equivalence and the slack gate had not ended when read (the slack gate passes on this build with the pending list, and the mutant bar is listed)"
