@@ -93,9 +93,9 @@ reset and when a beat waits in the port's decision stage long enough to fill
 the two-entry skid buffer. A beat waits there for a slot (section 3.4), near
 the slot limit for the first beats that the ports took before it, for a bank
 that another port is writing (the specification, section 2.1), for a slide
-or synchronization (section 3.1), and for a cycle at a time while the
-release loop cannot take its codeword. Out-of-window and duplicate codewords
-never wait.
+or synchronization (sections 3.1 and 3.3), and for a cycle at a time while
+the release loop cannot take its codeword. Out-of-window and duplicate
+codewords never wait.
 
 2.2 Tag
 -------
@@ -187,20 +187,22 @@ window, although *e* is 102 from the next cycle on.
 
 First beats of one user in one cycle are taken in port order, port 0 first,
 so that of two equal indices the lower port's codeword is stored and the
-other is a duplicate. A slide lets the other first beats of its user go
-first when they are taken no later than the cycle after its own first beat.
-A slide that waits for a codeword still being received goes on in the cycle
-after that codeword's last beat is taken, so the first beats of its user
-that other ports take up to that cycle also go first. First beats of the
-user taken later are checked after the slide, against the moved window. Of
-two slides that wait for each other the lower port's goes first. This also
-holds for slides of two users whose ports each hold a first beat of the
-other's user behind the slide. A first beat held behind the higher port's
-slide is then checked against the window that the lower port's slide moved,
-and it is discarded as ``WINDOW`` when that slide passed its index. Section
-3.3 gives the order for an unsynchronized user, whose older first beat goes
-first. A first beat that waits is checked again in a later cycle, against
-the window as it then stands.
+other is a duplicate. A slide lets the first beats of its user on other
+ports go first when they are taken no later than the cycle after its own
+first beat. A slide that waits for a codeword still being received goes on
+in the cycle after that codeword's last beat is taken, so the first beats of
+its user that other ports take up to that cycle also go first. First beats
+of the user taken later are checked after the slide, against the moved
+window. Of two slides that wait for each other the lower port's goes first.
+This also holds for slides of two users whose ports each hold a first beat
+of the other's user behind the slide. A first beat held behind the higher
+port's slide is then checked against the window that the lower port's slide
+moved, and it is discarded as ``WINDOW`` when that slide passed its index. A
+first beat behind a slide on the slide's own port waits behind it, and a
+slide never waits for such a beat. Section 3.3 gives the order for an
+unsynchronized user, whose older first beat goes first. A first beat that
+waits is checked again in a later cycle, against the window as it then
+stands.
 
 3.2 Release
 -----------
@@ -532,13 +534,14 @@ order is free, is listed below.
      - Outcome
    * - Two ports start codewords of one user in one cycle
      - Checked in port order, port 0 first. With equal indices the lower
-       port's codeword is stored and the other is a duplicate. A
-       synchronization is taken alone, and the other first beats of that
-       user wait a cycle. A slide of a synchronized user lets the first
-       beats of that user that other ports take up to the cycle after its
-       own first beat go first, or up to the cycle after the last beat of a
-       codeword that it waits for (section 3.1). Of two such slides the
-       lower port's goes on.
+       port's codeword is stored and the other is a duplicate. A first beat
+       of the user that a higher port takes in the cycle of its
+       synchronization is checked with the synchronizing codeword stored, so
+       an equal index is a ``DUPLICATE``. A slide of a synchronized user
+       lets the first beats of that user that other ports take up to the
+       cycle after its own first beat go first, or up to the cycle after the
+       last beat of a codeword that it waits for (section 3.1). Of two such
+       slides the lower port's goes on.
    * - Two ports complete codewords of one user in one cycle
      - Merged in the release loop and released in index order. The ports do
        not stall.
@@ -552,9 +555,9 @@ order is free, is listed below.
    * - An index behind the window
      - Discarded as ``WINDOW``, never held.
    * - An index ahead of the window
-     - The window slides (section 3.1). The beat waits one cycle, and longer
-       only while a codeword in a leaving position is still being
-       received.
+     - The window slides (section 3.1). The beat waits at least one cycle,
+       and longer while a codeword in a leaving position is still being
+       received or while first beats on other ports go first.
    * - Slots exhausted
      - Held while released slots wait to be freed, else discarded as
        ``NO_SLOT`` (section 3.4).
