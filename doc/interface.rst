@@ -375,8 +375,11 @@ Length    *D*            Bytes
 ========= ============== ================
 
 After an invalid delimiter the lane searches at 4-byte steps for the next
-valid one. A search counts one delimiter event however many positions it
-tries, and the first MPDU after a search carries the error flag.
+valid delimiter with a nonzero length. Padding delimiters on the way are
+skipped and do not end the search. A search counts one delimiter event
+however many positions it tries, and the MPDU that it finds carries the
+error flag. A search ends with its PSDU at the latest, and the user's next
+PSDU starts without the error flag.
 
 4.4 MPDUs and FCS
 -----------------
@@ -388,7 +391,9 @@ last 4 bytes read as a little-endian word. The CRC-32 is that of IEEE 802.3:
 reflected, polynomial 0x04C11DB7, initial value 0xFFFFFFFF and final
 inversion, as computed by Python's ``zlib.crc32`` (0xCBF43926 for the ASCII
 bytes "123456789"). An MPDU shorter than 4 bytes has a bad FCS. The MPDU is
-sent with its FCS bytes, and delimiters and padding are not sent.
+sent with its FCS bytes, and delimiters and padding are not sent. An MPDU
+that ends in the last, partial beat of a codeword leaves when the lane takes
+the user's next entry or the PSDU ends.
 
 4.5 End of the PSDU
 -------------------
@@ -440,8 +445,8 @@ Field              Value
 ================== =================================================================================
 
 The error flag is set for an MPDU cut short, by a lost codeword or by the
-PSDU end, and for the first MPDU after a delimiter search. The FCS result of
-the first MPDU after a search is still given.
+PSDU end, and for the MPDU that a delimiter search finds. The FCS result of
+that MPDU is still given.
 
 5.2 Order
 ---------
