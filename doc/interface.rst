@@ -297,7 +297,9 @@ takes a slot beyond these 256 only while it is received, and it is then
 released, so the ports hold meanwhile. Tentative windows keep at least one
 slot free beyond the reservations, so a synchronizing codeword is never
 refused for good. ``STATUS`` shows the number of free slots, which is
-256 when the block is idle and drained.
+256 when the block is idle and drained. ``STATUS`` counts a slot at most 16
+``core_clk`` cycles after its lane frees it or the block drops its
+codeword.
 
 3.5 Discards
 ------------
@@ -473,8 +475,8 @@ effect. Unused register bits read 0 and ignore writes. A write to ``ID`` or
 ``STATUS`` has no effect and completes without error. An access to an
 address that is not in the map, an unaligned one included, completes with
 ``apb_pslverr`` = 1, read data 0 and no effect. During a core reset an
-access to a register other than ``ID`` completes with ``apb_pslverr`` = 1
-(the specification, section 3.2).
+access to a register other than ``ID`` completes with ``apb_pslverr`` = 1,
+within the bounds given in the specification, section 3.2.
 
 6.2 Register map
 ----------------
@@ -493,7 +495,9 @@ Address      Name                   Access Reset      Content
 0x014        ``DISCARD_DUPLICATE``  RO, WC 0x00000000 codewords discarded as ``DUPLICATE``
 0x018        ``DISCARD_UNSYNCED``   RO, WC 0x00000000 codewords discarded or freed as ``UNSYNCED``
 0x01C        ``DISCARD_NO_SLOT``    RO, WC 0x00000000 codewords discarded as ``NO_SLOT``
-0x020 + 16 s ``SLICE<s>_MPDU``      RO, WC 0x00000000 MPDUs sent by slice *s* with ``tlast``, cut ones included
+0x020 + 16 s ``SLICE<s>_MPDU``      RO, WC 0x00000000 MPDUs sent by slice *s* with ``tlast``, cut ones included,
+                                                       counted when the lane queues the ``tlast`` word, which the
+                                                       port may take later
 0x024 + 16 s ``SLICE<s>_FCS_ERROR`` RO, WC 0x00000000 MPDUs sent by slice *s* with ``tuser[6]`` = 0, cut ones included
 0x028 + 16 s ``SLICE<s>_DELIMITER`` RO, WC 0x00000000 delimiter searches started in slice *s*
 0x02C + 16 s ``SLICE<s>_PSDU_CUT``  RO, WC 0x00000000 PSDUs cut by a lost entry in slice *s*
@@ -508,14 +512,19 @@ changes no register.
 ----------
 
 A counter adds all the events of a cycle, up to four discards in one cycle.
-A counter and its ``IRQ_STATUS`` bit include an event at most 16
-``core_clk`` cycles after it, with one exception. Codewords freed from a
+A slice event takes place when its lane queues the word, or parses the data,
+that shows it. A counter and its ``IRQ_STATUS`` bit include an event at most
+16 ``core_clk`` cycles after it, with two exceptions. A first beat that
+waits in its port behind an earlier beat is counted at most 16 ``core_clk``
+cycles after it leaves the port's decision stage. Codewords freed from a
 tentative window are counted as ``UNSYNCED`` one per cycle, in a cycle in
 which some port reports no other discard, so their count can lag further
-while all ports discard. ``IRQ_STATUS`` bit 0 is set by each discard,
-bit 1 by each FCS error event, bit 2 by each delimiter event and bit 3 by
-each PSDU cut event, of any slice. A bit stays set until a 1 is written to
-it.
+while all ports discard.
+
+``IRQ_STATUS`` bit 0 is set by every count of a discard counter, freed
+codewords included. Bit 1 is set by each FCS error event, bit 2 by each
+delimiter event and bit 3 by each PSDU cut event, of any slice. A bit stays
+set until a 1 is written to it.
 
 6.4 Interrupt
 -------------
