@@ -65,7 +65,9 @@ the partition edge), ``scan_enable`` and their scan chain pins.
 ---------
 
 The sizes are constants of the package ``deagg_pkg``. ``LANES_PER_SLICE`` is
-the sizing parameter (2 planned, 1 to 3 accepted). It stays a package
+the sizing parameter, 2 in this design, and the RTL supports 1 or 2. Three
+lanes per slice would give 12 lanes, which the 3-bit global lane number
+(``LANE_W``, section 2.6) cannot name. The parameter stays a package
 constant, because a hardened partition is instantiated without parameter
 overrides. The main sizes are listed below.
 
@@ -359,7 +361,7 @@ per cycle, since only its queue head competes. Round robin decides, first
 among the lanes that want one macro and then among the macros of a bank, and
 the next search starts above the last winner, which bounds the wait of every
 request. The grants of bank *s* go to slice *s* on ``grant_*``, with the
-global lane number (3 bits).
+global lane number (``LANE_W`` = 3 bits).
 
 The requests of a lane are granted in order, and everything after the grant
 has a fixed latency. Returns therefore come back to each lane in request
@@ -511,7 +513,8 @@ Ports                              During the core reset                     Aft
 ``egress*_tvalid``                 low                                       low until a word is ready
 ``egress*_tready``                 ignored                                   sampled normally
 APB access to a core register      ``apb_pslverr`` = 1, ``apb_prdata`` = 0,  normal from 5 apb_clk cycles on (see below)
-                                   no effect
+                                   no effect, if started 5 apb_clk cycles
+                                   or more after the fall
 APB access to ``ID``               normal                                    normal
 ``interrupt``                      low within 4 apb_clk cycles of            follows ``IRQ_STATUS`` and ``IRQ_ENABLE``
                                    ``core_reset_n`` falling
@@ -527,13 +530,14 @@ The APB slave learns through a synchronizer that the core is in reset. An
 access to a core register that starts while that indication is set completes
 with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. ``ID`` is a
 constant of the APB slave and reads normally during a core reset, and an
-address outside the map fails as usual. An access that starts
-at least 5 ``apb_clk`` cycles after ``core_reset_n`` rises completes
-normally. An access that overlaps the assertion or the release of the core
-reset completes either normally or with ``apb_pslverr`` = 1 and no effect,
-and which of the two is free. A request raised before or during the core
-reset is never executed after it, because the core side of the handshake
-leaves reset as if it had already seen that request.
+address outside the map fails as usual. An access that starts less than 5
+``apb_clk`` cycles after ``core_reset_n`` falls, or that overlaps the
+assertion or the release of the core reset, completes either normally or
+with ``apb_pslverr`` = 1 and no effect, and which of the two is free. An
+access that starts at least 5 ``apb_clk`` cycles after ``core_reset_n``
+rises completes normally. A request raised before or during the core reset
+is never executed after it, because the core side of the handshake leaves
+reset as if it had already seen that request.
 
 After a core reset every user is unsynchronized. The decoder pool may go on
 with its own codeword indices, and each user synchronizes on its next first
@@ -1060,7 +1064,8 @@ the accepted completion beats divided by the cycles of the measurement.
 During the measurement all four ports offer a beat in each cycle for at least
 4,000 cycles, over at least 16 users, with ``egress*_tready`` high, in the
 specification's codeword mix. That mix is 13-beat codewords (1,944 bits, rate
-5/6) with at least a quarter of 5-beat codewords (648 bits, rate 5/6).
+5/6) with at least a quarter of 5-beat codewords (648 bits, rate 5/6). The
+figure applies to ``LANES_PER_SLICE`` = 2.
 
 The partitions are tested where they stand, by the top-level testbench.
 Utilization, SLVT share, clock skew, insertion delay, the eight-cycle read
