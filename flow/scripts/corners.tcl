@@ -69,6 +69,18 @@ proc repair_hold {margin} {
     }
 }
 
+# Hold repair of the port paths in SLVT buffers. On a completion input the
+# hold delay at the fast corner and the setup window at the slow corner
+# share one budget, and an SLVT buffer costs the least slow-corner delay for
+# its fast-corner delay (BUFx2 1.67 times, against 1.76 in LVT and 1.90 in
+# RVT, at the middle of the kit's tables).
+proc repair_port_hold {margin} {
+    set others [get_lib_cells {*/BUFx*_ASAP7_75t_R */BUFx*_ASAP7_75t_L}]
+    set_dont_use $others
+    repair_timing -hold -hold_margin $margin
+    unset_dont_use $others
+}
+
 # Swaps an instance to the same cell in another Vt and returns the old cell,
 # or nothing if its Vt is not one of from.
 proc swap_flavor {inst from to} {

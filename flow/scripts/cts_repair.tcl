@@ -43,7 +43,7 @@ foreach net $port_nets {
     $net setDoNotTouch 0
 }
 if {[llength $port_nets] && [sta::worst_slack_cmd min] < $tree_port_hold_margin} {
-    repair_timing -hold -hold_margin $tree_port_hold_margin
+    repair_port_hold $tree_port_hold_margin
 }
 
 detailed_placement

@@ -44,7 +44,7 @@ foreach net $port_nets {
     $net setDoNotTouch 0
 }
 if {[llength $port_nets] && [sta::worst_slack_cmd min] < $port_hold_margin} {
-    repair_timing -hold -hold_margin $port_hold_margin
+    repair_port_hold $port_hold_margin
 }
 detailed_placement
 check_placement -verbose
