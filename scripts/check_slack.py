@@ -11,15 +11,11 @@ from pathlib import Path
 KINDS = {"max": "setup", "min": "hold"}
 SUMMARY_FIELDS = {"setup": "wns_ps", "hold": "hold_ps"}
 
-# Stage, timing report, summary and the setup slack that the stage must
-# reach, in ps. The routed reports hold hold paths at both corners, so the
-# summary's worst hold is the lower of its two figures. A placed layout has
-# ideal clocks and estimated wires, and the repairs behind the tree still
-# work on it, so it is held to the plan's placement bound, 5% of the period.
-PERIOD_PS = 851.0
+# Stage, timing report and summary. The routed reports hold hold paths at
+# both corners, so the summary's worst hold is the lower of its two figures.
 STAGES = (
-    ("placed", "place_timing.rpt", "place_summary.txt", -0.05 * PERIOD_PS),
-    ("routed", "final_timing.rpt", "final_summary.txt", 0.0),
+    ("placed", "place_timing.rpt", "place_summary.txt"),
+    ("routed", "final_timing.rpt", "final_summary.txt"),
 )
 HOLD_FIELDS = ("hold_ps", "hold_slow")
 
@@ -132,8 +128,7 @@ def read_pending(path, levels):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Fail on placed setup slack below 5% of the period, on negative routed slack "
-                    "or placed hold slack that is not pending, "
+        description="Fail on negative placed or routed slack that is not pending, "
                     "and on any router violation or unrouted net.")
     parser.add_argument("levels", nargs="+")
     parser.add_argument("--build", default="build", type=Path)
@@ -145,7 +140,7 @@ def main():
     print(f"{'level':<20} {'stage':<7} {'check':<8} {'figure':>9}  verdict")
     for level in args.levels:
         reports = args.build / level / "reports"
-        for stage, report, summary, setup_floor in STAGES:
+        for stage, report, summary in STAGES:
             try:
                 worst = worst_slack(reports / report)
                 compare_summary(reports / summary, worst)
@@ -156,17 +151,16 @@ def main():
             for kind in SUMMARY_FIELDS:
                 key = f"{level}_{stage}_{kind}"
                 slack = worst[kind]
-                floor = setup_floor if kind == "setup" else 0.0
                 listed = (level, stage, kind) in pending
-                if slack < floor and listed:
+                if slack < 0 and listed:
                     verdict = "OPEN"
-                elif slack < floor:
+                elif slack < 0:
                     verdict = "FAIL"
-                    failures.append(f"{key}: {kind} slack {slack:.1f} ps below {floor:.1f} ps "
-                                    f"and no row in {args.pending}")
+                    failures.append(f"{key}: {kind} slack {slack:.1f} ps is negative "
+                                    f"and has no row in {args.pending}")
                 elif listed:
                     verdict = "FAIL"
-                    failures.append(f"{key}: {kind} slack {slack:.1f} ps reaches {floor:.1f} ps, "
+                    failures.append(f"{key}: {kind} slack {slack:.1f} ps is met, "
                                     f"so its row in {args.pending} must go")
                 else:
                     verdict = "PASS"
