@@ -73,9 +73,9 @@ signoff:
 # Function: testbench on the RTL at every level, and the reference model
 # ----------------------------------------------------------------------------
 
-# The sign-off command's lock, design and testbench checks. A run that
-# fails stands in signoff/pending, which turns the verdict into OPEN.
-FUNCTION_CHECKS ?= lock,design,bench
+# The sign-off command's lock, design, testbench and coverage checks. A run
+# that fails stands in signoff/pending, which turns the verdict into OPEN.
+FUNCTION_CHECKS ?= lock,design,bench,coverage
 
 # Mutants run at every level. The re-sequencer's and the top's miss their
 # bars (listed items), and each of their mutant runs holds about 10 GB in
