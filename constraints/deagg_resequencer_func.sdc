@@ -23,6 +23,12 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
+# Their setup and hold checks take the same 10%, early and late alike. The
+# hold check is timed on the early path, so only an early factor above 1
+# lengthens it, to 55 ps from the Liberty's 50 ps.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------

@@ -25,6 +25,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
+# Their setup and hold checks take the same 10%, early and late alike. The
+# hold check is timed on the early path, so only an early factor above 1
+# lengthens it, to 55 ps from the Liberty's 50 ps.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
