@@ -40,17 +40,19 @@ early:     $(foreach l,$(LEVELS),$(BUILD)/signoff/$(l).early.done)
 check:     $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/floorplan_check.txt)
 images:    $(foreach l,$(LEVELS),$(BUILD)/$(l)/images/place.png)
 
-# What CI runs: the sign-off command's function checks level by level,
-# beside every level to GDS with its constraints and taps on the placed DEF
-# and the floorplan check, two layout sessions side by side. Then the
-# equivalence of every final netlist with its RTL, and the slack gate, which
-# also fails on a router violation or an unrouted net. The times of the
-# stages are left in build/stage_times.txt.
-.PHONY: ci-function ci-layout
+# What CI runs, after the model's self-tests and the feed point check, in
+# three streams side by side:
+#   layout    every level to GDS, two sessions of 4 threads, with the early
+#             sign-off on each placed DEF and the floorplan check, then the
+#             equivalence of every final netlist with its RTL and the slack
+#             gate, which also fails on a router violation or an unrouted net
+#   function  the slice's function checks, then the coverage of every level
+#   mutants   the re-sequencer's function checks, then the top's
+# The stage times are left in build/stage_times.txt.
+.PHONY: ci-layout ci-function ci-mutants
 ci: model-test power-sources
 	@rm -f $(BUILD)/stage_times.txt
-	$(MAKE) -j2 ci-function ci-layout
-	$(MAKE) equiv slack
+	$(MAKE) -j3 ci-layout ci-function ci-mutants
 	@sort -k2 $(BUILD)/stage_times.txt
 
 # Sign-off: every level rebuilt from the checkout to GDS, then the sign-off
@@ -73,33 +75,55 @@ signoff:
 # Function: testbench on the RTL at every level, and the reference model
 # ----------------------------------------------------------------------------
 
-# The sign-off command's lock, design, testbench and coverage checks. A run
-# that fails stands in signoff/pending, which turns the verdict into OPEN.
-FUNCTION_CHECKS ?= lock,design,bench,coverage
+# The sign-off command's lock, design, testbench and mutant checks, and its
+# coverage check in a run of its own. A run that fails stands in
+# signoff/pending, which turns the verdict into OPEN.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+COVERAGE_JOBS   ?= 4
 
-# Mutants run at every level. The re-sequencer's and the top's miss their
-# bars (listed items), and each of their mutant runs holds about 10 GB in
-# Yosys, so those two run with two jobs.
-FUNCTION_CHECKS_deagg_slice       ?= $(FUNCTION_CHECKS),mutants
-FUNCTION_CHECKS_deagg_resequencer ?= $(FUNCTION_CHECKS),mutants
-FUNCTION_CHECKS_deagg_top         ?= $(FUNCTION_CHECKS),mutants
-FUNCTION_JOBS_deagg_resequencer   ?= 2
-FUNCTION_JOBS_deagg_top           ?= 2
+function: model-test $(foreach l,$(LEVELS),$(l)-function $(l)-coverage)
 
-function: model-test $(foreach l,$(LEVELS),$(l)-function)
+# A mutant job of the re-sequencer or the top holds about 10 GB in Yosys, so
+# those two levels run one after the other. The re-sequencer runs with two
+# jobs beside the layouts and the slice, whose jobs hold under 1 GB each
+# (20 GB in all). The top follows with three (30 GB), when only the coverage
+# runs beside it.
+FUNCTION_JOBS_deagg_slice       ?= 4
+FUNCTION_JOBS_deagg_resequencer ?= 2
+FUNCTION_JOBS_deagg_top         ?= 3
+
+# CI run time, from the parts measured on this machine:
+#   layout    GDS of every level 15 minutes, early sign-off, equivalence
+#             5 minutes and the slack gate: about 30 minutes
+#   function  slice 30 minutes, coverage 10 minutes a level: about 60
+#   mutants   re-sequencer 55 minutes with two jobs, top 60 with two and so
+#             about 40 with three: about 95
+# CI thus takes about 100 minutes, and about 120 if the top gains nothing
+# from its third job. At most 14 threads run on the 15 cores.
+ci-layout:
+	$(MAKE) -j2 final early check THREADS=4
+	$(MAKE) equiv slack THREADS=4
 
 ci-function:
-	$(MAKE) -j1 $(foreach l,$(LEVELS),$(l)-function)
+	$(MAKE) -j1 -k deagg_slice-function $(foreach l,$(LEVELS),$(l)-coverage)
 
-ci-layout:
-	$(MAKE) -j2 final early check
+ci-mutants:
+	$(MAKE) -j1 -k deagg_resequencer-function deagg_top-function
+
+# signoff_run LEVEL, CHECKS, JOBS, NAME
+define signoff_run
+	@mkdir -p $(BUILD)/signoff
+	$(call timed,signoff run,$(BUILD)/signoff/$(1).$(4).log) signoff/$(1).toml --only $(2) -j $(3) \
+	    --out $(BUILD)/signoff/$(1).$(4) > $(BUILD)/signoff/$(1).$(4).log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|open|error)' $(BUILD)/signoff/$(1).$(4).log | cut -c1-240; \
+	    test $$status -eq 0
+endef
 
 %-function: FORCE
-	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$*.toml --only $(or $(FUNCTION_CHECKS_$*),$(FUNCTION_CHECKS)) -j $(or $(FUNCTION_JOBS_$*),4) --out $(BUILD)/signoff/$*.function \
-	    > $(BUILD)/signoff/$*.function.log 2>&1; status=$$?; \
-	    grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|open|error)' $(BUILD)/signoff/$*.function.log | cut -c1-240; \
-	    test $$status -eq 0
+	$(call signoff_run,$*,$(or $(FUNCTION_CHECKS_$*),$(FUNCTION_CHECKS)),$(or $(FUNCTION_JOBS_$*),3),function)
+
+%-coverage: FORCE
+	$(call signoff_run,$*,coverage,$(COVERAGE_JOBS),coverage)
 
 # The IR analysis's feed points, generated from the grid settings
 power-sources: FORCE
