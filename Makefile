@@ -85,21 +85,22 @@ function: model-test $(foreach l,$(LEVELS),$(l)-function $(l)-coverage)
 
 # A mutant job of the re-sequencer or the top holds about 10 GB in Yosys, so
 # those two levels run one after the other. The re-sequencer runs with two
-# jobs beside the layouts and the slice, whose jobs hold under 1 GB each
-# (20 GB in all). The top follows with three (30 GB), when only the coverage
-# runs beside it.
-FUNCTION_JOBS_deagg_slice       ?= 4
+# jobs (20 GB) beside the layouts and the slice, whose whole run holds about
+# 2 GB. The top follows with three (30 GB), when only the coverage runs
+# beside it.
+FUNCTION_JOBS_deagg_slice       ?= 2
 FUNCTION_JOBS_deagg_resequencer ?= 2
 FUNCTION_JOBS_deagg_top         ?= 3
 
 # CI run time, from the parts measured on this machine:
 #   layout    GDS of every level 15 minutes, early sign-off, equivalence
 #             5 minutes and the slack gate: about 30 minutes
-#   function  slice 30 minutes, coverage 10 minutes a level: about 60
+#   function  slice 27 minutes with two jobs, coverage 10 minutes a level:
+#             about 60
 #   mutants   re-sequencer 55 minutes with two jobs, top 60 with two and so
 #             about 40 with three: about 95
 # CI thus takes about 100 minutes, and about 120 if the top gains nothing
-# from its third job. At most 14 threads run on the 15 cores.
+# from its third job. At most 12 threads run on the 15 cores.
 ci-layout:
 	$(MAKE) -j2 final early check THREADS=4
 	$(MAKE) equiv slack THREADS=4
