@@ -49,7 +49,8 @@
       "+test=tentative +seed=9",
       "+test=parser +seed=10",
       "+test=contexts +seed=11",
-      "+test=occupancy +seed=12"
+      "+test=occupancy +seed=12",
+      "+test=repair +seed=13"
     ],
     "instance": "dut.u_slice0"
   },

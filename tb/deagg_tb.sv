@@ -1190,6 +1190,7 @@ module deagg_tb;
   `include "deagg_tb_cases_resequencer.svh"
   `include "deagg_tb_cases_slice.svh"
   `include "deagg_tb_cases_review.svh"
+  `include "deagg_tb_cases_repair.svh"
 
   // ---------------------------------------------------------------------------
   // Main
@@ -1287,6 +1288,7 @@ module deagg_tb;
       "parser":     run_parser();
       "contexts":   run_contexts();
       "occupancy":  run_occupancy();
+      "repair":     run_repair();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -1,0 +1,208 @@
+// ============================================================================
+// deagg_tb_cases_repair.svh : directed cases of window, port and binding rules
+// ============================================================================
+
+  // ---------------------------------------------------------------------------
+  // Shared helpers
+  // ---------------------------------------------------------------------------
+
+  // Every case starts from a core reset, so that all users are unsynchronized
+  // with empty windows at index 0 and every slot is free
+  task automatic repair_reset(string phase, int cycles);
+    wait_ports_idle(4000);
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core(READY_AFTER_RESET);
+    watchdog_limit = cycle + cycles;
+    say($sformatf("%s: starts at cycle %0d", phase, cycle));
+  endtask
+
+  // Beats from_beat to the last of a codeword on one port, with no codeword
+  // in progress there. They go through the vector driver, which keeps them
+  // away from the reference.
+  task automatic orphan_beats(int port, codeword item, int from_beat);
+    vector_beat tail;
+    longint     start;
+    wait_ports_idle(1000);
+    vector_reference = new();
+    vector_mode = 1;
+    for (int b = from_beat; b < item.beats(); b++) begin
+      tail = new();
+      tail.port = port;
+      tail.tag  = item.tag(b);
+      tail.data = item.beat[b];
+      vector_beats.push_back(tail);
+    end
+    start = cycle;
+    while (vector_beats.size() > 0 || vector_offer[port] != null) begin
+      @(posedge core_clk);
+      if (cycle - start > 200) begin
+        fail($sformatf("orphan beats: the beats of %s were not taken", item.name()));
+        break;
+      end
+    end
+    vector_mode = 0;
+    vector_reference = null;
+  endtask
+
+  // Fails unless the codeword's first beat was taken at the given cycle
+  function automatic void expect_taken(string phase, codeword item, longint when);
+    if (item.first_cycle != when) begin
+      fail($sformatf("%s: %s taken at cycle %0d, not at %0d as the case needs", phase, item.name(),
+                     item.first_cycle, when));
+    end
+  endfunction
+
+  // Free slots as the reference expects, polled over APB while idle
+  task automatic wait_free_slots(string phase, int expected, int limit, output int value);
+    bit [31:0] data;
+    longint    start;
+    start = cycle;
+    forever begin
+      apb_read(ADDRESS_STATUS, data);
+      value = int'(data);
+      if (value == expected || cycle - start > limit) begin
+        break;
+      end
+      wait_core(100);
+    end
+    if (value != expected) begin
+      fail($sformatf("%s: STATUS reads %0d free slots %0d cycles after the last beat, expected %0d",
+                     phase, value, cycle - last_ingress_cycle, expected));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stray beats on an idle port
+  // ---------------------------------------------------------------------------
+
+  // Port 0 stores the one-codeword PSDU 1,733 of user 1 and then takes beats
+  // 3 to 7 of codeword 166 of user 2, whose beats 0 to 2 never came. Those
+  // beats must change nothing, so user 2 then synchronizes on 1,733 and its
+  // PSDU leaves. The same follows for the synchronized user 1 with stray
+  // beats of 1,734 ahead of its next PSDU.
+  task automatic stray_beats();
+    codeword first_psdu;
+    codeword stray;
+    codeword second_psdu;
+    codeword following;
+
+    repair_reset("stray beats", 6000);
+    first_psdu = one_codeword_psdu(1, 1733, THREE_BEAT_BITS);
+    queue_on(0, first_psdu);
+    wait_done(first_psdu, 200);
+    wait_core(20);
+
+    stray = make_codeword(2, 166, 8, 0, 0);
+    orphan_beats(0, stray, 3);
+    wait_core(20);
+    apb_expect(ADDRESS_STATUS, 32'(SLOTS), "stray beats: free slots after the beats of user 2");
+    second_psdu = one_codeword_psdu(2, 1733, BEAT_BITS);
+    queue_on(0, second_psdu);
+    wait_done(second_psdu, 200);
+    wait_core(20);
+
+    stray = make_codeword(1, 1734, 8, 0, 0);
+    orphan_beats(0, stray, 3);
+    wait_core(20);
+    apb_expect(ADDRESS_STATUS, 32'(SLOTS), "stray beats: free slots after the beats of user 1");
+    following = one_codeword_psdu(1, 1734, BEAT_BITS);
+    queue_on(0, following);
+    drain("stray beats", 2000);
+    if (reference.total_discards() != 0 || second_psdu.fate != FATE_STORED || following.fate != FATE_STORED) begin
+      fail("stray beats: the reference did not store both PSDUs without a discard");
+    end
+    check_registers("stray beats");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Slide of an empty synchronized window
+  // ---------------------------------------------------------------------------
+
+  // User 7 opens a PSDU with codeword 100, which ends inside the second MPDU,
+  // and is then synchronized at 101 with nothing stored. Codeword 109 slides
+  // the window by one, so 101 leaves as a lost entry: the second MPDU is cut
+  // with the error flag, the PSDU counts one cut, and 102, the rest of the
+  // PSDU, is dropped by the lane.
+  task automatic empty_slide();
+    codeword list[$];
+    codeword slide;
+
+    repair_reset("empty slide", 6000);
+    list = psdu_at(7, 100, SHORT_BITS, 4, 40);
+    if (list.size() != 3) begin
+      fail($sformatf("empty slide: the PSDU at 100 has %0d codewords, not 3", list.size()));
+      return;
+    end
+    queue_on(0, list[0]);
+    wait_done(list[0], 200);
+    wait_core(30);
+    slide = make_codeword(7, 109, 1, 0, 0);
+    queue_on(1, slide);
+    wait_done(slide, 200);
+    wait_core(30);
+    queue_on(2, list[2]);
+    wait_done(list[2], 200);
+    wait_core(30);
+    if (reference.users[7].psdu_cuts != 1 || reference.users[7].expected_index != 103) begin
+      fail("empty slide: the reference did not cut the PSDU at 101 and release 102");
+    end
+    review_counts("empty slide");
+
+    // the rest of the window, so that 109 leaves as well
+    for (int i = 103; i < 109; i++) begin
+      queue_on(i % PORTS, make_codeword(7, i, 1, 0, 0));
+    end
+    drain("empty slide", 2000);
+    check_registers("empty slide");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Synchronization on a held tentative position
+  // ---------------------------------------------------------------------------
+
+  // Codeword 571 of the unsynchronized user 1 moves its tentative window to
+  // 564 to 571, and 569 is held as well. The one-codeword PSDU 571 then
+  // synchronizes the user: 569 is freed (UNSYNCED), the new 571 is a
+  // DUPLICATE, and the held 571 is now a complete head, which is released at
+  // once and dropped, since the user is not bound.
+  task automatic held_head_at_sync();
+    codeword ahead;
+    codeword earlier;
+    codeword synchronizing;
+
+    repair_reset("held head at synchronization", 4000);
+    ahead = make_codeword(1, 571, 1, 0, 0);
+    queue_on(0, ahead);
+    wait_done(ahead, 200);
+    wait_core(10);
+    earlier = make_codeword(1, 569, 1, 0, 0);
+    queue_on(1, earlier);
+    wait_done(earlier, 200);
+    wait_core(10);
+    synchronizing = one_codeword_psdu(1, 571, BEAT_BITS);
+    queue_on(2, synchronizing);
+    wait_done(synchronizing, 200);
+    wait_core(40);
+    if (synchronizing.reason != REASON_DUPLICATE || earlier.reason != REASON_UNSYNCED ||
+        reference.stored != 0 || reference.users[1].expected_index != 572) begin
+      fail("held head at synchronization: the reference did not release the held 571");
+    end
+    review_counts("held head at synchronization");
+    drain("held head at synchronization", 1000);
+    check_registers("held head at synchronization");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+
+  // +case=NAME runs one case alone
+  task automatic run_repair();
+    string only;
+    only = "";
+    void'($value$plusargs("case=%s", only));
+    set_ports(0, 0, 100);
+    if (only == "" || only == "stray_beats")       stray_beats();
+    if (only == "" || only == "empty_slide")       empty_slide();
+    if (only == "" || only == "held_head_at_sync") held_head_at_sync();
+  endtask
