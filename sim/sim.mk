@@ -37,7 +37,7 @@ passed = [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q "B
 # A tool variable that the include lacks stops the target that needs it
 require = $(if $(value $(1)),,$(error $(TOOLS_MK) defines no $(1)))
 
-.PHONY: sim sim-build sim-four-state sim-random-start
+.PHONY: sim sim-build sim-four-state sim-random-start sim-one-lane
 
 # ----------------------------------------------------------------------------
 # Two-state runs
@@ -69,6 +69,36 @@ sim: $(SIM_DIR)/obj/deagg_tb
 	    if $(call passed,$$log); then \
 	        echo "pass  $$run  $${took} ms"; \
 	    else echo "FAIL  $$run  $${took} ms: $$(grep -m 1 'ERROR' $$log)"; status=1; fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# One lane per slice
+# ----------------------------------------------------------------------------
+
+# The package is copied with LANES_PER_SLICE = 1 and the bench built from it.
+# LANE_W is 3 bits, so 1 and the planned 2 are the only sizes to build.
+ONE_LANE_DIR  := $(SIM_DIR)/one_lane
+ONE_LANE_RUNS ?= test=one_lane:seed=13
+
+$(ONE_LANE_DIR)/deagg_pkg.sv: rtl/deagg_pkg.sv sim/sim.mk
+	mkdir -p $(ONE_LANE_DIR)
+	sed -E 's/(LANES_PER_SLICE +=) *2;/\1 1;/' $< > $@
+	grep -Eq 'LANES_PER_SLICE += 1;' $@ || (echo "LANES_PER_SLICE not found in $<"; exit 1)
+
+$(ONE_LANE_DIR)/obj/deagg_tb: $(ONE_LANE_DIR)/deagg_pkg.sv $(RTL_FILES) $(MODEL_FILES) $(BENCH_DEPS) sim/sim.mk $(TOOLS_MK)
+	$(call require,VERILATE_CMD)
+	$(VERILATE_CMD) $(VERILATE_OPTIONS) --top-module deagg_tb -Itb --Mdir $(ONE_LANE_DIR)/obj -o deagg_tb \
+	    $(ONE_LANE_DIR)/deagg_pkg.sv $(filter-out rtl/deagg_pkg.sv,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_FILES) \
+	    > $(ONE_LANE_DIR)/build.log 2>&1 || (grep -m 20 Error $(ONE_LANE_DIR)/build.log; exit 1)
+
+sim-one-lane: $(ONE_LANE_DIR)/obj/deagg_tb
+	@status=0; for run in $(ONE_LANE_RUNS); do \
+	    args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); \
+	    log=$(ONE_LANE_DIR)/$$(echo $$run | tr ':=' '_-').log; \
+	    $(ONE_LANE_DIR)/obj/deagg_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	    if $(call passed,$$log); then \
+	        echo "pass  $$run  one lane per slice"; \
+	    else echo "FAIL  $$run  one lane per slice: $$(grep -m 1 'ERROR' $$log)"; status=1; fi; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------

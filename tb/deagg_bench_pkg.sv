@@ -238,6 +238,7 @@ package deagg_bench_pkg;
   class psdu_settings;
     int short_percent     = 30;
     int codeword_bits     = 0;     // fixed payload bits per codeword when not 0
+    int alternate_bits    = 0;     // payload bits of every second codeword when not 0
     int odd_percent       = 0;     // codewords of any length from 1 to 13 beats
     int eht_percent       = 50;
     int mpdu_min          = 1;
@@ -275,6 +276,8 @@ package deagg_bench_pkg;
     bit       stream[];
     int       mpdus = 0;
     int       codeword_bits;
+    int       sizes[$];
+    int       capacity;
     bit       eht = 0;
     int       key;
     int       total;
@@ -354,16 +357,22 @@ package deagg_bench_pkg;
       end
     end
 
-    // padding delimiters up to the end of the last codeword
+    // codeword sizes, then padding delimiters up to the end of the last codeword
     data_end = 16 + 8 * bytes.size();
-    count = (data_end + codeword_bits - 1) / codeword_bits;
+    count = 0;
+    capacity = 0;
+    while (capacity < data_end) begin
+      sizes.push_back((settings.alternate_bits > 0 && count % 2 == 1) ? settings.alternate_bits : codeword_bits);
+      capacity += sizes[count];
+      count++;
+    end
     if (!settings.truncate) begin
-      while (16 + 8 * (bytes.size() + 4) <= count * codeword_bits) begin
+      while (16 + 8 * (bytes.size() + 4) <= capacity) begin
         push_word_bytes(bytes, delimiter_word(0, 1));
       end
     end
     data_end = 16 + 8 * bytes.size();
-    total = (settings.fill_codeword && !settings.truncate) ? count * codeword_bits : data_end;
+    total = (settings.fill_codeword && !settings.truncate) ? capacity : data_end;
 
     // data bits, SERVICE first
     data_bits = new[total];
@@ -405,8 +414,8 @@ package deagg_bench_pkg;
       codeword item;
       int size;
       size = total - position;
-      if (size > codeword_bits) begin
-        size = codeword_bits;
+      if (size > sizes[c]) begin
+        size = sizes[c];
       end
       if (size <= 0) begin
         break;

@@ -1289,6 +1289,7 @@ module deagg_tb;
       "contexts":   run_contexts();
       "occupancy":  run_occupancy();
       "repair":     run_repair();
+      "one_lane":   run_one_lane();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -193,6 +193,59 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // A long PSDU on one lane, then two users on each lane
+  // ---------------------------------------------------------------------------
+
+  // One PSDU of 100 MPDUs of 100 bytes, in 1,620- and 540-bit codewords in
+  // turn, back to back on port 0. Then eight users send PSDUs at once, which
+  // puts two users on each lane of a one-lane build. Every MPDU must leave
+  // unchanged.
+  task automatic lane_stream();
+    psdu_settings settings;
+    codeword      list[$];
+    codeword      lists[8][$];
+    int           longest;
+
+    repair_reset("lane stream", 12000);
+    settings = new();
+    settings.codeword_bits = LONG_BITS;
+    settings.alternate_bits = SHORT_BITS;
+    settings.mpdu_min = 100;
+    settings.mpdu_max = 100;
+    settings.length_min = 100;
+    settings.length_max = 100;
+    settings.padding_percent = 0;
+    list = next_psdu(0, settings);
+    foreach (list[i]) begin
+      queue_on(0, list[i]);
+    end
+    wait_ports_idle(4000);
+    drain("lane stream, one user", 4000);
+    check_registers("lane stream, one user");
+
+    repair_reset("lane stream, shared lanes", 8000);
+    settings.mpdu_min = 12;
+    settings.mpdu_max = 12;
+    longest = 0;
+    for (int k = 0; k < 8; k++) begin
+      lists[k] = next_psdu(8 + k, settings);
+      if (lists[k].size() > longest) begin
+        longest = lists[k].size();
+      end
+    end
+    for (int i = 0; i < longest; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (i < lists[k].size()) begin
+          queue_on(k % PORTS, lists[k][i]);
+        end
+      end
+    end
+    wait_ports_idle(4000);
+    drain("lane stream, shared lanes", 4000);
+    check_registers("lane stream, shared lanes");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -205,4 +258,10 @@
     if (only == "" || only == "stray_beats")       stray_beats();
     if (only == "" || only == "empty_slide")       empty_slide();
     if (only == "" || only == "held_head_at_sync") held_head_at_sync();
+    if (only == "" || only == "lane_stream")       lane_stream();
+  endtask
+
+  task automatic run_one_lane();
+    set_ports(0, 0, 100);
+    lane_stream();
   endtask
