@@ -246,6 +246,65 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Slice ranking after a bind
+  // ---------------------------------------------------------------------------
+
+  // Twelve users open PSDUs in three groups of four. The first two groups
+  // start in one cycle each and bind two users to every slice. Of the third
+  // group, user 50 binds alone, users 37 and 56 in the next cycle, and user
+  // 44 a few cycles later. The slice ranking must count the bind of user 50
+  // in the next cycle, so every slice ends with three users.
+  task automatic bind_ranking();
+    int      users[12] = '{0, 1, 2, 3, 4, 5, 6, 7, 50, 37, 56, 44};
+    int      delay[4]  = '{0, 1, 1, 8};
+    int      count[PORTS];
+    codeword lists[12][$];
+    string   text;
+
+    repair_reset("bind ranking", 8000);
+    for (int k = 0; k < 12; k++) begin
+      lists[k] = psdu_at(users[k], 10 * k, BEAT_BITS, 3, 60);
+      last_port[users[k]] = -1;
+    end
+    for (int group = 0; group < 3; group++) begin
+      for (int k = 0; k < 4; k++) begin
+        queue_on(k, lists[4 * group + k][0]);
+        port_gap[k] = (group == 2) ? delay[k] : 0;
+      end
+      wait_ports_idle(1000);
+      wait_core(20);
+    end
+    expect_taken("bind ranking", lists[9][0], lists[8][0].first_cycle + 1);
+    expect_taken("bind ranking", lists[10][0], lists[8][0].first_cycle + 1);
+
+    for (int k = 0; k < 12; k++) begin
+      for (int i = 1; i < lists[k].size(); i++) begin
+        queue_on(k % PORTS, lists[k][i]);
+      end
+    end
+    wait_ports_idle(4000);
+    drain("bind ranking", 4000);
+    for (int p = 0; p < PORTS; p++) begin
+      count[p] = 0;
+    end
+    text = "";
+    for (int k = 0; k < 12; k++) begin
+      if (last_port[users[k]] < 0) begin
+        fail($sformatf("bind ranking: user %0d sent nothing", users[k]));
+      end else begin
+        count[last_port[users[k]]]++;
+      end
+      text = {text, $sformatf(" %0d:%0d", users[k], last_port[users[k]])};
+    end
+    say($sformatf("bind ranking: user:slice%s", text));
+    if (count[0] != 3 || count[1] != 3 || count[2] != 3 || count[3] != 3) begin
+      fail($sformatf("bind ranking: the slices hold %0d, %0d, %0d and %0d users, expected 3 each",
+                     count[0], count[1], count[2], count[3]));
+    end
+    check_registers("bind ranking");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -259,6 +318,7 @@
     if (only == "" || only == "empty_slide")       empty_slide();
     if (only == "" || only == "held_head_at_sync") held_head_at_sync();
     if (only == "" || only == "lane_stream")       lane_stream();
+    if (only == "" || only == "bind_ranking")      bind_ranking();
   endtask
 
   task automatic run_one_lane();
