@@ -305,6 +305,93 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // A head and a later codeword of one user in one cycle near the slot limit
+  // ---------------------------------------------------------------------------
+
+  // Tentative codewords of users 0 to 39 fill the slots until one is left
+  // beyond the reservations. User 50, synchronized at 1,001, has 1,002
+  // refused (NO_SLOT). Port 2 then takes the 4-beat head 1,001 and port 3
+  // takes 1,003 in the same cycle. The head is still being received, so
+  // 1,003 must be held until the head's release gives room, and stored.
+  task automatic head_same_cycle();
+    codeword   opening;
+    codeword   refused;
+    codeword   head;
+    codeword   later;
+    int        room;
+    int        count[40];
+    bit        full;
+
+    repair_reset("head in the same cycle", 12000);
+    opening = one_codeword_psdu(50, 1000, BEAT_BITS);
+    queue_on(0, opening);
+    wait_done(opening, 200);
+    drain("head in the same cycle, synchronize", 1000);
+
+    // tentative codewords, one user after another, while the reference finds room
+    full = 0;
+    for (int u = 0; u < 40; u++) begin
+      count[u] = 0;
+    end
+    for (int j = 0; j < 7 && !full; j++) begin
+      for (int u = 0; u < 40 && !full; u++) begin
+        codeword item;
+        room = SLOTS - reference.stored - reference.reserved_slots(-1);
+        if (room < ((j == 0) ? 3 : 2)) begin
+          full = 1;
+          break;
+        end
+        item = make_codeword(u, 300 + 20 * u - j, 1, 0, 0);
+        queue_on(u % PORTS, item);
+        wait_done(item, 200);
+        wait_core(2);
+        if (item.fate != FATE_STORED) begin
+          fail($sformatf("head in the same cycle: the reference did not hold %s", item.name()));
+        end
+      end
+    end
+    wait_core(20);
+    room = SLOTS - reference.stored - reference.reserved_slots(-1);
+    if (room != 1 || reference.total_discards() != 0) begin
+      fail($sformatf("head in the same cycle: %0d codewords held leave a room of %0d, not 1", reference.stored, room));
+    end
+    apb_expect(ADDRESS_STATUS, 32'(SLOTS - reference.stored), "head in the same cycle: free slots when full");
+
+    refused = make_codeword(50, 1002, 1, 0, 0);
+    queue_on(1, refused);
+    wait_done(refused, 200);
+    wait_core(20);
+    if (refused.reason != REASON_NO_SLOT || refused.fate != FATE_DISCARD) begin
+      fail("head in the same cycle: the reference did not refuse 1,002");
+    end
+    apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_NO_SLOT), 1, "head in the same cycle: NO_SLOT after 1,002");
+
+    head = make_codeword(50, 1001, 4, 0, 0);
+    later = make_codeword(50, 1003, 1, 0, 0);
+    queue_on(2, head);
+    queue_on(3, later);
+    wait_done(later, 400);
+    wait_done(head, 400);
+    wait_core(40);
+    if (later.fate != FATE_STORED) begin
+      fail("head in the same cycle: the reference did not store 1,003");
+    end
+    apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_NO_SLOT), 1, "head in the same cycle: NO_SLOT after 1,003");
+
+    // the rest of user 50's window, then every tentative window freed
+    for (int i = 1004; i < 1011; i++) begin
+      queue_on(i % PORTS, make_codeword(50, i, 1, 0, 0));
+    end
+    wait_ports_idle(1000);
+    for (int u = 0; u < 40; u++) begin
+      queue_on(u % PORTS, one_codeword_psdu(u, 300 + 20 * u + 1, BEAT_BITS));
+    end
+    wait_ports_idle(4000);
+    drain("head in the same cycle", 4000);
+    check_registers("head in the same cycle");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -319,6 +406,7 @@
     if (only == "" || only == "held_head_at_sync") held_head_at_sync();
     if (only == "" || only == "lane_stream")       lane_stream();
     if (only == "" || only == "bind_ranking")      bind_ranking();
+    if (only == "" || only == "head_same_cycle")   head_same_cycle();
   endtask
 
   task automatic run_one_lane();
