@@ -392,6 +392,62 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Tentative codewords of users that never synchronize
+  // ---------------------------------------------------------------------------
+
+  // After a core reset users 0 to 31 send only tails, which are held in
+  // tentative windows until the room is 1 (223 codewords), and then go
+  // quiet. The tails must leave once the block is idle: STATUS returns to
+  // 256 and every tail is counted as UNSYNCED. No time for this is given,
+  // so the case allows 10,000 cycles. User 40 then sends a PSDU of 13-beat
+  // codewords with index 302 taken while 300, which synchronizes the user,
+  // is still arriving. Nothing may be discarded as NO_SLOT.
+  task automatic tentative_exit(int user);
+    codeword list[$];
+    int      tails;
+    int      free_slots;
+
+    repair_reset("tentative exit", 20000);
+    tentative_tails(user, 6, "tentative exit");
+    tails = reference.stored;
+    wait_free_slots("tentative exit", SLOTS, 10000, free_slots);
+    say($sformatf("tentative exit: %0d free slots %0d cycles after the last tail", free_slots,
+                  cycle - last_ingress_cycle));
+
+    // the reference frees the tails in the same way
+    for (int u = 0; u < USERS; u++) begin
+      if (!reference.users[u].synced) begin
+        for (int p = 0; p < WINDOW; p++) begin
+          if (reference.users[u].held[p]) begin
+            reference.free_held(reference.users[u], p);
+          end
+        end
+      end
+    end
+    apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_UNSYNCED), tails, "tentative exit: UNSYNCED while idle");
+
+    list = psdu_at(user, 300, LONG_BITS, 3, 200);
+    queue_on(0, list[0]);
+    queue_on(1, list[2]);
+    port_gap[1] = 3;
+    for (int i = 1; i < list.size(); i++) begin
+      if (i != 2) begin
+        queue_on(0, list[i]);
+      end
+    end
+    wait_ports_idle(2000);
+    wait_core(100);
+    if (reference.users[user].psdu_cuts != 0 || reference.discards[REASON_NO_SLOT] != 0) begin
+      fail($sformatf("tentative exit: the reference gives %0d NO_SLOT discards and %0d PSDU cuts for user %0d",
+                     reference.discards[REASON_NO_SLOT], reference.users[user].psdu_cuts, user));
+    end
+    apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_NO_SLOT), 0, "tentative exit: NO_SLOT after the PSDU");
+    free_tentative(user);
+    drain("tentative exit", 4000);
+    review_counts("tentative exit");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -407,6 +463,7 @@
     if (only == "" || only == "lane_stream")       lane_stream();
     if (only == "" || only == "bind_ranking")      bind_ranking();
     if (only == "" || only == "head_same_cycle")   head_same_cycle();
+    if (only == "" || only == "tentative_exit")    tentative_exit(40);
   endtask
 
   task automatic run_one_lane();

@@ -286,48 +286,6 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // N4: tentative codewords of users that never synchronize
-  // ---------------------------------------------------------------------------
-
-  // After a core reset users 0 to 31 send only tails, which are held in
-  // tentative windows until the room is 1, and then go quiet. Once the block
-  // is idle every tail must be freed and counted as UNSYNCED, and STATUS must
-  // show 256. User 40 then sends a PSDU of 13-beat codewords with index 302
-  // taken while 300, which synchronizes the user, is still arriving. It must
-  // not be cut.
-  task automatic tentative_exit(int user);
-    codeword list[$];
-    int      tails;
-
-    core_reset_pulse(CORE_RESET_MIN);
-    wait_core(READY_AFTER_RESET);
-    tentative_tails(user, 6, "tentative exit");
-    tails = reference.stored;
-    wait_core(2000);
-    apb_expect(ADDRESS_STATUS, 32'(SLOTS), "tentative exit: free slots while idle");
-    apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_UNSYNCED), tails, "tentative exit: UNSYNCED while idle");
-
-    list = psdu_at(user, 300, LONG_BITS, 3, 200);
-    queue_on(0, list[0]);
-    queue_on(1, list[2]);
-    port_gap[1] = 3;
-    for (int i = 1; i < list.size(); i++) begin
-      if (i != 2) begin
-        queue_on(0, list[i]);
-      end
-    end
-    wait_ports_idle(2000);
-    wait_core(100);
-    if (reference.users[user].psdu_cuts != 0 || reference.discards[REASON_NO_SLOT] != 0) begin
-      fail($sformatf("tentative exit: the reference gives %0d NO_SLOT discards and %0d PSDU cuts for user %0d",
-                     reference.discards[REASON_NO_SLOT], reference.users[user].psdu_cuts, user));
-    end
-    free_tentative(user);
-    drain("tentative exit", 4000);
-    review_counts("tentative exit");
-  endtask
-
-  // ---------------------------------------------------------------------------
   // N5: slides of two users that wait on each other's ports
   // ---------------------------------------------------------------------------
 
@@ -420,7 +378,6 @@
   // Phase list
   // ---------------------------------------------------------------------------
 
-  // N4 fails on the design as it stands and runs only with +open_findings
   task automatic review_findings();
     watchdog_limit = cycle + 30000;
     head_near_limit(1, 33);
@@ -428,7 +385,4 @@
     reset_mid_codeword(50);
     tentative_lost_mark(40);
     check_registers("review findings");
-    if ($test$plusargs("open_findings")) begin
-      tentative_exit(40);
-    end
   endtask
