@@ -448,6 +448,109 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // First beats of one user in the order the ports took them
+  // ---------------------------------------------------------------------------
+
+  // Port 1 takes the one-beat PSDU of user 20 at cycle t, whose
+  // synchronization costs the port a cycle, and the one-codeword PSDU 600
+  // of user 21 at t + 1. Port 2 takes 601 of user 21 at t + 3. 600 was taken
+  // first, so it synchronizes the user and both PSDUs leave.
+  task automatic order_behind_sync();
+    codeword other;
+    codeword first_taken;
+    codeword second_taken;
+
+    repair_reset("order behind a synchronization", 3000);
+    other = one_codeword_psdu(20, 500, BEAT_BITS);
+    first_taken = one_codeword_psdu(21, 600, BEAT_BITS);
+    second_taken = one_codeword_psdu(21, 601, BEAT_BITS);
+    queue_on(1, other);
+    queue_on(1, first_taken);
+    queue_on(2, second_taken);
+    port_gap[2] = 3;
+    wait_ports_idle(1000);
+    expect_taken("order behind a synchronization", first_taken, other.first_cycle + 1);
+    expect_taken("order behind a synchronization", second_taken, other.first_cycle + 3);
+    drain("order behind a synchronization", 2000);
+    if (reference.total_discards() != 0 || first_taken.fate != FATE_STORED || second_taken.fate != FATE_STORED) begin
+      fail("order behind a synchronization: the reference did not store 600 and 601");
+    end
+    check_registers("order behind a synchronization");
+  endtask
+
+  // Port 0 takes the one-beat PSDU of user 22 at cycle c and the one-beat
+  // PSDU 1,000 of user 23 at c + 1. Port 1 takes the PSDU 88 of user 23 (11
+  // beats, one MPDU) at c + 2. 1,000 synchronizes the user, and 88 is then
+  // behind its window (WINDOW).
+  task automatic order_behind_port();
+    codeword other;
+    codeword first_taken;
+    codeword behind;
+
+    repair_reset("order behind a port", 3000);
+    other = one_codeword_psdu(22, 700, BEAT_BITS);
+    first_taken = one_codeword_psdu(23, 1000, BEAT_BITS);
+    behind = one_codeword_psdu(23, 1000 - 912, 11 * BEAT_BITS);
+    queue_on(0, other);
+    queue_on(0, first_taken);
+    queue_on(1, behind);
+    port_gap[1] = 2;
+    wait_ports_idle(1000);
+    expect_taken("order behind a port", first_taken, other.first_cycle + 1);
+    expect_taken("order behind a port", behind, other.first_cycle + 2);
+    drain("order behind a port", 2000);
+    if (first_taken.fate != FATE_STORED || behind.reason != REASON_WINDOW || reference.total_discards() != 1) begin
+      fail("order behind a port: the reference did not store 1,000 and discard 88 as WINDOW");
+    end
+    check_registers("order behind a port");
+  endtask
+
+  // Port 2 takes the 8-beat PSDU 500 of the unsynchronized user 24 at cycle
+  // t, and port 0 takes another PSDU 500 of that user at t + 1. The earlier
+  // codeword is stored and the later one is a DUPLICATE.
+  task automatic order_equal_index();
+    codeword first_taken;
+    codeword second_taken;
+
+    repair_reset("order of equal indices", 3000);
+    first_taken = one_codeword_psdu(24, 500, 8 * BEAT_BITS);
+    second_taken = one_codeword_psdu(24, 500, BEAT_BITS);
+    queue_on(2, first_taken);
+    queue_on(0, second_taken);
+    port_gap[0] = 1;
+    wait_ports_idle(1000);
+    expect_taken("order of equal indices", second_taken, first_taken.first_cycle + 1);
+    drain("order of equal indices", 2000);
+    if (first_taken.fate != FATE_STORED || second_taken.reason != REASON_DUPLICATE) begin
+      fail("order of equal indices: the reference did not store the earlier 500");
+    end
+    check_registers("order of equal indices");
+  endtask
+
+  // Port 0 takes the one-beat PSDU 1,595 of the unsynchronized user 25 at
+  // cycle t, and port 1 takes another PSDU 1,595 at t + 1. The first
+  // synchronizes the user and completes in its cycle, so e is 1,596 from
+  // t + 1 on and the second is behind the window (WINDOW).
+  task automatic order_after_run();
+    codeword first_taken;
+    codeword second_taken;
+
+    repair_reset("order after a run", 3000);
+    first_taken = one_codeword_psdu(25, 1595, BEAT_BITS);
+    second_taken = one_codeword_psdu(25, 1595, BEAT_BITS);
+    queue_on(0, first_taken);
+    queue_on(1, second_taken);
+    port_gap[1] = 1;
+    wait_ports_idle(1000);
+    expect_taken("order after a run", second_taken, first_taken.first_cycle + 1);
+    drain("order after a run", 2000);
+    if (first_taken.fate != FATE_STORED || second_taken.reason != REASON_WINDOW) begin
+      fail("order after a run: the reference did not store the first 1,595 and discard the second as WINDOW");
+    end
+    check_registers("order after a run");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -464,6 +567,10 @@
     if (only == "" || only == "bind_ranking")      bind_ranking();
     if (only == "" || only == "head_same_cycle")   head_same_cycle();
     if (only == "" || only == "tentative_exit")    tentative_exit(40);
+    if (only == "" || only == "order_behind_sync") order_behind_sync();
+    if (only == "" || only == "order_behind_port") order_behind_port();
+    if (only == "" || only == "order_equal_index") order_equal_index();
+    if (only == "" || only == "order_after_run")   order_after_run();
   endtask
 
   task automatic run_one_lane();
