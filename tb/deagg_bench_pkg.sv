@@ -948,31 +948,24 @@ package deagg_bench_pkg;
 
     // Waiting slides are checked again at the end of their due cycle, after
     // the first beats and completions of that cycle, against the window as
-    // it then stands, the lower port first. A slide that would pass a
-    // codeword still arriving waits for its last beat, and is due at the end
-    // of the cycle after that beat. Slides of one user go together, once
-    // every one of them is due.
+    // it then stands. A slide that would pass a codeword still arriving
+    // waits for its last beat, and is due at the end of the cycle after that
+    // beat. The slides of one user go in port order, and a due slide waits
+    // only for a slide of its user on a lower port, so that the first beats
+    // taken after its due cycle meet the moved window.
     function void slide_check();
       for (int u = 0; u < USERS; u++) begin
         user_reference r;
-        bit due;
         r = users[u];
         if (r.slides.size() == 0) begin
           continue;
         end
-        due = 1;
         foreach (r.slides[i]) begin
           if (r.slides[i].slide_blocked &&
               !leaving_in_flight(r, (r.slides[i].index - (WINDOW - 1) + INDEX_MOD) % INDEX_MOD)) begin
             r.slides[i].slide_blocked = 0;
             r.slides[i].slide_due = now + 1;
           end
-          if (r.slides[i].slide_blocked || r.slides[i].slide_due > now) begin
-            due = 0;
-          end
-        end
-        if (!due) begin
-          continue;
         end
         while (r.slides.size() > 0) begin
           codeword head;
@@ -984,6 +977,9 @@ package deagg_bench_pkg;
             end
           end
           head = r.slides[chosen];
+          if (head.slide_blocked || head.slide_due > now) begin
+            break;
+          end
           if (!decide(r, head)) begin
             head.slide_blocked = 1;
             break;

@@ -550,6 +550,63 @@
     check_registers("order after a run");
   endtask
 
+  // The user is synchronized at e = 401 with 403 and 404 stored. Port 1
+  // sends 402 in 5 beats two idle cycles apart, whose last beat is taken at
+  // cycle L. Port 2 takes 411 at L - 10, a slide that waits for 402, port 3
+  // takes 412 at L + 1, and port 0 takes the one-codeword PSDU 401 at L + 2.
+  // The slide of 411 goes on at L + 1, so 401 meets the moved window and is
+  // discarded as WINDOW, and 412 is stored.
+  task automatic order_behind_slides();
+    codeword opening;
+    codeword arriving;
+    codeword slide;
+    codeword second_slide;
+    codeword late_head;
+    int      expected;
+
+    repair_reset("order behind slides", 3000);
+    opening = one_codeword_psdu(26, 400, BEAT_BITS);
+    queue_on(0, opening);
+    drain("order behind slides, synchronize", 1000);
+    queue_on(0, make_codeword(26, 403, 1, 0, 0));
+    queue_on(1, make_codeword(26, 404, 1, 0, 0));
+    wait_ports_idle(1000);
+    wait_core(20);
+
+    arriving = make_codeword(26, 402, 5, 0, 0);
+    arriving.beat_gap = 2;
+    slide = make_codeword(26, 411, 1, 0, 0);
+    second_slide = make_codeword(26, 412, 1, 0, 0);
+    late_head = one_codeword_psdu(26, 401, BEAT_BITS);
+    queue_on(1, arriving);
+    queue_on(2, slide);
+    queue_on(3, second_slide);
+    queue_on(0, late_head);
+    port_gap[1] = 0;
+    port_gap[2] = 2;
+    port_gap[3] = 13;
+    port_gap[0] = 14;
+    wait_ports_idle(1000);
+    expect_taken("order behind slides", slide, arriving.done_cycle - 10);
+    expect_taken("order behind slides", second_slide, arriving.done_cycle + 1);
+    expect_taken("order behind slides", late_head, arriving.done_cycle + 2);
+    wait_core(20);
+    if (late_head.reason != REASON_WINDOW || late_head.fate != FATE_DISCARD || second_slide.fate != FATE_STORED) begin
+      fail("order behind slides: the reference did not discard 401 as WINDOW");
+    end
+    review_counts("order behind slides");
+
+    // the rest of the window, so that nothing stays stored
+    expected = reference.users[26].expected_index;
+    for (int i = 0; i < WINDOW; i++) begin
+      if (!reference.users[26].held[(expected + i) % WINDOW]) begin
+        queue_on(i % PORTS, make_codeword(26, expected + i, 1, 0, 0));
+      end
+    end
+    drain("order behind slides", 2000);
+    check_registers("order behind slides");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
@@ -571,6 +628,7 @@
     if (only == "" || only == "order_behind_port") order_behind_port();
     if (only == "" || only == "order_equal_index") order_equal_index();
     if (only == "" || only == "order_after_run")   order_after_run();
+    if (only == "" || only == "order_behind_slides") order_behind_slides();
   endtask
 
   task automatic run_one_lane();
