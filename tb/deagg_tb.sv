@@ -297,6 +297,8 @@ module deagg_tb;
   longint         window_short = 0;
   bit             ready_watch = 0;
   int             ready_drops = 0;
+  int             ready_low_cycles = 0;
+  int             window_words[PORTS];
   longint         last_egress_cycle = 0;
   longint         last_ingress_cycle = 0;
 
@@ -607,6 +609,9 @@ module deagg_tb;
           note($sformatf("egress%0d stalled for %0d cycles at user %0d", p, stall_cycles, stall_user));
         end
         check_word(p, word);
+        if (window_open) begin
+          window_words[p]++;
+        end
         if (interleave_watch) begin
           if (port_words[p] > 0 && int'(word.tuser[5:0]) != port_last_user[p]) begin
             port_switches[p]++;
@@ -629,6 +634,8 @@ module deagg_tb;
   endfunction
 
   function automatic void watch_ports();
+    bit low;
+    low = 0;
     for (int p = 0; p < PORTS; p++) begin
       if (core_checks_on && $isunknown(completion_ready[p])) begin
         fail($sformatf("completion%0d_ready is unknown", p));
@@ -647,8 +654,10 @@ module deagg_tb;
       end
       if (ready_watch && completion_valid[p] === 1'b1 && completion_ready[p] !== 1'b1) begin
         ready_drops++;
+        low = 1;
       end
     end
+    ready_low_cycles += low;
   endfunction
 
   always @(posedge core_clk) begin

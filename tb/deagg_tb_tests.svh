@@ -164,6 +164,8 @@
   // Review cases R1, R3, R5, R6, R10, R11 and the pointer overwrite case
   // ---------------------------------------------------------------------------
 
+  localparam int R5_DRAWS = 10;
+
   task automatic run_review();
     psdu_settings settings;
     codeword lists[4][$];
@@ -194,34 +196,54 @@
     end
     check_registers("formats");
 
-    // R5: one-beat codewords of four different users in every cycle. Whether
-    // ready stays high depends on the draw (four of twelve draws tried fail),
-    // so the case restarts the generator from the run's seed, which keeps it
-    // apart from the lengths of the phases before it.
-    random_seed(seed);
+    // R5: one-beat codewords of four different users in every cycle, over
+    // ten draws of the traffic in turn. Ready must stay high at every draw.
     settings = new();
     settings.codeword_bits = 128;
     settings.mpdu_min = 2;
     settings.mpdu_max = 6;
     settings.length_min = 20;
     settings.length_max = 200;
-    set_users(16, 8, settings);
-    activate(16, 8);
     set_ports(0, 0, 100);
-    port_affinity = 1;
-    all_ports_auto(1);
-    wait_core(20);
-    ready_drops = 0;
-    ready_watch = 1;
-    measure(100, "one-beat codewords of four users", rate);
-    ready_watch = 0;
-    if (ready_drops > 0) begin
-      fail($sformatf("one-beat codewords: ready fell %0d times in 100 cycles", ready_drops));
+    for (int draw = 0; draw < R5_DRAWS; draw++) begin
+      int starved;
+      int total;
+      set_users(16, 8, settings);
+      activate(16, 8);
+      port_affinity = 1;
+      all_ports_auto(1);
+      wait_core(20);
+      ready_drops = 0;
+      ready_low_cycles = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        window_words[p] = 0;
+      end
+      ready_watch = 1;
+      measure(100, $sformatf("one-beat codewords of four users, draw %0d", draw), rate);
+      ready_watch = 0;
+      // an egress port with less than half the mean count of words is starved
+      total = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        total += window_words[p];
+      end
+      starved = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        starved += 2 * PORTS * window_words[p] < total;
+      end
+      say($sformatf("FIGURE r5_draw %0d ingress %0.2f ready_low_cycles %0d ready_drops %0d starved_egress %0d words %0d %0d %0d %0d",
+                    draw, rate, ready_low_cycles, ready_drops, starved, window_words[0], window_words[1],
+                    window_words[2], window_words[3]));
+      if (ready_drops > 0) begin
+        fail($sformatf("one-beat codewords, draw %0d: ready fell in %0d port cycles (%0d cycles) of 100, %0.2f beats per cycle, %0d egress ports starved",
+                       draw, ready_drops, ready_low_cycles, rate, starved));
+      end
+      if (draw == R5_DRAWS - 1) begin
+        measure(400, "one-beat codewords, sustained", rate);
+      end
+      port_affinity = 0;
+      drain("one-beat", 6000);
+      check_registers("one-beat");
     end
-    measure(400, "one-beat codewords, sustained", rate);
-    port_affinity = 0;
-    drain("one-beat", 6000);
-    check_registers("one-beat");
 
     // R6: two-beat codewords over 16 users
     settings.codeword_bits = 256;
