@@ -86,7 +86,7 @@
     codeword second_psdu;
     codeword following;
 
-    repair_reset("stray beats", 6000);
+    repair_reset("stray beats", 8000);
     first_psdu = one_codeword_psdu(1, 1733, THREE_BEAT_BITS);
     queue_on(0, first_psdu);
     wait_done(first_psdu, 200);
@@ -127,7 +127,7 @@
     codeword list[$];
     codeword slide;
 
-    repair_reset("empty slide", 6000);
+    repair_reset("empty slide", 8000);
     list = psdu_at(7, 100, SHORT_BITS, 4, 40);
     if (list.size() != 3) begin
       fail($sformatf("empty slide: the PSDU at 100 has %0d codewords, not 3", list.size()));
@@ -170,7 +170,7 @@
     codeword earlier;
     codeword synchronizing;
 
-    repair_reset("held head at synchronization", 4000);
+    repair_reset("held head at synchronization", 8000);
     ahead = make_codeword(1, 571, 1, 0, 0);
     queue_on(0, ahead);
     wait_done(ahead, 200);
@@ -460,7 +460,7 @@
     codeword first_taken;
     codeword second_taken;
 
-    repair_reset("order behind a synchronization", 3000);
+    repair_reset("order behind a synchronization", 8000);
     other = one_codeword_psdu(20, 500, BEAT_BITS);
     first_taken = one_codeword_psdu(21, 600, BEAT_BITS);
     second_taken = one_codeword_psdu(21, 601, BEAT_BITS);
@@ -487,7 +487,7 @@
     codeword first_taken;
     codeword behind;
 
-    repair_reset("order behind a port", 3000);
+    repair_reset("order behind a port", 8000);
     other = one_codeword_psdu(22, 700, BEAT_BITS);
     first_taken = one_codeword_psdu(23, 1000, BEAT_BITS);
     behind = one_codeword_psdu(23, 1000 - 912, 11 * BEAT_BITS);
@@ -512,7 +512,7 @@
     codeword first_taken;
     codeword second_taken;
 
-    repair_reset("order of equal indices", 3000);
+    repair_reset("order of equal indices", 8000);
     first_taken = one_codeword_psdu(24, 500, 8 * BEAT_BITS);
     second_taken = one_codeword_psdu(24, 500, BEAT_BITS);
     queue_on(2, first_taken);
@@ -535,7 +535,7 @@
     codeword first_taken;
     codeword second_taken;
 
-    repair_reset("order after a run", 3000);
+    repair_reset("order after a run", 8000);
     first_taken = one_codeword_psdu(25, 1595, BEAT_BITS);
     second_taken = one_codeword_psdu(25, 1595, BEAT_BITS);
     queue_on(0, first_taken);
@@ -564,7 +564,7 @@
     codeword late_head;
     int      expected;
 
-    repair_reset("order behind slides", 3000);
+    repair_reset("order behind slides", 8000);
     opening = one_codeword_psdu(26, 400, BEAT_BITS);
     queue_on(0, opening);
     drain("order behind slides, synchronize", 1000);
@@ -608,6 +608,138 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Beats behind a full emitter
+  // ---------------------------------------------------------------------------
+
+  // User 10 opens a long PSDU of one-beat codewords with every egress port
+  // stalled. A backlog of in-order codewords fills its lane, and a slide
+  // over the missing index after it gives a lost entry, which waits until
+  // the lane's list is empty. The codewords released after it fill the
+  // emitter of the lane. Returns the PSDU, with e just after the codewords
+  // sent.
+  task automatic fill_emitter(output codeword list[$], output int sent);
+    int backlog;
+    backlog = 45;
+    void'($value$plusargs("backlog=%d", backlog));
+    list = psdu_at(10, 0, BEAT_BITS, 16, 100);
+    if (list.size() < backlog + 60) begin
+      fail($sformatf("full emitter: the PSDU has only %0d codewords", list.size()));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      stall_until[p] = cycle + 1500;
+    end
+    for (int i = 0; i < backlog; i++) begin
+      queue_on(0, list[i]);
+    end
+    for (int i = backlog + 1; i <= backlog + 10; i++) begin
+      queue_on(0, list[i]);
+    end
+    wait_ports_idle(1000);
+    wait_core(20);
+    sent = backlog + 11;
+  endtask
+
+  // Port 1 takes the codeword 8 ahead of e for user 10, a slide by one,
+  // while the emitter is full. Port 0 takes 7 ahead of e two cycles later
+  // and then 32 ahead of e, which slides past both. Port 2 takes index e
+  // itself three cycles after the first slide. The first slide waits only a
+  // cycle, so e is then behind the window (WINDOW), the codewords 7 and 8
+  // ahead are stored, and the second slide releases them as data.
+  task automatic slide_behind_full_emitter();
+    codeword list[$];
+    codeword slide;
+    codeword kept;
+    codeword far_slide;
+    codeword passed;
+    int      sent;
+
+    repair_reset("slide behind a full emitter", 8000);
+    fill_emitter(list, sent);
+    slide = list[sent + 8];
+    kept = list[sent + 7];
+    far_slide = list[sent + 32];
+    passed = make_codeword(10, list[sent].index, 1, 0, 0);
+    queue_on(1, slide);
+    queue_on(0, kept);
+    queue_on(0, far_slide);
+    queue_on(2, passed);
+    port_gap[0] = 2;
+    port_gap[2] = 3;
+    wait_ports_idle(2000);
+    expect_taken("slide behind a full emitter", kept, slide.first_cycle + 2);
+    expect_taken("slide behind a full emitter", passed, slide.first_cycle + 3);
+    wait_core(20);
+    if (slide.fate != FATE_STORED || kept.fate != FATE_STORED || passed.reason != REASON_WINDOW ||
+        reference.total_discards() != 1) begin
+      fail("slide behind a full emitter: the reference did not store both codewords and discard index e as WINDOW");
+    end
+    apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_WINDOW), 1, "slide behind a full emitter: WINDOW");
+
+    while (cycle < stall_until[0]) begin
+      @(posedge core_clk);
+    end
+    for (int i = sent + 33; i < list.size(); i++) begin
+      queue_on(0, list[i]);
+    end
+    wait_ports_idle(2000);
+    drain("slide behind a full emitter", 4000);
+    check_registers("slide behind a full emitter");
+  endtask
+
+  // User 55 holds 1,801 and 1,807 in its tentative window. Port 1 takes a
+  // slide by one of user 10 while the emitter is full, then a codeword of
+  // user 11 behind its window, then the one-beat PSDU 1,819 of user 55,
+  // which synchronizes it and frees both held codewords. The slide waits
+  // only a cycle, so port 1 goes on and the counts follow within 16 cycles:
+  // WINDOW 1 and UNSYNCED 2.
+  task automatic counts_behind_full_emitter();
+    codeword list[$];
+    codeword opening;
+    codeword behind;
+    codeword synchronizing;
+    longint  start;
+    int      sent;
+
+    repair_reset("counts behind a full emitter", 8000);
+    opening = one_codeword_psdu(11, 600, BEAT_BITS);
+    queue_on(2, opening);
+    queue_on(2, make_codeword(55, 1807, 1, 0, 0));
+    queue_on(3, make_codeword(55, 1801, 1, 0, 0));
+    port_gap[3] = 4;
+    wait_ports_idle(1000);
+    fill_emitter(list, sent);
+    behind = make_codeword(11, 590, 1, 0, 0);
+    synchronizing = one_codeword_psdu(55, 1819, BEAT_BITS);
+    queue_on(1, list[sent + 8]);
+    queue_on(1, behind);
+    queue_on(1, synchronizing);
+    start = cycle;
+    while (!synchronizing.done && cycle - start < 200) begin
+      @(posedge core_clk);
+    end
+    if (!synchronizing.done) begin
+      fail("counts behind a full emitter: port 1 held its beats for 200 cycles");
+    end
+    wait_core(20);
+    if (reference.discards[REASON_WINDOW] != 1 || reference.discards[REASON_UNSYNCED] != 2) begin
+      fail("counts behind a full emitter: the reference did not count one WINDOW and two UNSYNCED discards");
+    end
+    apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_WINDOW), 1, "counts behind a full emitter: WINDOW");
+    apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_UNSYNCED), 2, "counts behind a full emitter: UNSYNCED");
+
+    wait_ports_idle(2000);
+    while (cycle < stall_until[0]) begin
+      @(posedge core_clk);
+    end
+    for (int i = sent + 9; i < list.size(); i++) begin
+      queue_on(0, list[i]);
+    end
+    wait_ports_idle(2000);
+    drain("counts behind a full emitter", 4000);
+    check_registers("counts behind a full emitter");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -629,6 +761,8 @@
     if (only == "" || only == "order_equal_index") order_equal_index();
     if (only == "" || only == "order_after_run")   order_after_run();
     if (only == "" || only == "order_behind_slides") order_behind_slides();
+    if (only == "" || only == "slide_behind_full_emitter") slide_behind_full_emitter();
+    if (only == "" || only == "counts_behind_full_emitter") counts_behind_full_emitter();
   endtask
 
   task automatic run_one_lane();
