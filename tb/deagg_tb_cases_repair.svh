@@ -740,6 +740,60 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Back-to-back completions of one user
+  // ---------------------------------------------------------------------------
+
+  // The synchronized and bound user 30 sends 160 one-beat, one-codeword
+  // PSDUs with consecutive indices, four a cycle on the four ports, first
+  // with its egress port ready and then with it stalled. At most 160 slots
+  // are in use, so ready must stay high and each burst take 40 cycles.
+  task automatic one_user_burst();
+    codeword list[$];
+    codeword opening;
+    int      next_index;
+    int      port;
+    string   phase;
+
+    repair_reset("one-user burst", 8000);
+    opening = one_codeword_psdu(30, 100, BEAT_BITS);
+    last_port[30] = -1;
+    queue_on(0, opening);
+    drain("one-user burst, synchronize", 1000);
+    port = last_port[30];
+    next_index = 101;
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      list.delete();
+      for (int k = 0; k < 160; k++) begin
+        list.push_back(one_codeword_psdu(30, next_index + k, BEAT_BITS));
+      end
+      next_index += 160;
+      if (stalled && port >= 0) begin
+        stall_until[port] = cycle + 400;
+      end
+      ready_drops = 0;
+      ready_watch = 1;
+      for (int k = 0; k < 160; k++) begin
+        queue_on(k % PORTS, list[k]);
+      end
+      wait_ports_idle(2000);
+      ready_watch = 0;
+      if (stalled) begin
+        phase = "one-user burst, egress stalled";
+      end else begin
+        phase = "one-user burst, egress ready";
+      end
+      say($sformatf("%s: ready low in %0d port cycles, %0d cycles from the first beat to the last", phase,
+                    ready_drops, list[159].first_cycle - list[0].first_cycle + 1));
+      if (ready_drops > 0 || list[159].first_cycle - list[0].first_cycle + 1 > 40) begin
+        fail($sformatf("%s: ready fell in %0d port cycles, and the 160 codewords took %0d cycles, not 40",
+                       phase, ready_drops, list[159].first_cycle - list[0].first_cycle + 1));
+      end
+      drain("one-user burst", 4000);
+    end
+    check_registers("one-user burst");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -763,6 +817,7 @@
     if (only == "" || only == "order_behind_slides") order_behind_slides();
     if (only == "" || only == "slide_behind_full_emitter") slide_behind_full_emitter();
     if (only == "" || only == "counts_behind_full_emitter") counts_behind_full_emitter();
+    if (only == "" || only == "one_user_burst")    one_user_burst();
   endtask
 
   task automatic run_one_lane();
