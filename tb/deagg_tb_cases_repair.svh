@@ -378,9 +378,12 @@
     end
     apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_NO_SLOT), 1, "head in the same cycle: NO_SLOT after 1,003");
 
-    // the rest of user 50's window, then every tentative window freed
+    // The rest of user 50's window goes in order on one port, so that each
+    // codeword is the head. Codewords that lack room in the cycle in which
+    // another of their user completes are held, which the reference does not
+    // model. Then every tentative window is freed.
     for (int i = 1004; i < 1011; i++) begin
-      queue_on(i % PORTS, make_codeword(50, i, 1, 0, 0));
+      queue_on(0, make_codeword(50, i, 1, 0, 0));
     end
     wait_ports_idle(1000);
     for (int u = 0; u < 40; u++) begin
