@@ -212,16 +212,20 @@ module resequencer_port
   assign tag        = tag_t'(decide_tag);
   assign first_beat = decide_first;
 
+  // The two flags are equal, flight_storing being the release loop's own
+  // copy. Both clear at the last beat, so that a later beat with no first
+  // beat before it writes nothing and completes nothing.
   always_ff @(posedge clk) begin
     if (reset) begin
       flight_storing <= 1'b0;
       flight_busy    <= 1'b0;
     end else if (decide_valid && decide_advance) begin
       if (first_beat) begin
-        flight_storing <= decide_allocate;
+        flight_storing <= decide_allocate && !tag.beat_last;
         flight_busy    <= decide_allocate && !tag.beat_last;
       end else if (tag.beat_last) begin
-        flight_busy <= 1'b0;
+        flight_storing <= 1'b0;
+        flight_busy    <= 1'b0;
       end
     end
   end
