@@ -115,7 +115,7 @@ module resequencer_binding
   // Slice bookkeeping
   // ---------------------------------------------------------------------------
 
-  // Counts follow the binds of the last cycle, which only steer later choices.
+  // Lane and slice counts follow the binds of the last cycle.
   logic [NUM_PORTS-1:0]  bound_last;
   logic [LANE_W-1:0]     bound_last_lane [NUM_PORTS];
   logic                  unbound_last;
@@ -231,13 +231,33 @@ module resequencer_binding
         lane_users[l] <= lane_next[l];
       end
 
-      // slices in order of bound users, counting the binds of the last
-      // cycle, the lower index on a tie
+      // Slices in order of bound users with this cycle's binds counted, the
+      // lower index on a tie. The binds come late and add one to a slice
+      // each, so every pair is compared from the registers for the three
+      // outcomes, and the binds only select one of them.
       for (int s = 0; s < NUM_SLICES; s++) begin
         position = 2'd0;
         for (int t = 0; t < NUM_SLICES; t++) begin
-          if ((slice_next[t] < slice_next[s]) || ((slice_next[t] == slice_next[s]) && (t < s))) begin
-            position = position + 2'd1;
+          if (t != s) begin
+            logic [COUNT_W:0] own;
+            logic [COUNT_W:0] other;
+            logic             ahead_level;
+            logic             ahead_other;
+            logic             ahead_own;
+            logic             ahead;
+            own         = {1'b0, slice_next[s]};
+            other       = {1'b0, slice_next[t]};
+            ahead_level = (t < s) ? (other <= own) : (other < own);
+            ahead_other = (t < s) ? (other + 1'b1 <= own) : (other + 1'b1 < own);
+            ahead_own   = (t < s) ? (other <= own + 1'b1) : (other < own + 1'b1);
+            if (taken[t] == taken[s]) begin
+              ahead = ahead_level;
+            end else if (taken[t]) begin
+              ahead = ahead_other;
+            end else begin
+              ahead = ahead_own;
+            end
+            position = position + 2'(ahead);
           end
         end
         rank[position] <= 2'(s);
