@@ -8,7 +8,8 @@ package deagg_pkg;
   // Sizing
   // ---------------------------------------------------------------------------
 
-  // Parser lanes in each slice (1 to 3). A package constant, because the
+  // Parser lanes in each slice, 1 or 2. Three would give 12 lanes, more
+  // than the 3-bit LANE_W can number. A package constant, because the
   // hardened slice is instantiated without parameter overrides.
   localparam int LANES_PER_SLICE   = 2;
 
