@@ -38,6 +38,14 @@ module resequencer_lane_lists
 
   localparam int CREDIT_W = $clog2(LANE_QUEUE_DEPTH + 1);
 
+  // Turns wrap at NUM_LANES, which is below 2^LANE_W when a slice has one
+  // lane, so a turn never names a lane that does not exist.
+  function automatic logic [LANE_W-1:0] lane_after(input logic [LANE_W-1:0] lane, input int steps);
+    logic [LANE_W:0] sum;
+    sum = {1'b0, lane} + (LANE_W + 1)'(steps);
+    return (sum >= (LANE_W + 1)'(NUM_LANES)) ? LANE_W'(sum - (LANE_W + 1)'(NUM_LANES)) : LANE_W'(sum);
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Node table, one node per slot
   // ---------------------------------------------------------------------------
@@ -165,9 +173,9 @@ module resequencer_lane_lists
     append_valid = 1'b0;
     append_lane  = '0;
     for (int k = NUM_LANES - 1; k >= 0; k--) begin
-      if (append_want[append_turn + LANE_W'(k)]) begin
+      if (append_want[lane_after(append_turn, k)]) begin
         append_valid = 1'b1;
-        append_lane  = append_turn + LANE_W'(k);
+        append_lane  = lane_after(append_turn, k);
       end
     end
     for (int l = 0; l < NUM_LANES; l++) begin
@@ -254,9 +262,9 @@ module resequencer_lane_lists
       pop_ready[l] = list_valid[l] && can_send[l] && !(read_valid && (read_lane == LANE_W'(l)));
     end
     for (int k = NUM_LANES - 1; k >= 0; k--) begin
-      if (pop_ready[pop_turn + LANE_W'(k)]) begin
+      if (pop_ready[lane_after(pop_turn, k)]) begin
         pop_valid = 1'b1;
-        pop_lane  = pop_turn + LANE_W'(k);
+        pop_lane  = lane_after(pop_turn, k);
       end
     end
     pop = '0;
@@ -272,7 +280,7 @@ module resequencer_lane_lists
     end else begin
       read_valid <= pop_valid;
       if (pop_valid) begin
-        pop_turn <= pop_lane + LANE_W'(1);
+        pop_turn <= lane_after(pop_lane, 1);
       end
     end
   end
@@ -358,7 +366,7 @@ module resequencer_lane_lists
     if (reset) begin
       append_turn <= '0;
     end else if (append_valid) begin
-      append_turn <= append_lane + LANE_W'(1);
+      append_turn <= lane_after(append_lane, 1);
     end
   end
 
