@@ -138,6 +138,73 @@ module resequencer_binding
     unbound_last_lane <= scan_lane;
   end
 
+  // slices bound in this cycle, and slice counts after the last cycle
+  logic [NUM_SLICES-1:0] taken;
+  logic [COUNT_W-1:0]    slice_next [NUM_SLICES];
+
+  always_comb begin
+    taken = '0;
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      if (bind_commit[g]) begin
+        taken[bind_slice[g*2 +: 2]] = 1'b1;
+      end
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      logic [2:0] added;
+      added = '0;
+      for (int g = 0; g < NUM_PORTS; g++) begin
+        added = added + 3'(bound_last[g] && ((bound_last_lane[g] / LANE_W'(LANES_PER_SLICE)) == LANE_W'(s)));
+      end
+      slice_next[s] = slice_users[s] + COUNT_W'(added) -
+                      COUNT_W'(unbound_last && ((unbound_last_lane / LANE_W'(LANES_PER_SLICE)) == LANE_W'(s)));
+    end
+  end
+
+  // Slices in order of bound users with this cycle's binds counted, the
+  // lower index on a tie. The binds come late in the cycle, so the order is
+  // formed from the registers for every set of slices that can be bound,
+  // and the binds only select one (rank_after).
+  logic [NUM_SLICES-1:0] ahead_level [NUM_SLICES];
+  logic [NUM_SLICES-1:0] ahead_other [NUM_SLICES];
+  logic [NUM_SLICES-1:0] ahead_own [NUM_SLICES];
+  logic [1:0]            rank_after [2**NUM_SLICES][NUM_SLICES];
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int t = 0; t < NUM_SLICES; t++) begin
+        logic [COUNT_W:0] own;
+        logic [COUNT_W:0] other;
+        own   = {1'b0, slice_next[s]};
+        other = {1'b0, slice_next[t]};
+        // t ahead of s with both or neither bound, t alone, s alone
+        ahead_level[s][t] = (t < s) ? (other <= own) : (other < own);
+        ahead_other[s][t] = (t < s) ? (other + 1'b1 <= own) : (other + 1'b1 < own);
+        ahead_own[s][t]   = (t < s) ? (other <= own + 1'b1) : (other < own + 1'b1);
+      end
+    end
+    for (int c = 0; c < 2**NUM_SLICES; c++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        rank_after[c][k] = '0;
+      end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        logic [1:0] position;
+        position = '0;
+        for (int t = 0; t < NUM_SLICES; t++) begin
+          if (t != s) begin
+            if (c[t] == c[s]) begin
+              position = position + 2'(ahead_level[s][t]);
+            end else if (c[t]) begin
+              position = position + 2'(ahead_other[s][t]);
+            end else begin
+              position = position + 2'(ahead_own[s][t]);
+            end
+          end
+        end
+        rank_after[c][position] = 2'(s);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < NUM_SLICES; s++) begin
@@ -152,17 +219,12 @@ module resequencer_binding
         lane_users[l] <= '0;
       end
     end else begin
-      logic [NUM_SLICES-1:0] taken;
       logic [CONTEXTS-1:0]   free_next [NUM_SLICES];
-      logic [COUNT_W-1:0]    slice_next [NUM_SLICES];
       logic [COUNT_W-1:0]    lane_next [NUM_LANES];
       logic [CONTEXT_W:0]    pick;
-      logic [1:0]            position;
 
-      taken = '0;
       for (int s = 0; s < NUM_SLICES; s++) begin
-        free_next[s]  = context_free[s];
-        slice_next[s] = slice_users[s];
+        free_next[s] = context_free[s];
       end
       for (int l = 0; l < NUM_LANES; l++) begin
         lane_next[l] = lane_users[l];
@@ -170,7 +232,6 @@ module resequencer_binding
 
       for (int g = 0; g < NUM_PORTS; g++) begin
         if (bind_commit[g]) begin
-          taken[bind_slice[g*2 +: 2]]                                        = 1'b1;
           free_next[bind_slice[g*2 +: 2]][candidate_context[bind_slice[g*2 +: 2]]] = 1'b0;
         end
       end
@@ -187,16 +248,6 @@ module resequencer_binding
         end
         lane_next[l] = lane_users[l] + COUNT_W'(added) - COUNT_W'(unbound_last && (unbound_last_lane == LANE_W'(l)));
       end
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        logic [2:0] added;
-        added = '0;
-        for (int g = 0; g < NUM_PORTS; g++) begin
-          added = added + 3'(bound_last[g] && ((bound_last_lane[g] / LANE_W'(LANES_PER_SLICE)) == LANE_W'(s)));
-        end
-        slice_next[s] = slice_users[s] + COUNT_W'(added) -
-                        COUNT_W'(unbound_last && ((unbound_last_lane / LANE_W'(LANES_PER_SLICE)) == LANE_W'(s)));
-      end
-
       for (int s = 0; s < NUM_SLICES; s++) begin
         context_free[s] <= free_next[s];
         slice_users[s]  <= slice_next[s];
@@ -231,36 +282,8 @@ module resequencer_binding
         lane_users[l] <= lane_next[l];
       end
 
-      // Slices in order of bound users with this cycle's binds counted, the
-      // lower index on a tie. The binds come late and add one to a slice
-      // each, so every pair is compared from the registers for the three
-      // outcomes, and the binds only select one of them.
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        position = 2'd0;
-        for (int t = 0; t < NUM_SLICES; t++) begin
-          if (t != s) begin
-            logic [COUNT_W:0] own;
-            logic [COUNT_W:0] other;
-            logic             ahead_level;
-            logic             ahead_other;
-            logic             ahead_own;
-            logic             ahead;
-            own         = {1'b0, slice_next[s]};
-            other       = {1'b0, slice_next[t]};
-            ahead_level = (t < s) ? (other <= own) : (other < own);
-            ahead_other = (t < s) ? (other + 1'b1 <= own) : (other + 1'b1 < own);
-            ahead_own   = (t < s) ? (other <= own + 1'b1) : (other < own + 1'b1);
-            if (taken[t] == taken[s]) begin
-              ahead = ahead_level;
-            end else if (taken[t]) begin
-              ahead = ahead_other;
-            end else begin
-              ahead = ahead_own;
-            end
-            position = position + 2'(ahead);
-          end
-        end
-        rank[position] <= 2'(s);
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        rank[k] <= rank_after[taken][k];
       end
     end
   end
