@@ -1051,7 +1051,7 @@ module resequencer_window
         if (member[g][r]) begin
           if ((last_beat[r] && !first_beat[r] && flight_storing[r]) ||
               (first_beat[r] && last_beat[r] && allocate[r]) ||
-              (first_beat[r] && kind_move[r] && !serial_block[r] && !stale[r] && ((s.held | s.lost) != '0))) begin
+              (first_beat[r] && kind_move[r] && !serial_block[r] && !stale[r] && (s.synced || ((s.held | s.lost) != '0)))) begin
             may_release[g] = 1'b1;
           end
         end
@@ -1207,7 +1207,7 @@ module resequencer_window
         distance = tag[r].index - snapshot[g].expected;
         near     = (distance >= INDEX_W'(WINDOW - 1)) && (distance < INDEX_W'(2 * WINDOW - 1));
         move_leave_count[g][r] = 4'd8;
-        if ((r < g) || ((snapshot[g].held | snapshot[g].lost) == '0)) begin
+        if ((r < g) || (!snapshot[g].synced && ((snapshot[g].held | snapshot[g].lost) == '0))) begin
           move_leave_count[g][r] = 4'd0;
         end else if (move_sync[r] && (distance[INDEX_W-1:3] == '0)) begin
           move_leave_count[g][r] = {1'b0, distance[2:0]};
