@@ -613,6 +613,7 @@ module resequencer_window
   logic [NUM_PORTS-1:0] kind_unsynced;
   logic [NUM_PORTS-1:0] move_sync;
   logic [NUM_PORTS-1:0] sync_taken;
+  logic [NUM_PORTS-1:0] sync_repeated;
   logic [NUM_PORTS-1:0] head_store;
   logic [INDEX_W-1:0]   move_target [NUM_PORTS];
   logic [NUM_PORTS-1:0] reserve_now;
@@ -871,8 +872,9 @@ module resequencer_window
       end
 
       // A first codeword whose own index is held in the tentative window
-      // synchronizes the user and is discarded in the same cycle, before the
-      // held copy can be released and leave it behind the window.
+      // synchronizes the user and waits a cycle like any synchronization, so
+      // that the held copy, now the head, is released meanwhile. The beat is
+      // then discarded as a duplicate, also once the release has passed it.
       sync_taken[p] = move_sync[p] && !snapshot[p].synced && !empty && in_window[p] && taken;
     end
 
@@ -974,7 +976,7 @@ module resequencer_window
 
       discard[p] = first_beat[p] && !serial_block[p] && !stale[p] &&
                    (kind_duplicate[p] || group_duplicate[p] || kind_window[p] || kind_unsynced[p] || no_slot[p]);
-      if (kind_duplicate[p] || group_duplicate[p] || sync_taken[p]) begin
+      if (kind_duplicate[p] || group_duplicate[p] || sync_repeated[p]) begin
         reason[p] = REASON_DUPLICATE;
       end else if (kind_window[p]) begin
         reason[p] = REASON_WINDOW;
@@ -1462,10 +1464,20 @@ module resequencer_window
     for (int p = 0; p < NUM_PORTS; p++) begin
       logic event_stall;
       sync_done[p]       = sync_taken[p] && group_moved[leader_of[p]];
-      event_stall        = first_beat[p] && (serial_block[p] || (kind_move[p] && !sync_done[p]) || store_stall[p] || stale[p]);
+      event_stall        = first_beat[p] && (serial_block[p] || kind_move[p] || store_stall[p] || stale[p]);
       decide_advance[p]  = decide_valid[p] && (!event_beat[p] || (group_ok[leader_of[p]] && !event_stall));
       decide_allocate[p] = allocate[p] && group_ok[leader_of[p]];
-      discard_now[p]     = discard[p] || sync_done[p];
+      discard_now[p]     = discard[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (reset || decide_advance[p]) begin
+        sync_repeated[p] <= 1'b0;
+      end else if (sync_done[p] && group_ok[leader_of[p]]) begin
+        sync_repeated[p] <= 1'b1;
+      end
     end
   end
 
