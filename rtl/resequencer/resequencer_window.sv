@@ -887,6 +887,7 @@ module resequencer_window
       logic              room_now;
       logic              room_none;
       logic              store_block;
+      logic              head_lower;
 
       occupied = snapshot[p].held | snapshot[p].lost;
 
@@ -951,6 +952,14 @@ module resequencer_window
         end
       end
       store_try[p]   = first_beat[p] && kind_store[p] && !store_block && !group_duplicate[p] && !stale[p];
+
+      // A head that a lower port stores in this cycle is not yet in the
+      // registered hold term, but it holds this store all the same.
+      head_lower = 1'b0;
+      for (int q = 0; q < p; q++) begin
+        head_lower = head_lower || (store_try[q] && head_store[q]);
+      end
+
       allocate[p]    = 1'b0;
       no_slot[p]     = 1'b0;
       store_stall[p] = 1'b0;
@@ -959,7 +968,7 @@ module resequencer_window
       if (store_try[p]) begin
         if ((head_store[p] || room_now) && (room_plenty[p] || oldest[p]) && candidate_valid[p] && !port_swapping[p]) begin
           allocate[p] = 1'b1;
-        end else if (!head_store[p] && room_none && !pending_nonzero && !releasing_user[p] && oldest[p]) begin
+        end else if (!head_store[p] && room_none && !pending_nonzero && !head_lower && !releasing_user[p] && oldest[p]) begin
           no_slot[p] = 1'b1;
         end else begin
           store_stall[p] = 1'b1;
