@@ -279,6 +279,12 @@ module resequencer_window
     end
   end
 
+  // expiry of tentative windows, further below
+  logic                 sweep_go;
+  logic                 sweep_leave;
+  logic [USER_W-1:0]    sweep_user;
+  logic [NUM_USERS-1:0] touched;
+
   for (genvar u = 0; u < NUM_USERS; u++) begin : g_state
     logic [NUM_PORTS-1:0] write_hit;
     logic                 state_clk;
@@ -297,7 +303,7 @@ module resequencer_window
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((write_hit != '0) || reset),
+      .enable      ((write_hit != '0) || (sweep_go && (sweep_user == USER_W'(u))) || reset),
       .test_enable (scan_enable),
       .gated_clk   (state_clk)
     );
@@ -323,6 +329,16 @@ module resequencer_window
     always_comb begin
       value       = body;
       value.bound = bound;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        touched[u] <= 1'b0;
+      end else if (write_hit != '0) begin
+        touched[u] <= 1'b1;
+      end else if (sweep_leave && (sweep_user == USER_W'(u))) begin
+        touched[u] <= 1'b0;
+      end
     end
 
     assign state[u] = value;
@@ -529,6 +545,8 @@ module resequencer_window
   logic                      changed_now;
   logic [NUM_PORTS-1:0]      may_release;
   logic [NUM_PORTS-1:0]      group_stores;
+  logic [WINDOW-1:0]         sweep_freed;
+  logic                      sweep_reserved;
 
   always_comb begin
     reserve_change = '0;
@@ -543,6 +561,8 @@ module resequencer_window
       end
       pending_change = pending_change + $signed({3'b0, ones(pending_mask[g])});
     end
+    reserve_change = reserve_change - 4'(sweep_reserved);
+    pending_change = pending_change + $signed({3'b0, ones(sweep_freed)});
     pending_now = pending_base + COUNT_W'(pending_change);
     // released slots before this cycle's returns: when none are out, no
     // slot can come back in the cycles that a discard looks past
@@ -559,6 +579,7 @@ module resequencer_window
     for (int g = 0; g < NUM_PORTS; g++) begin
       changed_now = changed_now || (group_ok[g] && (may_release[g] || group_stores[g]));
     end
+    changed_now = changed_now || sweep_go;
   end
 
   always_ff @(posedge clk) begin
@@ -1445,6 +1466,152 @@ module resequencer_window
   end
 
   // ---------------------------------------------------------------------------
+  // Expiry of tentative windows
+  // ---------------------------------------------------------------------------
+
+  // A sweep visits the users in turn, SWEEP_CYCLES cycles each. A tentative
+  // window whose user had no write-back since the end of the last visit is
+  // emptied: its held codewords are freed through an emitter and counted as
+  // UNSYNCED, and the user's state returns to its value after a core reset.
+  // The sweep decides from registers alone and takes only a lane and pointer
+  // copies that no decision beat can use in the cycle, so it neither waits
+  // for the release loop nor loads it.
+  localparam int SWEEP_CYCLES = 8;
+  localparam int STEP_W       = $clog2(SWEEP_CYCLES);
+
+  logic [STEP_W-1:0]    sweep_step;
+  logic                 sweep_fresh;
+  logic                 sweep_done;
+  logic                 sweep_synced;
+  logic [2:0]           sweep_start;
+  logic [2*WINDOW-1:0]  sweep_position;
+  logic [2*WINDOW-1:0]  sweep_copy;
+  logic [WINDOW-1:0]    sweep_held;
+  logic [WINDOW-1:0]    sweep_complete;
+  logic [WINDOW-1:0]    sweep_lost;
+  logic                 sweep_written;
+  logic                 sweep_busy;
+  logic                 sweep_due;
+  logic [NUM_LANES-1:0] lane_claimed;
+  logic [NUM_LANES-1:0] lane_spare;
+  logic [NUM_LANES-1:0] ready_last;
+  logic [NUM_LANES-1:0] job_last;
+  logic [NUM_LANES-1:0] job_before;
+  logic [NUM_LANES-1:0] sweep_lane;
+  logic [NUM_PORTS-1:0] copy_claimed;
+  logic [NUM_PORTS-1:0] sweep_reads;
+
+  assign sweep_leave = (sweep_step == STEP_W'(SWEEP_CYCLES - 1));
+
+  // The state is read a cycle ahead and stands while no write-back to the
+  // user came in that cycle.
+  always_ff @(posedge clk) begin
+    sweep_synced   <= state[sweep_user].synced;
+    sweep_start    <= state[sweep_user].expected[2:0];
+    sweep_position <= state[sweep_user].position;
+    sweep_copy     <= state[sweep_user].copy;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_user  <= '0;
+      sweep_step  <= '0;
+      sweep_fresh <= 1'b0;
+      sweep_done  <= 1'b0;
+    end else begin
+      sweep_step  <= sweep_leave ? '0 : sweep_step + STEP_W'(1);
+      sweep_fresh <= !sweep_leave && !sweep_written;
+      sweep_done  <= !sweep_leave && (sweep_done || sweep_go);
+      if (sweep_leave) begin
+        sweep_user <= sweep_user + USER_W'(1);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < WINDOW; i++) begin
+      sweep_held[i]     = (sweep_position[i*2 +: 2] == 2'd1) || (sweep_position[i*2 +: 2] == 2'd2);
+      sweep_complete[i] = (sweep_position[i*2 +: 2] == 2'd2);
+      sweep_lost[i]     = (sweep_position[i*2 +: 2] == 2'd3);
+    end
+
+    // a beat of the user in a lookup or decision stage, or its write-back
+    sweep_written = 1'b0;
+    sweep_busy    = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sweep_written = sweep_written || (back_valid[p] && (back_user[p] == sweep_user));
+      sweep_busy    = sweep_busy || (lookup_valid[p] && (lookup_user[p] == sweep_user)) ||
+                      (decide_valid[p] && (decide_user[p] == sweep_user));
+    end
+    sweep_busy = sweep_busy || sweep_written;
+
+    // A codeword still being received keeps the window.
+    sweep_due = sweep_fresh && !sweep_done && !touched[sweep_user] && !sweep_synced &&
+                ((sweep_held | sweep_lost) != '0) && ((sweep_held & ~sweep_complete) == '0);
+
+    // Every lane that a decision beat may release to, and every pointer
+    // copy that holds a complete codeword of its user, counts as claimed.
+    lane_claimed = '0;
+    copy_claimed = '0;
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      if (decide_valid[g]) begin
+        if (snapshot[g].bound) begin
+          lane_claimed[snapshot[g].lane] = 1'b1;
+        end else begin
+          for (int k = 0; k < NUM_SLICES; k++) begin
+            lane_claimed[rank_lane[k]] = 1'b1;
+          end
+        end
+        for (int i = 0; i < WINDOW; i++) begin
+          if (snapshot[g].held[i] && snapshot[g].complete[i]) begin
+            copy_claimed[snapshot[g].copy[i*2 +: 2]] = 1'b1;
+          end
+        end
+      end
+    end
+
+    // An emitter that was ready in the last cycle and took no job in the
+    // last two is ready now.
+    lane_spare = ready_last & ~job_last & ~job_before & ~lane_claimed;
+    sweep_lane = lane_spare & (~lane_spare + NUM_LANES'(1));
+
+    sweep_reads = '0;
+    for (int i = 0; i < WINDOW; i++) begin
+      if (sweep_held[i]) begin
+        sweep_reads[sweep_copy[i*2 +: 2]] = 1'b1;
+      end
+    end
+
+    sweep_go = sweep_due && !sweep_busy &&
+               ((sweep_held == '0) || ((lane_spare != '0) && ((sweep_reads & copy_claimed) == '0)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_last <= '0;
+      job_last   <= '0;
+      job_before <= '0;
+    end else begin
+      ready_last <= emitter_ready;
+      job_last   <= job_valid;
+      job_before <= job_last;
+    end
+  end
+
+  // the reservation of the window goes with it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_freed    <= '0;
+      sweep_reserved <= 1'b0;
+    end else begin
+      logic [WINDOW-1:0] occupied;
+      occupied        = sweep_held | sweep_lost;
+      sweep_freed    <= sweep_go ? sweep_held : '0;
+      sweep_reserved <= sweep_go && !occupied[sweep_start] && (sweep_held != '0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
 
@@ -1458,6 +1625,10 @@ module resequencer_window
           else $error("store of group %0d on a held position", g);
         assert (!(group_ok[g] && may_release[g] && job_any[g]) || claims[g])
           else $error("release of group %0d without its job", g);
+        assert (!(sweep_go && ((sweep_reads & read_mask[g]) != '0) && group_ok[g]))
+          else $error("sweep and group %0d read one pointer copy", g);
+        assert (!(sweep_go && (sweep_held != '0) && ((sweep_lane & target[g]) != '0) && group_ok[g] && may_release[g]))
+          else $error("sweep and group %0d give one lane a job", g);
       end
     end
   end
@@ -1512,6 +1683,19 @@ module resequencer_window
           job_valid[t] = 1'b1;
         end
       end
+      // a sweep frees the held codewords of its whole window
+      if (sweep_lane[t] && (sweep_held != '0)) begin
+        job_valid[t]                       = job_valid[t] || sweep_go;
+        job_user[t*USER_W +: USER_W]       = sweep_user;
+        job_start[t*3 +: 3]                = sweep_start;
+        job_length[t*RUNS +: RUNS]         = RUNS'(1) << WINDOW;
+        job_run[t*RUNS +: RUNS]            = RUNS'(1);
+        job_drop[t]                        = 1'b1;
+        job_copy[t*2*WINDOW +: 2*WINDOW]   = sweep_copy;
+        for (int i = 0; i < WINDOW; i++) begin
+          job_action[t*2*WINDOW + i*2 +: 2] = sweep_held[i] ? ACTION_SEND : ACTION_NONE;
+        end
+      end
       // only the lowest group that claims a lane can give it a job
       for (int g = NUM_PORTS - 1; g >= 0; g--) begin
         if (claims[g] && (chosen_lane[g] == LANE_W'(t))) begin
@@ -1535,7 +1719,7 @@ module resequencer_window
       read_enable <= '0;
     end else begin
       for (int c = 0; c < NUM_PORTS; c++) begin
-        read_enable[c] <= 1'b0;
+        read_enable[c] <= sweep_go && sweep_reads[c];
         for (int g = 0; g < NUM_PORTS; g++) begin
           if (group_ok[g] && read_mask[g][c]) begin
             read_enable[c] <= 1'b1;
@@ -1547,6 +1731,9 @@ module resequencer_window
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_PORTS; c++) begin
+      if (sweep_go && sweep_reads[c]) begin
+        read_address[c*USER_W +: USER_W] <= sweep_user;
+      end
       for (int g = 0; g < NUM_PORTS; g++) begin
         if (group_ok[g] && read_mask[g][c]) begin
           read_address[c*USER_W +: USER_W] <= decide_user[g];
@@ -1625,6 +1812,7 @@ module resequencer_window
       for (int g = 0; g < NUM_PORTS; g++) begin
         waiting_next = waiting_next + FREE_COUNT_W'(ones(unsynced_mask[g]));
       end
+      waiting_next = waiting_next + FREE_COUNT_W'(ones(sweep_freed));
       spent = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (discard_now[p] && decide_advance[p]) begin
