@@ -269,8 +269,9 @@ module resequencer_window
   // The write-backs of one cycle name different users, so a user takes at
   // most one of them, and they are merged by AND-OR rather than in order of
   // priority. Each user's state is clocked through a gate that opens on its
-  // write-back. The bound flag is also cleared by the unbind scan, so it is
-  // kept outside the gate.
+  // write-back, or on the expiry of its tentative window, which clocks in
+  // zeros. The bound flag is also cleared by the unbind scan, so it is kept
+  // outside the gate.
   stored_state_t back_stored [NUM_PORTS];
 
   always_comb begin
@@ -1476,7 +1477,7 @@ module resequencer_window
   // The sweep decides from registers alone and takes only a lane and pointer
   // copies that no decision beat can use in the cycle, so it neither waits
   // for the release loop nor loads it.
-  localparam int SWEEP_CYCLES = 8;
+  localparam int SWEEP_CYCLES = 32;
   localparam int STEP_W       = $clog2(SWEEP_CYCLES);
 
   logic [STEP_W-1:0]    sweep_step;
