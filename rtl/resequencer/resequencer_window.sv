@@ -1113,7 +1113,30 @@ module resequencer_window
   logic [LANE_W-1:0]     rank_lane [NUM_SLICES];
   logic [NUM_SLICES-1:0] rank_ready;
   logic [NUM_SLICES-1:0] rank_open;
+  logic [LANE_W-1:0]     spare_lane [NUM_SLICES];
+  logic [NUM_SLICES-1:0] spare_open;
   logic [NUM_PORTS-1:0]  emitter_open;
+  logic [LANE_W-1:0]     free_lane;
+  logic                  free_open;
+  logic [NUM_PORTS-1:0]  go_claims;
+  logic [NUM_PORTS-1:0]  join_candidate;
+
+  // Lowest lane whose emitter could take a job in the last cycle. It is
+  // registered to keep the search off the loop, and is open now only if
+  // that emitter still takes a job.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_lane <= '0;
+    end else begin
+      for (int l = NUM_LANES - 1; l >= 0; l--) begin
+        if (emitter_ready[l]) begin
+          free_lane <= LANE_W'(l);
+        end
+      end
+    end
+  end
+
+  assign free_open = emitter_ready[free_lane];
 
   always_comb begin
     for (int k = 0; k < NUM_SLICES; k++) begin
@@ -1122,6 +1145,8 @@ module resequencer_window
       rank_lane[k]  = slice_lane[slice*LANE_W +: LANE_W];
       rank_ready[k] = slice_ready[slice];
       rank_open[k]  = emitter_ready[rank_lane[k]];
+      spare_lane[k] = rank_open[k] ? rank_lane[k] : free_lane;
+      spare_open[k] = rank_open[k] || free_open;
     end
   end
 
@@ -1133,9 +1158,13 @@ module resequencer_window
         order = order + 2'(leader[h] && !snapshot[h].bound);
       end
       chosen_slice[g] = slice_rank[order*2 +: 2];
-      chosen_lane[g]  = snapshot[g].bound ? snapshot[g].lane : rank_lane[order];
+      // An unsynchronized user only frees slots and never binds, so its job
+      // goes to any open emitter rather than wait behind a stalled lane.
+      chosen_lane[g]  = snapshot[g].bound ? snapshot[g].lane :
+                        (snapshot[g].synced ? rank_lane[order] : spare_lane[order]);
       chosen_valid[g] = snapshot[g].bound || rank_ready[order] || !snapshot[g].synced;
-      emitter_open[g] = snapshot[g].bound ? emitter_ready[snapshot[g].lane] : rank_open[order];
+      emitter_open[g] = snapshot[g].bound ? emitter_ready[snapshot[g].lane] :
+                        (snapshot[g].synced ? rank_open[order] : spare_open[order]);
     end
     // a lower group with a completion or a relocation claims its slice and
     // copies, so the jobs' sources are known before the releases are
@@ -1151,14 +1180,6 @@ module resequencer_window
         claims[g] = 1'b1;
       end
     end
-    for (int g = 0; g < NUM_PORTS; g++) begin
-      for (int h = 0; h < NUM_PORTS; h++) begin
-        clash[g][h] = (h < g) && claims[h] &&
-                      ((chosen_lane[g] == chosen_lane[h]) ||
-                       (!snapshot[g].bound && !snapshot[h].bound && (chosen_slice[g] == chosen_slice[h])) ||
-                       ((may_read[g] & may_read[h]) != '0));
-      end
-    end
     // A full emitter still takes a job that continues its waiting job: the
     // same bound user and context, starting where that job ends, on
     // positions that it does not use.
@@ -1166,13 +1187,28 @@ module resequencer_window
     for (int g = 0; g < NUM_PORTS; g++) begin
       logic [LANE_W-1:0] l;
       l = snapshot[g].lane;
+      join_candidate[g] = join_valid[l] && snapshot[g].bound &&
+                          (join_user[l*USER_W +: USER_W] == decide_user[g]) &&
+                          (join_context[l*CONTEXT_W +: CONTEXT_W] == snapshot[g].context_id) &&
+                          (join_next[l*3 +: 3] == snapshot[g].expected[2:0]);
       lane_open[g] = emitter_open[g] ||
-                     (join_valid[l] && snapshot[g].bound && !group_moving[g] &&
-                      (join_user[l*USER_W +: USER_W] == decide_user[g]) &&
-                      (join_context[l*CONTEXT_W +: CONTEXT_W] == snapshot[g].context_id) &&
-                      (join_next[l*3 +: 3] == snapshot[g].expected[2:0]) &&
+                     (join_candidate[g] && !group_moving[g] &&
                       ((join_mask[l*WINDOW +: WINDOW] == '0) ||
                        !reaches(group_filled[g], before_first(join_mask[l*WINDOW +: WINDOW], snapshot[g].expected[2:0]))));
+    end
+    // A lower group whose emitter is full, and which cannot join it, or whose
+    // slice has no context, holds no lane, slice or copy. The join is taken
+    // from registers alone, so that the test stays off the loop.
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      go_claims[g] = claims[g] && chosen_valid[g] && (emitter_open[g] || join_candidate[g]);
+    end
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      for (int h = 0; h < NUM_PORTS; h++) begin
+        clash[g][h] = (h < g) && go_claims[h] &&
+                      ((chosen_lane[g] == chosen_lane[h]) ||
+                       (!snapshot[g].bound && !snapshot[h].bound && (chosen_slice[g] == chosen_slice[h])) ||
+                       ((may_read[g] & may_read[h]) != '0));
+      end
     end
     for (int g = 0; g < NUM_PORTS; g++) begin
       group_ok[g] = leader[g] &&
@@ -1491,9 +1527,9 @@ module resequencer_window
           job_valid[t] = 1'b1;
         end
       end
-      // only the lowest group that claims a lane can give it a job
+      // only the lowest group that claims a lane and can release gives it a job
       for (int g = NUM_PORTS - 1; g >= 0; g--) begin
-        if (claims[g] && (chosen_lane[g] == LANE_W'(t))) begin
+        if (go_claims[g] && (chosen_lane[g] == LANE_W'(t))) begin
           job_user[t*USER_W +: USER_W]               = decide_user[g];
           job_context[t*CONTEXT_W +: CONTEXT_W]      = group_context[g];
           job_start[t*3 +: 3]                        = snapshot[g].expected[2:0];
