@@ -238,6 +238,7 @@ package deagg_bench_pkg;
   class psdu_settings;
     int short_percent     = 30;
     int codeword_bits     = 0;     // fixed payload bits per codeword when not 0
+    int alternate_bits    = 0;     // payload bits of every second codeword when not 0
     int odd_percent       = 0;     // codewords of any length from 1 to 13 beats
     int eht_percent       = 50;
     int mpdu_min          = 1;
@@ -275,6 +276,8 @@ package deagg_bench_pkg;
     bit       stream[];
     int       mpdus = 0;
     int       codeword_bits;
+    int       sizes[$];
+    int       capacity;
     bit       eht = 0;
     int       key;
     int       total;
@@ -354,16 +357,22 @@ package deagg_bench_pkg;
       end
     end
 
-    // padding delimiters up to the end of the last codeword
+    // codeword sizes, then padding delimiters up to the end of the last codeword
     data_end = 16 + 8 * bytes.size();
-    count = (data_end + codeword_bits - 1) / codeword_bits;
+    count = 0;
+    capacity = 0;
+    while (capacity < data_end) begin
+      sizes.push_back((settings.alternate_bits > 0 && count % 2 == 1) ? settings.alternate_bits : codeword_bits);
+      capacity += sizes[count];
+      count++;
+    end
     if (!settings.truncate) begin
-      while (16 + 8 * (bytes.size() + 4) <= count * codeword_bits) begin
+      while (16 + 8 * (bytes.size() + 4) <= capacity) begin
         push_word_bytes(bytes, delimiter_word(0, 1));
       end
     end
     data_end = 16 + 8 * bytes.size();
-    total = (settings.fill_codeword && !settings.truncate) ? count * codeword_bits : data_end;
+    total = (settings.fill_codeword && !settings.truncate) ? capacity : data_end;
 
     // data bits, SERVICE first
     data_bits = new[total];
@@ -405,8 +414,8 @@ package deagg_bench_pkg;
       codeword item;
       int size;
       size = total - position;
-      if (size > codeword_bits) begin
-        size = codeword_bits;
+      if (size > sizes[c]) begin
+        size = sizes[c];
       end
       if (size <= 0) begin
         break;
@@ -939,31 +948,24 @@ package deagg_bench_pkg;
 
     // Waiting slides are checked again at the end of their due cycle, after
     // the first beats and completions of that cycle, against the window as
-    // it then stands, the lower port first. A slide that would pass a
-    // codeword still arriving waits for its last beat, and is due at the end
-    // of the cycle after that beat. Slides of one user go together, once
-    // every one of them is due.
+    // it then stands. A slide that would pass a codeword still arriving
+    // waits for its last beat, and is due at the end of the cycle after that
+    // beat. The slides of one user go in port order, and a due slide waits
+    // only for a slide of its user on a lower port, so that the first beats
+    // taken after its due cycle meet the moved window.
     function void slide_check();
       for (int u = 0; u < USERS; u++) begin
         user_reference r;
-        bit due;
         r = users[u];
         if (r.slides.size() == 0) begin
           continue;
         end
-        due = 1;
         foreach (r.slides[i]) begin
           if (r.slides[i].slide_blocked &&
               !leaving_in_flight(r, (r.slides[i].index - (WINDOW - 1) + INDEX_MOD) % INDEX_MOD)) begin
             r.slides[i].slide_blocked = 0;
             r.slides[i].slide_due = now + 1;
           end
-          if (r.slides[i].slide_blocked || r.slides[i].slide_due > now) begin
-            due = 0;
-          end
-        end
-        if (!due) begin
-          continue;
         end
         while (r.slides.size() > 0) begin
           codeword head;
@@ -975,6 +977,9 @@ package deagg_bench_pkg;
             end
           end
           head = r.slides[chosen];
+          if (head.slide_blocked || head.slide_due > now) begin
+            break;
+          end
           if (!decide(r, head)) begin
             head.slide_blocked = 1;
             break;

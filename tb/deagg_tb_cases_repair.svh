@@ -1,0 +1,637 @@
+// ============================================================================
+// deagg_tb_cases_repair.svh : directed cases of window, port and binding rules
+// ============================================================================
+
+  // ---------------------------------------------------------------------------
+  // Shared helpers
+  // ---------------------------------------------------------------------------
+
+  // Every case starts from a core reset, so that all users are unsynchronized
+  // with empty windows at index 0 and every slot is free
+  task automatic repair_reset(string phase, int cycles);
+    wait_ports_idle(4000);
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core(READY_AFTER_RESET);
+    watchdog_limit = cycle + cycles;
+    say($sformatf("%s: starts at cycle %0d", phase, cycle));
+  endtask
+
+  // Beats from_beat to the last of a codeword on one port, with no codeword
+  // in progress there. They go through the vector driver, which keeps them
+  // away from the reference.
+  task automatic orphan_beats(int port, codeword item, int from_beat);
+    vector_beat tail;
+    longint     start;
+    wait_ports_idle(1000);
+    vector_reference = new();
+    vector_mode = 1;
+    for (int b = from_beat; b < item.beats(); b++) begin
+      tail = new();
+      tail.port = port;
+      tail.tag  = item.tag(b);
+      tail.data = item.beat[b];
+      vector_beats.push_back(tail);
+    end
+    start = cycle;
+    while (vector_beats.size() > 0 || vector_offer[port] != null) begin
+      @(posedge core_clk);
+      if (cycle - start > 200) begin
+        fail($sformatf("orphan beats: the beats of %s were not taken", item.name()));
+        break;
+      end
+    end
+    vector_mode = 0;
+    vector_reference = null;
+  endtask
+
+  // Fails unless the codeword's first beat was taken at the given cycle
+  function automatic void expect_taken(string phase, codeword item, longint when);
+    if (item.first_cycle != when) begin
+      fail($sformatf("%s: %s taken at cycle %0d, not at %0d as the case needs", phase, item.name(),
+                     item.first_cycle, when));
+    end
+  endfunction
+
+  // Free slots as the reference expects, polled over APB while idle
+  task automatic wait_free_slots(string phase, int expected, int limit, output int value);
+    bit [31:0] data;
+    longint    start;
+    start = cycle;
+    forever begin
+      apb_read(ADDRESS_STATUS, data);
+      value = int'(data);
+      if (value == expected || cycle - start > limit) begin
+        break;
+      end
+      wait_core(100);
+    end
+    if (value != expected) begin
+      fail($sformatf("%s: STATUS reads %0d free slots %0d cycles after the last beat, expected %0d",
+                     phase, value, cycle - last_ingress_cycle, expected));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stray beats on an idle port
+  // ---------------------------------------------------------------------------
+
+  // Port 0 stores the one-codeword PSDU 1,733 of user 1 and then takes beats
+  // 3 to 7 of codeword 166 of user 2, whose beats 0 to 2 never came. Those
+  // beats must change nothing, so user 2 then synchronizes on 1,733 and its
+  // PSDU leaves. The same follows for the synchronized user 1 with stray
+  // beats of 1,734 ahead of its next PSDU.
+  task automatic stray_beats();
+    codeword first_psdu;
+    codeword stray;
+    codeword second_psdu;
+    codeword following;
+
+    repair_reset("stray beats", 6000);
+    first_psdu = one_codeword_psdu(1, 1733, THREE_BEAT_BITS);
+    queue_on(0, first_psdu);
+    wait_done(first_psdu, 200);
+    wait_core(20);
+
+    stray = make_codeword(2, 166, 8, 0, 0);
+    orphan_beats(0, stray, 3);
+    wait_core(20);
+    apb_expect(ADDRESS_STATUS, 32'(SLOTS), "stray beats: free slots after the beats of user 2");
+    second_psdu = one_codeword_psdu(2, 1733, BEAT_BITS);
+    queue_on(0, second_psdu);
+    wait_done(second_psdu, 200);
+    wait_core(20);
+
+    stray = make_codeword(1, 1734, 8, 0, 0);
+    orphan_beats(0, stray, 3);
+    wait_core(20);
+    apb_expect(ADDRESS_STATUS, 32'(SLOTS), "stray beats: free slots after the beats of user 1");
+    following = one_codeword_psdu(1, 1734, BEAT_BITS);
+    queue_on(0, following);
+    drain("stray beats", 2000);
+    if (reference.total_discards() != 0 || second_psdu.fate != FATE_STORED || following.fate != FATE_STORED) begin
+      fail("stray beats: the reference did not store both PSDUs without a discard");
+    end
+    check_registers("stray beats");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Slide of an empty synchronized window
+  // ---------------------------------------------------------------------------
+
+  // User 7 opens a PSDU with codeword 100, which ends inside the second MPDU,
+  // and is then synchronized at 101 with nothing stored. Codeword 109 slides
+  // the window by one, so 101 leaves as a lost entry: the second MPDU is cut
+  // with the error flag, the PSDU counts one cut, and 102, the rest of the
+  // PSDU, is dropped by the lane.
+  task automatic empty_slide();
+    codeword list[$];
+    codeword slide;
+
+    repair_reset("empty slide", 6000);
+    list = psdu_at(7, 100, SHORT_BITS, 4, 40);
+    if (list.size() != 3) begin
+      fail($sformatf("empty slide: the PSDU at 100 has %0d codewords, not 3", list.size()));
+      return;
+    end
+    queue_on(0, list[0]);
+    wait_done(list[0], 200);
+    wait_core(30);
+    slide = make_codeword(7, 109, 1, 0, 0);
+    queue_on(1, slide);
+    wait_done(slide, 200);
+    wait_core(30);
+    queue_on(2, list[2]);
+    wait_done(list[2], 200);
+    wait_core(30);
+    if (reference.users[7].psdu_cuts != 1 || reference.users[7].expected_index != 103) begin
+      fail("empty slide: the reference did not cut the PSDU at 101 and release 102");
+    end
+    review_counts("empty slide");
+
+    // the rest of the window, so that 109 leaves as well
+    for (int i = 103; i < 109; i++) begin
+      queue_on(i % PORTS, make_codeword(7, i, 1, 0, 0));
+    end
+    drain("empty slide", 2000);
+    check_registers("empty slide");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Synchronization on a held tentative position
+  // ---------------------------------------------------------------------------
+
+  // Codeword 571 of the unsynchronized user 1 moves its tentative window to
+  // 564 to 571, and 569 is held as well. The one-codeword PSDU 571 then
+  // synchronizes the user: 569 is freed (UNSYNCED), the new 571 is a
+  // DUPLICATE, and the held 571 is now a complete head, which is released at
+  // once and dropped, since the user is not bound.
+  task automatic held_head_at_sync();
+    codeword ahead;
+    codeword earlier;
+    codeword synchronizing;
+
+    repair_reset("held head at synchronization", 4000);
+    ahead = make_codeword(1, 571, 1, 0, 0);
+    queue_on(0, ahead);
+    wait_done(ahead, 200);
+    wait_core(10);
+    earlier = make_codeword(1, 569, 1, 0, 0);
+    queue_on(1, earlier);
+    wait_done(earlier, 200);
+    wait_core(10);
+    synchronizing = one_codeword_psdu(1, 571, BEAT_BITS);
+    queue_on(2, synchronizing);
+    wait_done(synchronizing, 200);
+    wait_core(40);
+    if (synchronizing.reason != REASON_DUPLICATE || earlier.reason != REASON_UNSYNCED ||
+        reference.stored != 0 || reference.users[1].expected_index != 572) begin
+      fail("held head at synchronization: the reference did not release the held 571");
+    end
+    review_counts("held head at synchronization");
+    drain("held head at synchronization", 1000);
+    check_registers("held head at synchronization");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A long PSDU on one lane, then two users on each lane
+  // ---------------------------------------------------------------------------
+
+  // One PSDU of 100 MPDUs of 100 bytes, in 1,620- and 540-bit codewords in
+  // turn, back to back on port 0. Then eight users send PSDUs at once, which
+  // puts two users on each lane of a one-lane build. Every MPDU must leave
+  // unchanged.
+  task automatic lane_stream();
+    psdu_settings settings;
+    codeword      list[$];
+    codeword      lists[8][$];
+    int           longest;
+
+    repair_reset("lane stream", 12000);
+    settings = new();
+    settings.codeword_bits = LONG_BITS;
+    settings.alternate_bits = SHORT_BITS;
+    settings.mpdu_min = 100;
+    settings.mpdu_max = 100;
+    settings.length_min = 100;
+    settings.length_max = 100;
+    settings.padding_percent = 0;
+    list = next_psdu(0, settings);
+    foreach (list[i]) begin
+      queue_on(0, list[i]);
+    end
+    wait_ports_idle(4000);
+    drain("lane stream, one user", 4000);
+    check_registers("lane stream, one user");
+
+    repair_reset("lane stream, shared lanes", 8000);
+    settings.mpdu_min = 12;
+    settings.mpdu_max = 12;
+    longest = 0;
+    for (int k = 0; k < 8; k++) begin
+      lists[k] = next_psdu(8 + k, settings);
+      if (lists[k].size() > longest) begin
+        longest = lists[k].size();
+      end
+    end
+    for (int i = 0; i < longest; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (i < lists[k].size()) begin
+          queue_on(k % PORTS, lists[k][i]);
+        end
+      end
+    end
+    wait_ports_idle(4000);
+    drain("lane stream, shared lanes", 4000);
+    check_registers("lane stream, shared lanes");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Slice ranking after a bind
+  // ---------------------------------------------------------------------------
+
+  // Twelve users open PSDUs in three groups of four. The first two groups
+  // start in one cycle each and bind two users to every slice. Of the third
+  // group, user 50 binds alone, users 37 and 56 in the next cycle, and user
+  // 44 a few cycles later. The slice ranking must count the bind of user 50
+  // in the next cycle, so every slice ends with three users.
+  task automatic bind_ranking();
+    int      users[12] = '{0, 1, 2, 3, 4, 5, 6, 7, 50, 37, 56, 44};
+    int      delay[4]  = '{0, 1, 1, 8};
+    int      count[PORTS];
+    codeword lists[12][$];
+    string   text;
+
+    repair_reset("bind ranking", 8000);
+    for (int k = 0; k < 12; k++) begin
+      lists[k] = psdu_at(users[k], 10 * k, BEAT_BITS, 3, 60);
+      last_port[users[k]] = -1;
+    end
+    for (int group = 0; group < 3; group++) begin
+      for (int k = 0; k < 4; k++) begin
+        queue_on(k, lists[4 * group + k][0]);
+        port_gap[k] = (group == 2) ? delay[k] : 0;
+      end
+      wait_ports_idle(1000);
+      wait_core(20);
+    end
+    expect_taken("bind ranking", lists[9][0], lists[8][0].first_cycle + 1);
+    expect_taken("bind ranking", lists[10][0], lists[8][0].first_cycle + 1);
+
+    for (int k = 0; k < 12; k++) begin
+      for (int i = 1; i < lists[k].size(); i++) begin
+        queue_on(k % PORTS, lists[k][i]);
+      end
+    end
+    wait_ports_idle(4000);
+    drain("bind ranking", 4000);
+    for (int p = 0; p < PORTS; p++) begin
+      count[p] = 0;
+    end
+    text = "";
+    for (int k = 0; k < 12; k++) begin
+      if (last_port[users[k]] < 0) begin
+        fail($sformatf("bind ranking: user %0d sent nothing", users[k]));
+      end else begin
+        count[last_port[users[k]]]++;
+      end
+      text = {text, $sformatf(" %0d:%0d", users[k], last_port[users[k]])};
+    end
+    say($sformatf("bind ranking: user:slice%s", text));
+    if (count[0] != 3 || count[1] != 3 || count[2] != 3 || count[3] != 3) begin
+      fail($sformatf("bind ranking: the slices hold %0d, %0d, %0d and %0d users, expected 3 each",
+                     count[0], count[1], count[2], count[3]));
+    end
+    check_registers("bind ranking");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A head and a later codeword of one user in one cycle near the slot limit
+  // ---------------------------------------------------------------------------
+
+  // Tentative codewords of users 0 to 39 fill the slots until one is left
+  // beyond the reservations. User 50, synchronized at 1,001, has 1,002
+  // refused (NO_SLOT). Port 2 then takes the 4-beat head 1,001 and port 3
+  // takes 1,003 in the same cycle. The head is still being received, so
+  // 1,003 must be held until the head's release gives room, and stored.
+  task automatic head_same_cycle();
+    codeword   opening;
+    codeword   refused;
+    codeword   head;
+    codeword   later;
+    int        room;
+    int        count[40];
+    bit        full;
+
+    repair_reset("head in the same cycle", 12000);
+    opening = one_codeword_psdu(50, 1000, BEAT_BITS);
+    queue_on(0, opening);
+    wait_done(opening, 200);
+    drain("head in the same cycle, synchronize", 1000);
+
+    // tentative codewords, one user after another, while the reference finds room
+    full = 0;
+    for (int u = 0; u < 40; u++) begin
+      count[u] = 0;
+    end
+    for (int j = 0; j < 7 && !full; j++) begin
+      for (int u = 0; u < 40 && !full; u++) begin
+        codeword item;
+        room = SLOTS - reference.stored - reference.reserved_slots(-1);
+        if (room < ((j == 0) ? 3 : 2)) begin
+          full = 1;
+          break;
+        end
+        item = make_codeword(u, 300 + 20 * u - j, 1, 0, 0);
+        queue_on(u % PORTS, item);
+        wait_done(item, 200);
+        wait_core(2);
+        if (item.fate != FATE_STORED) begin
+          fail($sformatf("head in the same cycle: the reference did not hold %s", item.name()));
+        end
+      end
+    end
+    wait_core(20);
+    room = SLOTS - reference.stored - reference.reserved_slots(-1);
+    if (room != 1 || reference.total_discards() != 0) begin
+      fail($sformatf("head in the same cycle: %0d codewords held leave a room of %0d, not 1", reference.stored, room));
+    end
+    apb_expect(ADDRESS_STATUS, 32'(SLOTS - reference.stored), "head in the same cycle: free slots when full");
+
+    refused = make_codeword(50, 1002, 1, 0, 0);
+    queue_on(1, refused);
+    wait_done(refused, 200);
+    wait_core(20);
+    if (refused.reason != REASON_NO_SLOT || refused.fate != FATE_DISCARD) begin
+      fail("head in the same cycle: the reference did not refuse 1,002");
+    end
+    apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_NO_SLOT), 1, "head in the same cycle: NO_SLOT after 1,002");
+
+    head = make_codeword(50, 1001, 4, 0, 0);
+    later = make_codeword(50, 1003, 1, 0, 0);
+    queue_on(2, head);
+    queue_on(3, later);
+    wait_done(later, 400);
+    wait_done(head, 400);
+    wait_core(40);
+    if (later.fate != FATE_STORED) begin
+      fail("head in the same cycle: the reference did not store 1,003");
+    end
+    apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_NO_SLOT), 1, "head in the same cycle: NO_SLOT after 1,003");
+
+    // the rest of user 50's window, then every tentative window freed
+    for (int i = 1004; i < 1011; i++) begin
+      queue_on(i % PORTS, make_codeword(50, i, 1, 0, 0));
+    end
+    wait_ports_idle(1000);
+    for (int u = 0; u < 40; u++) begin
+      queue_on(u % PORTS, one_codeword_psdu(u, 300 + 20 * u + 1, BEAT_BITS));
+    end
+    wait_ports_idle(4000);
+    drain("head in the same cycle", 4000);
+    check_registers("head in the same cycle");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tentative codewords of users that never synchronize
+  // ---------------------------------------------------------------------------
+
+  // After a core reset users 0 to 31 send only tails, which are held in
+  // tentative windows until the room is 1 (223 codewords), and then go
+  // quiet. The tails must leave once the block is idle: STATUS returns to
+  // 256 and every tail is counted as UNSYNCED. No time for this is given,
+  // so the case allows 10,000 cycles. User 40 then sends a PSDU of 13-beat
+  // codewords with index 302 taken while 300, which synchronizes the user,
+  // is still arriving. Nothing may be discarded as NO_SLOT.
+  task automatic tentative_exit(int user);
+    codeword list[$];
+    int      tails;
+    int      free_slots;
+
+    repair_reset("tentative exit", 20000);
+    tentative_tails(user, 6, "tentative exit");
+    tails = reference.stored;
+    wait_free_slots("tentative exit", SLOTS, 10000, free_slots);
+    say($sformatf("tentative exit: %0d free slots %0d cycles after the last tail", free_slots,
+                  cycle - last_ingress_cycle));
+
+    // the reference frees the tails in the same way
+    for (int u = 0; u < USERS; u++) begin
+      if (!reference.users[u].synced) begin
+        for (int p = 0; p < WINDOW; p++) begin
+          if (reference.users[u].held[p]) begin
+            reference.free_held(reference.users[u], p);
+          end
+        end
+      end
+    end
+    apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_UNSYNCED), tails, "tentative exit: UNSYNCED while idle");
+
+    list = psdu_at(user, 300, LONG_BITS, 3, 200);
+    queue_on(0, list[0]);
+    queue_on(1, list[2]);
+    port_gap[1] = 3;
+    for (int i = 1; i < list.size(); i++) begin
+      if (i != 2) begin
+        queue_on(0, list[i]);
+      end
+    end
+    wait_ports_idle(2000);
+    wait_core(100);
+    if (reference.users[user].psdu_cuts != 0 || reference.discards[REASON_NO_SLOT] != 0) begin
+      fail($sformatf("tentative exit: the reference gives %0d NO_SLOT discards and %0d PSDU cuts for user %0d",
+                     reference.discards[REASON_NO_SLOT], reference.users[user].psdu_cuts, user));
+    end
+    apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_NO_SLOT), 0, "tentative exit: NO_SLOT after the PSDU");
+    free_tentative(user);
+    drain("tentative exit", 4000);
+    review_counts("tentative exit");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // First beats of one user in the order the ports took them
+  // ---------------------------------------------------------------------------
+
+  // Port 1 takes the one-beat PSDU of user 20 at cycle t, whose
+  // synchronization costs the port a cycle, and the one-codeword PSDU 600
+  // of user 21 at t + 1. Port 2 takes 601 of user 21 at t + 3. 600 was taken
+  // first, so it synchronizes the user and both PSDUs leave.
+  task automatic order_behind_sync();
+    codeword other;
+    codeword first_taken;
+    codeword second_taken;
+
+    repair_reset("order behind a synchronization", 3000);
+    other = one_codeword_psdu(20, 500, BEAT_BITS);
+    first_taken = one_codeword_psdu(21, 600, BEAT_BITS);
+    second_taken = one_codeword_psdu(21, 601, BEAT_BITS);
+    queue_on(1, other);
+    queue_on(1, first_taken);
+    queue_on(2, second_taken);
+    port_gap[2] = 3;
+    wait_ports_idle(1000);
+    expect_taken("order behind a synchronization", first_taken, other.first_cycle + 1);
+    expect_taken("order behind a synchronization", second_taken, other.first_cycle + 3);
+    drain("order behind a synchronization", 2000);
+    if (reference.total_discards() != 0 || first_taken.fate != FATE_STORED || second_taken.fate != FATE_STORED) begin
+      fail("order behind a synchronization: the reference did not store 600 and 601");
+    end
+    check_registers("order behind a synchronization");
+  endtask
+
+  // Port 0 takes the one-beat PSDU of user 22 at cycle c and the one-beat
+  // PSDU 1,000 of user 23 at c + 1. Port 1 takes the PSDU 88 of user 23 (11
+  // beats, one MPDU) at c + 2. 1,000 synchronizes the user, and 88 is then
+  // behind its window (WINDOW).
+  task automatic order_behind_port();
+    codeword other;
+    codeword first_taken;
+    codeword behind;
+
+    repair_reset("order behind a port", 3000);
+    other = one_codeword_psdu(22, 700, BEAT_BITS);
+    first_taken = one_codeword_psdu(23, 1000, BEAT_BITS);
+    behind = one_codeword_psdu(23, 1000 - 912, 11 * BEAT_BITS);
+    queue_on(0, other);
+    queue_on(0, first_taken);
+    queue_on(1, behind);
+    port_gap[1] = 2;
+    wait_ports_idle(1000);
+    expect_taken("order behind a port", first_taken, other.first_cycle + 1);
+    expect_taken("order behind a port", behind, other.first_cycle + 2);
+    drain("order behind a port", 2000);
+    if (first_taken.fate != FATE_STORED || behind.reason != REASON_WINDOW || reference.total_discards() != 1) begin
+      fail("order behind a port: the reference did not store 1,000 and discard 88 as WINDOW");
+    end
+    check_registers("order behind a port");
+  endtask
+
+  // Port 2 takes the 8-beat PSDU 500 of the unsynchronized user 24 at cycle
+  // t, and port 0 takes another PSDU 500 of that user at t + 1. The earlier
+  // codeword is stored and the later one is a DUPLICATE.
+  task automatic order_equal_index();
+    codeword first_taken;
+    codeword second_taken;
+
+    repair_reset("order of equal indices", 3000);
+    first_taken = one_codeword_psdu(24, 500, 8 * BEAT_BITS);
+    second_taken = one_codeword_psdu(24, 500, BEAT_BITS);
+    queue_on(2, first_taken);
+    queue_on(0, second_taken);
+    port_gap[0] = 1;
+    wait_ports_idle(1000);
+    expect_taken("order of equal indices", second_taken, first_taken.first_cycle + 1);
+    drain("order of equal indices", 2000);
+    if (first_taken.fate != FATE_STORED || second_taken.reason != REASON_DUPLICATE) begin
+      fail("order of equal indices: the reference did not store the earlier 500");
+    end
+    check_registers("order of equal indices");
+  endtask
+
+  // Port 0 takes the one-beat PSDU 1,595 of the unsynchronized user 25 at
+  // cycle t, and port 1 takes another PSDU 1,595 at t + 1. The first
+  // synchronizes the user and completes in its cycle, so e is 1,596 from
+  // t + 1 on and the second is behind the window (WINDOW).
+  task automatic order_after_run();
+    codeword first_taken;
+    codeword second_taken;
+
+    repair_reset("order after a run", 3000);
+    first_taken = one_codeword_psdu(25, 1595, BEAT_BITS);
+    second_taken = one_codeword_psdu(25, 1595, BEAT_BITS);
+    queue_on(0, first_taken);
+    queue_on(1, second_taken);
+    port_gap[1] = 1;
+    wait_ports_idle(1000);
+    expect_taken("order after a run", second_taken, first_taken.first_cycle + 1);
+    drain("order after a run", 2000);
+    if (first_taken.fate != FATE_STORED || second_taken.reason != REASON_WINDOW) begin
+      fail("order after a run: the reference did not store the first 1,595 and discard the second as WINDOW");
+    end
+    check_registers("order after a run");
+  endtask
+
+  // The user is synchronized at e = 401 with 403 and 404 stored. Port 1
+  // sends 402 in 5 beats two idle cycles apart, whose last beat is taken at
+  // cycle L. Port 2 takes 411 at L - 10, a slide that waits for 402, port 3
+  // takes 412 at L + 1, and port 0 takes the one-codeword PSDU 401 at L + 2.
+  // The slide of 411 goes on at L + 1, so 401 meets the moved window and is
+  // discarded as WINDOW, and 412 is stored.
+  task automatic order_behind_slides();
+    codeword opening;
+    codeword arriving;
+    codeword slide;
+    codeword second_slide;
+    codeword late_head;
+    int      expected;
+
+    repair_reset("order behind slides", 3000);
+    opening = one_codeword_psdu(26, 400, BEAT_BITS);
+    queue_on(0, opening);
+    drain("order behind slides, synchronize", 1000);
+    queue_on(0, make_codeword(26, 403, 1, 0, 0));
+    queue_on(1, make_codeword(26, 404, 1, 0, 0));
+    wait_ports_idle(1000);
+    wait_core(20);
+
+    arriving = make_codeword(26, 402, 5, 0, 0);
+    arriving.beat_gap = 2;
+    slide = make_codeword(26, 411, 1, 0, 0);
+    second_slide = make_codeword(26, 412, 1, 0, 0);
+    late_head = one_codeword_psdu(26, 401, BEAT_BITS);
+    queue_on(1, arriving);
+    queue_on(2, slide);
+    queue_on(3, second_slide);
+    queue_on(0, late_head);
+    port_gap[1] = 0;
+    port_gap[2] = 2;
+    port_gap[3] = 13;
+    port_gap[0] = 14;
+    wait_ports_idle(1000);
+    expect_taken("order behind slides", slide, arriving.done_cycle - 10);
+    expect_taken("order behind slides", second_slide, arriving.done_cycle + 1);
+    expect_taken("order behind slides", late_head, arriving.done_cycle + 2);
+    wait_core(20);
+    if (late_head.reason != REASON_WINDOW || late_head.fate != FATE_DISCARD || second_slide.fate != FATE_STORED) begin
+      fail("order behind slides: the reference did not discard 401 as WINDOW");
+    end
+    review_counts("order behind slides");
+
+    // the rest of the window, so that nothing stays stored
+    expected = reference.users[26].expected_index;
+    for (int i = 0; i < WINDOW; i++) begin
+      if (!reference.users[26].held[(expected + i) % WINDOW]) begin
+        queue_on(i % PORTS, make_codeword(26, expected + i, 1, 0, 0));
+      end
+    end
+    drain("order behind slides", 2000);
+    check_registers("order behind slides");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+
+  // +case=NAME runs one case alone
+  task automatic run_repair();
+    string only;
+    only = "";
+    void'($value$plusargs("case=%s", only));
+    set_ports(0, 0, 100);
+    if (only == "" || only == "stray_beats")       stray_beats();
+    if (only == "" || only == "empty_slide")       empty_slide();
+    if (only == "" || only == "held_head_at_sync") held_head_at_sync();
+    if (only == "" || only == "lane_stream")       lane_stream();
+    if (only == "" || only == "bind_ranking")      bind_ranking();
+    if (only == "" || only == "head_same_cycle")   head_same_cycle();
+    if (only == "" || only == "tentative_exit")    tentative_exit(40);
+    if (only == "" || only == "order_behind_sync") order_behind_sync();
+    if (only == "" || only == "order_behind_port") order_behind_port();
+    if (only == "" || only == "order_equal_index") order_equal_index();
+    if (only == "" || only == "order_after_run")   order_after_run();
+    if (only == "" || only == "order_behind_slides") order_behind_slides();
+  endtask
+
+  task automatic run_one_lane();
+    set_ports(0, 0, 100);
+    lane_stream();
+  endtask
