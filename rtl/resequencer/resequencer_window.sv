@@ -720,6 +720,7 @@ module resequencer_window
   localparam int AHEAD_W     = 3;
 
   logic [AHEAD_W-1:0]   ahead [NUM_PORTS][AHEAD_DEPTH][NUM_PORTS];
+  logic [NUM_PORTS-1:0] peer [NUM_PORTS][AHEAD_DEPTH];
   logic [AHEAD_W-1:0]   ahead_count [NUM_PORTS];
   logic [NUM_PORTS-1:0] decided_last;
   logic [NUM_PORTS-1:0] arrived;
@@ -754,15 +755,25 @@ module resequencer_window
       kept = ahead_count[p] - AHEAD_W'(decided_last[p]);
       for (int k = 0; k < AHEAD_DEPTH; k++) begin
         logic [AHEAD_W-1:0] from;
+        logic [AHEAD_W-1:0] counted;
+        logic               same;
         for (int q = 0; q < NUM_PORTS; q++) begin
-          from = decided_last[p] ? ((k + 1 < AHEAD_DEPTH) ? ahead[p][k + 1][q] : '0) : ahead[p][k][q];
+          counted = decided_last[p] ? ((k + 1 < AHEAD_DEPTH) ? ahead[p][k + 1][q] : '0) : ahead[p][k][q];
+          same   = decided_last[p] ? ((k + 1 < AHEAD_DEPTH) ? peer[p][k + 1][q] : 1'b0) : peer[p][k][q];
+          from   = counted;
           if ((from != '0) && decided_last[q]) begin
             from = from - AHEAD_W'(1);
           end
+          // the first beat that port q took in the same cycle is decided
+          if (decided_last[q] && (counted == ((q < p) ? AHEAD_W'(1) : AHEAD_W'(0)))) begin
+            same = 1'b0;
+          end
           if (arrived[p] && (AHEAD_W'(k) == kept)) begin
             from = (q == p) ? '0 : ahead_count[q] - AHEAD_W'(decided_last[q]) + AHEAD_W'((q < p) && arrived[q]);
+            same = (q != p) && arrived[q];
           end
           ahead[p][k][q] <= from;
+          peer[p][k][q]  <= same;
         end
       end
     end
@@ -785,6 +796,50 @@ module resequencer_window
     end
   end
 
+  // First beats that port q took in an earlier cycle than the decision beat
+  // of port p (earlier), counted now, and whether one of them is a first
+  // beat of p's user still ahead of q's decision stage (held_older).
+  logic [AHEAD_W-1:0]   earlier_count [NUM_PORTS][NUM_PORTS];
+  logic [NUM_PORTS-1:0] earlier [NUM_PORTS];
+  logic [NUM_PORTS-1:0] held_older;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      held_older[p] = 1'b0;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        logic [AHEAD_W-1:0] counted;
+        logic [AHEAD_W-1:0] count;
+        logic               same;
+        logic [AHEAD_W-1:0] at_lookup;
+        logic [AHEAD_W-1:0] at_skid;
+        logic [AHEAD_W-1:0] at_next;
+        logic               lookup_first_beat;
+        counted = decided_last[p] ? ahead[p][1][q] : ahead[p][0][q];
+        same   = decided_last[p] ? peer[p][1][q] : peer[p][0][q];
+        count  = counted - AHEAD_W'(decided_last[q] && (counted != '0));
+        if (decided_last[q] && (counted == ((q < p) ? AHEAD_W'(1) : AHEAD_W'(0)))) begin
+          same = 1'b0;
+        end
+        earlier_count[p][q] = count - AHEAD_W'((q < p) && same);
+        earlier[q][p]       = (q != p) && first_beat[q] && (earlier_count[p][q] != '0);
+
+        // q's undecided first beats in order: decision, lookup, skid
+        lookup_first_beat = lookup_valid[q] && (lookup_tag[q*TAG_W + USER_W + INDEX_W + 1 +: 4] == 4'd0);
+        at_lookup = AHEAD_W'(first_beat[q]);
+        at_skid   = at_lookup + AHEAD_W'(lookup_first_beat);
+        at_next   = at_skid + AHEAD_W'(queued_first[q*3]);
+        if ((q != p) && first_beat[p] &&
+            ((lookup_first_beat && (lookup_user[q] == decide_user[p]) && (at_lookup < earlier_count[p][q])) ||
+             (queued_first[q*3] && (queued_user[(q*3)*USER_W +: USER_W] == decide_user[p]) &&
+              (at_skid < earlier_count[p][q])) ||
+             (queued_first[q*3 + 1] && (queued_user[(q*3 + 1)*USER_W +: USER_W] == decide_user[p]) &&
+              (at_next < earlier_count[p][q])))) begin
+          held_older[p] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -797,6 +852,7 @@ module resequencer_window
   end
 
   logic [NUM_PORTS-1:0] serial_block;
+  logic [NUM_PORTS-1:0] order_block;
   logic [NUM_PORTS-1:0] group_duplicate;
   logic [NUM_PORTS-1:0] store_try;
   logic [NUM_PORTS-1:0] allocate;
@@ -919,13 +975,16 @@ module resequencer_window
       serial_block[p]    = 1'b0;
       group_duplicate[p] = 1'b0;
       for (int q = 0; q < NUM_PORTS; q++) begin
+        // of two slides the one taken first goes on, the lower port within a cycle
+        if ((q != p) && ((q < p) ? same_user[p][q] : same_user[q][p]) && first_beat[q] &&
+            snapshot[p].synced && kind_move[q] && kind_move[p] &&
+            ((q < p) ? !earlier[p][q] : earlier[q][p])) begin
+          serial_block[p] = 1'b1;
+        end
         if ((q < p) && same_user[p][q] && first_beat[q]) begin
-          if (snapshot[p].synced && kind_move[q] && kind_move[p]) begin
-            serial_block[p] = 1'b1;
-          end
           // A stale beat lies behind the window and stores nothing, so its
           // position says nothing about the higher port's index.
-          if (kind_store[q] && !stale[q] && kind_store[p] && (tag[q].index[2:0] == tag[p].index[2:0])) begin
+          if (kind_store[q] && !stale[q] && kind_store[p] && (tag[q].index[2:0] == tag[p].index[2:0]) && !earlier[p][q]) begin
             group_duplicate[p] = 1'b1;
           end
         end
@@ -935,6 +994,22 @@ module resequencer_window
         end
       end
       serial_block[p] = serial_block[p] && first_beat[p];
+
+      // A store on the position of a store of the user taken in an earlier
+      // cycle waits for it, and is checked against the window it leaves. A
+      // relocation of an unsynchronized user also waits for an older first
+      // beat of its user that another port still holds.
+      order_block[p] = 1'b0;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if (((q < p) ? same_user[p][q] : same_user[q][p]) && earlier[q][p] && !kind_move[q] && !kind_move[p] &&
+            (tag[q].index[2:0] == tag[p].index[2:0])) begin
+          order_block[p] = first_beat[p];
+        end
+      end
+      if (first_beat[p] && kind_move[p] && !snapshot[p].synced && held_older[p]) begin
+        order_block[p] = 1'b1;
+      end
+      serial_block[p] = serial_block[p] || order_block[p];
 
       // A non-head store needs one free slot beyond the reserved ones, two if
       // it is the first codeword kept behind a missing head, plus two for
@@ -972,7 +1047,7 @@ module resequencer_window
           store_block = !snapshot[p].synced;
         end
       end
-      store_try[p]   = first_beat[p] && kind_store[p] && !store_block && !group_duplicate[p] && !stale[p];
+      store_try[p]   = first_beat[p] && kind_store[p] && !store_block && !group_duplicate[p] && !stale[p] && !order_block[p];
 
       // A head that a lower port stores in this cycle is not yet in the
       // registered hold term, but it holds this store all the same.
@@ -1024,7 +1099,7 @@ module resequencer_window
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int q = 0; q < NUM_PORTS; q++) begin
         if (first_beat[p] && kind_move[p] && snapshot[p].synced &&
-            (same_user[p][q] || same_user[q][p]) && first_beat[q] && !kind_move[q]) begin
+            (same_user[p][q] || same_user[q][p]) && first_beat[q] && !kind_move[q] && !order_block[q]) begin
           serial_block[p] = 1'b1;
         end
         if (first_beat[p] && kind_move[p] && snapshot[p].synced && order_wait[p][q] &&
