@@ -721,6 +721,7 @@ module resequencer_window
   localparam int AHEAD_W     = 3;
 
   logic [AHEAD_W-1:0]   ahead [NUM_PORTS][AHEAD_DEPTH][NUM_PORTS];
+  logic [NUM_PORTS-1:0] peer [NUM_PORTS][AHEAD_DEPTH];
   logic [AHEAD_W-1:0]   ahead_count [NUM_PORTS];
   logic [NUM_PORTS-1:0] decided_last;
   logic [NUM_PORTS-1:0] arrived;
@@ -755,15 +756,25 @@ module resequencer_window
       kept = ahead_count[p] - AHEAD_W'(decided_last[p]);
       for (int k = 0; k < AHEAD_DEPTH; k++) begin
         logic [AHEAD_W-1:0] from;
+        logic [AHEAD_W-1:0] counted;
+        logic               same;
         for (int q = 0; q < NUM_PORTS; q++) begin
-          from = decided_last[p] ? ((k + 1 < AHEAD_DEPTH) ? ahead[p][k + 1][q] : '0) : ahead[p][k][q];
+          counted = decided_last[p] ? ((k + 1 < AHEAD_DEPTH) ? ahead[p][k + 1][q] : '0) : ahead[p][k][q];
+          same   = decided_last[p] ? ((k + 1 < AHEAD_DEPTH) ? peer[p][k + 1][q] : 1'b0) : peer[p][k][q];
+          from   = counted;
           if ((from != '0) && decided_last[q]) begin
             from = from - AHEAD_W'(1);
           end
+          // the first beat that port q took in the same cycle is decided
+          if (decided_last[q] && (counted == ((q < p) ? AHEAD_W'(1) : AHEAD_W'(0)))) begin
+            same = 1'b0;
+          end
           if (arrived[p] && (AHEAD_W'(k) == kept)) begin
             from = (q == p) ? '0 : ahead_count[q] - AHEAD_W'(decided_last[q]) + AHEAD_W'((q < p) && arrived[q]);
+            same = (q != p) && arrived[q];
           end
           ahead[p][k][q] <= from;
+          peer[p][k][q]  <= same;
         end
       end
     end
@@ -786,6 +797,50 @@ module resequencer_window
     end
   end
 
+  // First beats that port q took in an earlier cycle than the decision beat
+  // of port p (earlier), counted now, and whether one of them is a first
+  // beat of p's user still ahead of q's decision stage (held_older).
+  logic [AHEAD_W-1:0]   earlier_count [NUM_PORTS][NUM_PORTS];
+  logic [NUM_PORTS-1:0] earlier [NUM_PORTS];
+  logic [NUM_PORTS-1:0] held_older;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      held_older[p] = 1'b0;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        logic [AHEAD_W-1:0] counted;
+        logic [AHEAD_W-1:0] count;
+        logic               same;
+        logic [AHEAD_W-1:0] at_lookup;
+        logic [AHEAD_W-1:0] at_skid;
+        logic [AHEAD_W-1:0] at_next;
+        logic               lookup_first_beat;
+        counted = decided_last[p] ? ahead[p][1][q] : ahead[p][0][q];
+        same   = decided_last[p] ? peer[p][1][q] : peer[p][0][q];
+        count  = counted - AHEAD_W'(decided_last[q] && (counted != '0));
+        if (decided_last[q] && (counted == ((q < p) ? AHEAD_W'(1) : AHEAD_W'(0)))) begin
+          same = 1'b0;
+        end
+        earlier_count[p][q] = count - AHEAD_W'((q < p) && same);
+        earlier[q][p]       = (q != p) && first_beat[q] && (earlier_count[p][q] != '0);
+
+        // q's undecided first beats in order: decision, lookup, skid
+        lookup_first_beat = lookup_valid[q] && (lookup_tag[q*TAG_W + USER_W + INDEX_W + 1 +: 4] == 4'd0);
+        at_lookup = AHEAD_W'(first_beat[q]);
+        at_skid   = at_lookup + AHEAD_W'(lookup_first_beat);
+        at_next   = at_skid + AHEAD_W'(queued_first[q*3]);
+        if ((q != p) && first_beat[p] &&
+            ((lookup_first_beat && (lookup_user[q] == decide_user[p]) && (at_lookup < earlier_count[p][q])) ||
+             (queued_first[q*3] && (queued_user[(q*3)*USER_W +: USER_W] == decide_user[p]) &&
+              (at_skid < earlier_count[p][q])) ||
+             (queued_first[q*3 + 1] && (queued_user[(q*3 + 1)*USER_W +: USER_W] == decide_user[p]) &&
+              (at_next < earlier_count[p][q])))) begin
+          held_older[p] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -798,6 +853,7 @@ module resequencer_window
   end
 
   logic [NUM_PORTS-1:0] serial_block;
+  logic [NUM_PORTS-1:0] order_block;
   logic [NUM_PORTS-1:0] group_duplicate;
   logic [NUM_PORTS-1:0] store_try;
   logic [NUM_PORTS-1:0] allocate;
@@ -920,13 +976,16 @@ module resequencer_window
       serial_block[p]    = 1'b0;
       group_duplicate[p] = 1'b0;
       for (int q = 0; q < NUM_PORTS; q++) begin
+        // of two slides the one taken first goes on, the lower port within a cycle
+        if ((q != p) && ((q < p) ? same_user[p][q] : same_user[q][p]) && first_beat[q] &&
+            snapshot[p].synced && kind_move[q] && kind_move[p] &&
+            ((q < p) ? !earlier[p][q] : earlier[q][p])) begin
+          serial_block[p] = 1'b1;
+        end
         if ((q < p) && same_user[p][q] && first_beat[q]) begin
-          if (snapshot[p].synced && kind_move[q] && kind_move[p]) begin
-            serial_block[p] = 1'b1;
-          end
           // A stale beat lies behind the window and stores nothing, so its
           // position says nothing about the higher port's index.
-          if (kind_store[q] && !stale[q] && kind_store[p] && (tag[q].index[2:0] == tag[p].index[2:0])) begin
+          if (kind_store[q] && !stale[q] && kind_store[p] && (tag[q].index[2:0] == tag[p].index[2:0]) && !earlier[p][q]) begin
             group_duplicate[p] = 1'b1;
           end
         end
@@ -936,6 +995,22 @@ module resequencer_window
         end
       end
       serial_block[p] = serial_block[p] && first_beat[p];
+
+      // A store on the position of a store of the user taken in an earlier
+      // cycle waits for it, and is checked against the window it leaves. A
+      // relocation of an unsynchronized user also waits for an older first
+      // beat of its user that another port still holds.
+      order_block[p] = 1'b0;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if (((q < p) ? same_user[p][q] : same_user[q][p]) && earlier[q][p] && !kind_move[q] && !kind_move[p] &&
+            (tag[q].index[2:0] == tag[p].index[2:0])) begin
+          order_block[p] = first_beat[p];
+        end
+      end
+      if (first_beat[p] && kind_move[p] && !snapshot[p].synced && held_older[p]) begin
+        order_block[p] = 1'b1;
+      end
+      serial_block[p] = serial_block[p] || order_block[p];
 
       // A non-head store needs one free slot beyond the reserved ones, two if
       // it is the first codeword kept behind a missing head, plus two for
@@ -973,7 +1048,7 @@ module resequencer_window
           store_block = !snapshot[p].synced;
         end
       end
-      store_try[p]   = first_beat[p] && kind_store[p] && !store_block && !group_duplicate[p] && !stale[p];
+      store_try[p]   = first_beat[p] && kind_store[p] && !store_block && !group_duplicate[p] && !stale[p] && !order_block[p];
 
       // A head that a lower port stores in this cycle is not yet in the
       // registered hold term, but it holds this store all the same.
@@ -1025,7 +1100,7 @@ module resequencer_window
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int q = 0; q < NUM_PORTS; q++) begin
         if (first_beat[p] && kind_move[p] && snapshot[p].synced &&
-            (same_user[p][q] || same_user[q][p]) && first_beat[q] && !kind_move[q]) begin
+            (same_user[p][q] || same_user[q][p]) && first_beat[q] && !kind_move[q] && !order_block[q]) begin
           serial_block[p] = 1'b1;
         end
         if (first_beat[p] && kind_move[p] && snapshot[p].synced && order_wait[p][q] &&
@@ -1146,7 +1221,30 @@ module resequencer_window
   logic [LANE_W-1:0]     rank_lane [NUM_SLICES];
   logic [NUM_SLICES-1:0] rank_ready;
   logic [NUM_SLICES-1:0] rank_open;
+  logic [LANE_W-1:0]     spare_lane [NUM_SLICES];
+  logic [NUM_SLICES-1:0] spare_open;
   logic [NUM_PORTS-1:0]  emitter_open;
+  logic [LANE_W-1:0]     free_lane;
+  logic                  free_open;
+  logic [NUM_PORTS-1:0]  go_claims;
+  logic [NUM_PORTS-1:0]  join_candidate;
+
+  // Lowest lane whose emitter could take a job in the last cycle. It is
+  // registered to keep the search off the loop, and is open now only if
+  // that emitter still takes a job.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_lane <= '0;
+    end else begin
+      for (int l = NUM_LANES - 1; l >= 0; l--) begin
+        if (emitter_ready[l]) begin
+          free_lane <= LANE_W'(l);
+        end
+      end
+    end
+  end
+
+  assign free_open = emitter_ready[free_lane];
 
   always_comb begin
     for (int k = 0; k < NUM_SLICES; k++) begin
@@ -1155,6 +1253,8 @@ module resequencer_window
       rank_lane[k]  = slice_lane[slice*LANE_W +: LANE_W];
       rank_ready[k] = slice_ready[slice];
       rank_open[k]  = emitter_ready[rank_lane[k]];
+      spare_lane[k] = rank_open[k] ? rank_lane[k] : free_lane;
+      spare_open[k] = rank_open[k] || free_open;
     end
   end
 
@@ -1166,9 +1266,13 @@ module resequencer_window
         order = order + 2'(leader[h] && !snapshot[h].bound);
       end
       chosen_slice[g] = slice_rank[order*2 +: 2];
-      chosen_lane[g]  = snapshot[g].bound ? snapshot[g].lane : rank_lane[order];
+      // An unsynchronized user only frees slots and never binds, so its job
+      // goes to any open emitter rather than wait behind a stalled lane.
+      chosen_lane[g]  = snapshot[g].bound ? snapshot[g].lane :
+                        (snapshot[g].synced ? rank_lane[order] : spare_lane[order]);
       chosen_valid[g] = snapshot[g].bound || rank_ready[order] || !snapshot[g].synced;
-      emitter_open[g] = snapshot[g].bound ? emitter_ready[snapshot[g].lane] : rank_open[order];
+      emitter_open[g] = snapshot[g].bound ? emitter_ready[snapshot[g].lane] :
+                        (snapshot[g].synced ? rank_open[order] : spare_open[order]);
     end
     // a lower group with a completion or a relocation claims its slice and
     // copies, so the jobs' sources are known before the releases are
@@ -1184,14 +1288,6 @@ module resequencer_window
         claims[g] = 1'b1;
       end
     end
-    for (int g = 0; g < NUM_PORTS; g++) begin
-      for (int h = 0; h < NUM_PORTS; h++) begin
-        clash[g][h] = (h < g) && claims[h] &&
-                      ((chosen_lane[g] == chosen_lane[h]) ||
-                       (!snapshot[g].bound && !snapshot[h].bound && (chosen_slice[g] == chosen_slice[h])) ||
-                       ((may_read[g] & may_read[h]) != '0));
-      end
-    end
     // A full emitter still takes a job that continues its waiting job: the
     // same bound user and context, starting where that job ends, on
     // positions that it does not use.
@@ -1199,13 +1295,28 @@ module resequencer_window
     for (int g = 0; g < NUM_PORTS; g++) begin
       logic [LANE_W-1:0] l;
       l = snapshot[g].lane;
+      join_candidate[g] = join_valid[l] && snapshot[g].bound &&
+                          (join_user[l*USER_W +: USER_W] == decide_user[g]) &&
+                          (join_context[l*CONTEXT_W +: CONTEXT_W] == snapshot[g].context_id) &&
+                          (join_next[l*3 +: 3] == snapshot[g].expected[2:0]);
       lane_open[g] = emitter_open[g] ||
-                     (join_valid[l] && snapshot[g].bound && !group_moving[g] &&
-                      (join_user[l*USER_W +: USER_W] == decide_user[g]) &&
-                      (join_context[l*CONTEXT_W +: CONTEXT_W] == snapshot[g].context_id) &&
-                      (join_next[l*3 +: 3] == snapshot[g].expected[2:0]) &&
+                     (join_candidate[g] && !group_moving[g] &&
                       ((join_mask[l*WINDOW +: WINDOW] == '0) ||
                        !reaches(group_filled[g], before_first(join_mask[l*WINDOW +: WINDOW], snapshot[g].expected[2:0]))));
+    end
+    // A lower group whose emitter is full, and which cannot join it, or whose
+    // slice has no context, holds no lane, slice or copy. The join is taken
+    // from registers alone, so that the test stays off the loop.
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      go_claims[g] = claims[g] && chosen_valid[g] && (emitter_open[g] || join_candidate[g]);
+    end
+    for (int g = 0; g < NUM_PORTS; g++) begin
+      for (int h = 0; h < NUM_PORTS; h++) begin
+        clash[g][h] = (h < g) && go_claims[h] &&
+                      ((chosen_lane[g] == chosen_lane[h]) ||
+                       (!snapshot[g].bound && !snapshot[h].bound && (chosen_slice[g] == chosen_slice[h])) ||
+                       ((may_read[g] & may_read[h]) != '0));
+      end
     end
     for (int g = 0; g < NUM_PORTS; g++) begin
       group_ok[g] = leader[g] &&
@@ -1562,6 +1673,7 @@ module resequencer_window
           for (int k = 0; k < NUM_SLICES; k++) begin
             lane_claimed[rank_lane[k]] = 1'b1;
           end
+          lane_claimed[free_lane] = 1'b1;
         end
         for (int i = 0; i < WINDOW; i++) begin
           if (snapshot[g].held[i] && snapshot[g].complete[i]) begin
@@ -1697,9 +1809,9 @@ module resequencer_window
           job_action[t*2*WINDOW + i*2 +: 2] = sweep_held[i] ? ACTION_SEND : ACTION_NONE;
         end
       end
-      // only the lowest group that claims a lane can give it a job
+      // only the lowest group that claims a lane and can release gives it a job
       for (int g = NUM_PORTS - 1; g >= 0; g--) begin
-        if (claims[g] && (chosen_lane[g] == LANE_W'(t))) begin
+        if (go_claims[g] && (chosen_lane[g] == LANE_W'(t))) begin
           job_user[t*USER_W +: USER_W]               = decide_user[g];
           job_context[t*CONTEXT_W +: CONTEXT_W]      = group_context[g];
           job_start[t*3 +: 3]                        = snapshot[g].expected[2:0];
