@@ -1495,9 +1495,6 @@ module resequencer_window
   logic                 sweep_due;
   logic [NUM_LANES-1:0] lane_claimed;
   logic [NUM_LANES-1:0] lane_spare;
-  logic [NUM_LANES-1:0] ready_last;
-  logic [NUM_LANES-1:0] job_last;
-  logic [NUM_LANES-1:0] job_before;
   logic [NUM_LANES-1:0] sweep_lane;
   logic [NUM_PORTS-1:0] copy_claimed;
   logic [NUM_PORTS-1:0] sweep_reads;
@@ -1571,9 +1568,9 @@ module resequencer_window
       end
     end
 
-    // An emitter that was ready in the last cycle and took no job in the
-    // last two is ready now.
-    lane_spare = ready_last & ~job_last & ~job_before & ~lane_claimed;
+    // An emitter that offers no join (its crowded flag, from registers) is
+    // ready, which keeps the sweep off the emitters' ready outputs.
+    lane_spare = ~join_valid & ~lane_claimed;
     sweep_lane = lane_spare & (~lane_spare + NUM_LANES'(1));
 
     sweep_reads = '0;
@@ -1585,18 +1582,6 @@ module resequencer_window
 
     sweep_go = sweep_due && !sweep_busy &&
                ((sweep_held == '0) || ((lane_spare != '0) && ((sweep_reads & copy_claimed) == '0)));
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      ready_last <= '0;
-      job_last   <= '0;
-      job_before <= '0;
-    end else begin
-      ready_last <= emitter_ready;
-      job_last   <= job_valid;
-      job_before <= job_last;
-    end
   end
 
   // the reservation of the window goes with it
