@@ -246,17 +246,19 @@ other, *d* >= 1024                  accepted and discarded                      
 =================================== =============================================================== ================
 
 A held codeword is released only if its user synchronizes while the codeword
-is in the tentative window. A synchronization or a move of the tentative
-window treats lost marks like held codewords. Those before the new *e* are
-cleared without an entry or a count, and those from *e* on are kept, since
-they still name the same indices. Like a slide, a synchronization waits
-while a codeword that it would free is still being received. Of two first beats of
-an unsynchronized user in one cycle where one of them moves the window or
+is in the tentative window. If position *i* of a synchronizing
+``psdu_first`` holds a codeword, that codeword is the new head and is
+released at once. A synchronization or a move of the tentative window treats
+lost marks like held codewords. Those before the new *e* are cleared without
+an entry or a count, and those from *e* on are kept, since they still name
+the same indices. Like a slide, a synchronization waits while a codeword
+that it would free is still being received. Of two first beats of an
+unsynchronized user in one cycle where one of them moves the window or
 synchronizes the user, the one that its port took first is taken first, the
 lower port first if both were taken in one cycle. The codeword that
 synchronizes its user is the user's head and takes a slot whenever its
-port's bank has one. Two examples after a core reset follow, each codeword arriving
-complete before the next:
+port's bank has one. Two examples after a core reset follow, each codeword
+arriving complete before the next:
 
 * User 3 receives 1,236, then 1,234 with ``psdu_first``, then 1,235. The
   window moves to 1,229 to 1,236 and holds 1,236. 1,234 synchronizes the user
@@ -266,6 +268,17 @@ complete before the next:
   1,235. 1,234 and 1,236 are held in the window 1,229 to 1,236. 1,237
   synchronizes the user, frees both held codewords (``UNSYNCED`` twice) and
   is released. 1,235 is then behind the window (``WINDOW``).
+
+A tentative window that holds codewords or lost marks, none of them still
+being received, expires once its user has had no first beat decided for a
+while: its held codewords are freed and counted as ``UNSYNCED``, its lost
+marks are cleared, and the user is again as after a core reset. The window
+expires 2,019 to 4,066 ``core_clk`` cycles after the user's last first beat
+leaves the decision stage, and 2,048 cycles later for each visit of the user
+that finds its lane or pointer copy busy. A synchronization decided within
+2,019 cycles of the user's previous first beat therefore always finds the
+window as that beat left it, and ``STATUS`` returns to 256 once every held
+tentative codeword has expired.
 
 3.4 Slots and reservation
 -------------------------
@@ -284,15 +297,17 @@ need room are decided in the order in which the ports took their first
 beats, the lower port first within a cycle. A codeword that lacks that room
 has one of two outcomes:
 
-* If the slot of a released codeword has not yet come back from its lane, the
-  head of a synchronized user is still being received, or a codeword of the
-  same user completes in that cycle, the port holds the beat with ready low
-  until there is room. The codeword takes effect only when the wait ends.
+* If the slot of a released codeword has not yet come back from its lane,
+  the head of a synchronized user is still being received or is taken by a
+  lower port in the same cycle, or a codeword of the same user completes in
+  that cycle, the port holds the beat with ready low until there is room.
+  The codeword takes effect only when the wait ends.
 * Otherwise the codeword is accepted and discarded and counted as
   ``NO_SLOT``, and its position is marked lost, so release goes on.
 
 Nothing is discarded for lack of a slot while at most 32 synchronized users
-each hold seven codewords ahead of a missing head. A head of another user
+each hold seven codewords ahead of a missing head and no tentative window
+holds a codeword, which expiry ensures (section 3.3). A head of another user
 takes a slot beyond these 256 only while it is received, and it is then
 released, so the ports hold meanwhile. Tentative windows keep at least one
 slot free beyond the reservations, so a synchronizing codeword is never
