@@ -55,17 +55,27 @@ set_load 5 [all_outputs]
 # of each other. The routed top gave 3.7 ps of wire and pin from the die's
 # edge to the strip's pins at the slow corner and 1.4 ps at the fast one.
 # A completion input thus arrives at most 553 + 3.7 = 556.7 ps after the
-# strip's reference edge and at least 1.4 ps after it. A ready output has
-# 553 + 3.7 = 556.7 ps outside the strip, and 557 ps is kept.
+# strip's reference edge and at least 1.4 ps after it.
 #
-# The top's view of an input adds the 5% derates of the clock path that its
-# reference and the strip's pin do not share, which the strip's own view
-# does not see. On the routed layouts of run base_01 the top read the same
-# input paths 28.1 ps worse in setup and 20.5 ps worse in hold than the
-# strip did with budgets of 557 and 0 ps. With 585 and -20 ps the top read
-# them 16.6 ps worse in setup and 9.9 ps better in hold (run completion_05),
-# so the hold budget gives those 9.9 ps back: 585 and -10 ps are kept. Flat
-# timing across the levels checks these figures on the routed top.
+# The top's view of these paths adds what the strip's own view does not see:
+# the 5% derates of the clock path that the top's reference and the strip's
+# pin do not share, and on a ready output the top's port buffer (32.6 ps at
+# SS). The budgets are therefore set from the routed top, so that the strip
+# meets the top's view:
+#   run base_01         557 / 0 in, 557 out   top read the inputs 28.1 ps
+#                                             worse in setup, 20.5 ps worse
+#                                             in hold than the strip
+#   run completion_05   585 / -20 in          top 16.6 ps worse in setup,
+#                                             9.9 ps better in hold
+#   585 / -10 in        strip met setup with 36 ps of hold left at FF on
+#                       the data inputs, and the top read them 11.1 ps short;
+#                       the ready output was 27.1 ps over in the strip and
+#                       15.9 ps short at the top
+#   610 / -10 in, 600 out, kept: the top meets every completion path
+#                       (run completion_05)
+# The hold buffers that the clock tree stage puts on these inputs end with
+# tens of ps to spare after routing, so a tighter setup budget leaves fewer
+# of them. Flat timing across the levels checks these figures.
 # The input registers sit at their pins (placement settings), so that the
 # hold delay goes in as cells, which scale with the tree across corners.
 #
@@ -105,9 +115,9 @@ proc outside_share {top_side part_side} {
     expr {round(($::period - $::uncertainty) * $top_side / ($top_side + $part_side))}
 }
 
-set completion_max 585
+set completion_max 610
 set completion_min -10
-set ready_max      557
+set ready_max      600
 set near_input     [outside_share [expr {50 + $near * $wire_rate + 50}] $strip_side]
 set near_output    [outside_share [expr {$near * $wire_rate + 20 + 50}] $strip_side]
 
