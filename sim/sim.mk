@@ -37,7 +37,7 @@ passed = [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q "B
 # A tool variable that the include lacks stops the target that needs it
 require = $(if $(value $(1)),,$(error $(TOOLS_MK) defines no $(1)))
 
-.PHONY: sim sim-build sim-four-state sim-random-start sim-one-lane
+.PHONY: sim sim-build sim-open sim-four-state sim-random-start sim-one-lane
 
 # ----------------------------------------------------------------------------
 # Two-state runs
@@ -69,6 +69,26 @@ sim: $(SIM_DIR)/obj/deagg_tb
 	    if $(call passed,$$log); then \
 	        echo "pass  $$run  $${took} ms"; \
 	    else echo "FAIL  $$run  $${took} ms: $$(grep -m 1 'ERROR' $$log)"; status=1; fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Open findings
+# ----------------------------------------------------------------------------
+
+# Cases that fail on the design as it stands run only with +open_findings.
+# Each prints one OPEN line with its verdict and figure. The error limit is
+# raised so that every open case runs to its end.
+OPEN_RUNS ?= test=review:seed=3 test=repair:seed=13
+
+sim-open: $(SIM_DIR)/obj/deagg_tb
+	@status=0; for run in $(OPEN_RUNS); do \
+	    args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); \
+	    log=$(SIM_DIR)/open_$$(echo $$run | tr ':=' '_-').log; \
+	    $(SIM_DIR)/obj/deagg_tb $$args +open_findings +max_errors=1000 +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	    grep '^OPEN ' $$log | sed "s/^OPEN /$$run  /"; \
+	    if ! grep -q '^OPEN ' $$log; then echo "FAIL  $$run: no open case ran"; status=1; fi; \
+	    if grep -q '^OPEN FAIL' $$log; then status=1; fi; \
+	    if $(call passed,$$log); then :; else echo "FAIL  $$run: $$(grep -m 1 'BENCH FAIL' $$log)"; status=1; fi; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------

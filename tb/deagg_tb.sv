@@ -156,6 +156,9 @@ module deagg_tb;
   int          errors = 0;
   bit          verbose = 0;
   bit          dump = 0;
+  bit          open_findings = 0;
+  int          open_errors = 0;
+  string       open_error = "";
 
   function automatic void finish_bench();
     log.finish(cycle);
@@ -164,12 +167,36 @@ module deagg_tb;
   function automatic void fail(string message);
     log.fail(message, cycle);
     errors = log.errors;
+    if (open_error == "") begin
+      open_error = message;
+    end
   endfunction
 
   // Nothing more is printed once the closing line is out
   function automatic void say(string message);
     if (!log.finished) begin
       $display("%s", message);
+    end
+  endfunction
+
+  // Open findings
+  // A case that fails on the design as it stands runs only with
+  // +open_findings, or alone by name, and closes with one OPEN line
+  function automatic bit open_case(string name, string only);
+    if (only != name && !(only == "" && open_findings)) begin
+      return 0;
+    end
+    open_errors = log.errors;
+    open_error = "";
+    return 1;
+  endfunction
+
+  function automatic void open_verdict(string name, string figure);
+    if (log.errors == open_errors) begin
+      say($sformatf("OPEN PASS  %s  %s", name, figure));
+    end else begin
+      say($sformatf("OPEN FAIL  %s  %s  %0d errors, first: %s", name, figure, log.errors - open_errors,
+                    open_error));
     end
   endfunction
 
@@ -1214,6 +1241,7 @@ module deagg_tb;
     log.seed = seed;
     verbose = $test$plusargs("verbose");
     dump = $test$plusargs("dump");
+    open_findings = $test$plusargs("open_findings");
     random_seed(seed);
 
     reference = new();

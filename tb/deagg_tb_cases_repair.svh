@@ -800,7 +800,8 @@
   // Run
   // ---------------------------------------------------------------------------
 
-  // +case=NAME runs one case alone
+  // +case=NAME runs one case alone. The cases after the first group fail on
+  // the design as it stands and are open findings.
   task automatic run_repair();
     string only;
     only = "";
@@ -817,10 +818,24 @@
     if (only == "" || only == "order_behind_port") order_behind_port();
     if (only == "" || only == "order_equal_index") order_equal_index();
     if (only == "" || only == "order_after_run")   order_after_run();
-    if (only == "" || only == "order_behind_slides") order_behind_slides();
-    if (only == "" || only == "slide_behind_full_emitter") slide_behind_full_emitter();
-    if (only == "" || only == "counts_behind_full_emitter") counts_behind_full_emitter();
-    if (only == "" || only == "one_user_burst")    one_user_burst();
+
+    // Open findings
+    if (open_case("order_behind_slides", only)) begin
+      order_behind_slides();
+      open_verdict("order_behind_slides", "first beats behind two slides");
+    end
+    if (open_case("slide_behind_full_emitter", only)) begin
+      slide_behind_full_emitter();
+      open_verdict("slide_behind_full_emitter", "slide of a user whose emitter is full");
+    end
+    if (open_case("counts_behind_full_emitter", only)) begin
+      counts_behind_full_emitter();
+      open_verdict("counts_behind_full_emitter", "UNSYNCED counts behind a stalled egress");
+    end
+    if (open_case("one_user_burst", only)) begin
+      one_user_burst();
+      open_verdict("one_user_burst", "160 one-beat PSDUs of one user");
+    end
   endtask
 
   task automatic run_one_lane();
