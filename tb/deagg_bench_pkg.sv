@@ -458,6 +458,7 @@ package deagg_bench_pkg;
     // window
     bit      synced = 0;
     int      expected_index = 0;
+    longint  last_event = 0;
     codeword waiting[$];
     codeword slides[$];
     bit      held[WINDOW];
@@ -709,6 +710,13 @@ package deagg_bench_pkg;
     string   notes[$];
     codeword finished[$];
 
+    // The block empties an idle tentative window 2,019 to 4,066 cycles after
+    // its user's last event, which the reference does not model. The longest
+    // idle span of a window that holds codewords or lost marks is kept, so
+    // that a run can show it stays below that.
+    longint  longest_idle = 0;
+    int      longest_idle_user = -1;
+
     function new();
       for (int u = 0; u < USERS; u++) begin
         users[u] = new(u);
@@ -734,8 +742,29 @@ package deagg_bench_pkg;
       end
     endfunction
 
-    function void core_reset();
+    // Idle tentative windows
+    function void tentative_idle(user_reference r);
+      if (!r.synced && !window_empty(r) && now - r.last_event > longest_idle) begin
+        longest_idle = now - r.last_event;
+        longest_idle_user = r.user;
+      end
+    endfunction
+
+    function void user_event(user_reference r);
+      tentative_idle(r);
+      r.last_event = now;
+    endfunction
+
+    function void all_idle();
       for (int u = 0; u < USERS; u++) begin
+        tentative_idle(users[u]);
+      end
+    endfunction
+
+    function void core_reset();
+      all_idle();
+      for (int u = 0; u < USERS; u++) begin
+        users[u].last_event = now;
         users[u].reset();
         users[u].mpdus = 0;
         users[u].fcs_errors = 0;
@@ -929,6 +958,7 @@ package deagg_bench_pkg;
       user_reference r;
       int distance;
       r = users[item.user];
+      user_event(r);
       item.done = 0;
       if (r.waiting.size() > 0) begin
         r.waiting.push_back(item);
@@ -1138,6 +1168,7 @@ package deagg_bench_pkg;
     // its cycle, and the run that it ends is released by settle() once they
     // have been checked.
     function void finish(codeword item);
+      user_event(users[item.user]);
       item.done = 1;
       finished.push_back(item);
     endfunction

@@ -161,6 +161,11 @@ module deagg_tb;
   string       open_error = "";
 
   function automatic void finish_bench();
+    if (reference != null && !log.finished) begin
+      reference.all_idle();
+      say($sformatf("FIGURE tentative_idle %0d cycles, user %0d", reference.longest_idle,
+                    reference.longest_idle_user));
+    end
     log.finish(cycle);
   endfunction
 
