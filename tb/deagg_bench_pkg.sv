@@ -194,6 +194,7 @@ package deagg_bench_pkg;
     int         fate = 0;
     int         reason = 0;
     int         port = 0;
+    longint     slide_taken = 0;
     longint     slide_due = 0;
     bit         slide_blocked = 0;
 
@@ -966,6 +967,7 @@ package deagg_bench_pkg;
       end
       distance = (item.index - r.expected_index + INDEX_MOD) % INDEX_MOD;
       if (r.synced && distance >= WINDOW && distance < 1024) begin
+        item.slide_taken = now;
         item.slide_due = now + 1;
         item.slide_blocked = 0;
         r.slides.push_back(item);
@@ -980,9 +982,9 @@ package deagg_bench_pkg;
     // the first beats and completions of that cycle, against the window as
     // it then stands. A slide that would pass a codeword still arriving
     // waits for its last beat, and is due at the end of the cycle after that
-    // beat. The slides of one user go in port order, and a due slide waits
-    // only for a slide of its user on a lower port, so that the first beats
-    // taken after its due cycle meet the moved window.
+    // beat. The slide taken first goes first, the lower port within a cycle,
+    // unless a slide of its user on a lower port taken up to its due cycle
+    // waits too. Those two wait for each other, and the lower port's goes.
     function void slide_check();
       for (int u = 0; u < USERS; u++) begin
         user_reference r;
@@ -999,10 +1001,20 @@ package deagg_bench_pkg;
         end
         while (r.slides.size() > 0) begin
           codeword head;
+          int      first;
           int      chosen;
-          chosen = 0;
+          first = 0;
           foreach (r.slides[i]) begin
-            if (r.slides[i].port < r.slides[chosen].port) begin
+            if (r.slides[i].slide_taken < r.slides[first].slide_taken ||
+                (r.slides[i].slide_taken == r.slides[first].slide_taken &&
+                 r.slides[i].port < r.slides[first].port)) begin
+              first = i;
+            end
+          end
+          chosen = first;
+          foreach (r.slides[i]) begin
+            if (r.slides[i].port < r.slides[chosen].port &&
+                (r.slides[first].slide_blocked || r.slides[i].slide_taken <= r.slides[first].slide_due)) begin
               chosen = i;
             end
           end
