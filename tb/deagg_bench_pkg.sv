@@ -194,6 +194,7 @@ package deagg_bench_pkg;
     int         fate = 0;
     int         reason = 0;
     int         port = 0;
+    longint     slide_taken = 0;
     longint     slide_due = 0;
     bit         slide_blocked = 0;
 
@@ -458,6 +459,7 @@ package deagg_bench_pkg;
     // window
     bit      synced = 0;
     int      expected_index = 0;
+    longint  last_event = 0;
     codeword waiting[$];
     codeword slides[$];
     bit      held[WINDOW];
@@ -709,6 +711,13 @@ package deagg_bench_pkg;
     string   notes[$];
     codeword finished[$];
 
+    // The block empties an idle tentative window 2,019 to 4,066 cycles after
+    // its user's last event, which the reference does not model. The longest
+    // idle span of a window that holds codewords or lost marks is kept, so
+    // that a run can show it stays below that.
+    longint  longest_idle = 0;
+    int      longest_idle_user = -1;
+
     function new();
       for (int u = 0; u < USERS; u++) begin
         users[u] = new(u);
@@ -734,8 +743,29 @@ package deagg_bench_pkg;
       end
     endfunction
 
-    function void core_reset();
+    // Idle tentative windows
+    function void tentative_idle(user_reference r);
+      if (!r.synced && !window_empty(r) && now - r.last_event > longest_idle) begin
+        longest_idle = now - r.last_event;
+        longest_idle_user = r.user;
+      end
+    endfunction
+
+    function void user_event(user_reference r);
+      tentative_idle(r);
+      r.last_event = now;
+    endfunction
+
+    function void all_idle();
       for (int u = 0; u < USERS; u++) begin
+        tentative_idle(users[u]);
+      end
+    endfunction
+
+    function void core_reset();
+      all_idle();
+      for (int u = 0; u < USERS; u++) begin
+        users[u].last_event = now;
         users[u].reset();
         users[u].mpdus = 0;
         users[u].fcs_errors = 0;
@@ -929,6 +959,7 @@ package deagg_bench_pkg;
       user_reference r;
       int distance;
       r = users[item.user];
+      user_event(r);
       item.done = 0;
       if (r.waiting.size() > 0) begin
         r.waiting.push_back(item);
@@ -936,6 +967,7 @@ package deagg_bench_pkg;
       end
       distance = (item.index - r.expected_index + INDEX_MOD) % INDEX_MOD;
       if (r.synced && distance >= WINDOW && distance < 1024) begin
+        item.slide_taken = now;
         item.slide_due = now + 1;
         item.slide_blocked = 0;
         r.slides.push_back(item);
@@ -950,9 +982,9 @@ package deagg_bench_pkg;
     // the first beats and completions of that cycle, against the window as
     // it then stands. A slide that would pass a codeword still arriving
     // waits for its last beat, and is due at the end of the cycle after that
-    // beat. The slides of one user go in port order, and a due slide waits
-    // only for a slide of its user on a lower port, so that the first beats
-    // taken after its due cycle meet the moved window.
+    // beat. The slide taken first goes first, the lower port within a cycle,
+    // unless a slide of its user on a lower port taken up to its due cycle
+    // waits too. Those two wait for each other, and the lower port's goes.
     function void slide_check();
       for (int u = 0; u < USERS; u++) begin
         user_reference r;
@@ -969,10 +1001,20 @@ package deagg_bench_pkg;
         end
         while (r.slides.size() > 0) begin
           codeword head;
+          int      first;
           int      chosen;
-          chosen = 0;
+          first = 0;
           foreach (r.slides[i]) begin
-            if (r.slides[i].port < r.slides[chosen].port) begin
+            if (r.slides[i].slide_taken < r.slides[first].slide_taken ||
+                (r.slides[i].slide_taken == r.slides[first].slide_taken &&
+                 r.slides[i].port < r.slides[first].port)) begin
+              first = i;
+            end
+          end
+          chosen = first;
+          foreach (r.slides[i]) begin
+            if (r.slides[i].port < r.slides[chosen].port &&
+                (r.slides[first].slide_blocked || r.slides[i].slide_taken <= r.slides[first].slide_due)) begin
               chosen = i;
             end
           end
@@ -1138,6 +1180,7 @@ package deagg_bench_pkg;
     // its cycle, and the run that it ends is released by settle() once they
     // have been checked.
     function void finish(codeword item);
+      user_event(users[item.user]);
       item.done = 1;
       finished.push_back(item);
     endfunction
