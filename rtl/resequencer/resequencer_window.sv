@@ -1387,6 +1387,9 @@ module resequencer_window
       logic [WINDOW-1:0] lost_after;
       logic [WINDOW-1:0] first_after;
       logic [WINDOW-1:0] ready;
+      logic [WINDOW-1:0] run_open;
+      logic [RUNS-1:0]   run_open_length;
+      logic [INDEX_W-1:0] run_open_expected;
       logic [WINDOW-1:0] run_mask;
       logic [RUNS-1:0]   run_length;
       logic [INDEX_W-1:0] expected_after;
@@ -1478,34 +1481,40 @@ module resequencer_window
       // head is never refused for room), so the run does not wait for that
       // condition.
       head_ready[g] = s.synced && !move_valid && ready[start];
-      run_mask = '0;
+      run_open = '0;
       for (int i = 0; i < WINDOW; i++) begin
         logic all_ready;
-        all_ready = s.synced && !move_valid && leader[g];
+        all_ready = s.synced && leader[g];
         for (int k = 0; k < WINDOW; k++) begin
           if (((3'(k) - start) <= (3'(i) - start)) && !ready[k]) begin
             all_ready = 1'b0;
           end
         end
-        run_mask[i] = all_ready;
+        run_open[i] = all_ready;
       end
       // The run is one block from the start, so its length follows from
       // two neighbouring bits, and the advanced index is picked from sums
       // formed from the snapshot alone.
-      run_length = '0;
+      run_open_length = '0;
       for (int k = 0; k <= WINDOW; k++) begin
         logic reaches;
         logic stops;
-        reaches = (k == 0) ? 1'b1 : run_mask[3'(start + 3'(k - 1))];
-        stops   = (k == WINDOW) ? 1'b1 : !run_mask[3'(start + 3'(k))];
-        run_length[k] = reaches && stops;
+        reaches = (k == 0) ? 1'b1 : run_open[3'(start + 3'(k - 1))];
+        stops   = (k == WINDOW) ? 1'b1 : !run_open[3'(start + 3'(k))];
+        run_open_length[k] = reaches && stops;
       end
-      expected_after = '0;
+      run_open_expected = '0;
       for (int k = 0; k <= WINDOW; k++) begin
-        if (run_length[k]) begin
-          expected_after = expected_after | (s.expected + INDEX_W'(k));
+        if (run_open_length[k]) begin
+          run_open_expected = run_open_expected | (s.expected + INDEX_W'(k));
         end
       end
+
+      // The relocation is decided late, so it empties the run only after
+      // the run is formed. An empty run leaves the expected index as it is.
+      run_mask       = move_valid ? '0 : run_open;
+      run_length     = move_valid ? RUNS'(1) : run_open_length;
+      expected_after = move_valid ? s.expected : run_open_expected;
 
       new_state[g]            = s;
       new_state[g].expected   = move_apply ? target_index : expected_after;
