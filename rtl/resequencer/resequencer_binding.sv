@@ -205,6 +205,25 @@ module resequencer_binding
     end
   end
 
+  // The slices of each set of binds follow from bind_slice, which is known
+  // early, so the late binds select the order directly.
+  logic [1:0] rank_by_binds [2**NUM_PORTS][NUM_SLICES];
+
+  always_comb begin
+    for (int c = 0; c < 2**NUM_PORTS; c++) begin
+      logic [NUM_SLICES-1:0] slices;
+      slices = '0;
+      for (int g = 0; g < NUM_PORTS; g++) begin
+        if (c[g]) begin
+          slices[bind_slice[g*2 +: 2]] = 1'b1;
+        end
+      end
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        rank_by_binds[c][k] = rank_after[slices][k];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < NUM_SLICES; s++) begin
@@ -283,7 +302,7 @@ module resequencer_binding
       end
 
       for (int k = 0; k < NUM_SLICES; k++) begin
-        rank[k] <= rank_after[taken][k];
+        rank[k] <= rank_by_binds[bind_commit][k];
       end
     end
   end
