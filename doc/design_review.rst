@@ -61,8 +61,11 @@ and "planned" marks a run that does not exist yet.
      - One completion per port per cycle for up to four users, slot of the
        completing codeword from the allocation register, queued pointer
        reads, beat count in the lane entry.
-     - ``+test=workload`` (figure at least 3.96) and ``+test=review``,
-       one-beat codewords of four different users in every cycle
+     - ``+test=workload`` (figure at least 3.96) and ``+test=review
+       +open_findings``, one-beat codewords of four different users in every
+       cycle over ten draws. Open: draw 9 of seed 3 falls to 3.49 beats per
+       cycle with ready low in 50 of 100 cycles, because a bound user's group
+       waits while its emitter is full (pending row review_r5)
    * - R6
      - With word *w* in macro *w* mod 4, every first word is in macro 0, and
        one-beat codewords starve at about 2.0 beats per cycle.
@@ -231,15 +234,14 @@ and "planned" marks a run that does not exist yet.
        while idle, and the next out-of-order PSDU of another user is cut by
        a ``NO_SLOT`` discard.
      - Serious
-     - Open. A tentative window needs a way out when its user sends no
-       further first codeword, such as a time limit after which its held
-       codewords are freed as ``UNSYNCED``. That needs a release job without
-       a port beat in the release loop, which is too large a change for now.
-       Until then ``STATUS`` shows 256 when idle only once every user has
-       synchronized again.
-     - ``+test=review +open_findings``, phase tentative exit, which fails on
-       the RTL (``STATUS`` 33, no ``UNSYNCED`` count while idle, and user
-       40's PSDU cut) and is not among the sign-off runs
+     - A sweep visits every user for 32 cycles in turn and empties a
+       tentative window that its user has left alone for a whole round:
+       the held codewords are freed as ``UNSYNCED`` and ``STATUS`` returns to
+       256 (interface description, section 3.3). The sweep decides from
+       registers, outside the one-cycle release decision.
+     - ``+test=repair``, case tentative exit: 256 free slots 3,945 cycles
+       after the last tail, 223 ``UNSYNCED``, and no ``NO_SLOT``. It failed
+       on the RTL before the change
    * - N5
      - U:100 and V:200 arrive on ports 2 and 3. The slides U:110 on port 0
        and V:210 on port 1 wait for them, and the ports then take V:201 and
