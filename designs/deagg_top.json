@@ -61,8 +61,7 @@
       "+test=tentative +seed=9",
       "+test=parser +seed=10",
       "+test=contexts +seed=11",
-      "+test=occupancy +seed=12",
-      "+test=repair +seed=13"
+      "+test=occupancy +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,7 +78,7 @@ sim: $(SIM_DIR)/obj/deagg_tb
 # Cases that fail on the design as it stands run only with +open_findings.
 # Each prints one OPEN line with its verdict and figure. The error limit is
 # raised so that every open case runs to its end.
-OPEN_RUNS ?= test=review:seed=3 test=repair:seed=13
+OPEN_RUNS ?= test=review:seed=3
 
 sim-open: $(SIM_DIR)/obj/deagg_tb
 	@status=0; for run in $(OPEN_RUNS); do \

@@ -1320,7 +1320,10 @@ module deagg_tb;
     case (test_name)
       "workload":   run_workload();
       "random":     run_random();
-      "review":     run_review();
+      "review":     begin
+        run_review();
+        run_repair();
+      end
       "stall":      run_stall();
       "exhaustion": run_exhaustion();
       "errors":     run_errors();
