@@ -674,24 +674,24 @@ about the x axis (MX), and all four slices face the spine with the same
 edge. Widths are multiples of 0.432 um, so that each block origin sits on the
 M3 and M5 tracks and on the sites, and heights are whole rows of 0.27 um. The
 regions are listed below, with x from the west edge and y from the south
-edge. The outline was fixed at RTL freeze (commit 54335ce) from the placed
-runs.
+edge. The outline is the width step nearest each level's utilization target
+(run outline_03).
 
 =============== ================== ================== =========================================================
 Region          Size (um)          Lower left (um)    Contents
 =============== ================== ================== =========================================================
-Die             506.736 x 335.88   0, 0
+Die             509.328 x 335.88   0, 0
 West margin     4.32 wide          0, 0               completion pins and the column of their port buffers
-Re-sequencer    85.104 x 335.88    4.32, 0            ``u_resequencer``
-Channel         10.08 wide         89.424, 0          between the re-sequencer and slices 0 and 2, scan pins
-Slice 2         190.08 x 122.85    99.504, 0          ``u_slice2``, MX
-Slice 0         190.08 x 122.85    99.504, 213.03     ``u_slice0``
-Channel         12.096 wide        289.584, 0         between the slice columns, clock trunk and APB pins
-Slice 3         190.08 x 122.85    301.68, 0          ``u_slice3``, MX
-Slice 1         190.08 x 122.85    301.68, 213.03     ``u_slice1``
-Spine           90.18 tall         99.504, 122.85     write, request and return stations, crossbar, egress
+Re-sequencer    87.696 x 335.88    4.32, 0            ``u_resequencer``
+Channel         10.08 wide         92.016, 0          between the re-sequencer and slices 0 and 2, scan pins
+Slice 2         190.512 x 122.85   102.096, 0         ``u_slice2``, MX
+Slice 0         190.512 x 122.85   102.096, 213.03    ``u_slice0``
+Channel         11.664 wide        292.608, 0         between the slice columns, clock trunk and APB pins
+Slice 3         190.512 x 122.85   304.272, 0         ``u_slice3``, MX
+Slice 1         190.512 x 122.85   304.272, 213.03    ``u_slice1``
+Spine           90.18 tall         102.096, 122.85    write, request and return stations, crossbar, egress
                                                       stations of slices 0 and 2, register file
-East strip      14.976 wide        491.76, 0          egress output stations, egress pins
+East strip      14.544 wide        494.784, 0         egress output stations, egress pins
 =============== ================== ================== =========================================================
 
 5.2 Partition sizes
@@ -713,8 +713,8 @@ at 62%:
 The height is 122.85 um (455 rows). It leaves a band of about 35 um between
 the bank macros (84 um plus halos) and the spine-facing edge for the port
 registers, the bank registers and the lanes. The estimate gives a width of
-22,251 / 122.85 = 181.1 um. The outline keeps the plan's 190.08 um, which
-with the cell area of the first placements (about 8,900 um2) gives about 63%.
+22,251 / 122.85 = 181.1 um. The synthesized slice of 53,504 cells gives
+62.05% at 190.512 um, the width step nearest 62% (run outline_03).
 
 The re-sequencer was estimated at 40,000 cells, which at 64% would need
 40,000 x 0.15 / 0.64 = 9,375 um2, plus 4 x 8.36 x 28.0 = 936 um2 of macros
@@ -725,8 +725,12 @@ clock gates, which drops its hold multiplexers, the netlist of the full
 function has 103,100 cells of 16,637 um2 with scan. At 64% that needs
 16,637 / 0.64 = 25,995 um2 of free core, and with 936 + 646 = 1,582 um2 of
 macros and halos over a core 333.18 um tall (1.35 um margins) a core 82.8 um
-wide. With the 1.08 um side margins the strip is taken as 85.104 um, which
-gives 63.9%.
+wide. With the 1.08 um side margins the strip was taken as 87.696 um, the
+width step nearest 64% for the 106,050 cells of the first frozen netlist
+(64.09%, run outline_03). The repairs of the release rules (run repair_01)
+raised the netlist to 109,616 cells and the strip to 65.51%, and the width
+step nearest 64% would need about 1.7 um more than the die-area goal
+leaves.
 
 The top's cells, about 43,000 in the first placements against the estimate
 of 22,000, take about 6,700 um2 of the 47,342 um2 of spine, strip, channels
