@@ -102,8 +102,10 @@ FUNCTION_JOBS_deagg_top         ?= 3
 # CI thus takes about 100 minutes, and about 120 if the top gains nothing
 # from its third job. At most 12 threads run on the 15 cores.
 ci-layout:
-	$(MAKE) -j2 final early check THREADS=4
-	$(MAKE) equiv slack THREADS=4
+	status=0; \
+	$(MAKE) -j2 -k final early check THREADS=4 || status=1; \
+	$(MAKE) -k equiv slack THREADS=4 || status=1; \
+	exit $$status
 
 ci-function:
 	$(MAKE) -j1 -k deagg_slice-function $(foreach l,$(LEVELS),$(l)-coverage)
