@@ -728,8 +728,8 @@ macros and halos over a core 333.18 um tall (1.35 um margins) a core 82.8 um
 wide. With the 1.08 um side margins the strip was taken as 87.696 um, the
 width step nearest 64% for the 106,050 cells of the first frozen netlist
 (64.09%, run outline_03). The repairs of the release rules (run repair_01)
-raised the netlist to 109,616 cells and the strip to 65.51%, and the width
-step nearest 64% would need about 1.7 um more than the die-area goal
+raised the netlist to 109,616 cells and the strip to 66.08%, and the width
+step nearest 64% would need about 2.6 um more than the die-area goal
 leaves.
 
 The top's cells, about 43,000 in the first placements against the estimate
