@@ -160,22 +160,22 @@ scan flip-flop with an asynchronous reset. ``scan_in`` and ``scan_out`` have
 5 Floorplan and pins
 ====================
 
-The block is one rectangle of 506.736 x 335.88 um, wider east to west, fixed
-at RTL freeze (commit 54335ce). It routes signals on M2 to M7 and uses M7 to M9
-for its power grid, and no chip wiring may cross it. It should sit with its
-west edge toward the decoder pool and its east edge toward the MAC receive
-DMA. The pins are placed by edge as listed below, with positions from the
-block's LEF of the hand-off (run handoff_01), x from the west edge and y from
-the south edge.
+The block is one rectangle of 509.328 x 335.88 um, wider east to west,
+whose outline is the width step nearest each level's utilization target
+(run outline_03). It routes signals on M2 to M7 and uses M7 to M9 for its
+power grid, and no chip wiring may cross it. It should sit with its west
+edge toward the decoder pool and its east edge toward the MAC receive DMA.
+The pins are placed by edge as listed below, with positions from the top's
+final DEF of run ci_15, x from the west edge and y from the south edge.
 
 ======== ================================================ ======= ===================================
 Edge     Pins                                             Layers  Place (um)
 ======== ================================================ ======= ===================================
-West     ``completion*`` (648), port 0 northmost          M4, M6  y 73.6 to 262.7
-East     ``egress*`` (1,196)                              M4, M6  y 104.1 to 232.6
-South    clocks, resets, APB, ``test_mode`` and           M3, M5  x 290.1 to 301.2
+West     ``completion*`` (648), port 0 northmost          M4, M6  y 75.1 to 262.7
+East     ``egress*`` (1,196)                              M4, M6  y 103.8 to 232.8
+South    clocks, resets, APB, ``test_mode`` and           M3, M5  x 293.7 to 303.5
          ``interrupt`` (87)
-South    ``scan_enable``, ``scan_in``, ``scan_out`` (141) M3, M5  x 89.9 to 98.3
+South    ``scan_enable``, ``scan_in``, ``scan_out`` (141) M3, M5  x 92.5 to 101.6
 ======== ================================================ ======= ===================================
 
 The block's edge pins keep 0.3 um clear of the supply strap pairs that reach
@@ -189,27 +189,28 @@ apart from the pins.
 The completion ports carry the block's tightest external timing. The
 decoder pool's output arbiter sees the window listed below at the die's
 pins, counted from ``core_clk`` at the mean arrival of the block's port
-registers (section 1.2).
+registers (section 1.2). The margins are those of the delivered layout
+(run ci_15), read by the top's timing with the partitions' views and by
+flat timing of every level's netlist and parasitics (run flat_timing_03).
 
 ======================== ========= ================================ ========================================
 Pins                     Dir.      Window at the die's pins         Block's margin
 ======================== ========= ================================ ========================================
-``completion*_valid``,   in        valid by 553 ps after the edge,  setup +0.5 ps at SS, hold +2.3 ps at FF
-``_data``, ``_tag``                held until 0 ps after it         (top_signoff_02)
-``completion*_ready``    out       valid by 278 ps after the edge   setup +49.1 ps at SS (top_signoff_02)
+``completion*_valid``,   in        valid by 553 ps after the edge,  setup +0.5 ps at SS, hold +12.6 ps at FF
+``_data``, ``_tag``                held until 0 ps after it         (top's view)
+``completion*_ready``    out       valid by 278 ps after the edge   setup +0.5 ps at SS (top's view)
                                    (851 - 553 - 20), changes no
                                    earlier than the edge
 ======================== ========= ================================ ========================================
 
-The block's sign-off meets this window with the partitions read by their
-timing views. Flat timing of the whole block, which counts the budgets from a
-slice register, reads ``completion3_ready`` 14.1 ps short of setup at SS and
-ten completion inputs 4.9 ps short of hold at FF (run flat_timing_01). Until
-that is closed, chip timing should take the completion ports from the flat
-netlists and parasitics of every level, or allow the decoder pool 14.1 ps
-less after ``ready`` and hold its completion outputs 4.9 ps past the clock.
-The egress ports allow 340 ps outside the block in both directions and the
-APB ports 2.5 ns.
+Flat timing reads hold at +6.7 ps at FF over the whole block, and its
+failing setup paths all lie inside the re-sequencer's release decision
+(-13.0 ps at SS), with no completion path among the ten worst. The chip's
+timing needs no work-round on these ports, but the window has no more than
+these margins: the strip's budgets (610 ps in, -10 ps of hold and 600 ps
+out, section 9) are set from the top's view of the same paths. The egress
+ports allow 340 ps outside the block in both directions and the APB ports
+2.5 ns.
 
 
 7 Power grid and IR drop
