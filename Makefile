@@ -46,8 +46,8 @@ images:    $(foreach l,$(LEVELS),$(BUILD)/$(l)/images/place.png)
 #             sign-off on each placed DEF and the floorplan check, then the
 #             equivalence of every final netlist with its RTL and the slack
 #             gate, which also fails on a router violation or an unrouted net
-#   function  the slice's function checks, then the coverage of every level
-#   mutants   the re-sequencer's function checks, then the top's
+#   function  the slice's function checks beside the coverage of every level
+#   mutants   the re-sequencer's and the top's function checks side by side
 # The stage times are left in build/stage_times.txt.
 .PHONY: ci-layout ci-function ci-mutants
 ci: model-test power-sources
@@ -79,28 +79,28 @@ signoff:
 # coverage check in a run of its own. A run that fails stands in
 # signoff/pending, which turns the verdict into OPEN.
 FUNCTION_CHECKS ?= lock,design,bench,mutants
-COVERAGE_JOBS   ?= 4
+COVERAGE_JOBS   ?= 2
 
 function: model-test $(foreach l,$(LEVELS),$(l)-function $(l)-coverage)
 
-# A mutant job of the re-sequencer or the top holds about 10 GB in Yosys, so
-# those two levels run one after the other. The re-sequencer runs with two
-# jobs (20 GB) beside the layouts and the slice, whose whole run holds about
-# 2 GB. The top follows with three (30 GB), when only the coverage runs
-# beside it.
+# Every sign-off run builds the bench anew, and its largest file, the
+# testbench's own module, takes about 34 minutes to compile on one core
+# (run ci_14). The runs therefore go side by side: the slice's function
+# checks and the three coverage runs in one stream, the re-sequencer's and
+# the top's mutant checks in another. The mutant netlist took 4.0 GB in
+# Yosys (run ci_14), and each job runs one bench or one proof.
 FUNCTION_JOBS_deagg_slice       ?= 2
 FUNCTION_JOBS_deagg_resequencer ?= 2
-FUNCTION_JOBS_deagg_top         ?= 3
+FUNCTION_JOBS_deagg_top         ?= 2
 
 # CI run time, from the parts measured on this machine:
-#   layout    GDS of every level 15 minutes, early sign-off, equivalence
-#             5 minutes and the slack gate: about 30 minutes
-#   function  slice 27 minutes with two jobs, coverage 10 minutes a level:
-#             about 60
-#   mutants   re-sequencer 55 minutes with two jobs, top 60 with two and so
-#             about 40 with three: about 95
-# CI thus takes about 100 minutes, and about 120 if the top gains nothing
-# from its third job. At most 12 threads run on the 15 cores.
+#   layout    every level to GDS, early sign-off, floorplan check,
+#             equivalence and the slack gate: 33 minutes (run ci_15)
+#   function  the bench build of about 34 minutes in each run, then the
+#             slice's mutants and the coverage runs
+#   mutants   the bench build, then the mutant runs of each level
+# The longest stream is the mutant checks, whose runs took 40 to 60 minutes
+# a level in earlier CI runs.
 ci-layout:
 	status=0; \
 	$(MAKE) -j2 -k final early check THREADS=4 || status=1; \
@@ -108,10 +108,10 @@ ci-layout:
 	exit $$status
 
 ci-function:
-	$(MAKE) -j1 -k deagg_slice-function $(foreach l,$(LEVELS),$(l)-coverage)
+	$(MAKE) -j4 -k deagg_slice-function $(foreach l,$(LEVELS),$(l)-coverage)
 
 ci-mutants:
-	$(MAKE) -j1 -k deagg_resequencer-function deagg_top-function
+	$(MAKE) -j2 -k deagg_resequencer-function deagg_top-function
 
 # signoff_run LEVEL, CHECKS, JOBS, NAME
 define signoff_run
