@@ -135,3 +135,18 @@ slice_signoff_06,2026-12-26,deagg_slice,signoff,24.1,0.0,3.7,0,0,61062,9343.1,"w
 ci_12,2026-12-26,deagg_slice,route,0.5,0.0,3.6,0,0,61062,9343.1,"CI (.ci/run) on a clean clone of commit 1f4dcb6 with an empty HOME, read at 125 minutes before its end: every GDS equals this revision's build (slice 5ef42605d0c7, re-sequencer 5150e73b3bd6, top 4607c9d3d5a9); early sign-off and the floorplan check pass at every level; lock design bench mutants pass at the slice (bench 15 of 15)"
 ci_12,2026-12-26,deagg_resequencer,route,-0.6,-0.6,6.2,0,0,128849,19451.7,"CI of commit 1f4dcb6: design, bench 15 of 15 and mutants pass; equivalence of the same netlists proved in a local run (exit 0 at every level)"
 ci_12,2026-12-26,deagg_top,route,-23.4,-1041.7,-3.9,0,0,46253,7107.7,"CI of commit 1f4dcb6: design and bench 16 of 16 pass; its mutant check, equivalence and the slack gate had not ended when read (the slack gate passes on this build with the pending list, and the mutant bar is listed)"
+base_01,2026-12-27,deagg_slice,route,0.5,0.0,3.6,0,0,61062,9343.1,"every level rebuilt from commit 154b063 on this machine (make final, six threads): the GDS of every level has the last revision's checksum (slice 5ef42605d0c7)"
+base_01,2026-12-27,deagg_resequencer,route,-0.6,-0.6,6.2,0,0,128849,19451.7,"rebuild of commit 154b063: GDS 5150e73b3bd6 as before; strip view of completion1_data[82]: setup +4.7 ps, hold +43.0 ps at FF behind six RVT hold buffers"
+base_01,2026-12-27,deagg_top,route,-23.4,-1041.7,-3.9,0,0,46253,7107.7,"rebuild of commit 154b063: GDS 4607c9d3d5a9 as before; the top reads the completion inputs 28.1 ps worse in setup and 20.5 ps worse in hold than the strip"
+completion_05,2026-12-27,deagg_resequencer,route,-12.0,-261.8,0.0,0,0,129584,19616.5,"trial, RTL of 154b063: strip budgets 585 ps in and -20 ps hold, RVT hold buffers; worst paths the completion inputs"
+completion_05,2026-12-27,deagg_top,route,-28.6,-6593.9,9.9,0,0,46332,7161.8,"trial with the strip above: completion inputs -28.6 ps setup, hold +9.9 ps"
+completion_05,2026-12-27,deagg_top,groute,-34.3,-15865.7,12.1,1,,44567,6907.9,"trial, RTL of 154b063: 585/-10 ps and SLVT hold buffers on port paths (strip +0.4/+6.4 ps); stopped on one overflowing gcell edge"
+repair_01,2026-12-27,deagg_resequencer,route,-25.0,-3077.3,5.6,0,0,135291,20166.1,"trial, repaired RTL at 585/-10 ps: the release decision -25.0 ps (-21.6 ps on the first merge); strip inputs +0.1 ps setup with +36.4 ps hold at FF"
+repair_01,2026-12-27,deagg_top,route,-15.9,-2313.6,9.1,0,0,45248,6973.3,"trial with the strip above: completion0_ready -15.9 ps (the top's port buffer 32.6 ps), inputs -11.1 ps"
+completion_05,2026-12-27,deagg_resequencer,route,-27.3,-5908.1,5.6,0,0,136390,20302.0,"trial, repaired RTL, budgets 610/-10 ps in and 600 ps out: strip inputs -6.1 ps setup, +7.2 ps hold"
+completion_05,2026-12-27,deagg_top,route,0.2,0.0,12.5,0,0,45558,7008.6,"trial with the strip above: every completion path met at the top (+0.2 ps setup, +12.5 ps hold)"
+ci_15,2026-12-27,deagg_slice,route,10.0,0.0,5.7,0,0,61181,9375.6,"the test command's layout stream (make ci-layout, two sessions of four threads) on a clean clone of commit ed1b605: placed +23.0/+16.9 ps, SLVT 5.6%, utilization 62.07% (listed), equivalence proved"
+ci_15,2026-12-27,deagg_resequencer,route,-12.9,-582.8,6.8,0,0,137608,20577.5,"layout stream of commit ed1b605: placed -19.2/+8.6 ps, the release decision after the repairs (listed); SLVT 25.2%; utilization 66.08% (listed); equivalence proved"
+ci_15,2026-12-27,deagg_top,route,0.5,0.0,12.5,0,0,45211,6874.5,"layout stream of commit ed1b605: completion interface met (+0.5 ps setup, +12.6 ps hold on the inputs); placed +62.8/+34.1 ps; equivalence proved; slack gate passes with the pending list"
+flat_timing_03,2026-12-27,deagg_top,flat,-13.0,-597.6,6.7,,,,,"own check on the layouts of ci_15: every failing path inside the re-sequencer's release decision; hold and shift met; level means within 3.3 ps at SS; latency 8 cycles, every hop met (worst +7.6 ps); clock_ports passes"
+reseq_signoff_07,2026-12-27,deagg_resequencer,signoff,-7.9,-116.6,6.6,,,,,"signoff run --only slack,electrical on the layout of ci_15, three jobs: electrical passes (13 of 13); slack 35 of 36, setup -7.9 ps at SS on 86 endpoints of the release decision (listed)"
