@@ -196,19 +196,23 @@ flat timing of every level's netlist and parasitics (run flat_timing_03).
 ======================== ========= ================================ ========================================
 Pins                     Dir.      Window at the die's pins         Block's margin
 ======================== ========= ================================ ========================================
-``completion*_valid``,   in        valid by 553 ps after the edge,  setup +0.5 ps at SS, hold +12.6 ps at FF
-``_data``, ``_tag``                held until 0 ps after it         (top's view)
+``completion*_valid``,   in        valid by 553 ps after the edge,  setup +0.5 ps at SS (-2.1 ps in the
+``_data``, ``_tag``                held until 0 ps after it         sign-off's extraction), hold +12.2 ps
 ``completion*_ready``    out       valid by 278 ps after the edge   setup +0.5 ps at SS (top's view)
                                    (851 - 553 - 20), changes no
                                    earlier than the edge
 ======================== ========= ================================ ========================================
 
-Flat timing reads hold at +6.7 ps at FF over the whole block, and its
-failing setup paths all lie inside the re-sequencer's release decision
-(-13.0 ps at SS), with no completion path among the ten worst. The chip's
-timing needs no work-round on these ports, but the window has no more than
-these margins: the strip's budgets (610 ps in, -10 ps of hold and 600 ps
-out, section 9) are set from the top's view of the same paths. The egress
+The router's extraction gives the first setup figure and the sign-off's
+slack check the second (run top_signoff_04), which reads 92 endpoints up
+to 2.1 ps short, the worst of them completion inputs. Flat timing reads hold at +6.7 ps at FF over the
+whole block, and its failing setup paths all lie inside the re-sequencer's
+release decision (-13.0 ps at SS), with no completion path among the ten
+worst. Until the inputs are closed at sign-off, chip timing should allow the
+decoder pool 2.1 ps less than the 553 ps on ``completion*_valid``,
+``_data`` and ``_tag``, or take these ports from the flat netlists and
+parasitics. The strip's budgets (610 ps in, -10 ps of hold and 600 ps out,
+section 9) are set from the top's view of the same paths. The egress
 ports allow 340 ps outside the block in both directions and the APB ports
 2.5 ns.
 

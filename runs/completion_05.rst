@@ -78,8 +78,8 @@ every completion path met at the top.
 ========
 
 The layouts of run ci_15 (the test command's build of commit ed1b605) carry
-the budgets of the last trial. The top's timing and flat timing read them as
-listed below.
+the budgets of the last trial. The top's timing in the router's extraction,
+flat timing and the sign-off's slack check read them as listed below.
 
 =============================== ============== ============== ======================
 Check                           Setup at SS    Hold at FF     Run
@@ -87,6 +87,7 @@ Check                           Setup at SS    Hold at FF     Run
 Top, completion inputs          +0.5 ps        +12.6 ps       ci_15
 Top, ``completion*_ready``      +0.5 ps        met            ci_15
 Flat timing, whole block        -13.0 ps       +6.7 ps        flat_timing_03
+Sign-off slack check, top       -2.1 ps        +12.2 ps       top_signoff_04
 =============================== ============== ============== ======================
 
 Every failing path of flat timing lies inside the re-sequencer's release
@@ -97,7 +98,10 @@ worst. The lines of the top's final timing report read::
     slow u_resequencer         completion1_ready  0.5 slack (MET)
     fast completion3_tag[12]   u_resequencer     12.6 slack (MET)
 
-The hold buffers on the strip's data inputs use SLVT cells now, and the
-strip's SLVT share is 25.2% (28% allowed). Not checked: the sign-off's own
-slack check on these layouts is recorded in the run table (runs
-reseq_signoff_07 and top_signoff_04).
+The sign-off's own slack check on the same layouts (run top_signoff_04)
+reads the completion inputs 2.6 ps slower than the router's extraction:
+setup -2.1 ps at SS on 92 endpoints (-78.0 ps in all), the worst of them
+completion inputs, with hold +12.2 ps. That miss is listed, and the window
+of the integration notes gives it. The hold buffers on the strip's data
+inputs use SLVT cells now, and the strip's SLVT share is 25.2% (28%
+allowed).

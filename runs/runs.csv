@@ -150,3 +150,4 @@ ci_15,2026-12-27,deagg_resequencer,route,-12.9,-582.8,6.8,0,0,137608,20577.5,"la
 ci_15,2026-12-27,deagg_top,route,0.5,0.0,12.5,0,0,45211,6874.5,"layout stream of commit ed1b605: completion interface met (+0.5 ps setup, +12.6 ps hold on the inputs); placed +62.8/+34.1 ps; equivalence proved; slack gate passes with the pending list"
 flat_timing_03,2026-12-27,deagg_top,flat,-13.0,-597.6,6.7,,,,,"own check on the layouts of ci_15: every failing path inside the re-sequencer's release decision; hold and shift met; level means within 3.3 ps at SS; latency 8 cycles, every hop met (worst +7.6 ps); clock_ports passes"
 reseq_signoff_07,2026-12-27,deagg_resequencer,signoff,-7.9,-116.6,6.6,,,,,"signoff run --only slack,electrical on the layout of ci_15, three jobs: electrical passes (13 of 13); slack 35 of 36, setup -7.9 ps at SS on 86 endpoints of the release decision (listed)"
+top_signoff_04,2026-12-27,deagg_top,signoff,-2.1,-78.0,12.2,,,,,"signoff run --only slack,electrical on the layouts of ci_15, three jobs: electrical passes (13 of 13); slack 46 of 48, setup -2.1 ps at SS on 92 endpoints, the completion inputs (+0.5 ps in the router's extraction) and the strip's minimum period -13.0 ps (listed)"

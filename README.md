@@ -16,63 +16,64 @@ description [doc/interface.rst](doc/interface.rst), and the integration notes
 ## Targets and results
 
 The figures come from the runs named in the last column (records in
-[runs/](runs/), table in [runs/runs.csv](runs/runs.csv)), on the layouts of
-commit 0d7ae91 and later, which changed no layout input. Setup is at SS with
-5% OCV, hold at FF, on the router's extraction unless a sign-off run is
-named.
+[runs/](runs/), table in [runs/runs.csv](runs/runs.csv)). The layouts are
+those of run ci_15, which the test command builds from commit ed1b605 with
+two sessions of four threads; later commits change no layout input. Setup is
+at SS with 5% OCV, hold at FF, on the router's extraction unless a sign-off
+run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 851 ps | routed: slice +0.5 ps, re-sequencer -0.6 ps, top -23.4 ps; placed: +25.7, -2.3, +54.2 ps | slice_route_06, reseq_route_04, top_route_10 |
-| Hold at FF | met | routed: slice +3.6 ps, re-sequencer +6.2 ps, top -3.9 ps | slice_route_06, reseq_route_04, top_route_10 |
-| Sign-off timing | every mode and corner | slice setup +24.1 ps, hold +3.7 ps (whole run: SIGNOFF PASS); re-sequencer +3.1 and +5.7 ps; top -23.3 and -3.5 ps on the completion inputs | slice_signoff_06, reseq_signoff_05, top_signoff_03 |
-| One-cycle release decision | one cycle | met at placement (-2.3 ps, within 5%), -0.6 ps routed on one path | reseq_route_04 |
-| Cells (about 280,000 estimated) | 54,000 x 4 + 40,000 + 22,000 | 53,504 x 4 + 106,050 + 31,366 = 351,432 synthesized | reseq_route_04 |
-| Utilization | 62% slices, 64% re-sequencer | 62.05% and 64.09%, each the width step nearest its target | outline_03 |
+| Core clock, setup | 851 ps | routed: slice +10.0 ps, re-sequencer -12.9 ps (listed), top +0.5 ps; placed: +23.0, -19.2 (listed), +62.8 ps | ci_15 |
+| Hold at FF | met | routed: slice +5.7 ps, re-sequencer +6.8 ps, top +12.5 ps | ci_15 |
+| Sign-off timing | every mode and corner | re-sequencer setup -7.9 ps in the release decision, hold +6.6 ps; top setup -2.1 ps on the completion inputs, hold +12.2 ps, the strip's minimum period -13.0 ps (all listed); electrical passes at both | reseq_signoff_07, top_signoff_04 |
+| Completion interface at the top | 553 ps in and out | router's extraction: setup +0.5 ps, hold +12.6 ps; sign-off: setup -2.1 ps (listed), hold +12.2 ps | completion_05, ci_15, top_signoff_04 |
+| One-cycle release decision | one cycle | -12.9 ps routed, -19.2 ps placed (listed) | repair_01, ci_15 |
+| Cells (about 280,000 estimated) | 54,000 x 4 + 40,000 + 22,000 | 53,520 x 4 + 109,616 + 31,366 = 355,062 synthesized | ci_15 |
+| Utilization | 62% slices, 64% re-sequencer | 62.07% and 66.08% (both listed: the slice 0.01% farther than the step narrower, the strip grown by the repairs) | ci_15 |
 | Die area (locked goal) | at most 171,074 um2 | 171,073 um2 | outline_03 |
 | Plain channels | at most 12 um | 10.08 and 11.664 um | outline_03 |
-| SLVT share | at most 28% per level | 5.3% slice, 20.9% re-sequencer, 9.9% top | own check layout_metrics, top_route_10 |
-| Clock arrival across the levels | port registers within 5% of the period | every level's mean within 6.7 ps at SS; port registers within 14.2 ps of their level's mean at SS, TT and FF | flat_timing_02, own check clock_ports |
-| Ingress throughput | at least 3.96 beats per cycle | 3.995 | bench_time_01 |
-| Read latency, lane to farthest bank | 8 cycles | 8, every hop met at SS (slice 0 to banks of slices 3 and 1) | own check latency, top_route_10 |
-| Scan chains | at most 1,500 flip-flops, one clock each | longest 1,026 slice, 1,478 re-sequencer, 1,428 top | floorplan check, top_route_10 |
-| Router violations, unrouted nets | none | none at every level | top_route_10 |
-| Testbench on the RTL | every run passes | 12 of 12 at every level | bench_time_01 |
-| Testbench run time | twelve runs under 40 s together | 27.9 to 33.7 s | bench_time_01 |
-| Coverage | 90% of lines and branches | slice 100% and 100%; re-sequencer 100% and 99.78%; top 99.93% and 99.57% | bench_time_01 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 27 and 18; re-sequencer 26 and 18; top 25 and 18 (listed) | bench_time_01 |
-| Flat timing | same targets | setup -28.1 ps at SS and hold -4.3 ps at FF on the completion inputs; every other path met | flat_timing_02 |
-| No unknown control output after reset | none | none | own check xcheck |
-| Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.72% (this revision); re-sequencer and top not rerun on the new layouts | slice_signoff_06 |
+| SLVT share | at most 28% per level | 5.6% slice, 25.2% re-sequencer, 5.1% top (placed) | ci_15 |
+| Clock arrival across the levels | port registers within 5% of the period | every level's mean within 3.3 ps of the clock's at SS and 3.4 ps at FF (flat); port registers within 15.8 ps of their level's mean at SS, TT and FF | flat_timing_03, own check clock_ports |
+| Ingress throughput | at least 3.96 beats per cycle | 3.995 | repair_01 |
+| Review case R5, four users a cycle | ready never low | 9 of 10 draws; draw 9 3.49 beats per cycle, ready low 50 of 100 cycles (listed) | repair_01 |
+| Read latency, lane to farthest bank | 8 cycles | 8, every hop met at SS (worst +7.6 ps, slice 0 to banks of slices 3 and 1) | own check latency, ci_15 |
+| Scan chains | at most 1,500 flip-flops, one clock each | longest 1,026 slice, 1,490 re-sequencer, 1,428 top | floorplan check, ci_15 |
+| Router violations, unrouted nets | none | none at every level | ci_15 |
+| Equivalence of every final netlist | proved | proved at every level (exit 0) | ci_15 |
+| Testbench on the RTL | every run passes | 12 of 12 at every level; the open findings fail with +open_findings (listed) | repair_01 |
+| Testbench run time | twelve runs under 40 s together | 28.4 s | repair_01 |
+| Coverage | 90% of lines and branches | @@COVERAGE@@ | @@COVERAGE_RUN@@ |
+| Mutants | 26 of 30, 14 of 20 in control | @@MUTANTS@@ | @@MUTANTS_RUN@@ |
+| Flat timing | same targets | setup -13.0 ps at SS, all in the re-sequencer's release decision (listed); hold +6.7 ps at FF; shift met | flat_timing_03 |
+| No unknown control output after reset | none | not rerun on this revision | own check xcheck |
+| Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.72%, on the layout of commit 1f4dcb6; not rerun on this revision's layouts | slice_signoff_06 |
 
 ## State
 
-**The design is not signed off.** Every level was laid out again on the
-outline at the utilization targets in this revision (run outline_03). The
-slice is signed off: its whole sign-off run on the new layout says SIGNOFF
-PASS (run slice_signoff_06). The re-sequencer's sign-off slack and
-electrical checks pass on its new layout (run reseq_signoff_05); its other
-checks were not rerun on it, and its whole run cannot end (below). The router's own extraction reads the re-sequencer 0.6 ps short on one
-path of the one-cycle release decision, whose cells are all SLVT. The top's tree now meets each partition's register mean (run
-flat_timing_02), after which flat timing and the top's own view agree, and
-both miss on the completion inputs (-28.1 and -23.4 ps of setup, -4.3 and
--3.9 ps of hold): the 5% derates of the clock paths that the top's reference
-and the strip's port registers do not share take more than the window that
-the specification's 553 ps in and out leave at the strip's pins. That is the
-fourth attempt at this interface.
+**The design is not signed off.** This revision repairs the release rules of
+the re-sequencer that directed cases showed broken (run repair_01) and sets
+the strip's completion budgets from the top's own view of the same paths
+(run completion_05). Every level was laid out again. The slice and the top
+meet setup and hold after routing; the sign-off's extraction reads the top's
+completion inputs 2.1 ps short. The re-sequencer's one-cycle release
+decision misses by 12.9 ps after routing, because the repairs lengthen it,
+and its strip no longer sits at the utilization target.
 
 Open items, each with its figure and cause in
-[signoff/pending](signoff/pending): flat timing and the top's routed setup
-and hold on the completion interface; the re-sequencer's routed setup; the
-re-sequencer's timing audit in the sign-off command, which needs 8 to 9 hours
-a mode because each port's search walks every stored path of the release
-loop (a tool item, run reseq_audit_02, with the own check clock_ports and the
-early run standing in), and with it the top's levels check; review finding
-N4 (held tentative codewords without a way out), whose directed test fails;
-and the top's mutant bar (25 of 30), with a stall-run failure that the
-unmodified design shows at some random draws, whose cause is not yet found.
-The figures in this file come from the commit named above, and each names its
-run.
+[signoff/pending](signoff/pending): the top's completion inputs at sign-off;
+the re-sequencer's release decision and its utilization (and the slice's,
+0.01% off its nearest step); review case R5 at one draw of ten; the repaired
+rules that still fail their directed cases (back-to-back completions of one
+user, slides behind a full emitter, slide order), which run with
+`+open_findings`; the stall run at seeds 5 and 20 of 20; the bench's
+reference, which does not model the expiry of held tentative windows; the
+re-sequencer's timing audit in the sign-off command, which needs 8 to 9
+hours a mode (a tool item, with the own check clock_ports and the early run
+standing in), and with it the top's levels check; flat timing, which fails
+only inside the release decision; and the top's mutant bar. The sign-off
+runs of this revision checked slack and electrical rules only; IR drop, DRC,
+LVS, power and the whole runs were not rerun on these layouts.
 
 ## Layout of the repository
 
@@ -98,16 +99,21 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's self-tests, the check that the IR
-analysis's feed points follow the grid settings, and then, side by side, the
-sign-off command's lock, design, testbench and mutant checks level by level
-and the full-size flow of every level through detailed routing, fill and
-GDS, with the early sign-off on each placed DEF and the floorplan and scan
-check. Then it proves each final netlist equal to its RTL and runs the slack
-gate, which fails on a router violation, an unrouted net, negative routed
-slack or placed hold slack, or placed setup slack below 5% of the period,
-that the pending list does not name. The mutant bars that
-are missed stand in the pending list.
+It runs the reference model's self-tests and the check that the IR
+analysis's feed points follow the grid settings, and then three streams side
+by side: the full-size flow of every level through detailed routing, fill
+and GDS, with the early sign-off on each placed DEF and the floorplan and
+scan check, then the equivalence of each final netlist with its RTL and the
+slack gate; the sign-off command's lock, design and testbench checks with
+the slice's mutants, then the coverage of every level; and the mutant checks
+of the re-sequencer and the top. The slack gate fails on a router violation,
+an unrouted net or negative placed or routed slack that the pending list
+does not name, and on a row of the pending list whose slack is met. The
+misses that CI reads as open stand in the pending list.
+
+The testbench's open findings, cases that fail on this RTL and are listed,
+run with `make -f sim/sim.mk sim-open`, and the one-lane build of the
+package with `make -f sim/sim.mk sim-one-lane`; neither is part of CI.
 
 Other targets: `make final` (every level to GDS), `make views` (LEF and
 Liberty of every level, one corner a session), `make handoff` (the views,
