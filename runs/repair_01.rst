@@ -105,7 +105,9 @@ and port 1 brought one every cycle, so it discarded 405 and 406 as
 ``WINDOW``, where the interface description (sections 3.1 and 7) stores
 them and the RTL did. The reference now takes a user's slides in the order
 their ports took them. Seeds 5 and 20 still fail and are not traced
-(stall_run_seeds). The sign-off runs use seed 4, which passes.
+(stall_run_seeds). At seed 5 egress0 carries an MPDU of four zero bytes as
+user 20's MPDU 9, and the user's later MPDUs come one place late. The
+sign-off runs use seed 4, which passes.
 
 The bench's reference does not model the expiry of held tentative windows.
 Each run now prints its longest idle span of a held tentative window: the
