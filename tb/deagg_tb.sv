@@ -163,8 +163,8 @@ module deagg_tb;
   function automatic void finish_bench();
     if (reference != null && !log.finished) begin
       reference.all_idle();
-      say($sformatf("FIGURE tentative_idle %0d cycles, user %0d", reference.longest_idle,
-                    reference.longest_idle_user));
+      say($sformatf("FIGURE tentative_idle_cycles %0d", reference.longest_idle));
+      say($sformatf("longest idle tentative window: user %0d", reference.longest_idle_user));
     end
     log.finish(cycle);
   endfunction
