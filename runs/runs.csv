@@ -151,3 +151,6 @@ ci_15,2026-12-27,deagg_top,route,0.5,0.0,12.5,0,0,45211,6874.5,"layout stream of
 flat_timing_03,2026-12-27,deagg_top,flat,-13.0,-597.6,6.7,,,,,"own check on the layouts of ci_15: every failing path inside the re-sequencer's release decision; hold and shift met; level means within 3.3 ps at SS; latency 8 cycles, every hop met (worst +7.6 ps); clock_ports passes"
 reseq_signoff_07,2026-12-27,deagg_resequencer,signoff,-7.9,-116.6,6.6,,,,,"signoff run --only slack,electrical on the layout of ci_15, three jobs: electrical passes (13 of 13); slack 35 of 36, setup -7.9 ps at SS on 86 endpoints of the release decision (listed)"
 top_signoff_04,2026-12-27,deagg_top,signoff,-2.1,-78.0,12.2,,,,,"signoff run --only slack,electrical on the layouts of ci_15, three jobs: electrical passes (13 of 13); slack 46 of 48, setup -2.1 ps at SS on 92 endpoints, the completion inputs (+0.5 ps in the router's extraction) and the strip's minimum period -13.0 ps (listed)"
+ci_16,2026-12-27,deagg_slice,route,10.0,0.0,5.7,0,0,61181,9375.6,"CI (.ci/run) on a clean clone of commit b6f2c91 with an empty HOME: every GDS equals ci_15's; coverage 100%/100%; mutants 27 and 18 pass; the bench check stopped on a FIGURE line of two numbers (mended in the next commit and rerun alone)"
+ci_16,2026-12-27,deagg_resequencer,route,-12.9,-582.8,6.8,0,0,137608,20577.5,"CI of commit b6f2c91: coverage 100%/99.81%; mutants 23 of 30 (listed), 15 of 20 in control; bench check as at the slice"
+ci_16,2026-12-27,deagg_top,route,0.5,0.0,12.5,0,0,45211,6874.5,"CI of commit b6f2c91: coverage 99.93%/99.61%; mutants 25 of 30 (listed), 16 of 20 in control; bench check as at the slice; equivalence proved and the slack gate passes"

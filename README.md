@@ -44,7 +44,7 @@ run is named.
 | Testbench on the RTL | every run passes | 12 of 12 at every level; the open findings fail with +open_findings (listed) | repair_01 |
 | Testbench run time | twelve runs under 40 s together | 28.4 s | repair_01 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, re-sequencer 100% and 99.81%, top 99.93% and 99.61% (lines and branches) | ci_16 |
-| Mutants | 26 of 30, 14 of 20 in control | on the testbench of commit 154b063: slice 27 and 18, re-sequencer 26 and 18, top 25 and 18 (listed); this revision's figures come from its CI run | bench_time_01 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 27 and 18; re-sequencer 23 and 15, top 25 and 16 (both listed) | ci_16 |
 | Flat timing | same targets | setup -13.0 ps at SS, all in the re-sequencer's release decision (listed); hold +6.7 ps at FF; shift met | flat_timing_03 |
 | No unknown control output after reset | none | not rerun on this revision | own check xcheck |
 | Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.72%, on the layout of commit 1f4dcb6; not rerun on this revision's layouts | slice_signoff_06 |
