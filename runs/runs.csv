@@ -154,3 +154,4 @@ top_signoff_04,2026-12-27,deagg_top,signoff,-2.1,-78.0,12.2,,,,,"signoff run --o
 ci_16,2026-12-27,deagg_slice,route,10.0,0.0,5.7,0,0,61181,9375.6,"CI (.ci/run) on a clean clone of commit b6f2c91 with an empty HOME: every GDS equals ci_15's; coverage 100%/100%; mutants 27 and 18 pass; the bench check stopped on a FIGURE line of two numbers (mended in the next commit and rerun alone)"
 ci_16,2026-12-27,deagg_resequencer,route,-12.9,-582.8,6.8,0,0,137608,20577.5,"CI of commit b6f2c91: coverage 100%/99.81%; mutants 23 of 30 (listed), 15 of 20 in control; bench check as at the slice"
 ci_16,2026-12-27,deagg_top,route,0.5,0.0,12.5,0,0,45211,6874.5,"CI of commit b6f2c91: coverage 99.93%/99.61%; mutants 25 of 30 (listed), 16 of 20 in control; bench check as at the slice; equivalence proved and the slack gate passes"
+bench_check_01,2026-12-27,deagg_top,bench,,,,,,,,"signoff run --only design,bench on a clean clone of commit 4064bd5, the final testbench: design passes, bench 16 of 16 items (twelve runs), ingress figure 3.995"
