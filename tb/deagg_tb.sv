@@ -1232,6 +1232,7 @@ module deagg_tb;
   `include "deagg_tb_cases_slice.svh"
   `include "deagg_tb_cases_review.svh"
   `include "deagg_tb_cases_repair.svh"
+  `include "deagg_tb_cases_rules.svh"
 
   // ---------------------------------------------------------------------------
   // Main
@@ -1334,6 +1335,7 @@ module deagg_tb;
       "contexts":   run_contexts();
       "occupancy":  run_occupancy();
       "repair":     run_repair();
+      "rules":      run_rules();
       "one_lane":   run_one_lane();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

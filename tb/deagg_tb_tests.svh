@@ -1637,6 +1637,7 @@
     end
     check_registers("duplicate in one cycle");
     unsynced_store_order(41, 22);
+    lost_positions();
   endtask
 
   // ---------------------------------------------------------------------------
