@@ -82,6 +82,48 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Tentative windows kept by first beats on every port
+  // ---------------------------------------------------------------------------
+
+  // After a core reset every user holds codewords 0, 1 and 2 in its
+  // tentative window, taken 1,450 cycles apart on one port, and then takes
+  // the first codeword of a PSDU at index 0 on that port. No gap reaches the
+  // 2,019 cycles after which a window may expire, so the window still holds
+  // 0 to 2: the new codeword is a DUPLICATE and synchronizes the user, and
+  // the held codewords are released and dropped, as no PSDU is open. The
+  // whole span exceeds two visits of the expiry sweep, so a first beat that
+  // failed to keep its window would lose it. Each round moves every user to
+  // the next port.
+  localparam int KEEP_GAP = 1450;
+
+  task automatic tentative_keepalive();
+    codeword sync[USERS];
+    for (int round = 0; round < PORTS; round++) begin
+      repair_reset($sformatf("tentative keepalive, round %0d", round), 4 * KEEP_GAP + 8000);
+      for (int index = 0; index < 3; index++) begin
+        for (int u = 0; u < USERS; u++) begin
+          queue_on((u + round) % PORTS, make_codeword(u, index, 1, 0, 0));
+        end
+        wait_ports_idle(1000);
+        wait_core(KEEP_GAP - USERS / PORTS);
+      end
+      for (int u = 0; u < USERS; u++) begin
+        sync[u] = one_codeword_psdu(u, 0, BEAT_BITS);
+        queue_on((u + round) % PORTS, sync[u]);
+      end
+      wait_ports_idle(1000);
+      drain($sformatf("tentative keepalive, round %0d", round), 4000);
+      for (int u = 0; u < USERS; u++) begin
+        if (sync[u].fate != FATE_DISCARD || sync[u].reason != REASON_DUPLICATE) begin
+          fail($sformatf("tentative keepalive: the reference did not discard index 0 of user %0d as DUPLICATE", u));
+          break;
+        end
+      end
+      check_registers($sformatf("tentative keepalive, round %0d", round));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -92,4 +134,5 @@
     void'($value$plusargs("case=%s", only));
     set_ports(0, 0, 100);
     if (only == "" || only == "lost_positions")      lost_positions();
+    if (only == "" || only == "tentative_keepalive") tentative_keepalive();
   endtask

@@ -1336,6 +1336,7 @@
     check_registers("tentative users synchronizing");
 
     synchronizing_first();
+    tentative_keepalive();
   endtask
 
   // ---------------------------------------------------------------------------
