@@ -3,6 +3,86 @@
 // ============================================================================
 
   // ---------------------------------------------------------------------------
+  // Binds of the previous cycle in the slice ranking
+  // ---------------------------------------------------------------------------
+
+  // The users are synchronized and unbound, so that a first codeword of a
+  // PSDU is released and binds as soon as it is decided. Every round starts
+  // with the same number of users in each slice. The users on one set of
+  // ports bind in one cycle and take the least loaded slices, and the users
+  // on the other ports bind in the next cycle. Since the ranking counts the
+  // binds of the previous cycle, the later users take the slices left over,
+  // and each round puts exactly one user in every slice. The rounds go
+  // through every set of one to three ports.
+  localparam int BIND_ROUNDS = 14;
+
+  task automatic bind_sets();
+    int      round_user[BIND_ROUNDS][PORTS];
+    codeword lists[USERS][$];
+    string   text;
+    string   summary;
+    int      user;
+
+    repair_reset("bind sets", 12000);
+    synchronize_users(0, PORTS * BIND_ROUNDS);
+    drain("bind sets, synchronize", 4000);
+    check_registers("bind sets, synchronize");
+    for (int round = 0; round < BIND_ROUNDS; round++) begin
+      bit [PORTS-1:0] set;
+      codeword        early;
+      set = PORTS'(round + 1);
+      for (int p = 0; p < PORTS; p++) begin
+        user = PORTS * round + p;
+        round_user[round][p] = user;
+        lists[user] = psdu_at(user, reference.users[user].expected_index, BEAT_BITS, 3, 60);
+        last_port[user] = -1;
+        queue_on(p, lists[user][0]);
+        port_gap[p] = set[p] ? 0 : 1;
+        if (set[p]) begin
+          early = lists[user][0];
+        end
+      end
+      wait_ports_idle(1000);
+      for (int p = 0; p < PORTS; p++) begin
+        expect_taken("bind sets", lists[round_user[round][p]][0], early.first_cycle + (set[p] ? 0 : 1));
+      end
+      wait_core(20);
+    end
+
+    // the rest of every PSDU
+    for (int u = 0; u < PORTS * BIND_ROUNDS; u++) begin
+      for (int i = 1; i < lists[u].size(); i++) begin
+        queue_on(u % PORTS, lists[u][i]);
+      end
+    end
+    wait_ports_idle(4000);
+    drain("bind sets", 6000);
+
+    summary = "";
+    for (int r = 0; r < BIND_ROUNDS; r++) begin
+      bit [PORTS-1:0] seen;
+      seen = '0;
+      text = "";
+      for (int p = 0; p < PORTS; p++) begin
+        user = round_user[r][p];
+        text = {text, $sformatf(" %0d:%0d", user, last_port[user])};
+        if (last_port[user] < 0) begin
+          fail($sformatf("bind sets: user %0d sent nothing", user));
+        end else begin
+          seen[last_port[user]] = 1'b1;
+        end
+      end
+      summary = {summary, " |", text};
+      if (seen != '1) begin
+        fail($sformatf("bind sets: round %0d with early ports %04b left a slice without a user, user:slice%s",
+                       r, 4'(r + 1), text));
+      end
+    end
+    say($sformatf("bind sets: user:slice by round%s", summary));
+    check_registers("bind sets");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Lost codewords at every window position
   // ---------------------------------------------------------------------------
 
@@ -133,6 +213,7 @@
     only = "";
     void'($value$plusargs("case=%s", only));
     set_ports(0, 0, 100);
+    if (only == "" || only == "bind_sets")           bind_sets();
     if (only == "" || only == "lost_positions")      lost_positions();
     if (only == "" || only == "tentative_keepalive") tentative_keepalive();
   endtask

@@ -2473,6 +2473,7 @@
 
     psdu_ended_by_first();
     duplicates_in_flight();
+    bind_sets();
   endtask
 
   // ---------------------------------------------------------------------------
