@@ -204,6 +204,86 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // A codeword behind the window ahead of a slide taken after it
+  // ---------------------------------------------------------------------------
+
+  // The user has no open PSDU, so only the counters and STATUS show the
+  // outcome. Its window holds a run of 0 to 7 codewords behind the expected
+  // index E, and port h takes the head E, so that the expected index is E + r
+  // from the next cycle on. One or two cycles later port x takes a codeword
+  // 1,024 or 1,025 behind E + r, and in the next cycle port y takes E + r + 9,
+  // a slide. The codeword behind the window was taken first and is discarded
+  // as WINDOW. Were it checked after the slide, it would be less than 1,024
+  // ahead of the moved window and slide it again. The slid window is then
+  // filled, so that nothing stays stored. Every port takes the codeword
+  // behind the window at every run, delay and distance.
+  task automatic behind_before_slide(int user);
+    codeword head;
+    codeword behind;
+    codeword slide;
+    int      expected;
+    int      cases;
+    int      h;
+    int      y;
+
+    synchronize_users(user, 1);
+    drain("behind before a slide, synchronize", 4000);
+    check_registers("behind before a slide, synchronize");
+    cases = 0;
+    for (int run = 1; run <= WINDOW; run++) begin
+      for (int delay = 1; delay <= 2; delay++) begin
+        for (int distance = 1024; distance <= 1025; distance++) begin
+          for (int x = 0; x < PORTS; x++) begin
+            h = (x + 1 + cases % 3) % PORTS;
+            y = (h + 1) % PORTS == x ? (x + 1) % PORTS : (h + 1) % PORTS;
+            expected = reference.users[user].expected_index;
+            for (int k = 1; k < run; k++) begin
+              queue_on(k % PORTS, make_codeword(user, expected + k, 1, 0, 0));
+            end
+            wait_ports_idle(1000);
+            wait_core(8);
+
+            head   = make_codeword(user, expected, 1, 0, 0);
+            behind = make_codeword(user, expected + run + distance, 1, 0, 0);
+            slide  = make_codeword(user, expected + run + WINDOW + 1, 1, 0, 0);
+            queue_on(h, head);
+            wait_core(delay);
+            queue_on(x, behind);
+            queue_on(y, slide);
+            port_gap[x] = 0;
+            port_gap[y] = 1;
+            wait_ports_idle(1000);
+            expect_taken("behind before a slide", behind, head.first_cycle + delay);
+            expect_taken("behind before a slide", slide, behind.first_cycle + 1);
+            wait_core(12);
+            if (behind.fate != FATE_DISCARD || behind.reason != REASON_WINDOW) begin
+              fail($sformatf("behind before a slide: the reference did not discard %0d as WINDOW", behind.index));
+            end
+
+            expected = reference.users[user].expected_index;
+            for (int k = 0; k < WINDOW - 1; k++) begin
+              queue_on(k % PORTS, make_codeword(user, expected + k, 1, 0, 0));
+            end
+            wait_ports_idle(1000);
+            wait_core(12);
+            if (reference.stored != 0) begin
+              fail($sformatf("behind before a slide: the reference holds %0d codewords after case %0d",
+                             reference.stored, cases));
+            end
+            cases++;
+          end
+        end
+      end
+    end
+    drain("behind before a slide", 4000);
+    if (reference.discards[REASON_WINDOW] != cases || reference.total_discards() != cases) begin
+      fail($sformatf("behind before a slide: the reference gives %0d WINDOW discards of %0d, not %0d",
+                     reference.discards[REASON_WINDOW], reference.total_discards(), cases));
+    end
+    check_registers("behind before a slide");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -216,4 +296,5 @@
     if (only == "" || only == "bind_sets")           bind_sets();
     if (only == "" || only == "lost_positions")      lost_positions();
     if (only == "" || only == "tentative_keepalive") tentative_keepalive();
+    if (only == "" || only == "behind_before_slide") behind_before_slide(60);
   endtask

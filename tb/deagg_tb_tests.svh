@@ -323,6 +323,7 @@
     check_registers("duplicate");
 
     window_edge(53);
+    behind_before_slide(60);
     slide_order(54);
     emitter_join(55);
     stale_behind_slides(56);
