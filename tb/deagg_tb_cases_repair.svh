@@ -836,6 +836,10 @@
       one_user_burst();
       open_verdict("one_user_burst", "160 one-beat PSDUs of one user");
     end
+    if (open_case("held_order", only)) begin
+      held_order();
+      open_verdict("held_order", "first beats of one user behind a waiting port");
+    end
   endtask
 
   task automatic run_one_lane();

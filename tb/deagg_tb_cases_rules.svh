@@ -204,6 +204,51 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // First beats of one user behind a port that waits
+  // ---------------------------------------------------------------------------
+
+  // Port q takes the two-beat PSDU of the unsynchronized user V, whose
+  // synchronization holds the port for a cycle, and right behind it the
+  // one-codeword PSDU 5 of the unsynchronized user U. Port p takes codeword
+  // 3 of U, without psdu_first, in the same cycle as 5 when p is above q,
+  // or one or two cycles later. 5 was taken first, so it synchronizes U and
+  // 3 is then behind the window (WINDOW). Taken the other way round, 3 would
+  // be held and then freed as UNSYNCED. Every pair of ports is used.
+  task automatic held_order();
+    codeword waiting;
+    codeword older;
+    codeword younger;
+    int      user;
+
+    repair_reset("held order", 12000);
+    user = 0;
+    for (int q = 0; q < PORTS; q++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int delay = (p > q) ? 0 : 1; delay <= 2 && p != q; delay++) begin
+          waiting = one_codeword_psdu(user, 200, 2 * BEAT_BITS);
+          older   = one_codeword_psdu(user + 1, 5, BEAT_BITS);
+          younger = make_codeword(user + 1, 3, 1, 0, 0);
+          queue_on(q, waiting);
+          queue_on(q, older);
+          queue_on(p, younger);
+          port_gap[q] = 0;
+          port_gap[p] = 2 + delay;
+          wait_ports_idle(1000);
+          expect_taken("held order", older, waiting.first_cycle + 2);
+          expect_taken("held order", younger, older.first_cycle + delay);
+          wait_core(20);
+          if (older.fate != FATE_STORED || younger.fate != FATE_DISCARD || younger.reason != REASON_WINDOW) begin
+            fail($sformatf("held order: the reference did not discard 3 of user %0d as WINDOW", user + 1));
+          end
+          user += 2;
+        end
+      end
+    end
+    drain("held order", 4000);
+    check_registers("held order");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // A codeword behind the window ahead of a slide taken after it
   // ---------------------------------------------------------------------------
 
