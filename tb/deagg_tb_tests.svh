@@ -323,6 +323,7 @@
     check_registers("duplicate");
 
     window_edge(53);
+    behind_before_slide(60);
     slide_order(54);
     emitter_join(55);
     stale_behind_slides(56);
@@ -1336,6 +1337,7 @@
     check_registers("tentative users synchronizing");
 
     synchronizing_first();
+    tentative_keepalive();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1637,6 +1639,7 @@
     end
     check_registers("duplicate in one cycle");
     unsynced_store_order(41, 22);
+    lost_positions();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2471,6 +2474,7 @@
 
     psdu_ended_by_first();
     duplicates_in_flight();
+    bind_sets();
   endtask
 
   // ---------------------------------------------------------------------------
