@@ -208,6 +208,8 @@
     settings.length_max = 200;
     set_ports(0, 0, 100);
     if (open_findings) begin
+      longint r5_start;
+      r5_start = cycle;
       for (int draw = 0; draw < R5_DRAWS; draw++) begin
         int  starved;
         int  total;
@@ -252,6 +254,8 @@
         open_verdict($sformatf("r5 draw %0d", draw), $sformatf("ingress %0.2f beats per cycle, ready low in %0d cycles",
                                                            draw_rate, ready_low_cycles));
       end
+      // the draws come on top of the run's own length
+      watchdog_limit = watchdog_limit + (cycle - r5_start);
     end
 
     // R6: two-beat codewords over 16 users
