@@ -108,6 +108,12 @@ set routed_repair_rounds      2
 set routed_repair_hold_margin 2
 set routed_repair_design      0
 
+# The scan enable tree ended with six pins at 0.3221 ns at SS in the
+# sign-off's extraction, over the 0.32 ns limit, behind an inverter that the
+# repairs before routing had sized without the case analysis (run
+# slice_signoff_07). Its routed round aims at 0.29 ns, as at the strip.
+set routed_case_port_slew 290
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
