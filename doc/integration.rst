@@ -166,7 +166,8 @@ whose outline is the width step nearest each level's utilization target
 power grid, and no chip wiring may cross it. It should sit with its west
 edge toward the decoder pool and its east edge toward the MAC receive DMA.
 The pins are placed by edge as listed below, with positions from the top's
-final DEF of run ci_15, x from the west edge and y from the south edge.
+final DEF of run ci_18 (the same as run ci_15), x from the west edge and y
+from the south edge.
 
 ======== ================================================ ======= ===================================
 Edge     Pins                                             Layers  Place (um)
@@ -190,31 +191,29 @@ The completion ports carry the block's tightest external timing. The
 decoder pool's output arbiter sees the window listed below at the die's
 pins, counted from ``core_clk`` at the mean arrival of the block's port
 registers (section 1.2). The margins are those of the delivered layout
-(run ci_15), read by the top's timing with the partitions' views and by
-flat timing of every level's netlist and parasitics (run flat_timing_03).
+(run ci_18), read by the sign-off's slack check of the top with the
+partitions' views (run top_signoff_05) and by the router's extraction.
 
 ======================== ========= ================================ ========================================
 Pins                     Dir.      Window at the die's pins         Block's margin
 ======================== ========= ================================ ========================================
-``completion*_valid``,   in        valid by 553 ps after the edge,  setup +0.5 ps at SS (-2.1 ps in the
-``_data``, ``_tag``                held until 0 ps after it         sign-off's extraction), hold +12.2 ps
-``completion*_ready``    out       valid by 278 ps after the edge   setup +0.5 ps at SS (top's view)
-                                   (851 - 553 - 20), changes no
-                                   earlier than the edge
+``completion*_valid``,   in        valid by 553 ps after the edge,  setup at least +19.7 ps at SS, hold
+``_data``, ``_tag``                held until 0 ps after it         +5.8 ps at FF (+6.9 ps in the router's
+                                                                    extraction)
+``completion*_ready``    out       valid by 278 ps after the edge   setup +7.2 ps at SS in the router's
+                                   (851 - 553 - 20), changes no     extraction, at least +12.2 ps at
+                                   earlier than the edge            sign-off
 ======================== ========= ================================ ========================================
 
-The router's extraction gives the first setup figure and the sign-off's
-slack check the second (run top_signoff_04), which reads 92 endpoints up
-to 2.1 ps short, the worst of them completion inputs. Flat timing reads hold at +6.7 ps at FF over the
-whole block, and its failing setup paths all lie inside the re-sequencer's
-release decision (-13.0 ps at SS), with no completion path among the ten
-worst. Until the inputs are closed at sign-off, chip timing should allow the
-decoder pool 2.1 ps less than the 553 ps on ``completion*_valid``,
-``_data`` and ``_tag``, or take these ports from the flat netlists and
-parasitics. The strip's budgets (610 ps in, -10 ps of hold and 600 ps out,
-section 9) are set from the top's view of the same paths. The egress
-ports allow 340 ps outside the block in both directions and the APB ports
-2.5 ns.
+Flat timing of every level's netlist and parasitics reads hold at +6.7 ps
+at FF over the whole block, and its failing setup paths all lie inside the
+re-sequencer's release decision (-12.9 ps at SS), with no completion path
+among the worst (run flat_timing_04). The strip's budgets (610 ps in, -10 ps
+of hold and 600 ps out, section 9) are set from the top's view of the same
+paths, and the window is narrow: between layouts of the same design the top
+has read the inputs' setup and hold several picoseconds apart (runs
+completion_05 and clock_tree_01). The egress ports allow 340 ps outside the
+block in both directions and the APB ports 2.5 ns.
 
 
 7 Power grid and IR drop

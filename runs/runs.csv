@@ -155,3 +155,16 @@ ci_16,2026-12-27,deagg_slice,route,10.0,0.0,5.7,0,0,61181,9375.6,"CI (.ci/run) o
 ci_16,2026-12-27,deagg_resequencer,route,-12.9,-582.8,6.8,0,0,137608,20577.5,"CI of commit b6f2c91: coverage 100%/99.81%; mutants 23 of 30 (listed), 15 of 20 in control; bench check as at the slice"
 ci_16,2026-12-27,deagg_top,route,0.5,0.0,12.5,0,0,45211,6874.5,"CI of commit b6f2c91: coverage 99.93%/99.61%; mutants 25 of 30 (listed), 16 of 20 in control; bench check as at the slice; equivalence proved and the slack gate passes"
 bench_check_01,2026-12-27,deagg_top,bench,,,,,,,,"signoff run --only design,bench on a clean clone of commit 4064bd5, the final testbench: design passes, bench 16 of 16 items (twelve runs), ingress figure 3.995"
+clock_tree_01,2026-12-27,deagg_resequencer,route,-10.2,-115.2,1.7,0,0,136307,20526.0,"trial on the placement of ci_15: tree of BUFx8 to BUFx24 (latency 281 to 308 ps against 314 to 340), global route -16.5 ps; not laid out with a top"
+clock_tree_01,2026-12-27,deagg_resequencer,route,-10.5,-236.2,3.6,0,0,135250,20490.1,"trial, the same tree with a completion hold budget of -6 ps: top +5.6/+3.3 ps, the top's sign-off slack check +9.5 ps setup and -1.1 ps hold on completion0_valid, flat -10.5 ps"
+clock_tree_01,2026-12-27,deagg_resequencer,route,-6.3,-98.2,3.2,0,0,,,"trial, the same tree with -8 ps: top +0.3/-6.5 ps (completion0_data[107] hold); the shallower tree not taken"
+backlog_01,2026-12-27,deagg_resequencer,synth,,,,,,121593,,"emitters of four positions a cycle and chained links: one_user_burst passes, R5 fails at every draw, stall run at ten seeds; +11,977 cells; not taken"
+ci_18,2026-12-27,deagg_slice,route,10.0,0.0,5.7,0,0,61193,9375.9,"the test command's layout stream on a clean clone of commit 6120be6: the slice's routed round on the scan enable tree at 0.29 ns repairs 12 nets; placed +23.0/+16.9 ps; equivalence proved"
+ci_18,2026-12-27,deagg_resequencer,route,-12.9,-582.8,6.8,0,0,137608,20577.5,"the same strip as ci_15 (GDS ec68ba82384e)"
+ci_18,2026-12-27,deagg_top,route,4.0,0.0,6.9,0,0,44922,6868.5,"relaid with the new slice views: completion inputs hold +6.9 ps, ready setup +7.2 ps; placed +58.8/+27.4 ps; equivalence proved; slack gate passes with the pending list"
+slice_signoff_08,2026-12-27,deagg_slice,signoff,25.4,,6.3,,,,,"signoff run --only slack,electrical on the slice of ci_18, three jobs: electrical 13 of 13 and slack 36 of 36 pass"
+top_signoff_05,2026-12-27,deagg_top,signoff,12.2,,5.8,,,,,"signoff run --only slack,electrical on the layouts of ci_18: electrical passes; slack 47 of 48, every path met (completion inputs at least +19.7 ps setup, +5.8 ps hold) but the strip's minimum period -13.0 ps (listed)"
+flat_timing_04,2026-12-27,deagg_top,flat,-12.9,-583.6,6.7,,,,,"own check on the layouts of ci_18: every failing path inside the re-sequencer's release decision; hold and shift met; level means within 4.9 ps of the clock's at SS and the die's port registers within 5.5 ps"
+slice_signoff_07,2026-12-27,deagg_slice,signoff,25.3,,6.3,,,,,"whole sign-off run on the slice of ci_15, three jobs: 25 checks pass (DRC, LVS, IR 0.72%, power 59.4 mW, mutants 27 and 18); electrical fails on six pins of the scan enable tree at 0.3221 ns, record on figures of an older run"
+mutants_05,2026-12-27,deagg_resequencer,bench,,,,,,,,"CI run ci_18 (113 minutes, exit 0) on a clean clone of commit 6120be6: mutants 25 of 30 and 15 of 20 (listed), coverage 100%/99.81%; bench 15 of 15 items"
+mutants_05,2026-12-27,deagg_top,bench,,,,,,,,"CI run ci_18: mutants 25 of 30 and 16 of 20 (listed), coverage 99.93%/99.61%, bench 16 of 16 items, ingress 3.995; slice mutants 27 and 18 pass"
