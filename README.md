@@ -35,10 +35,10 @@ run is named.
 | Die area (locked goal) | at most 171,074 um2 | 171,073 um2 | outline_03 |
 | Plain channels | at most 12 um | 10.08 and 11.664 um | outline_03 |
 | SLVT share | at most 28% per level | 5.6% slice, 25.2% re-sequencer, 5.1% top (placed) | ci_18 |
-| Clock arrival across the levels | port registers within 5% of the period | every level's mean within 4.9 ps of the clock's at SS and 2.8 ps at FF, the die's port registers within 5.5 ps (flat); port registers within 15.8 ps of their level's mean at SS, TT and FF (ci_15) | flat_timing_04, own check clock_ports |
+| Clock arrival across the levels | port registers within 5% of the period | every level's mean within 4.9 ps of the clock's at SS and 2.8 ps at FF, the die's port registers within 5.5 ps (flat); port registers within 17.1 ps of their level's mean at SS, TT and FF | flat_timing_04, own check clock_ports on ci_18 |
 | Ingress throughput | at least 3.96 beats per cycle | 3.995 | ci_18 |
 | Review case R5, four users a cycle | ready never low | 9 of 10 draws; draw 9 3.49 beats per cycle, ready low 50 of 100 cycles (listed) | repair_01 |
-| Read latency, lane to farthest bank | 8 cycles | 8, every hop met at SS (worst +7.6 ps, slice 0 to banks of slices 3 and 1) | own check latency, ci_15 |
+| Read latency, lane to farthest bank | 8 cycles | 8, every hop met at SS (worst +6.5 ps, lane 1 of slice 0 into the bank of slice 3) | own check latency, ci_18 |
 | Scan chains | at most 1,500 flip-flops, one clock each | longest 1,026 slice, 1,490 re-sequencer, 1,428 top | floorplan check, ci_18 |
 | Router violations, unrouted nets | none | none at every level | ci_18 |
 | Equivalence of every final netlist | proved | proved at every level (exit 0) | ci_18 |
@@ -47,7 +47,7 @@ run is named.
 | Coverage | 90% of lines and branches | slice 100% and 100%, re-sequencer 100% and 99.81%, top 99.93% and 99.61% (lines and branches) | ci_18 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 27 and 18; re-sequencer 25 and 15, top 25 and 16 (both listed) | ci_18 |
 | Flat timing | same targets | setup -12.9 ps at SS, all in the re-sequencer's release decision (listed); hold +6.7 ps at FF; shift met | flat_timing_04 |
-| No unknown control output after reset | none | not rerun on this revision | own check xcheck |
+| No unknown control output after reset | none | none; STATUS reads 256 after reset; 0 of the registers with a reset unknown | own check xcheck, this revision |
 | Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.72% (VSS) and 0.65% (VDD) on the slice of run ci_15, whose grid and cells the slice of ci_18 keeps; the strip and the top not rerun on this revision's layouts | slice_signoff_07 |
 
 ## State
