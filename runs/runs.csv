@@ -168,4 +168,4 @@ flat_timing_04,2026-12-27,deagg_top,flat,-12.9,-583.6,6.7,,,,,"own check on the 
 slice_signoff_07,2026-12-27,deagg_slice,signoff,25.3,,6.3,,,,,"whole sign-off run on the slice of ci_15, three jobs: 25 checks pass (DRC, LVS, IR 0.72%, power 59.4 mW, mutants 27 and 18); electrical fails on six pins of the scan enable tree at 0.3221 ns, record on figures of an older run"
 mutants_05,2026-12-27,deagg_resequencer,bench,,,,,,,,"CI run ci_18 (113 minutes, exit 0) on a clean clone of commit 6120be6: mutants 25 of 30 and 15 of 20 (listed), coverage 100%/99.81%; bench 15 of 15 items"
 mutants_05,2026-12-27,deagg_top,bench,,,,,,,,"CI run ci_18: mutants 25 of 30 and 16 of 20 (listed), coverage 99.93%/99.61%, bench 16 of 16 items, ingress 3.995; slice mutants 27 and 18 pass"
-own_checks_05,2026-12-27,deagg_top,check,,,,,,,,"own checks on the build of ci_18: latency 8 cycles, every hop met (worst +6.5 ps); clock_ports passes at every level (port registers within 17.1 ps of their level's mean); xcheck passes (no control output unknown after reset, STATUS 0x100)"
+own_checks_05,2026-12-27,deagg_top,check,,,,,,,,"own checks on the build of ci_18: latency 8 cycles, every hop met (worst +6.5 ps); clock_ports passes at every level (port registers within 17.1 ps of their level's mean); xcheck passes (no control output unknown after reset, STATUS 0x100); scan_shift passes through 12, 14 and 70 chains; layout_metrics passes (SLVT 5.0%, 24.3%, 8.3%)"

@@ -34,7 +34,7 @@ run is named.
 | Utilization | 62% slices, 64% re-sequencer | 62.07% and 66.08% (both listed: the slice 0.01% farther than the step narrower, the strip grown by the repairs) | ci_18 |
 | Die area (locked goal) | at most 171,074 um2 | 171,073 um2 | outline_03 |
 | Plain channels | at most 12 um | 10.08 and 11.664 um | outline_03 |
-| SLVT share | at most 28% per level | 5.6% slice, 25.2% re-sequencer, 5.1% top (placed) | ci_18 |
+| SLVT share | at most 28% per level | final: 5.0% slice, 24.3% re-sequencer, 8.3% top | own check layout_metrics on ci_18 |
 | Clock arrival across the levels | port registers within 5% of the period | every level's mean within 4.9 ps of the clock's at SS and 2.8 ps at FF, the die's port registers within 5.5 ps (flat); port registers within 17.1 ps of their level's mean at SS, TT and FF | flat_timing_04, own check clock_ports on ci_18 |
 | Ingress throughput | at least 3.96 beats per cycle | 3.995 | ci_18 |
 | Review case R5, four users a cycle | ready never low | 9 of 10 draws; draw 9 3.49 beats per cycle, ready low 50 of 100 cycles (listed) | repair_01 |
