@@ -169,3 +169,4 @@ slice_signoff_07,2026-12-27,deagg_slice,signoff,25.3,,6.3,,,,,"whole sign-off ru
 mutants_05,2026-12-27,deagg_resequencer,bench,,,,,,,,"CI run ci_18 (113 minutes, exit 0) on a clean clone of commit 6120be6: mutants 25 of 30 and 15 of 20 (listed), coverage 100%/99.81%; bench 15 of 15 items"
 mutants_05,2026-12-27,deagg_top,bench,,,,,,,,"CI run ci_18: mutants 25 of 30 and 16 of 20 (listed), coverage 99.93%/99.61%, bench 16 of 16 items, ingress 3.995; slice mutants 27 and 18 pass"
 own_checks_05,2026-12-27,deagg_top,check,,,,,,,,"own checks on the build of ci_18: latency 8 cycles, every hop met (worst +6.5 ps); clock_ports passes at every level (port registers within 17.1 ps of their level's mean); xcheck passes (no control output unknown after reset, STATUS 0x100); scan_shift passes through 12, 14 and 70 chains; layout_metrics passes (SLVT 5.0%, 24.3%, 8.3%)"
+reseq_signoff_08,2026-12-27,deagg_resequencer,signoff,,,,,,,,"signoff run --only on the strip of ci_15 and ci_18: size, structure, grid, placement, LVS, macros, equivalence, crossings and parasitics pass; DRC, antennas, power and IR drop not ended in the session; the first run stopped out of memory (exit 137)"

@@ -80,8 +80,10 @@ top's levels check; flat timing, which fails only inside the release
 decision; and the mutant bars of the re-sequencer and the top (25 of 30
 each). On the layouts of run ci_18 the sign-off checked
 slack and electrical rules at the slice and the top; the slice's DRC, LVS,
-IR drop and power stand on the whole run of the slice of run ci_15, and the
-strip's and the top's were not rerun on this revision's layouts.
+IR drop and power stand on the whole run of the slice of run ci_15; the
+strip passed LVS, equivalence, crossings and the placement and grid checks
+(run reseq_signoff_08), and its DRC, IR drop and power, and the top's, were
+not rerun on this revision's layouts.
 
 ## Layout of the repository
 
