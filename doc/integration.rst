@@ -338,27 +338,26 @@ Command             Result
 11 Open items
 =============
 
-The block is not signed off. The items below stand in ``signoff/pending``
-with their figures, or were not run for the hand-off.
+The block is not signed off. Every open item stands in ``signoff/pending``
+with its figure and cause. Those that chip integration needs are listed
+below with their figures on the layouts of run ci_18.
 
 =============================== ==================================================================
 Item                            State
 =============================== ==================================================================
-Flat timing                     completion inputs -28.1 ps setup at SS and -4.3 ps hold at FF,
-                                every other path met, after four attempts (flat_timing_02)
-Top's routed setup and hold     -23.4 ps and -3.9 ps on the same completion inputs on the
-                                router's extraction (top_route_10)
-Re-sequencer's routed setup     -0.6 ps on one path of the release decision, every cell SLVT
-                                (reseq_route_04)
+Re-sequencer's release decision setup -12.9 ps at SS on the router's extraction and -7.9 ps at
+                                sign-off (reseq_signoff_07), inside the strip's one-cycle loop;
+                                the top's sign-off reads the strip's minimum period 13.0 ps
+                                short of 851 ps (top_signoff_05)
+Flat timing                     setup -12.9 ps at SS, every failing path inside the release
+                                decision, hold +6.7 ps at FF (flat_timing_04)
+Top's slack                     every top path met at sign-off, the completion inputs included
+                                (setup +19.7 ps, hold +5.8 ps), open only on the strip's minimum
+                                period (top_signoff_05)
 Re-sequencer's timing audit     the sign-off's clocks, sdc, constrained and exceptions checks
-                                need 8 to 9 hours a mode on the routed strip (reseq_audit_01,
-                                reseq_audit_02); the own check clock_ports and the early run
-                                stand in
-Top's levels check              open while the re-sequencer's whole run cannot end
-Review finding N4               held tentative codewords have no way out; its directed test
-                                fails and runs only with +open_findings
-Top's mutants                   25 of 30 against 26 (bench_time_01), with a stall-run failure of
-                                the unmodified design at some random draws, cause not found
+                                outlast a session on the routed strip; the own check clock_ports
+                                and the early run stand in
+Whole sign-off runs             no whole run on the layouts of run ci_18 at any level
 =============================== ==================================================================
 
 The hand-off of run handoff_01 was built on the layouts of run ci_11, on the
