@@ -170,3 +170,4 @@ mutants_05,2026-12-27,deagg_resequencer,bench,,,,,,,,"CI run ci_18 (113 minutes,
 mutants_05,2026-12-27,deagg_top,bench,,,,,,,,"CI run ci_18: mutants 25 of 30 and 16 of 20 (listed), coverage 99.93%/99.61%, bench 16 of 16 items, ingress 3.995; slice mutants 27 and 18 pass"
 own_checks_05,2026-12-27,deagg_top,check,,,,,,,,"own checks on the build of ci_18: latency 8 cycles, every hop met (worst +6.5 ps); clock_ports passes at every level (port registers within 17.1 ps of their level's mean); xcheck passes (no control output unknown after reset, STATUS 0x100); scan_shift passes through 12, 14 and 70 chains; layout_metrics passes (SLVT 5.0%, 24.3%, 8.3%)"
 reseq_signoff_08,2026-12-27,deagg_resequencer,signoff,,,,,,,,"signoff run --only on the strip of ci_15 and ci_18: size, structure, grid, placement, LVS, macros, equivalence, crossings and parasitics pass; DRC, antennas, power and IR drop not ended in the session; the first run stopped out of memory (exit 137)"
+macro_01,2026-12-27,deagg_resequencer,groute,-67.7,-54927.0,2.8,0,,134526,20277.1,"pointer macros at the north end of the strip, off the release decision: placement -46.0 ps, tree -19.0 ps, global route -67.7 ps against -13.9 ps; the loop formed beside the macros again; not taken"
