@@ -2,9 +2,9 @@
 .. macro_01.rst : pointer macros moved off the release decision
 .. ============================================================================
 
-===========================================
+=============================================
 Pointer macros moved off the release decision
-===========================================
+=============================================
 
 The re-sequencer's one-cycle release decision misses by 12.9 ps after
 routing on the layouts of runs ci_15 and ci_18. This fourth attempt reads
@@ -52,6 +52,6 @@ state, became the worst paths.
 ==========
 
 Not taken. The column stays centred on the spine band. Keeping the loop
-off the macros would need the pointer write and read registers out of the
-loop, which costs the pointer accesses a cycle that the release queue's
-ordering does not allow for.
+off the macros would need a second register stage between the loop and the
+pointer macros, which adds a cycle to every pointer access and was not
+tried.
