@@ -171,3 +171,5 @@ mutants_05,2026-12-27,deagg_top,bench,,,,,,,,"CI run ci_18: mutants 25 of 30 and
 own_checks_05,2026-12-27,deagg_top,check,,,,,,,,"own checks on the build of ci_18: latency 8 cycles, every hop met (worst +6.5 ps); clock_ports passes at every level (port registers within 17.1 ps of their level's mean); xcheck passes (no control output unknown after reset, STATUS 0x100); scan_shift passes through 12, 14 and 70 chains; layout_metrics passes (SLVT 5.0%, 24.3%, 8.3%)"
 reseq_signoff_08,2026-12-27,deagg_resequencer,signoff,,,,,,,,"signoff run --only on the strip of ci_15 and ci_18: size, structure, grid, placement, LVS, macros, equivalence, crossings and parasitics pass; DRC, antennas, power and IR drop not ended in the session; the first run stopped out of memory (exit 137)"
 macro_01,2026-12-27,deagg_resequencer,groute,-67.7,-54927.0,2.8,0,,134526,20277.1,"pointer macros at the north end of the strip, off the release decision: placement -46.0 ps, tree -19.0 ps, global route -67.7 ps against -13.9 ps; the loop formed beside the macros again; not taken"
+slice_signoff_09,2026-12-27,deagg_slice,signoff,25.4,,6.3,,0,,9375.9,"whole sign-off run with --record on the slice of ci_18: SIGNOFF PASS, 26 checks (IR 0.724%, power 59.4 mW, mutants 27 and 18); lock passes from the project folder"
+top_signoff_06,2026-12-27,deagg_top,signoff,,,,,0,,,"--only drc,lvs,ir,power on the top of ci_18: all pass (IR 2.022% VDD, 1.134% VSS against 2.2%; power 24.9 mW; DRC 0 judged)"

@@ -10,18 +10,19 @@ deagg_resequencer,setup_slack_ns,0.000719
 deagg_resequencer,synth_cells,105473
 deagg_resequencer,wire_length_um,1.06344e+06
 deagg_slice,bench_ingress_beats_per_cycle,3.995
-deagg_slice,cell_area_um2,9343.07
+deagg_slice,bench_tentative_idle_cycles,0
+deagg_slice,cell_area_um2,9375.93
 deagg_slice,core_area_um2,22630.5
 deagg_slice,die_area_um2,23404.4
 deagg_slice,excepted_endpoints,0
 deagg_slice,exceptions,2
-deagg_slice,hold_slack_ns,0.00374
+deagg_slice,hold_slack_ns,0.006304
 deagg_slice,period_ns,0.851
-deagg_slice,power_mw,58.1683
-deagg_slice,setup_slack_ns,0.024146
-deagg_slice,synth_cells,53499
+deagg_slice,power_mw,59.4016
+deagg_slice,setup_slack_ns,0.025434
+deagg_slice,synth_cells,53515
 deagg_slice,timed_endpoints,52328
-deagg_slice,wire_length_um,475705
+deagg_slice,wire_length_um,466101
 deagg_top,bench_ingress_beats_per_cycle,3.995
 deagg_top,cell_area_um2,7165.56
 deagg_top,core_area_um2,169767
