@@ -2,9 +2,9 @@
 .. top_signoff_06.rst : top DRC, LVS, power and IR on the layout of ci_18
 .. ============================================================================
 
-==============================================
+=================================================
 Top DRC, LVS, power and IR on the layout of ci_18
-==============================================
+=================================================
 
 The top's slack and electrical checks passed on the layouts of run ci_18,
 open only on the strip's minimum period (run top_signoff_05). This run adds
