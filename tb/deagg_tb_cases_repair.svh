@@ -553,6 +553,43 @@
     check_registers("order after a run");
   endtask
 
+  // Port 0 takes the three-beat, one-codeword PSDU 1,300 of an
+  // unsynchronized user at cycles t to t + 2, and port 1 takes another
+  // codeword 1,300 of that user at t + 3, t + 4 or t + 5, each on a fresh
+  // user after a core reset. The first synchronizes the user and completes
+  // at t + 2, so e is 1,301 from t + 3 on and the copy is behind the window
+  // (WINDOW).
+  task automatic multi_beat_sync_copy();
+    codeword synchronizing;
+    codeword copy;
+    string   phase;
+    int      user;
+
+    for (int delay = 3; delay <= 5; delay++) begin
+      phase = $sformatf("multi-beat synchronizing copy, delay %0d", delay);
+      user = 44 + delay;
+      repair_reset(phase, 8000);
+      synchronizing = one_codeword_psdu(user, 1300, 300);
+      copy = make_codeword(user, 1300, 1, 0, 0);
+      queue_on(0, synchronizing);
+      queue_on(1, copy);
+      port_gap[1] = delay;
+      wait_ports_idle(1000);
+      expect_taken(phase, copy, synchronizing.first_cycle + delay);
+      if (synchronizing.beats() != 3 || synchronizing.done_cycle != synchronizing.first_cycle + 2) begin
+        fail($sformatf("%s: the %0d beats of %s were taken from cycle %0d to %0d, not in three cycles", phase,
+                       synchronizing.beats(), synchronizing.name(), synchronizing.first_cycle,
+                       synchronizing.done_cycle));
+      end
+      drain(phase, 2000);
+      if (synchronizing.fate != FATE_STORED || copy.reason != REASON_WINDOW || copy.fate != FATE_DISCARD ||
+          reference.total_discards() != 1) begin
+        fail($sformatf("%s: the reference did not store the first 1,300 and discard the copy as WINDOW", phase));
+      end
+      check_registers(phase);
+    end
+  endtask
+
   // The user is synchronized at e = 401 with 403 and 404 stored. Port 1
   // sends 402 in 5 beats two idle cycles apart, whose last beat is taken at
   // cycle L. Port 2 takes 411 at L - 10, a slide that waits for 402, port 3
@@ -839,6 +876,10 @@
     if (open_case("held_order", only)) begin
       held_order();
       open_verdict("held_order", "first beats of one user behind a waiting port");
+    end
+    if (open_case("multi_beat_sync_copy", only)) begin
+      multi_beat_sync_copy();
+      open_verdict("multi_beat_sync_copy", "copy after a multi-beat synchronizing codeword");
     end
   endtask
 
