@@ -647,6 +647,60 @@
     check_registers("order behind slides");
   endtask
 
+  // For each pair of ports, after its own core reset, the synchronized user
+  // has e missing and e + 1 stored. The higher port takes the slide e + 20 at cycle t and the lower
+  // port takes the slide e + 9 at t + 1. Each slide lets the other go first,
+  // so the lower port's e + 9 goes on first (e lost, e + 1 released), and
+  // e + 20 then passes e + 9, which is released as data. Nothing is
+  // discarded.
+  task automatic slides_one_cycle_apart();
+    int      higher[6] = '{1, 2, 3, 2, 3, 3};
+    int      lower[6]  = '{0, 0, 0, 1, 1, 2};
+    codeword opening;
+    codeword stored;
+    codeword far_slide;
+    codeword near_slide;
+    string   phase;
+    int      user;
+    int      base;
+
+    for (int k = 0; k < 6; k++) begin
+      phase = $sformatf("slides one cycle apart, ports %0d then %0d", higher[k], lower[k]);
+      repair_reset(phase, 8000);
+      user = 40 + k;
+      base = 300 + 100 * k;
+      opening = one_codeword_psdu(user, base - 1, BEAT_BITS);
+      queue_on(0, opening);
+      drain({phase, ", synchronize"}, 1000);
+      stored = one_codeword_psdu(user, base + 1, BEAT_BITS);
+      queue_on(1, stored);
+      wait_ports_idle(1000);
+      wait_core(20);
+
+      far_slide = one_codeword_psdu(user, base + 20, BEAT_BITS);
+      near_slide = one_codeword_psdu(user, base + 9, BEAT_BITS);
+      queue_on(higher[k], far_slide);
+      queue_on(lower[k], near_slide);
+      port_gap[lower[k]] = 1;
+      wait_ports_idle(1000);
+      expect_taken(phase, near_slide, far_slide.first_cycle + 1);
+      wait_core(20);
+      if (stored.fate != FATE_STORED || near_slide.fate != FATE_STORED || far_slide.fate != FATE_STORED ||
+          reference.total_discards() != 0 || reference.users[user].expected_index != base + 13) begin
+        fail($sformatf("%s: the reference did not slide to %0d and then to %0d without a discard", phase,
+                       base + 2, base + 13));
+      end
+      review_counts(phase);
+
+      // the rest of the window, so that e + 20 leaves as well
+      for (int i = base + 13; i < base + 20; i++) begin
+        queue_on(i % PORTS, make_codeword(user, i, 1, 0, 0));
+      end
+      drain(phase, 2000);
+      check_registers(phase);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Beats behind a full emitter
   // ---------------------------------------------------------------------------
@@ -876,6 +930,10 @@
     if (open_case("held_order", only)) begin
       held_order();
       open_verdict("held_order", "first beats of one user behind a waiting port");
+    end
+    if (open_case("slides_one_cycle_apart", only)) begin
+      slides_one_cycle_apart();
+      open_verdict("slides_one_cycle_apart", "slides of one user taken a cycle apart");
     end
     if (open_case("multi_beat_sync_copy", only)) begin
       multi_beat_sync_copy();
