@@ -248,6 +248,36 @@
     check_registers("held order");
   endtask
 
+  // Port 1 takes the two-beat PSDU of the unsynchronized user 2, whose
+  // synchronization holds the port for a cycle. Two cycles after its first
+  // beat, port 1 takes the one-beat PSDU 1,025 of the unsynchronized user 3
+  // and port 2 takes the first beat of the three-beat PSDU 1,026 of that
+  // user. Both were taken in one cycle, so the lower port's 1,025
+  // synchronizes the user and 1,026 follows it. Both PSDUs leave and nothing
+  // is counted.
+  task automatic held_order_two_users();
+    codeword waiting;
+    codeword older;
+    codeword younger;
+
+    repair_reset("held order of two users", 8000);
+    waiting = one_codeword_psdu(2, 200, 2 * BEAT_BITS);
+    older   = one_codeword_psdu(3, 1025, BEAT_BITS);
+    younger = one_codeword_psdu(3, 1026, THREE_BEAT_BITS);
+    queue_on(1, waiting);
+    queue_on(1, older);
+    queue_on(2, younger);
+    port_gap[2] = 2;
+    wait_ports_idle(1000);
+    expect_taken("held order of two users", older, waiting.first_cycle + 2);
+    expect_taken("held order of two users", younger, older.first_cycle);
+    drain("held order of two users", 2000);
+    if (older.fate != FATE_STORED || younger.fate != FATE_STORED || reference.total_discards() != 0) begin
+      fail("held order of two users: the reference did not store 1,025 and 1,026 without a discard");
+    end
+    check_registers("held order of two users");
+  endtask
+
   // ---------------------------------------------------------------------------
   // A codeword behind the window ahead of a slide taken after it
   // ---------------------------------------------------------------------------
