@@ -725,6 +725,11 @@ module resequencer_window
   logic [AHEAD_W-1:0]   ahead_count [NUM_PORTS];
   logic [NUM_PORTS-1:0] decided_last;
   logic [NUM_PORTS-1:0] arrived;
+  logic [NUM_PORTS-1:0] arrived_last;
+  logic [AHEAD_W-1:0]   distant [NUM_PORTS][AHEAD_DEPTH][NUM_PORTS];
+  logic [AHEAD_W-1:0]   distant_next [NUM_PORTS][AHEAD_DEPTH][NUM_PORTS];
+  logic [NUM_PORTS-1:0] decided_copy;
+  logic [AHEAD_W-1:0]   count_copy [NUM_PORTS];
   logic [NUM_PORTS-1:0] oldest;
   logic [NUM_PORTS-1:0] older [NUM_PORTS];
 
@@ -737,15 +742,21 @@ module resequencer_window
   always_ff @(posedge clk) begin
     if (reset) begin
       decided_last <= '0;
+      decided_copy <= '0;
+      arrived_last <= '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         ahead_count[p] <= '0;
+        count_copy[p]  <= '0;
       end
     end else begin
+      arrived_last <= arrived;
       for (int p = 0; p < NUM_PORTS; p++) begin
         logic [AHEAD_W-1:0] kept;
         decided_last[p] <= first_beat[p] && decide_advance[p];
+        decided_copy[p] <= first_beat[p] && decide_advance[p];
         kept             = ahead_count[p] - AHEAD_W'(decided_last[p]);
         ahead_count[p]  <= kept + AHEAD_W'(arrived[p]);
+        count_copy[p]   <= kept + AHEAD_W'(arrived[p]);
       end
     end
   end
@@ -775,6 +786,78 @@ module resequencer_window
           end
           ahead[p][k][q] <= from;
           peer[p][k][q]  <= same;
+        end
+      end
+    end
+  end
+
+  // The same count for the first beats taken two or more cycles before,
+  // which leaves out the cycle itself and the one before. A port takes at
+  // most one beat a cycle, so the latter is the port's last arrival. The
+  // count runs on copies of the decided flags and counts, which keeps its
+  // load off the registers that the release loop reads.
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [AHEAD_W-1:0] kept;
+      kept = count_copy[p] - AHEAD_W'(decided_copy[p]);
+      for (int k = 0; k < AHEAD_DEPTH; k++) begin
+        for (int q = 0; q < NUM_PORTS; q++) begin
+          logic [AHEAD_W-1:0] counted;
+          counted = decided_copy[p] ? ((k + 1 < AHEAD_DEPTH) ? distant[p][k + 1][q] : '0) : distant[p][k][q];
+          if ((counted != '0) && decided_copy[q]) begin
+            counted = counted - AHEAD_W'(1);
+          end
+          if (arrived[p] && (AHEAD_W'(k) == kept)) begin
+            counted = (q == p) ? '0 : count_copy[q] - AHEAD_W'(decided_copy[q]) - AHEAD_W'(arrived_last[q]);
+          end
+          distant_next[p][k][q] = counted;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < AHEAD_DEPTH; k++) begin
+        for (int q = 0; q < NUM_PORTS; q++) begin
+          distant[p][k][q] <= distant_next[p][k][q];
+        end
+      end
+    end
+  end
+
+  // Whether the decision beat of port q was taken two or more cycles before
+  // that of port p (long_before) is registered for each outcome of this
+  // cycle's decisions on p and q, and the decided flags choose in the next.
+  // A first beat with such a beat of its user in another decision stage is
+  // long_after.
+  logic [3:0]           long_ahead [NUM_PORTS][NUM_PORTS];
+  logic [NUM_PORTS-1:0] long_before [NUM_PORTS];
+  logic [NUM_PORTS-1:0] long_after;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        for (int c = 0; c < 4; c++) begin
+          logic [AHEAD_W-1:0] counted;
+          counted = c[1] ? distant_next[p][1][q] : distant_next[p][0][q];
+          long_ahead[p][q][c] <= (q != p) && (c[0] ? (counted > AHEAD_W'(1)) : (counted != '0));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        long_before[q][p] = long_ahead[p][q][{decided_copy[p], decided_copy[q]}];
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      long_after[p] = 1'b0;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if (((q < p) ? same_user[p][q] : same_user[q][p]) && long_before[q][p]) begin
+          long_after[p] = 1'b1;
         end
       end
     end
@@ -976,10 +1059,10 @@ module resequencer_window
       serial_block[p]    = 1'b0;
       group_duplicate[p] = 1'b0;
       for (int q = 0; q < NUM_PORTS; q++) begin
-        // of two slides the one taken first goes on, the lower port within a cycle
-        if ((q != p) && ((q < p) ? same_user[p][q] : same_user[q][p]) && first_beat[q] &&
-            snapshot[p].synced && kind_move[q] && kind_move[p] &&
-            ((q < p) ? !earlier[p][q] : earlier[q][p])) begin
+        // Of the slides taken up to the cycle after the oldest one, the
+        // lower port's goes on.
+        if ((q < p) && same_user[p][q] && first_beat[q] && snapshot[p].synced && kind_move[q] && kind_move[p] &&
+            !long_after[q]) begin
           serial_block[p] = 1'b1;
         end
         if ((q < p) && same_user[p][q] && first_beat[q]) begin
@@ -993,6 +1076,10 @@ module resequencer_window
             !snapshot[p].synced && (kind_move[q] || kind_move[p]) && older[q][p]) begin
           serial_block[p] = 1'b1;
         end
+      end
+      // a slide waits for a first beat of its user taken two or more cycles before it
+      if (snapshot[p].synced && kind_move[p] && long_after[p]) begin
+        serial_block[p] = 1'b1;
       end
       serial_block[p] = serial_block[p] && first_beat[p];
 
