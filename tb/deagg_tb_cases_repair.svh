@@ -939,6 +939,10 @@
       multi_beat_sync_copy();
       open_verdict("multi_beat_sync_copy", "copy after a multi-beat synchronizing codeword");
     end
+    if (open_case("held_order_synchronized", only)) begin
+      held_order_synchronized();
+      open_verdict("held_order_synchronized", "copies of a synchronized user behind a waiting port");
+    end
     if (open_case("held_order_two_users", only)) begin
       held_order_two_users();
       open_verdict("held_order_two_users", "synchronizing PSDUs of two users on one port");

@@ -278,6 +278,87 @@
     check_registers("held order of two users");
   endtask
 
+  // User 12 is synchronized at e = 701, and the emitter of user 10 is full
+  // with every egress port stalled. Port 3 takes six more codewords of user
+  // 10 in order. Its emitter can join no more of them to its waiting job, so
+  // the decision stage of port 3 waits with one of them until egress goes
+  // on. Right behind them port 3 takes the one-beat PSDU 703 of user 12, and
+  // then further codewords of user 10 until its ready falls. Port 1 takes
+  // another PSDU 703 of user 12, of three beats, some cycles after port 3
+  // took its copy, while port 3 still holds its beats. The copy on port 3
+  // was taken first, so it is stored and its MPDU leaves, and the later one
+  // is a DUPLICATE.
+  task automatic held_order_synchronized();
+    int      delays[3] = '{5, 200, 1000};
+    codeword list[$];
+    codeword opening;
+    codeword early;
+    codeword late;
+    codeword next_held;
+    string   phase;
+    int      sent;
+    int      free_slots;
+
+    foreach (delays[k]) begin
+      phase = $sformatf("held order of a synchronized user, delay %0d", delays[k]);
+      repair_reset(phase, 12000);
+      opening = one_codeword_psdu(12, 700, BEAT_BITS);
+      queue_on(0, opening);
+      drain({phase, ", synchronize"}, 1000);
+      fill_emitter(list, sent);
+
+      // The stall of fill_emitter is lengthened, so that port 3 still waits
+      // when port 1 takes the later copy
+      for (int p = 0; p < PORTS; p++) begin
+        stall_until[p] = cycle + delays[k] + 400;
+      end
+      early = one_codeword_psdu(12, 703, BEAT_BITS);
+      late = one_codeword_psdu(12, 703, THREE_BEAT_BITS);
+      next_held = list[sent + 8];
+      for (int i = 0; i < 6; i++) begin
+        queue_on(3, list[sent + i]);
+      end
+      queue_on(3, early);
+      for (int i = 6; i < 9; i++) begin
+        queue_on(3, list[sent + i]);
+      end
+      queue_on(1, late);
+      port_gap[1] = 6 + delays[k];
+      while (!late.done && cycle < stall_until[0]) begin
+        @(posedge core_clk);
+      end
+      expect_taken(phase, early, list[sent].first_cycle + 6);
+      expect_taken(phase, late, early.first_cycle + delays[k]);
+      if (next_held.first_cycle != 0 && next_held.first_cycle <= late.first_cycle) begin
+        fail($sformatf("%s: port 3 took %s at cycle %0d, so it no longer held its beats when port 1 took %s",
+                       phase, next_held.name(), next_held.first_cycle, late.name()));
+      end
+      wait_core(20);
+      if (early.fate != FATE_STORED || late.fate != FATE_DISCARD || late.reason != REASON_DUPLICATE) begin
+        fail($sformatf("%s: the reference did not store the copy of port 3 and discard the later one as DUPLICATE",
+                       phase));
+      end
+
+      // the rest of both windows once egress goes on
+      while (cycle < stall_until[0]) begin
+        @(posedge core_clk);
+      end
+      wait_ports_idle(2000);
+      for (int i = sent + 9; i < list.size(); i++) begin
+        queue_on(0, list[i]);
+      end
+      queue_on(2, make_codeword(12, 701, 1, 0, 0));
+      queue_on(2, make_codeword(12, 702, 1, 0, 0));
+      wait_ports_idle(2000);
+      drain(phase, 4000);
+
+      // The lane still parses the padding of the stalled PSDU after its last
+      // word has left, so the slots come back some 150 cycles later
+      wait_free_slots(phase, SLOTS - reference.stored, 2000, free_slots);
+      check_registers(phase);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // A codeword behind the window ahead of a slide taken after it
   // ---------------------------------------------------------------------------
