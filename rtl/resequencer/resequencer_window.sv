@@ -729,6 +729,7 @@ module resequencer_window
   logic [AHEAD_W-1:0]   distant [NUM_PORTS][AHEAD_DEPTH][NUM_PORTS];
   logic [AHEAD_W-1:0]   distant_next [NUM_PORTS][AHEAD_DEPTH][NUM_PORTS];
   logic [NUM_PORTS-1:0] decided_copy;
+  logic [NUM_PORTS-1:0] decided_pick;
   logic [AHEAD_W-1:0]   count_copy [NUM_PORTS];
   logic [NUM_PORTS-1:0] oldest;
   logic [NUM_PORTS-1:0] older [NUM_PORTS];
@@ -743,6 +744,7 @@ module resequencer_window
     if (reset) begin
       decided_last <= '0;
       decided_copy <= '0;
+      decided_pick <= '0;
       arrived_last <= '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         ahead_count[p] <= '0;
@@ -754,6 +756,7 @@ module resequencer_window
         logic [AHEAD_W-1:0] kept;
         decided_last[p] <= first_beat[p] && decide_advance[p];
         decided_copy[p] <= first_beat[p] && decide_advance[p];
+        decided_pick[p] <= first_beat[p] && decide_advance[p];
         kept             = ahead_count[p] - AHEAD_W'(decided_last[p]);
         ahead_count[p]  <= kept + AHEAD_W'(arrived[p]);
         count_copy[p]   <= kept + AHEAD_W'(arrived[p]);
@@ -828,7 +831,8 @@ module resequencer_window
 
   // Whether the decision beat of port q was taken two or more cycles before
   // that of port p (long_before) is registered for each outcome of this
-  // cycle's decisions on p and q, and the decided flags choose in the next.
+  // cycle's decisions on p and q, and a copy of the decided flags of its
+  // own chooses in the next.
   // A first beat with such a beat of its user in another decision stage is
   // long_after.
   logic [3:0]           long_ahead [NUM_PORTS][NUM_PORTS];
@@ -850,7 +854,7 @@ module resequencer_window
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int q = 0; q < NUM_PORTS; q++) begin
-        long_before[q][p] = long_ahead[p][q][{decided_copy[p], decided_copy[q]}];
+        long_before[q][p] = long_ahead[p][q][{decided_pick[p], decided_pick[q]}];
       end
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -859,6 +863,69 @@ module resequencer_window
         if (((q < p) ? same_user[p][q] : same_user[q][p]) && long_before[q][p]) begin
           long_after[p] = 1'b1;
         end
+      end
+    end
+  end
+
+  // Whether port q holds, ahead of its decision stage, a first beat of p's
+  // user taken before p's beat (the lower port first within a cycle), for
+  // p's lookup and decision beats, and apart from q's lookup beat, which q
+  // may load meanwhile. The loads of this cycle choose in the next.
+  logic [3:0]           held_ahead [NUM_PORTS][NUM_PORTS];
+  logic [NUM_PORTS-1:0] held_older;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        logic               lookup_first_beat;
+        logic [AHEAD_W-1:0] place_of [3];
+        logic [2:0]         first_of;
+        logic [USER_W-1:0]  user_of [3];
+        logic [AHEAD_W-1:0] count_of [2];
+        logic [3:0]         found;
+
+        lookup_first_beat = lookup_valid[q] && (lookup_tag[q*TAG_W + USER_W + INDEX_W + 1 +: 4] == 4'd0);
+        first_of    = {queued_first[q*3 + 1], queued_first[q*3], lookup_first_beat};
+        user_of[0]  = lookup_user[q];
+        user_of[1]  = queued_user[(q*3)*USER_W +: USER_W];
+        user_of[2]  = queued_user[(q*3 + 1)*USER_W +: USER_W];
+        place_of[0] = AHEAD_W'(decide_valid[q] && decide_first[q]);
+        place_of[1] = place_of[0] + AHEAD_W'(first_of[0]);
+        place_of[2] = place_of[1] + AHEAD_W'(first_of[1]);
+
+        // first beats of q taken before p's decision beat, then before its
+        // lookup beat
+        for (int r = 0; r < 2; r++) begin
+          logic [AHEAD_W-1:0] raw;
+          raw         = AHEAD_W'(decided_copy[p]) + ((r == 0) ? '0 : AHEAD_W'(decide_valid[p] && decide_first[p]));
+          count_of[r] = (raw < AHEAD_W'(AHEAD_DEPTH)) ? ahead[p][raw][q] : '0;
+          if ((count_of[r] != '0) && decided_copy[q]) begin
+            count_of[r] = count_of[r] - AHEAD_W'(1);
+          end
+        end
+
+        // {lookup beat, lookup beat apart from q's lookup, decision beat, decision beat apart}
+        found = '0;
+        for (int j = 0; j < 3; j++) begin
+          if (first_of[j] && (user_of[j] == decide_user[p]) && (count_of[0] > place_of[j])) begin
+            found[1] = 1'b1;
+            found[0] = found[0] || (j != 0);
+          end
+          if (first_of[j] && (user_of[j] == lookup_user[p]) && (count_of[1] > place_of[j])) begin
+            found[3] = 1'b1;
+            found[2] = found[2] || (j != 0);
+          end
+        end
+        held_ahead[p][q] <= (q != p) ? found : '0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      held_older[p] = 1'b0;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        held_older[p] = held_older[p] || held_ahead[p][q][{loaded_last[p], !loaded_last[q]}];
       end
     end
   end
@@ -881,23 +948,16 @@ module resequencer_window
   end
 
   // First beats that port q took in an earlier cycle than the decision beat
-  // of port p (earlier), counted now, and whether one of them is a first
-  // beat of p's user still ahead of q's decision stage (held_older).
+  // of port p (earlier), counted now.
   logic [AHEAD_W-1:0]   earlier_count [NUM_PORTS][NUM_PORTS];
   logic [NUM_PORTS-1:0] earlier [NUM_PORTS];
-  logic [NUM_PORTS-1:0] held_older;
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      held_older[p] = 1'b0;
       for (int q = 0; q < NUM_PORTS; q++) begin
         logic [AHEAD_W-1:0] counted;
         logic [AHEAD_W-1:0] count;
         logic               same;
-        logic [AHEAD_W-1:0] at_lookup;
-        logic [AHEAD_W-1:0] at_skid;
-        logic [AHEAD_W-1:0] at_next;
-        logic               lookup_first_beat;
         counted = decided_last[p] ? ahead[p][1][q] : ahead[p][0][q];
         same   = decided_last[p] ? peer[p][1][q] : peer[p][0][q];
         count  = counted - AHEAD_W'(decided_last[q] && (counted != '0));
@@ -906,20 +966,6 @@ module resequencer_window
         end
         earlier_count[p][q] = count - AHEAD_W'((q < p) && same);
         earlier[q][p]       = (q != p) && first_beat[q] && (earlier_count[p][q] != '0);
-
-        // q's undecided first beats in order: decision, lookup, skid
-        lookup_first_beat = lookup_valid[q] && (lookup_tag[q*TAG_W + USER_W + INDEX_W + 1 +: 4] == 4'd0);
-        at_lookup = AHEAD_W'(first_beat[q]);
-        at_skid   = at_lookup + AHEAD_W'(lookup_first_beat);
-        at_next   = at_skid + AHEAD_W'(queued_first[q*3]);
-        if ((q != p) && first_beat[p] &&
-            ((lookup_first_beat && (lookup_user[q] == decide_user[p]) && (at_lookup < earlier_count[p][q])) ||
-             (queued_first[q*3] && (queued_user[(q*3)*USER_W +: USER_W] == decide_user[p]) &&
-              (at_skid < earlier_count[p][q])) ||
-             (queued_first[q*3 + 1] && (queued_user[(q*3 + 1)*USER_W +: USER_W] == decide_user[p]) &&
-              (at_next < earlier_count[p][q])))) begin
-          held_older[p] = 1'b1;
-        end
       end
     end
   end
@@ -949,6 +995,7 @@ module resequencer_window
   logic [NUM_PORTS-1:0] discard;
   logic [NUM_PORTS-1:0] releasing_user;
   logic [NUM_PORTS-1:0] order_wait [NUM_PORTS];
+  logic [NUM_PORTS-1:0] held_back;
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -969,6 +1016,14 @@ module resequencer_window
           releasing_user[p] = 1'b1;
         end
       end
+    end
+
+    // A first beat of an unsynchronized user waits while another port holds
+    // an older first beat of its user ahead of that port's decision stage.
+    // The term comes from registers alone, so that the run leaves the
+    // waiting beat out.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      held_back[p] = held_older[p] && !snapshot[p].synced;
     end
 
     // a first beat of the user in q's decision stage is ordered by the
@@ -1085,7 +1140,7 @@ module resequencer_window
 
       // A store on the position of a store of the user taken in an earlier
       // cycle waits for it, and is checked against the window it leaves. A
-      // relocation of an unsynchronized user also waits for an older first
+      // first beat of an unsynchronized user also waits for an older first
       // beat of its user that another port still holds.
       order_block[p] = 1'b0;
       for (int q = 0; q < NUM_PORTS; q++) begin
@@ -1094,7 +1149,7 @@ module resequencer_window
           order_block[p] = first_beat[p];
         end
       end
-      if (first_beat[p] && kind_move[p] && !snapshot[p].synced && held_older[p]) begin
+      if (held_back[p]) begin
         order_block[p] = 1'b1;
       end
       serial_block[p] = serial_block[p] || order_block[p];
@@ -1270,10 +1325,10 @@ module resequencer_window
           if (member[g][r] && last_beat[r]) begin
             filled[complete_position[r]] = 1'b1;
           end
-          if (member[g][r] && first_beat[r]) begin
+          if (member[g][r] && first_beat[r] && !held_back[r]) begin
             filled[tag[r].index[2:0]] = 1'b1;
           end
-          if (member[g][r] && first_beat[r] && kind_move[r]) begin
+          if (member[g][r] && first_beat[r] && kind_move[r] && !held_back[r]) begin
             moving = 1'b1;
           end
         end
