@@ -21,6 +21,15 @@ package deagg_bench_pkg;
   localparam int SHORT_BITS   = 540;
   localparam int WORD_BYTES   = 32;
 
+  // Expiry of an idle tentative window, in core_clk cycles. The decision
+  // stage has no bound of its own, so DECISION_LATEST takes the 16 cycles
+  // within which a discard decided there is counted.
+  localparam int EXPIRY_EARLIEST  = 2019;
+  localparam int EXPIRY_LATEST    = 4066;
+  localparam int SWEEP_ROUND      = 2048;
+  localparam int DECISION_LATEST  = 16;
+  localparam int LANE_SETTLE      = 256;
+
   localparam int REASON_WINDOW    = 0;
   localparam int REASON_DUPLICATE = 1;
   localparam int REASON_UNSYNCED  = 2;
@@ -460,6 +469,7 @@ package deagg_bench_pkg;
     bit      synced = 0;
     int      expected_index = 0;
     longint  last_event = 0;
+    longint  decided = 0;
     codeword waiting[$];
     codeword slides[$];
     bit      held[WINDOW];
@@ -711,12 +721,17 @@ package deagg_bench_pkg;
     string   notes[$];
     codeword finished[$];
 
-    // The block empties an idle tentative window 2,019 to 4,066 cycles after
-    // its user's last event, which the reference does not model. The longest
-    // idle span of a window that holds codewords or lost marks is kept, so
-    // that a run can show it stays below that.
+    // Longest idle span of a window that holds codewords or lost marks
     longint  longest_idle = 0;
     int      longest_idle_user = -1;
+
+    // Last cycle in which a port took a beat or an egress port offered a word
+    longint  activity = 0;
+
+    // tentative windows expired by the bound, expired as read, and cut by a core reset
+    int      expired_bound = 0;
+    int      expired_seen = 0;
+    int      expiry_cut = 0;
 
     function new();
       for (int u = 0; u < USERS; u++) begin
@@ -762,10 +777,159 @@ package deagg_bench_pkg;
       end
     endfunction
 
+    // ---------------------------------------------------------------------------
+    // Expiry of tentative windows
+    // ---------------------------------------------------------------------------
+
+    // A window that holds codewords or lost marks, none still arriving, with
+    // no first beat of its user waiting
+    function bit expiry_candidate(user_reference r);
+      if (r.synced || window_empty(r) || r.waiting.size() > 0) begin
+        return 0;
+      end
+      for (int p = 0; p < WINDOW; p++) begin
+        if (r.held[p] && !r.lost[p] && r.entry[p] != null && !r.entry[p].done) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // The decision stage is not visible, so the earliest expiry counts from
+    // the reference's decision and the latest adds the longest decision
+    // delay. A visit of the sweep that finds the lane or pointer copy busy is
+    // not visible either. The bound assumes that visits find them free once
+    // no port has taken a beat and no egress port has offered a word for
+    // LANE_SETTLE cycles, and allows two whole rounds of the sweep after that.
+    function longint expiry_bound(user_reference r);
+      longint bound;
+      bound = r.decided + DECISION_LATEST + EXPIRY_LATEST;
+      if (activity + LANE_SETTLE + 2 * SWEEP_ROUND > bound) begin
+        bound = activity + LANE_SETTLE + 2 * SWEEP_ROUND;
+      end
+      return bound;
+    endfunction
+
+    // The block may have expired the window by cycle at
+    function bit expiry_possible(user_reference r, longint at);
+      return expiry_candidate(r) && at >= r.decided + EXPIRY_EARLIEST;
+    endfunction
+
+    function bit expiry_open(user_reference r);
+      return expiry_possible(r, now);
+    endfunction
+
+    // A first beat of the user taken at cycle at could meet an expired window
+    function bit expiry_unknown(int user, longint at);
+      return expiry_possible(users[user], at + DECISION_LATEST);
+    endfunction
+
+    // Some window may expire by cycle at
+    function bit expiry_pending(longint at);
+      for (int u = 0; u < USERS; u++) begin
+        if (expiry_possible(users[u], at)) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // The held codewords are freed as UNSYNCED, the lost marks cleared, and
+    // the user is as after a core reset
+    function void expire(user_reference r, string how);
+      int freed = 0;
+      tentative_idle(r);
+      for (int p = 0; p < WINDOW; p++) begin
+        if (r.held[p]) begin
+          freed += !r.lost[p];
+          free_held(r, p);
+        end
+      end
+      notes.push_back($sformatf("user %0d: tentative window expired %s, %0d cycles after its last decision, %0d codewords freed",
+                                r.user, how, now - r.decided, freed));
+      if (verbose) begin
+        $display("reference: cycle %0d: %s", now, notes[$]);
+      end
+      r.synced = 0;
+      r.expected_index = 0;
+      r.last_event = now;
+    endfunction
+
+    // Windows past the bound have expired. The bound is checked every 16
+    // cycles to save simulation time, so a window expires up to 15 cycles
+    // after it, which is still past the latest expiry of the block.
+    function void expiry_tick();
+      if (now % 16 != 0) begin
+        return;
+      end
+      for (int u = 0; u < USERS; u++) begin
+        if (expiry_candidate(users[u]) && now > expiry_bound(users[u])) begin
+          expire(users[u], "by the bound");
+          expired_bound++;
+        end
+      end
+    endfunction
+
+    function int held_count(user_reference r);
+      int count = 0;
+      for (int p = 0; p < WINDOW; p++) begin
+        count += r.held[p] && !r.lost[p];
+      end
+      return count;
+    endfunction
+
+    // Codewords that the open windows hold
+    function int open_held(int only_user);
+      int count = 0;
+      for (int u = 0; u < USERS; u++) begin
+        if ((only_user < 0 || u == only_user) && expiry_open(users[u])) begin
+          count += held_count(users[u]);
+        end
+      end
+      return count;
+    endfunction
+
+    function int open_windows();
+      int count = 0;
+      for (int u = 0; u < USERS; u++) begin
+        count += expiry_open(users[u]);
+      end
+      return count;
+    endfunction
+
+    // The UNSYNCED counter, read while no other discard is on its way, is
+    // above the reference by excess. Only the open windows can have expired,
+    // and the reading settles them only when it matches all of them. Any
+    // other excess leaves them to the bound or a later reading, and so does
+    // a window of lost marks alone, whose expiry no counter shows.
+    function bit expiry_seen(int excess);
+      int total;
+      if (excess <= 0) begin
+        return 0;
+      end
+      total = open_held(-1);
+      if (excess != total) begin
+        return 0;
+      end
+      for (int u = 0; u < USERS; u++) begin
+        if (expiry_open(users[u]) && open_held(u) > 0) begin
+          expire(users[u], "as read");
+          expired_seen++;
+        end
+      end
+      return 1;
+    endfunction
+
     function void core_reset();
       all_idle();
       for (int u = 0; u < USERS; u++) begin
+        if (expiry_open(users[u])) begin
+          expiry_cut++;
+          notes.push_back($sformatf("user %0d: tentative window idle for %0d cycles at the core reset, either outcome legal",
+                                    u, now - users[u].decided));
+        end
         users[u].last_event = now;
+        users[u].decided = now;
         users[u].reset();
         users[u].mpdus = 0;
         users[u].fcs_errors = 0;
@@ -1035,6 +1199,14 @@ package deagg_bench_pkg;
     endfunction
 
     function bit decide(user_reference r, codeword item);
+      if (!decide_tag(r, item)) begin
+        return 0;
+      end
+      r.decided = now;
+      return 1;
+    endfunction
+
+    function bit decide_tag(user_reference r, codeword item);
       int distance;
       int position;
       position = item.index % WINDOW;

@@ -34,6 +34,10 @@ module deagg_tb;
   // later still fails, since every egress word is checked.
   localparam int        DRAIN_QUIET       = 48;
 
+  // core_clk cycles that a register check and its clear can take, over
+  // twice the longest seen
+  localparam int        CHECK_SPAN        = 3000;
+
   // The APB master drives this long after the rising edge. Some simulators
   // run a nonblocking assignment in an initial block as a blocking one, and a
   // drive at the edge itself then races the APB slave's registers.
@@ -165,6 +169,8 @@ module deagg_tb;
       reference.all_idle();
       say($sformatf("FIGURE tentative_idle_cycles %0d", reference.longest_idle));
       say($sformatf("longest idle tentative window: user %0d", reference.longest_idle_user));
+      say($sformatf("tentative windows expired by the bound %0d, as read %0d, open at a core reset %0d, first beats held %0d cycles",
+                    reference.expired_bound, reference.expired_seen, reference.expiry_cut, expiry_hold_cycles));
     end
     log.finish(cycle);
   endfunction
@@ -281,6 +287,9 @@ module deagg_tb;
   bit             port_affinity = 0;
   bit             user_active[USERS];
   bit             model_enabled = 1;
+  bit             expiry_hold[PORTS];
+  longint         expiry_hold_cycles = 0;
+  bit             expiry_wait = 0;
 
   class port_schedule;
     codeword items[$];
@@ -536,7 +545,14 @@ module deagg_tb;
           port_beat[p] = 0;
         end
       end
-      if (port_item[p] != null && !port_hold[p] && port_gap[p] == 0 &&
+      // A first beat that could meet an expired window waits until the
+      // reference knows whether the window has expired
+      expiry_hold[p] = port_item[p] != null && port_beat[p] == 0 && model_enabled && !core_reset_active &&
+                       reference.expiry_unknown(port_item[p].user, cycle + 1);
+      if (expiry_hold[p]) begin
+        expiry_hold_cycles++;
+      end
+      if (port_item[p] != null && !port_hold[p] && !expiry_hold[p] && port_gap[p] == 0 &&
           !random_chance(withdraw_percent[p])) begin
         next_valid[p] = 1'b1;
         next_data[p]  = port_item[p].beat[port_beat[p]];
@@ -716,8 +732,16 @@ module deagg_tb;
     if (window_open) begin
       window_cycles++;
     end
+    for (int p = 0; p < PORTS; p++) begin
+      if ((completion_valid[p] === 1'b1 && completion_ready[p] === 1'b1) || egress_tvalid[p] === 1'b1) begin
+        reference.activity = cycle;
+      end
+    end
     watch_ports();
     accept_beats();
+    if (model_enabled && !core_reset_active && !vector_mode) begin
+      reference.expiry_tick();
+    end
     watch_egress();
     drive_beats();
     drive_tready();
@@ -820,8 +844,14 @@ module deagg_tb;
     end
   end
 
+  bit        apb_busy = 0;
+
   task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
                               output bit [31:0] read_data, output bit error);
+    while (apb_busy) begin
+      wait (!apb_busy);
+    end
+    apb_busy = 1;
     apb_request_write = write;
     apb_request_address = address;
     apb_request_data = data;
@@ -829,7 +859,35 @@ module deagg_tb;
     wait (!apb_request);
     read_data = apb_result_data;
     error = apb_result_error;
+    apb_busy = 0;
   endtask
+
+  // Expiry reads
+  // While a first beat or a register check waits for an open tentative
+  // window, the UNSYNCED counter is read whenever the block has been quiet
+  // long enough for every other discard to be counted
+  initial begin
+    forever begin
+      bit [31:0] value;
+      bit        error;
+      bit        waiting;
+      repeat (16) @(posedge core_clk);
+      waiting = expiry_wait;
+      for (int p = 0; p < PORTS; p++) begin
+        waiting |= expiry_hold[p];
+      end
+      if (waiting && core_checks_on && !core_reset_active && !apb_reset_active &&
+          cycle - reference.activity > DRAIN_QUIET && reference.open_windows() > 0) begin
+        apb_transfer(0, ADDRESS_DISCARD + 12'(4 * REASON_UNSYNCED), 0, value, error);
+        if (!error && !core_reset_active && !apb_reset_active && cycle - reference.activity > DRAIN_QUIET + 40) begin
+          note($sformatf("expiry read: UNSYNCED %0d, reference %0d, %0d codewords in %0d open windows", value,
+                         reference.discards[REASON_UNSYNCED], reference.open_held(-1), reference.open_windows()));
+          void'(reference.expiry_seen(int'(value) - reference.discards[REASON_UNSYNCED]));
+        end
+        wait_core(64);
+      end
+    end
+  end
 
 
   task automatic apb_read(input bit [11:0] address, output bit [31:0] data);
@@ -1034,8 +1092,11 @@ module deagg_tb;
       case (serve_request)
         SERVE_DRAIN: serve_drain(serve_phase, serve_limit);
         SERVE_CHECK: begin
+          longint start;
+          start = cycle;
           serve_check(serve_phase);
           serve_clear();
+          note($sformatf("%s: check and clear took %0d cycles", serve_phase, cycle - start));
         end
         default:     serve_clear();
       endcase
@@ -1105,6 +1166,20 @@ module deagg_tb;
     int delimiters;
     int cuts;
     bit [3:0] irq;
+    longint start;
+
+    // A tentative window that may expire during the check would change
+    // STATUS, the UNSYNCED counter and IRQ_STATUS between their reads, or
+    // lose its count to the clear, so the check waits until it has expired
+    start = cycle;
+    expiry_wait = 1;
+    while (reference.expiry_pending(cycle + CHECK_SPAN)) begin
+      @(posedge core_clk);
+    end
+    expiry_wait = 0;
+    if (cycle > start) begin
+      say($sformatf("%s: the check waited %0d cycles for tentative windows to expire", phase, cycle - start));
+    end
     apb_expect(ADDRESS_ID, ID_VALUE, phase);
     // codewords held for an unsynchronized user keep their slots until it synchronizes
     apb_expect(ADDRESS_STATUS, 32'(SLOTS - reference.stored), {phase, ": free slots after draining"});

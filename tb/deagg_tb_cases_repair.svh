@@ -401,10 +401,10 @@
   // After a core reset users 0 to 31 send only tails, which are held in
   // tentative windows until the room is 1 (223 codewords), and then go
   // quiet. The tails must leave once the block is idle: STATUS returns to
-  // 256 and every tail is counted as UNSYNCED. No time for this is given,
-  // so the case allows 10,000 cycles. User 40 then sends a PSDU of 13-beat
-  // codewords with index 302 taken while 300, which synchronizes the user,
-  // is still arriving. Nothing may be discarded as NO_SLOT.
+  // 256 and every tail is counted as UNSYNCED, but not before 2,019 cycles
+  // have passed. The case allows 10,000 cycles. User 40 then sends a PSDU
+  // of 13-beat codewords with index 302 taken while 300, which synchronizes
+  // the user, is still arriving. Nothing may be discarded as NO_SLOT.
   task automatic tentative_exit(int user);
     codeword list[$];
     int      tails;
@@ -416,15 +416,16 @@
     wait_free_slots("tentative exit", SLOTS, 10000, free_slots);
     say($sformatf("tentative exit: %0d free slots %0d cycles after the last tail", free_slots,
                   cycle - last_ingress_cycle));
+    if (cycle - last_ingress_cycle < EXPIRY_EARLIEST) begin
+      fail($sformatf("tentative exit: the tails expired within %0d cycles of the last one, before %0d",
+                     cycle - last_ingress_cycle, EXPIRY_EARLIEST));
+    end
 
-    // the reference frees the tails in the same way
+    // 256 free slots show that every tail has expired
     for (int u = 0; u < USERS; u++) begin
-      if (!reference.users[u].synced) begin
-        for (int p = 0; p < WINDOW; p++) begin
-          if (reference.users[u].held[p]) begin
-            reference.free_held(reference.users[u], p);
-          end
-        end
+      if (reference.expiry_candidate(reference.users[u]) && reference.held_count(reference.users[u]) > 0) begin
+        reference.expire(reference.users[u], "as read");
+        reference.expired_seen++;
       end
     end
     apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_UNSYNCED), tails, "tentative exit: UNSYNCED while idle");
