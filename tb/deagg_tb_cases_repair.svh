@@ -401,10 +401,10 @@
   // After a core reset users 0 to 31 send only tails, which are held in
   // tentative windows until the room is 1 (223 codewords), and then go
   // quiet. The tails must leave once the block is idle: STATUS returns to
-  // 256 and every tail is counted as UNSYNCED. No time for this is given,
-  // so the case allows 10,000 cycles. User 40 then sends a PSDU of 13-beat
-  // codewords with index 302 taken while 300, which synchronizes the user,
-  // is still arriving. Nothing may be discarded as NO_SLOT.
+  // 256 and every tail is counted as UNSYNCED, but not before 2,019 cycles
+  // have passed. The case allows 10,000 cycles. User 40 then sends a PSDU
+  // of 13-beat codewords with index 302 taken while 300, which synchronizes
+  // the user, is still arriving. Nothing may be discarded as NO_SLOT.
   task automatic tentative_exit(int user);
     codeword list[$];
     int      tails;
@@ -416,15 +416,16 @@
     wait_free_slots("tentative exit", SLOTS, 10000, free_slots);
     say($sformatf("tentative exit: %0d free slots %0d cycles after the last tail", free_slots,
                   cycle - last_ingress_cycle));
+    if (cycle - last_ingress_cycle < EXPIRY_EARLIEST) begin
+      fail($sformatf("tentative exit: the tails expired within %0d cycles of the last one, before %0d",
+                     cycle - last_ingress_cycle, EXPIRY_EARLIEST));
+    end
 
-    // the reference frees the tails in the same way
+    // 256 free slots show that every tail has expired
     for (int u = 0; u < USERS; u++) begin
-      if (!reference.users[u].synced) begin
-        for (int p = 0; p < WINDOW; p++) begin
-          if (reference.users[u].held[p]) begin
-            reference.free_held(reference.users[u], p);
-          end
-        end
+      if (reference.expiry_candidate(reference.users[u]) && reference.held_count(reference.users[u]) > 0) begin
+        reference.expire(reference.users[u], "as read");
+        reference.expired_seen++;
       end
     end
     apb_expect(ADDRESS_DISCARD + 12'(4 * REASON_UNSYNCED), tails, "tentative exit: UNSYNCED while idle");
@@ -553,6 +554,43 @@
     check_registers("order after a run");
   endtask
 
+  // Port 0 takes the three-beat, one-codeword PSDU 1,300 of an
+  // unsynchronized user at cycles t to t + 2, and port 1 takes another
+  // codeword 1,300 of that user at t + 3, t + 4 or t + 5, each on a fresh
+  // user after a core reset. The first synchronizes the user and completes
+  // at t + 2, so e is 1,301 from t + 3 on and the copy is behind the window
+  // (WINDOW).
+  task automatic multi_beat_sync_copy();
+    codeword synchronizing;
+    codeword copy;
+    string   phase;
+    int      user;
+
+    for (int delay = 3; delay <= 5; delay++) begin
+      phase = $sformatf("multi-beat synchronizing copy, delay %0d", delay);
+      user = 44 + delay;
+      repair_reset(phase, 8000);
+      synchronizing = one_codeword_psdu(user, 1300, 300);
+      copy = make_codeword(user, 1300, 1, 0, 0);
+      queue_on(0, synchronizing);
+      queue_on(1, copy);
+      port_gap[1] = delay;
+      wait_ports_idle(1000);
+      expect_taken(phase, copy, synchronizing.first_cycle + delay);
+      if (synchronizing.beats() != 3 || synchronizing.done_cycle != synchronizing.first_cycle + 2) begin
+        fail($sformatf("%s: the %0d beats of %s were taken from cycle %0d to %0d, not in three cycles", phase,
+                       synchronizing.beats(), synchronizing.name(), synchronizing.first_cycle,
+                       synchronizing.done_cycle));
+      end
+      drain(phase, 2000);
+      if (synchronizing.fate != FATE_STORED || copy.reason != REASON_WINDOW || copy.fate != FATE_DISCARD ||
+          reference.total_discards() != 1) begin
+        fail($sformatf("%s: the reference did not store the first 1,300 and discard the copy as WINDOW", phase));
+      end
+      check_registers(phase);
+    end
+  endtask
+
   // The user is synchronized at e = 401 with 403 and 404 stored. Port 1
   // sends 402 in 5 beats two idle cycles apart, whose last beat is taken at
   // cycle L. Port 2 takes 411 at L - 10, a slide that waits for 402, port 3
@@ -608,6 +646,60 @@
     end
     drain("order behind slides", 2000);
     check_registers("order behind slides");
+  endtask
+
+  // For each pair of ports, after its own core reset, the synchronized user
+  // has e missing and e + 1 stored. The higher port takes the slide e + 20 at cycle t and the lower
+  // port takes the slide e + 9 at t + 1. Each slide lets the other go first,
+  // so the lower port's e + 9 goes on first (e lost, e + 1 released), and
+  // e + 20 then passes e + 9, which is released as data. Nothing is
+  // discarded.
+  task automatic slides_one_cycle_apart();
+    int      higher[6] = '{1, 2, 3, 2, 3, 3};
+    int      lower[6]  = '{0, 0, 0, 1, 1, 2};
+    codeword opening;
+    codeword stored;
+    codeword far_slide;
+    codeword near_slide;
+    string   phase;
+    int      user;
+    int      base;
+
+    for (int k = 0; k < 6; k++) begin
+      phase = $sformatf("slides one cycle apart, ports %0d then %0d", higher[k], lower[k]);
+      repair_reset(phase, 8000);
+      user = 40 + k;
+      base = 300 + 100 * k;
+      opening = one_codeword_psdu(user, base - 1, BEAT_BITS);
+      queue_on(0, opening);
+      drain({phase, ", synchronize"}, 1000);
+      stored = one_codeword_psdu(user, base + 1, BEAT_BITS);
+      queue_on(1, stored);
+      wait_ports_idle(1000);
+      wait_core(20);
+
+      far_slide = one_codeword_psdu(user, base + 20, BEAT_BITS);
+      near_slide = one_codeword_psdu(user, base + 9, BEAT_BITS);
+      queue_on(higher[k], far_slide);
+      queue_on(lower[k], near_slide);
+      port_gap[lower[k]] = 1;
+      wait_ports_idle(1000);
+      expect_taken(phase, near_slide, far_slide.first_cycle + 1);
+      wait_core(20);
+      if (stored.fate != FATE_STORED || near_slide.fate != FATE_STORED || far_slide.fate != FATE_STORED ||
+          reference.total_discards() != 0 || reference.users[user].expected_index != base + 13) begin
+        fail($sformatf("%s: the reference did not slide to %0d and then to %0d without a discard", phase,
+                       base + 2, base + 13));
+      end
+      review_counts(phase);
+
+      // the rest of the window, so that e + 20 leaves as well
+      for (int i = base + 13; i < base + 20; i++) begin
+        queue_on(i % PORTS, make_codeword(user, i, 1, 0, 0));
+      end
+      drain(phase, 2000);
+      check_registers(phase);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -839,6 +931,22 @@
     if (open_case("held_order", only)) begin
       held_order();
       open_verdict("held_order", "first beats of one user behind a waiting port");
+    end
+    if (open_case("slides_one_cycle_apart", only)) begin
+      slides_one_cycle_apart();
+      open_verdict("slides_one_cycle_apart", "slides of one user taken a cycle apart");
+    end
+    if (open_case("multi_beat_sync_copy", only)) begin
+      multi_beat_sync_copy();
+      open_verdict("multi_beat_sync_copy", "copy after a multi-beat synchronizing codeword");
+    end
+    if (open_case("held_order_synchronized", only)) begin
+      held_order_synchronized();
+      open_verdict("held_order_synchronized", "copies of a synchronized user behind a waiting port");
+    end
+    if (open_case("held_order_two_users", only)) begin
+      held_order_two_users();
+      open_verdict("held_order_two_users", "synchronizing PSDUs of two users on one port");
     end
   endtask
 
