@@ -664,6 +664,7 @@
     string   phase;
     int      user;
     int      base;
+    int      free_slots;
 
     for (int k = 0; k < 6; k++) begin
       phase = $sformatf("slides one cycle apart, ports %0d then %0d", higher[k], lower[k]);
@@ -686,6 +687,9 @@
       wait_ports_idle(1000);
       expect_taken(phase, near_slide, far_slide.first_cycle + 1);
       wait_core(20);
+      // The slot of e + 1, released by the first slide, comes back only once
+      // its lane has read it, so the free count is awaited
+      wait_free_slots(phase, SLOTS - reference.stored, 1000, free_slots);
       if (stored.fate != FATE_STORED || near_slide.fate != FATE_STORED || far_slide.fate != FATE_STORED ||
           reference.total_discards() != 0 || reference.users[user].expected_index != base + 13) begin
         fail($sformatf("%s: the reference did not slide to %0d and then to %0d without a discard", phase,
@@ -910,6 +914,9 @@
     if (only == "" || only == "order_behind_port") order_behind_port();
     if (only == "" || only == "order_equal_index") order_equal_index();
     if (only == "" || only == "order_after_run")   order_after_run();
+    if (only == "" || only == "held_order")        held_order();
+    if (only == "" || only == "held_order_two_users") held_order_two_users();
+    if (only == "" || only == "slides_one_cycle_apart") slides_one_cycle_apart();
 
     // Open findings
     if (open_case("order_behind_slides", only)) begin
@@ -928,14 +935,6 @@
       one_user_burst();
       open_verdict("one_user_burst", "160 one-beat PSDUs of one user");
     end
-    if (open_case("held_order", only)) begin
-      held_order();
-      open_verdict("held_order", "first beats of one user behind a waiting port");
-    end
-    if (open_case("slides_one_cycle_apart", only)) begin
-      slides_one_cycle_apart();
-      open_verdict("slides_one_cycle_apart", "slides of one user taken a cycle apart");
-    end
     if (open_case("multi_beat_sync_copy", only)) begin
       multi_beat_sync_copy();
       open_verdict("multi_beat_sync_copy", "copy after a multi-beat synchronizing codeword");
@@ -943,10 +942,6 @@
     if (open_case("held_order_synchronized", only)) begin
       held_order_synchronized();
       open_verdict("held_order_synchronized", "copies of a synchronized user behind a waiting port");
-    end
-    if (open_case("held_order_two_users", only)) begin
-      held_order_two_users();
-      open_verdict("held_order_two_users", "synchronizing PSDUs of two users on one port");
     end
   endtask
 
