@@ -571,6 +571,11 @@ order is free, is listed below.
        cycle after its own first beat go first, or up to the cycle after the
        last beat of a codeword that it waits for (section 3.1). Of two such
        slides the lower port's goes on.
+   * - A first beat of an unsynchronized user while another port still
+       holds an older first beat of that user ahead of its check
+     - The later beat waits, with its port held, until the older one has
+       been checked (section 3.3). The wait lasts as long as the other port
+       holds its beat.
    * - Two ports complete codewords of one user in one cycle
      - Merged in the release loop and released in index order. The ports do
        not stall.
