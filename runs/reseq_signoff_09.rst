@@ -27,7 +27,10 @@ Static IR drop      VDD 0.561% at copy 3 of the pointer macros, VSS 0.708%
                     at a clock buffer of the macros, against 0.8%
 =================== =========================================================
 
-With this run every check of the strip has passed on the layout of run
-ci_18 except slack (the release decision, listed), mutants (listed), the
-timing audit that clocks, sdc, constrained and exceptions read (a tool
-item, listed), and levels and record, which a whole run makes.
+On the layout of run ci_18 the strip has now passed DRC, power, IR, size,
+structure, grid, placement, LVS, macros, equivalence, crossings, parasitics
+(run reseq_signoff_08) and electrical (run reseq_signoff_07), and the
+function checks of CI run ci_18 passed its bench and coverage. Slack and
+mutants fail and are listed, the timing audit that clocks, sdc, constrained
+and exceptions read is a tool item, and rtl, corners, routing and gatesim
+were not run on it.
