@@ -174,3 +174,4 @@ macro_01,2026-12-27,deagg_resequencer,groute,-67.7,-54927.0,2.8,0,,134526,20277.
 slice_signoff_09,2026-12-27,deagg_slice,signoff,25.4,,6.3,,0,,9375.9,"whole sign-off run with --record on the slice of ci_18: SIGNOFF PASS, 26 checks (IR 0.724%, power 59.4 mW, mutants 27 and 18); lock passes from the project folder"
 top_signoff_06,2026-12-27,deagg_top,signoff,,,,,0,,,"--only drc,lvs,ir,power on the top of ci_18: all pass (IR 2.022% VDD, 1.134% VSS against 2.2%; power 24.9 mW; DRC 0 judged)"
 reseq_signoff_09,2026-12-27,deagg_resequencer,signoff,,,,,0,,,"--only drc,power,ir on the strip of ci_18: all pass (IR 0.561% VDD, 0.708% VSS against 0.8%; power 70.4 mW; DRC 0 judged)"
+repair_02,2026-12-27,deagg_resequencer,route,-9.7,-229.5,6.2,0,0,136391,20613.2,"slide order one cycle apart and held first beats of unsynchronized users mended (three cases pass); strip alone from this RTL: placed -31.8 ps, routed -9.7 ps; copy after a multi-beat synchronizing head and held beats of synchronized users not mended"
