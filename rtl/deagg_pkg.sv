@@ -64,7 +64,7 @@ package deagg_pkg;
   // ---------------------------------------------------------------------------
 
   localparam int SLICE_SCAN_CHAINS = 12;
-  localparam int RESEQ_SCAN_CHAINS = 14;
+  localparam int RESEQ_SCAN_CHAINS = 15;
   localparam int TOP_SCAN_CHAINS   = 8;
   localparam int SCAN_CHAINS       = NUM_SLICES * SLICE_SCAN_CHAINS + RESEQ_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

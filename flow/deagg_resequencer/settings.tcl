@@ -78,7 +78,7 @@ set repair_case_ports {scan_enable 0}
 # after global routing) and detailed routing had not ended after 30 minutes.
 # At 0.74, 11.9% of the die was over and global routing ended at -0.5 ps.
 set place_density 0.74
-set scan_chains   14
+set scan_chains   15
 set chain_limit   1500
 set scan_band     5.4
 
