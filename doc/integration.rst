@@ -122,21 +122,20 @@ release.
 4 Scan
 ======
 
-The block has full scan with 70 chains (``SCAN_CHAINS``). Every chain holds
+The block has full scan with 71 chains (``SCAN_CHAINS``). Every chain holds
 flip-flops of one clock domain, at most 1,500 of them, and the last chain
 holds the ``apb_clk`` flip-flops. The chains are stitched by location in the
 layout, and the final netlist of the hand-off gives their order. They are
 listed below by the index on ``scan_in`` and ``scan_out``, with the longest
-chains of the floorplan check in run ci_05. The ``apb_clk`` chain holds 50
-flip-flops in the stitch report of the layouts of run ci_11.
+chains of the stitch reports of the layouts of run ci_20.
 
 ============== ======================================= ========== ===============
 Chains         Level                                   Clock      Longest chain
 ============== ======================================= ========== ===============
 0 to 47        ``u_slice0`` to ``u_slice3``, 12 each   core_clk   1,026
-48 to 61       ``u_resequencer``                       core_clk   1,478
-62 to 68       top                                     core_clk   1,428
-69             top                                     apb_clk    50
+48 to 62       ``u_resequencer``                       core_clk   1,411
+63 to 69       top                                     core_clk   1,428
+70             top                                     apb_clk    50
 ============== ======================================= ========== ===============
 
 The test controls are set as listed below.

@@ -69,8 +69,8 @@ Port                    Dir       Width   Clock       Function
 ``apb_reset_n``         in        1                   APB reset, active low, asynchronous
 ``test_mode``           in        1                   1 in shift and capture, else 0
 ``scan_enable``         in        1                   1 in shift, else 0
-``scan_in``             in        70      shift       scan chain inputs, 5 ns budget
-``scan_out``            out       70      shift       scan chain outputs, 5 ns budget
+``scan_in``             in        71      shift       scan chain inputs, 5 ns budget
+``scan_out``            out       71      shift       scan chain outputs, 5 ns budget
 ======================= ========= ======= =========== ======================================
 
 The width of ``scan_in`` and ``scan_out`` is the package constant

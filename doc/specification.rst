@@ -86,7 +86,7 @@ Constant                  Value   Meaning
 ``CONTEXTS``              32      carry contexts in a slice
 ``LANE_QUEUE_DEPTH``      8       entries of a lane queue in the slice
 ``STATION_QUEUE_DEPTH``   8       requests of a lane queue in the request station
-``SCAN_CHAINS``           70      top-level scan chains (4 x 12, 14 and 8 by level)
+``SCAN_CHAINS``           71      top-level scan chains (4 x 12, 15 and 8 by level)
 ========================= ======= ===============================================
 
 
@@ -590,7 +590,7 @@ minimum lengths.
 holds the distributed core reset and the synchronized APB reset inactive,
 which leaves the registers to scan. ``scan_enable`` selects shift in the scan
 flip-flops and is the test enable of the clock gates. The design has
-``SCAN_CHAINS`` = 70 chains (12 in each slice, 14 in the re-sequencer and 8
+``SCAN_CHAINS`` = 71 chains (12 in each slice, 15 in the re-sequencer and 8
 in the top). A chain holds flip-flops of one clock domain, at most 1,500 of
 them, and one of the top's chains holds the ``apb_clk`` flip-flops. In RTL
 the partitions tie ``scan_out`` low and leave ``scan_in`` unread, and the
@@ -1113,7 +1113,7 @@ The scan shift runs every chain from an unknown state with ``scan_enable``
 and ``test_mode`` high for 1,700 cycles, which exceeds the longest chain
 allowed. A chain inverts once per flip-flop, because the ASAP7 scan
 flip-flop has only an inverted output. The top's run holds the partitions'
-netlists, so its 70 chains are traced through every partition.
+netlists, so its 71 chains are traced through every partition.
 
 The reset check starts the RTL from unknown values and holds
 ``core_reset_n`` for 16 ``core_clk`` cycles and ``apb_reset_n`` for 4

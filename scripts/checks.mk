@@ -79,7 +79,7 @@ own-checks:
 
 # Every chain of a level is shifted from an unknown state with scan_enable
 # high, and test_mode high at the top, long enough for the longest chain
-# allowed. The top runs with the partitions' netlists, so its 70 chains
+# allowed. The top runs with the partitions' netlists, so its 71 chains
 # cross every partition.
 SCAN_CYCLES := 1700
 
