@@ -175,3 +175,10 @@ slice_signoff_09,2026-12-27,deagg_slice,signoff,25.4,,6.3,,0,,9375.9,"whole sign
 top_signoff_06,2026-12-27,deagg_top,signoff,,,,,0,,,"--only drc,lvs,ir,power on the top of ci_18: all pass (IR 2.022% VDD, 1.134% VSS against 2.2%; power 24.9 mW; DRC 0 judged)"
 reseq_signoff_09,2026-12-27,deagg_resequencer,signoff,,,,,0,,,"--only drc,power,ir on the strip of ci_18: all pass (IR 0.561% VDD, 0.708% VSS against 0.8%; power 70.4 mW; DRC 0 judged)"
 repair_02,2026-12-27,deagg_resequencer,route,-9.7,-229.5,6.2,0,0,136391,20613.2,"slide order one cycle apart and held first beats of unsynchronized users mended (three cases pass); strip alone from this RTL: placed -31.8 ps, routed -9.7 ps; copy after a multi-beat synchronizing head and held beats of synchronized users not mended"
+ci_19,2026-12-27,deagg_resequencer,route,-9.7,-229.5,6.2,0,0,136391,20613.2,"test command on a clean clone of commit d80c234 (window mends of repair_02): floorplan check fails on the longest chain, 1,512 flip-flops against 1,500; placed -31.8 ps; stopped after its layout stream"
+ci_19,2026-12-27,deagg_top,route,1.1,0.0,9.7,0,0,,,"layout stream of commit d80c234: placed +51.3/+33.1 ps; slack gate passes"
+reseq_signoff_10,2026-12-27,deagg_resequencer,signoff,-1.9,-10.9,,,,,,"--only slack,electrical on the strip of ci_19 (not delivered): setup -1.9 ps, 10 endpoints, in the release decision; electrical passes"
+ci_20,2026-12-28,deagg_slice,route,10.0,0.0,5.7,0,0,,9375.9,"test command on a clean clone of commit e71020e (15 strip chains): the slice's GDS is that of ci_18"
+ci_20,2026-12-28,deagg_resequencer,route,-20.9,-1593.7,5.8,0,0,138069,,"layout of commit e71020e: placed -13.2 ps; longest chain 1,411; utilization 67.34% (listed); SLVT 24.3%"
+ci_20,2026-12-28,deagg_top,route,1.9,0.0,11.5,0,0,,,"layout of commit e71020e: completion inputs +1.9 ps setup, +13.5 ps hold, ready +2.1 ps; placed +36.2/+32.4 ps; slack gate passes; equivalence proved at every level"
+top_signoff_07,2026-12-28,deagg_top,signoff,0.8,,11.0,,,,,"--only slack,electrical on the layouts of ci_20: only the strip's minimum period fails (-20.9 ps, listed); electrical passes"
