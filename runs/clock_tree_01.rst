@@ -2,9 +2,9 @@
 .. clock_tree_01.rst : release decision and the strip's clock tree
 .. ============================================================================
 
-==========================================
+===========================================
 Release decision and the strip's clock tree
-==========================================
+===========================================
 
 The re-sequencer's one-cycle release decision misses by 12.9 ps after
 routing on the layouts of run ci_15 (TNS -582.8 ps). Two earlier attempts

@@ -2,9 +2,9 @@
 .. slice_signoff_04.rst : whole sign-off run of the slice, passed
 .. ============================================================================
 
-======================================
+=======================================
 Whole sign-off run of the slice, passed
-======================================
+=======================================
 
 The whole sign-off command was run on the slice, in both modes, with four
 jobs, on the checkout of commit 294a0e8 and the slice's final layout of that

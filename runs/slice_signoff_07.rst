@@ -2,9 +2,9 @@
 .. slice_signoff_07.rst : slice whole sign-off run on the layout of ci_15
 .. ============================================================================
 
-=========================================
+===========================================
 Slice whole sign-off on the layout of ci_15
-=========================================
+===========================================
 
 The slice's last whole sign-off run had passed on the layout of commit
 1f4dcb6 (run slice_signoff_06), before the macros' check derates changed

@@ -2,9 +2,9 @@
 .. top_signoff_05.rst : slack and electrical checks on the layouts of ci_18
 .. ============================================================================
 
-=================================================
+===================================================
 Slack and electrical checks on the layouts of ci_18
-=================================================
+===================================================
 
 Run ci_18 is the test command's build of commit 6120be6 on a clean clone
 with an empty HOME (113 minutes, exit 0). Its slice takes a routed round on

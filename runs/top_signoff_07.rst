@@ -2,9 +2,9 @@
 .. top_signoff_07.rst : top slack and electrical on the layouts of ci_20
 .. ============================================================================
 
-===============================================
+================================================
 Top slack and electrical on the layouts of ci_20
-===============================================
+================================================
 
 The sign-off's slack and electrical checks of the top on the layouts of
 run ci_20 (``--only slack,electrical``), with the partitions' Liberty views
