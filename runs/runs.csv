@@ -182,3 +182,4 @@ ci_20,2026-12-28,deagg_slice,route,10.0,0.0,5.7,0,0,,9375.9,"test command on a c
 ci_20,2026-12-28,deagg_resequencer,route,-20.9,-1593.7,5.8,0,0,138069,,"layout of commit e71020e: placed -13.2 ps; longest chain 1,411; utilization 67.34% (listed); SLVT 24.3%"
 ci_20,2026-12-28,deagg_top,route,1.9,0.0,11.5,0,0,,,"layout of commit e71020e: completion inputs +1.9 ps setup, +13.5 ps hold, ready +2.1 ps; placed +36.2/+32.4 ps; slack gate passes; equivalence proved at every level"
 top_signoff_07,2026-12-28,deagg_top,signoff,0.8,,11.0,,,,,"--only slack,electrical on the layouts of ci_20: only the strip's minimum period fails (-20.9 ps, listed); electrical passes"
+reseq_signoff_11,2026-12-28,deagg_resequencer,signoff,-14.4,-359.3,5.5,,,,,"--only slack,electrical on the strip of ci_20: setup -14.4 ps in the release decision, 85 endpoints (listed); hold +5.5 ps; electrical passes; a first attempt beside the test command was stopped out of memory"
