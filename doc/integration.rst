@@ -165,17 +165,17 @@ whose outline is the width step nearest each level's utilization target
 power grid, and no chip wiring may cross it. It should sit with its west
 edge toward the decoder pool and its east edge toward the MAC receive DMA.
 The pins are placed by edge as listed below, with positions from the top's
-final DEF of run ci_18 (the same as run ci_15), x from the west edge and y
+final DEF of run ci_20, x from the west edge and y
 from the south edge.
 
 ======== ================================================ ======= ===================================
 Edge     Pins                                             Layers  Place (um)
 ======== ================================================ ======= ===================================
-West     ``completion*`` (648), port 0 northmost          M4, M6  y 75.1 to 262.7
-East     ``egress*`` (1,196)                              M4, M6  y 103.8 to 232.8
+West     ``completion*`` (648), port 0 northmost          M4, M6  y 72.2 to 262.9
+East     ``egress*`` (1,196)                              M4, M6  y 104.3 to 232.7
 South    clocks, resets, APB, ``test_mode`` and           M3, M5  x 293.7 to 303.5
          ``interrupt`` (87)
-South    ``scan_enable``, ``scan_in``, ``scan_out`` (141) M3, M5  x 92.5 to 101.6
+South    ``scan_enable``, ``scan_in``, ``scan_out`` (143) M3, M5  x 92.5 to 101.6
 ======== ================================================ ======= ===================================
 
 The block's edge pins keep 0.3 um clear of the supply strap pairs that reach
@@ -190,24 +190,24 @@ The completion ports carry the block's tightest external timing. The
 decoder pool's output arbiter sees the window listed below at the die's
 pins, counted from ``core_clk`` at the mean arrival of the block's port
 registers (section 1.2). The margins are those of the delivered layout
-(run ci_18), read by the sign-off's slack check of the top with the
-partitions' views (run top_signoff_05) and by the router's extraction.
+(run ci_20), read by the sign-off's slack check of the top with the
+partitions' views (run top_signoff_07) and by the router's extraction.
 
 ======================== ========= ================================ ========================================
 Pins                     Dir.      Window at the die's pins         Block's margin
 ======================== ========= ================================ ========================================
-``completion*_valid``,   in        valid by 553 ps after the edge,  setup at least +19.7 ps at SS, hold
-``_data``, ``_tag``                held until 0 ps after it         +5.8 ps at FF (+6.9 ps in the router's
-                                                                    extraction)
-``completion*_ready``    out       valid by 278 ps after the edge   setup +7.2 ps at SS in the router's
-                                   (851 - 553 - 20), changes no     extraction, at least +12.2 ps at
-                                   earlier than the edge            sign-off
+``completion*_valid``,   in        valid by 553 ps after the edge,  setup +0.8 ps at SS, hold at least
+``_data``, ``_tag``                held until 0 ps after it         +11.0 ps at FF (+1.9 ps and +13.5 ps
+                                                                    in the router's extraction)
+``completion*_ready``    out       valid by 278 ps after the edge   setup +2.1 ps at SS in the router's
+                                   (851 - 553 - 20), changes no     extraction, not among the worst paths
+                                   earlier than the edge            at sign-off
 ======================== ========= ================================ ========================================
 
-Flat timing of every level's netlist and parasitics reads hold at +6.7 ps
+Flat timing of every level's netlist and parasitics reads hold at +5.8 ps
 at FF over the whole block, and its failing setup paths all lie inside the
-re-sequencer's release decision (-12.9 ps at SS), with no completion path
-among the worst (run flat_timing_04). The strip's budgets (610 ps in, -10 ps
+re-sequencer's release decision (-20.9 ps at SS), with no completion path
+among the worst (own check flat_timing on the layouts of run ci_20). The strip's budgets (610 ps in, -10 ps
 of hold and 600 ps out, section 9) are set from the top's view of the same
 paths, and the window is narrow: between layouts of the same design the top
 has read the inputs' setup and hold several picoseconds apart (runs
@@ -339,24 +339,24 @@ Command             Result
 
 The block is not signed off. Every open item stands in ``signoff/pending``
 with its figure and cause. Those that chip integration needs are listed
-below with their figures on the layouts of run ci_18.
+below with their figures on the layouts of run ci_20.
 
 =============================== ==================================================================
 Item                            State
 =============================== ==================================================================
-Re-sequencer's release decision setup -12.9 ps at SS on the router's extraction and -7.9 ps at
-                                sign-off (reseq_signoff_07), inside the strip's one-cycle loop;
-                                the top's sign-off reads the strip's minimum period 13.0 ps
-                                short of 851 ps (top_signoff_05)
-Flat timing                     setup -12.9 ps at SS, every failing path inside the release
-                                decision, hold +6.7 ps at FF (flat_timing_04)
+Re-sequencer's release decision setup -20.9 ps at SS on the router's extraction and -14.4 ps at
+                                sign-off, inside the strip's one-cycle loop; the top's sign-off
+                                reads the strip's minimum period 20.9 ps short of 851 ps
+Flat timing                     setup -20.9 ps at SS, every failing path inside the release
+                                decision, hold +5.8 ps at FF
 Top's slack                     every top path met at sign-off, the completion inputs included
-                                (setup +19.7 ps, hold +5.8 ps), open only on the strip's minimum
-                                period (top_signoff_05)
+                                (setup +0.8 ps), open only on the strip's minimum period
 Re-sequencer's timing audit     the sign-off's clocks, sdc, constrained and exceptions checks
                                 outlast a session on the routed strip; the own check clock_ports
                                 and the early run stand in
-Whole sign-off runs             no whole run on the layouts of run ci_18 at any level
+Whole sign-off runs             the slice's passes on its delivered layout; the strip's and the
+                                top's DRC, LVS, power and IR drop passed on the layouts of run
+                                ci_18 and were not rerun on those of ci_20
 =============================== ==================================================================
 
 The hand-off of run handoff_01 was built on the layouts of run ci_11, on the
