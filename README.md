@@ -17,73 +17,71 @@ description [doc/interface.rst](doc/interface.rst), and the integration notes
 
 The figures come from the runs named in the last column (records in
 [runs/](runs/), table in [runs/runs.csv](runs/runs.csv)). The layouts are
-those of run ci_18, which the test command builds from commit 6120be6 with
+those of run ci_20, which the test command builds from commit e71020e with
 two sessions of four threads; later commits change no layout input. Its
-re-sequencer is the strip of run ci_15. Setup is
-at SS with 5% OCV, hold at FF, on the router's extraction unless a sign-off
-run is named.
+slice is the slice of runs ci_18 and ci_19 (the same GDS). Setup is at SS
+with 5% OCV, hold at FF, on the router's extraction unless a sign-off run is
+named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 851 ps | routed: slice +10.0 ps, re-sequencer -12.9 ps (listed), top +4.0 ps; placed: +23.0, -19.2 (listed), +58.8 ps | ci_18 |
-| Hold at FF | met | routed: slice +5.7 ps, re-sequencer +6.8 ps, top +6.9 ps | ci_18 |
-| Sign-off timing | every mode and corner | slice setup +25.4 ps, hold +6.3 ps; re-sequencer setup -7.9 ps in the release decision (listed), hold +6.6 ps; top every path met (setup +12.2 ps, hold +5.8 ps) but the strip's minimum period -13.0 ps (listed); electrical passes at every level | slice_signoff_08, reseq_signoff_07, top_signoff_05 |
-| Completion interface at the top | 553 ps in and out | sign-off: inputs setup at least +19.7 ps, hold +5.8 ps, ready at least +12.2 ps; router's extraction: inputs hold +6.9 ps, ready setup +7.2 ps | top_signoff_05, ci_18 |
-| One-cycle release decision | one cycle | -12.9 ps routed, -19.2 ps placed (listed; three attempts on record) | repair_01, clock_tree_01, ci_18 |
-| Cells (about 280,000 estimated) | 54,000 x 4 + 40,000 + 22,000 | 53,520 x 4 + 109,616 + 31,366 = 355,062 synthesized | ci_18 |
-| Utilization | 62% slices, 64% re-sequencer | 62.07% and 66.08% (both listed: the slice 0.01% farther than the step narrower, the strip grown by the repairs) | ci_18 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice: SIGNOFF PASS (whole run); re-sequencer and top: not signed off (listed) | slice_signoff_09 |
+| Core clock, setup | 851 ps | routed: slice +10.0 ps, re-sequencer -20.9 ps (listed), top +1.9 ps; placed: +23.0, -13.2 (listed), +36.2 ps | ci_20 |
+| Hold at FF | met | routed: slice +5.7 ps, re-sequencer +5.8 ps, top +11.5 ps | ci_20 |
+| Sign-off timing | every mode and corner | slice setup +25.4 ps, hold +6.3 ps; re-sequencer setup -14.4 ps in the release decision (listed), hold +5.5 ps; top every path met (setup +0.8 ps, hold +11.0 ps) but the strip's minimum period -20.9 ps (listed); electrical passes at every level | slice_signoff_09, reseq_signoff_11, top_signoff_07 |
+| Completion interface at the top | 553 ps in and out | sign-off: inputs setup at least +0.8 ps, hold at least +11.0 ps; the ready outputs are not among the worst paths reported | top_signoff_07 |
+| One-cycle release decision | one cycle | -20.9 ps routed, -13.2 ps placed (listed; the same RTL routed at -9.7 ps on 14 chains; four attempts on record) | repair_02, scan_chains_01, macro_01, clock_tree_01 |
+| Cells (about 280,000 estimated) | 54,000 x 4 + 40,000 + 22,000 | 53,520 x 4 + 110,827 + 31,366 = 356,273 synthesized | ci_20 |
+| Utilization | 62% slices, 64% re-sequencer | 62.07% and 67.34% (both listed: the slice 0.01% farther than the step narrower, the strip grown by the repairs) | ci_20 |
 | Die area (locked goal) | at most 171,074 um2 | 171,073 um2 | outline_03 |
 | Plain channels | at most 12 um | 10.08 and 11.664 um | outline_03 |
-| SLVT share | at most 28% per level | final: 5.0% slice, 24.3% re-sequencer, 8.3% top | own check layout_metrics on ci_18 |
-| Clock arrival across the levels | port registers within 5% of the period | every level's mean within 4.9 ps of the clock's at SS and 2.8 ps at FF, the die's port registers within 5.5 ps (flat); port registers within 17.1 ps of their level's mean at SS, TT and FF | flat_timing_04, own check clock_ports on ci_18 |
-| Ingress throughput | at least 3.96 beats per cycle | 3.995 | ci_18 |
-| Review case R5, four users a cycle | ready never low | 9 of 10 draws; draw 9 3.49 beats per cycle, ready low 50 of 100 cycles (listed) | repair_01 |
-| Read latency, lane to farthest bank | 8 cycles | 8, every hop met at SS (worst +6.5 ps, lane 1 of slice 0 into the bank of slice 3) | own check latency, ci_18 |
-| Scan chains | at most 1,500 flip-flops, one clock each | longest 1,026 slice, 1,490 re-sequencer, 1,428 top | floorplan check, ci_18 |
-| Router violations, unrouted nets | none | none at every level | ci_18 |
-| Equivalence of every final netlist | proved | proved at every level (exit 0) | ci_18 |
-| Testbench on the RTL | every run passes | 12 of 12 at every level; the open findings fail with +open_findings (listed) | ci_18 |
-| Testbench run time | twelve runs under 40 s together | 22.0 s | make -f sim/sim.mk sim, this revision |
-| Coverage | 90% of lines and branches | slice 100% and 100%, re-sequencer 100% and 99.81%, top 99.93% and 99.61% (lines and branches) | ci_18 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 27 and 18; re-sequencer 25 and 15, top 25 and 16 (both listed) | ci_18 |
-| Flat timing | same targets | setup -12.9 ps at SS, all in the re-sequencer's release decision (listed); hold +6.7 ps at FF; shift met | flat_timing_04 |
-| No unknown control output after reset | none | none; STATUS reads 256 after reset; 0 of the registers with a reset unknown | own check xcheck, this revision |
-| Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.72% (VSS) and 0.65% (VDD) on the slice of run ci_15, whose grid and cells the slice of ci_18 keeps; the strip and the top not rerun on this revision's layouts | slice_signoff_07 |
+| SLVT share | at most 28% per level | final: 5.0% slice, 24.3% re-sequencer, 8.4% top | own check layout_metrics on ci_20 |
+| Clock arrival across the levels | port registers within 5% of the period | every level's mean within 4.9 ps of the clock's at SS and 4.3 ps at FF, the die's port registers within 4.9 ps (flat); port registers within 16.6 ps of their level's mean at SS, TT and FF | own checks flat_timing and clock_ports on ci_20 |
+| Ingress throughput | at least 3.96 beats per cycle | 3.995 | ci_20 |
+| Review case R5, four users a cycle | ready never low | 9 of 10 draws; draw 9 3.49 beats per cycle, ready low 50 of 100 cycles (listed) | repair_02 |
+| Read latency, lane to farthest bank | 8 cycles | 8, every hop met at SS (worst +7.3 ps) | own check latency on ci_20 |
+| Scan chains | at most 1,500 flip-flops, one clock each | 71 chains; longest 1,026 slice, 1,411 re-sequencer, 1,428 top; shift passes through every chain | floorplan check and own check scan_shift, ci_20 |
+| Router violations, unrouted nets | none | none at every level | ci_20 |
+| Equivalence of every final netlist | proved | proved at every level (exit 0) | ci_20 |
+| Testbench on the RTL | every run passes | 12 of 12 at every level; the open findings fail with +open_findings (listed) | ci_20 |
+| Testbench run time | twelve runs under 40 s together | 24.1 s | make -f sim/sim.mk sim, this revision |
+| Coverage | 90% of lines and branches | slice 100% and 100%, re-sequencer 100% and 99.64%, top 99.93% and 99.52% (lines and branches) | ci_20 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 27 and 18, re-sequencer 26 and 17 (both pass); top 25 and 16 (listed) | ci_20 |
+| Flat timing | same targets | setup -20.9 ps at SS, every failing path inside the re-sequencer's release decision (listed); hold +5.8 ps at FF; shift met | own check flat_timing on ci_20 |
+| No unknown control output after reset | none | none; STATUS reads 256 after reset | own check xcheck on ci_20 |
+| Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.724% (on its delivered layout); strip 0.708% and top 2.022% on the layouts of run ci_18, not rerun on those of ci_20 | slice_signoff_09, reseq_signoff_09, top_signoff_06 |
+| DRC and LVS | no error beyond a stock block's | slice pass (delivered layout); the strip's and the top's pass on the layouts of ci_18, not rerun on those of ci_20 | slice_signoff_09, reseq_signoff_08, reseq_signoff_09, top_signoff_06 |
 
 ## State
 
-**The design is not signed off.** This revision adds testbench cases for
-the rules behind surviving mutants, traces the stall run's failures to the
-RTL (run stall_trace_01), and records two attempts that were not taken: a
-release backlog for back-to-back completions of one user (run backlog_01)
-and a shallower clock tree for the re-sequencer's release decision (run
-clock_tree_01). The slice's whole sign-off run found its scan enable tree
-2.1 ps over the slew limit (run slice_signoff_07), so the slice takes a
-routed round on that tree, and the slice and the top were laid out again
-(run ci_18). The slice and the top meet setup and hold after routing and at
-sign-off, the completion inputs included. The re-sequencer's one-cycle
-release decision misses by 12.9 ps after routing, and its strip no longer
-sits at the utilization target.
+**The design is not signed off.** The slice's whole sign-off run says
+SIGNOFF PASS on its delivered layout. This revision mends two release rules
+of the re-sequencer (two slides of one user taken a cycle apart, and first
+beats of an unsynchronized user held in their ports), adds the testbench
+cases of four rules, models the expiry of tentative windows in the
+testbench's reference, and gives the strip a fifteenth scan chain for the
+flip-flops that the mends add. The slice and the top meet setup and hold
+after routing and at sign-off. The re-sequencer's one-cycle release
+decision misses by 20.9 ps after routing on this layout (the same RTL
+routed at -9.7 ps on 14 chains), and its strip sits above the utilization
+target.
 
 Open items, each with its figure and cause in
 [signoff/pending](signoff/pending): the re-sequencer's release decision and
 its utilization (and the slice's, 0.01% off its nearest step); review case
 R5 at one draw of ten; the repaired rules that still fail their directed
 cases (back-to-back completions of one user, slides behind a full emitter,
-slide order, a first beat held in its port), which run with
+slide order, a copy just after a multi-beat synchronizing head, and first
+beats of a synchronized user held in their ports), which run with
 `+open_findings`; the stall run at seeds 5 and 20 of 20, where a slide
-waits for first beats taken after it; the bench's reference, which does not
-model the expiry of held tentative windows; the re-sequencer's timing audit
-in the sign-off command, which needs 8 to 9 hours a mode (a tool item, with
-the own check clock_ports and the early run standing in), and with it the
-top's levels check; flat timing, which fails only inside the release
-decision; and the mutant bars of the re-sequencer and the top (25 of 30
-each). On the layouts of run ci_18 the sign-off checked
-slack and electrical rules at the slice and the top; the slice's DRC, LVS,
-IR drop and power stand on the whole run of the slice of run ci_15; the
-strip passed LVS, equivalence, crossings and the placement and grid checks
-(run reseq_signoff_08), and its DRC, IR drop and power, and the top's, were
-not rerun on this revision's layouts.
+waits for first beats taken after it; what the testbench's model of window
+expiry rests on; the re-sequencer's timing audit in the sign-off command,
+which needs 8 to 9 hours a mode (a tool item, with the own check
+clock_ports and the early run standing in), and with it the top's levels
+check; flat timing, which fails only inside the release decision; and the top's
+mutant bar (25 of 30). The strip's and the top's DRC,
+LVS, power and IR drop passed on the layouts of run ci_18 and were not
+rerun on those of ci_20.
 
 ## Layout of the repository
 
