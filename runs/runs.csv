@@ -183,3 +183,7 @@ ci_20,2026-12-28,deagg_resequencer,route,-20.9,-1593.7,5.8,0,0,138069,,"layout o
 ci_20,2026-12-28,deagg_top,route,1.9,0.0,11.5,0,0,,,"layout of commit e71020e: completion inputs +1.9 ps setup, +13.5 ps hold, ready +2.1 ps; placed +36.2/+32.4 ps; slack gate passes; equivalence proved at every level"
 top_signoff_07,2026-12-28,deagg_top,signoff,0.8,,11.0,,,,,"--only slack,electrical on the layouts of ci_20: only the strip's minimum period fails (-20.9 ps, listed); electrical passes"
 reseq_signoff_11,2026-12-28,deagg_resequencer,signoff,-14.4,-359.3,5.5,,,,,"--only slack,electrical on the strip of ci_20: setup -14.4 ps in the release decision, 85 endpoints (listed); hold +5.5 ps; electrical passes; a first attempt beside the test command was stopped out of memory"
+mutants_06,2026-12-28,deagg_resequencer,bench,,,,,,,,"CI run ci_20 (exit 2 on the stale pending row of the re-sequencer's mutants only): mutants 26 of 30 and 17 of 20 (the bar met, row removed); coverage 100%/99.64%; bench 15 of 15 items"
+mutants_06,2026-12-28,deagg_top,bench,,,,,,,,"CI run ci_20: mutants 25 of 30 (listed) and 16 of 20; coverage 99.93%/99.52%; bench 16 of 16 items; slice mutants 27 and 18 pass, coverage 100%/100%"
+own_checks_06,2026-12-28,deagg_top,check,,,,,,,,"own checks on the build of ci_20: latency 8 cycles, every hop met (worst +7.3 ps); clock_ports passes at every level (port registers within 16.6 ps of their level's mean); xcheck passes (STATUS 0x100); scan_shift passes through 12, 15 and 71 chains; layout_metrics passes (SLVT 5.0%, 24.3%, 8.4%); flat timing -20.9 ps setup inside the release decision (listed), hold +5.8 ps"
+reseq_audit_03,2026-12-28,deagg_resequencer,signoff,,,,,,,,"sign-off --only clocks on the strip of ci_20, sign-off 1.6d: stopped after 25 minutes before its first port trace"
