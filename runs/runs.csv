@@ -187,3 +187,6 @@ mutants_06,2026-12-28,deagg_resequencer,bench,,,,,,,,"CI run ci_20 (exit 2 on th
 mutants_06,2026-12-28,deagg_top,bench,,,,,,,,"CI run ci_20: mutants 25 of 30 (listed) and 16 of 20; coverage 99.93%/99.52%; bench 16 of 16 items; slice mutants 27 and 18 pass, coverage 100%/100%"
 own_checks_06,2026-12-28,deagg_top,check,,,,,,,,"own checks on the build of ci_20: latency 8 cycles, every hop met (worst +7.3 ps); clock_ports passes at every level (port registers within 16.6 ps of their level's mean); xcheck passes (STATUS 0x100); scan_shift passes through 12, 15 and 71 chains; layout_metrics passes (SLVT 5.0%, 24.3%, 8.4%); flat timing -20.9 ps setup inside the release decision (listed), hold +5.8 ps"
 reseq_audit_03,2026-12-28,deagg_resequencer,signoff,,,,,,,,"sign-off --only clocks on the strip of ci_20, sign-off 1.6d: stopped after 25 minutes before its first port trace"
+outline_04,2026-12-28,deagg_resequencer,route,-30.7,-7548.9,2.3,0,0,141191,20843.7,"strip at 92.016 um (the width step nearest 64%: 63.92%), east strip 10.224 um; placement repair -9.8 ps against -5.6 ps, 4.6% more global route wire; not taken"
+effort_01,2026-12-28,deagg_resequencer,route,-30.2,-9405.1,4.8,0,0,136978,20546.8,"strip synthesized at the highest effort: 109,097 cells, estimate 1 ps short against 155 ps; global route -37.6 ps (TNS -21,169 ps) on the binding's rank registers; not taken"
+price_01,2026-12-28,deagg_resequencer,groute,-53.3,-7771.7,,,,,,"repair price of 20 on the global routes of the ci_20 netlist: -53.5 to -53.3 ps against -16.9 ps at the default (-41.7 against -37.6 ps on the netlist of effort_01); the loop reads 40 to 100 ps later on global routes than on the estimate; stopped before detailed routing; not taken"
