@@ -59,7 +59,18 @@ Highest effort          -81.0 to -37.6 ps  -81.0 to -41.7 ps,
 At the higher price the repair on the routes gained almost nothing. Both
 runs were stopped before detailed routing.
 
-3 Decision
+3 Room for clock skew
+=====================
+
+On the routed strip of run ci_20 each of the 229 failing endpoints was
+timed for the worst setup slack of the paths that its register launches
+and for its hold slack. 72 of them also launch failing paths, so the loop
+closes on itself. A clock delay at a single register can at best split its
+two slacks evenly, which leaves ``u_window.shift[1][15]`` at -16.3 ps
+(-16.1 ps in, -16.4 ps out). A skew ECO on the routed database therefore
+could not close the release decision, and it was not written.
+
+4 Decision
 ==========
 
 Not taken. The repairs on the routes keep the default price.
