@@ -190,3 +190,4 @@ reseq_audit_03,2026-12-28,deagg_resequencer,signoff,,,,,,,,"sign-off --only cloc
 outline_04,2026-12-28,deagg_resequencer,route,-30.7,-7548.9,2.3,0,0,141191,20843.7,"strip at 92.016 um (the width step nearest 64%: 63.92%), east strip 10.224 um; placement repair -9.8 ps against -5.6 ps, 4.6% more global route wire; not taken"
 effort_01,2026-12-28,deagg_resequencer,route,-30.2,-9405.1,4.8,0,0,136978,20546.8,"strip synthesized at the highest effort: 109,097 cells, estimate 1 ps short against 155 ps; global route -37.6 ps (TNS -21,169 ps) on the binding's rank registers; not taken"
 price_01,2026-12-28,deagg_resequencer,groute,-53.3,-7771.7,,,,,,"repair price of 20 on the global routes of the ci_20 netlist: -53.5 to -53.3 ps against -16.9 ps at the default (-41.7 against -37.6 ps on the netlist of effort_01); the loop reads 40 to 100 ps later on global routes than on the estimate; stopped before detailed routing; not taken"
+held_long_01,2026-12-28,deagg_resequencer,route,-180.6,-332386.9,3.5,0,0,138739,20744.9,"trial of the window's wait for held first beats of synchronized users (runs/held_long_01.patch): held_order_synchronized and every R5 draw pass, twelve runs pass; placement -44.4 ps, global route -265.1 ps; not taken"
