@@ -56,8 +56,7 @@ Stage                   ci_20                   Trial
 ======================= ======================= =========================
 Synthesized cells       112,692                 113,567
 Repair on placement     -5.6 ps, TNS -24.9      -44.4 ps, TNS -2,350
-First global routes,    9,565 tracks            10,911 tracks
-over capacity
+Overflow, first routes  9,565 tracks            10,911 tracks
 Global route            -16.9 ps, TNS -1,708    -265.1 ps, TNS -428,116
 Routed                  -20.9 ps, TNS -1,593.7  -180.6 ps, TNS -332,386.9
 ======================= ======================= =========================
