@@ -191,3 +191,5 @@ outline_04,2026-12-28,deagg_resequencer,route,-30.7,-7548.9,2.3,0,0,141191,20843
 effort_01,2026-12-28,deagg_resequencer,route,-30.2,-9405.1,4.8,0,0,136978,20546.8,"strip synthesized at the highest effort: 109,097 cells, estimate 1 ps short against 155 ps; global route -37.6 ps (TNS -21,169 ps) on the binding's rank registers; not taken"
 price_01,2026-12-28,deagg_resequencer,groute,-53.3,-7771.7,,,,,,"repair price of 20 on the global routes of the ci_20 netlist: -53.5 to -53.3 ps against -16.9 ps at the default (-41.7 against -37.6 ps on the netlist of effort_01); the loop reads 40 to 100 ps later on global routes than on the estimate; stopped before detailed routing; not taken"
 held_long_01,2026-12-28,deagg_resequencer,route,-180.6,-332386.9,3.5,0,0,138739,20744.9,"trial of the window's wait for held first beats of synchronized users (runs/held_long_01.patch): held_order_synchronized and every R5 draw pass, twelve runs pass; placement -44.4 ps, global route -265.1 ps; not taken"
+reseq_signoff_12,2026-12-28,deagg_resequencer,signoff,,,,,0,,,"--only drc,lvs,power,ir on the strip of ci_20 (GDS 1dba0db5e714): DRC 0 on 62 of 306 windows; LVS 7 of 7; power 70.8 mW; IR VDD 0.605%, VSS 0.629% against 0.8%"
+top_signoff_08,2026-12-28,deagg_top,signoff,,,,,0,,,"--only drc,lvs,power,ir on the layouts of ci_20 (top GDS 7ab7735426a5): DRC 0 on 347 of 1,734 windows; LVS 7 of 7; power 262.1 mW for the die; IR VDD 2.055%, VSS 1.969% against 2.2%"

@@ -30,9 +30,9 @@ named.
 | Hold at FF | met | routed: slice +5.7 ps, re-sequencer +5.8 ps, top +11.5 ps | ci_20 |
 | Sign-off timing | every mode and corner | slice setup +25.4 ps, hold +6.3 ps; re-sequencer setup -14.4 ps in the release decision (listed), hold +5.5 ps; top every path met (setup +0.8 ps, hold +11.0 ps) but the strip's minimum period -20.9 ps (listed); electrical passes at every level | slice_signoff_09, reseq_signoff_11, top_signoff_07 |
 | Completion interface at the top | 553 ps in and out | sign-off: inputs setup at least +0.8 ps, hold at least +11.0 ps; the ready outputs are not among the worst paths reported | top_signoff_07 |
-| One-cycle release decision | one cycle | -20.9 ps routed, -13.2 ps placed (listed; the same RTL routed at -9.7 ps on 14 chains; four attempts on record) | repair_02, scan_chains_01, macro_01, clock_tree_01 |
+| One-cycle release decision | one cycle | -20.9 ps routed, -13.2 ps placed (listed; the same RTL routed at -9.7 ps on 14 chains; seven attempts on record, none reached it) | repair_02, scan_chains_01, macro_01, clock_tree_01, outline_04, effort_01, price_01 |
 | Cells (about 280,000 estimated) | 54,000 x 4 + 40,000 + 22,000 | 53,520 x 4 + 110,827 + 31,366 = 356,273 synthesized | ci_20 |
-| Utilization | 62% slices, 64% re-sequencer | 62.07% and 67.34% (both listed: the slice 0.01% farther than the step narrower, the strip grown by the repairs) | ci_20 |
+| Utilization | 62% slices, 64% re-sequencer | 62.07% and 67.34% (both listed: the slice 0.01% farther than the step narrower, the strip grown by the repairs; the strip's step nearest 64% gave 63.92% but cost the release decision 10 ps) | ci_20, outline_04 |
 | Die area (locked goal) | at most 171,074 um2 | 171,073 um2 | outline_03 |
 | Plain channels | at most 12 um | 10.08 and 11.664 um | outline_03 |
 | SLVT share | at most 28% per level | final: 5.0% slice, 24.3% re-sequencer, 8.4% top | own check layout_metrics on ci_20 |
