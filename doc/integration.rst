@@ -228,16 +228,16 @@ pitch from (30, 18) um, which the chip's bump map replaces once it is known.
 
 The static IR drop limit of 3% per rail is shared as 2.2% at the top and
 0.8% in each partition, because the drops add. The drops measured by the
-sign-off at the typical corner (0.7 V), with the workload's power, are listed
-below.
+sign-off at the typical corner (0.7 V), with the workload's power, on the
+delivered layouts of run ci_20 are listed below.
 
 ==================== ======= ================= ================= ===========================
 Level                Share   VDD               VSS               Run
 ==================== ======= ================= ================= ===========================
-deagg_top            2.2%    1.997% (14.0 mV)  1.934% (13.5 mV)  top_signoff_02
-deagg_slice          0.8%    0.787% (5.51 mV)  0.793% (5.55 mV)  slice_signoff_05
-deagg_resequencer    0.8%    0.621% (4.35 mV)  0.775% (5.42 mV)  reseq_signoff_04
-Top and worst        3.0%    2.784%            2.728%            top_signoff_02 (ir_split)
+deagg_top            2.2%    2.055% (14.4 mV)  1.969% (13.8 mV)  top_signoff_08
+deagg_slice          0.8%    0.653% (4.57 mV)  0.724% (5.07 mV)  slice_signoff_09
+deagg_resequencer    0.8%    0.605% (4.23 mV)  0.629% (4.41 mV)  reseq_signoff_12
+Top and worst        3.0%    2.708%            2.694%            top_signoff_08 (ir_split)
 partition
 ==================== ======= ================= ================= ===========================
 
@@ -355,8 +355,10 @@ Re-sequencer's timing audit     the sign-off's clocks, sdc, constrained and exce
                                 outlast a session on the routed strip; the own check clock_ports
                                 and the early run stand in
 Whole sign-off runs             the slice's passes on its delivered layout; the strip's and the
-                                top's DRC, LVS, power and IR drop passed on the layouts of run
-                                ci_18 and were not rerun on those of ci_20
+                                top's DRC, LVS, power and IR drop pass on theirs (runs
+                                reseq_signoff_12 and top_signoff_08); the release decision and
+                                the strip's timing audit keep the strip, and with it the top's
+                                levels check, from a whole run that passes
 =============================== ==================================================================
 
 The hand-off of run handoff_01 was built on the layouts of run ci_11, on the

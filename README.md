@@ -49,8 +49,8 @@ named.
 | Mutants | 26 of 30, 14 of 20 in control | slice 27 and 18, re-sequencer 26 and 17 (both pass); top 25 and 16 (listed) | ci_20 |
 | Flat timing | same targets | setup -20.9 ps at SS, every failing path inside the re-sequencer's release decision (listed); hold +5.8 ps at FF; shift met | own check flat_timing on ci_20 |
 | No unknown control output after reset | none | none; STATUS reads 256 after reset | own check xcheck on ci_20 |
-| Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.724% (on its delivered layout); strip 0.708% and top 2.022% on the layouts of run ci_18, not rerun on those of ci_20 | slice_signoff_09, reseq_signoff_09, top_signoff_06 |
-| DRC and LVS | no error beyond a stock block's | slice pass (delivered layout); the strip's and the top's pass on the layouts of ci_18, not rerun on those of ci_20 | slice_signoff_09, reseq_signoff_08, reseq_signoff_09, top_signoff_06 |
+| Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.724%, strip 0.629%, top 2.055%; 2.708% per rail from the bumps to a partition cell (own check ir_split) | slice_signoff_09, reseq_signoff_12, top_signoff_08 |
+| DRC and LVS | no error beyond a stock block's | pass at every level on the delivered layouts | slice_signoff_09, reseq_signoff_12, top_signoff_08 |
 
 ## State
 
@@ -79,9 +79,8 @@ expiry rests on; the re-sequencer's timing audit in the sign-off command,
 which needs 8 to 9 hours a mode (a tool item, with the own check
 clock_ports and the early run standing in), and with it the top's levels
 check; flat timing, which fails only inside the release decision; and the top's
-mutant bar (25 of 30). The strip's and the top's DRC,
-LVS, power and IR drop passed on the layouts of run ci_18 and were not
-rerun on those of ci_20.
+mutant bar (25 of 30). The strip's and the top's DRC, LVS, power and IR
+drop pass on the delivered layouts.
 
 ## Layout of the repository
 
