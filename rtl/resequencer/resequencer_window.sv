@@ -930,6 +930,66 @@ module resequencer_window
     end
   end
 
+  // The same for first beats taken two or more cycles before p's beat, for
+  // a synchronized user, whose first beats of one cycle and the next are
+  // ordered by the group and slide rules.
+  logic [3:0]           held_long [NUM_PORTS][NUM_PORTS];
+  logic [NUM_PORTS-1:0] held_long_from [NUM_PORTS];
+  logic [NUM_PORTS-1:0] held_long_older;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        logic               lookup_first_beat;
+        logic [AHEAD_W-1:0] place_of [3];
+        logic [2:0]         first_of;
+        logic [USER_W-1:0]  user_of [3];
+        logic [AHEAD_W-1:0] count_of [2];
+        logic [3:0]         found;
+
+        lookup_first_beat = lookup_valid[q] && (lookup_tag[q*TAG_W + USER_W + INDEX_W + 1 +: 4] == 4'd0);
+        first_of    = {queued_first[q*3 + 1], queued_first[q*3], lookup_first_beat};
+        user_of[0]  = lookup_user[q];
+        user_of[1]  = queued_user[(q*3)*USER_W +: USER_W];
+        user_of[2]  = queued_user[(q*3 + 1)*USER_W +: USER_W];
+        place_of[0] = AHEAD_W'(decide_valid[q] && decide_first[q]);
+        place_of[1] = place_of[0] + AHEAD_W'(first_of[0]);
+        place_of[2] = place_of[1] + AHEAD_W'(first_of[1]);
+
+        for (int r = 0; r < 2; r++) begin
+          logic [AHEAD_W-1:0] raw;
+          raw         = AHEAD_W'(decided_copy[p]) + ((r == 0) ? '0 : AHEAD_W'(decide_valid[p] && decide_first[p]));
+          count_of[r] = (raw < AHEAD_W'(AHEAD_DEPTH)) ? distant[p][raw][q] : '0;
+          if ((count_of[r] != '0) && decided_copy[q]) begin
+            count_of[r] = count_of[r] - AHEAD_W'(1);
+          end
+        end
+
+        found = '0;
+        for (int j = 0; j < 3; j++) begin
+          if (first_of[j] && (user_of[j] == decide_user[p]) && (count_of[0] > place_of[j])) begin
+            found[1] = 1'b1;
+            found[0] = found[0] || (j != 0);
+          end
+          if (first_of[j] && (user_of[j] == lookup_user[p]) && (count_of[1] > place_of[j])) begin
+            found[3] = 1'b1;
+            found[2] = found[2] || (j != 0);
+          end
+        end
+        held_long[p][q] <= (q != p) ? found : '0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        held_long_from[p][q] = held_long[p][q][{loaded_last[p], !loaded_last[q]}];
+      end
+      held_long_older[p] = (held_long_from[p] != '0);
+    end
+  end
+
   // The decision beat of port q was taken before that of port p (older).
   // First beats of the same user in other decision stages are ordered by
   // the group rules, so they do not hold a store back (oldest).
@@ -996,6 +1056,9 @@ module resequencer_window
   logic [NUM_PORTS-1:0] releasing_user;
   logic [NUM_PORTS-1:0] order_wait [NUM_PORTS];
   logic [NUM_PORTS-1:0] held_back;
+  logic [NUM_PORTS-1:0] long_wait;
+  logic [NUM_PORTS-1:0] other_back;
+  logic [NUM_PORTS-1:0] order_other;
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1018,12 +1081,14 @@ module resequencer_window
       end
     end
 
-    // A first beat of an unsynchronized user waits while another port holds
-    // an older first beat of its user ahead of that port's decision stage.
-    // The term comes from registers alone, so that the run leaves the
-    // waiting beat out.
+    // A first beat waits while another port holds an older first beat of
+    // its user ahead of that port's decision stage, for a synchronized user
+    // one taken two or more cycles before it (long_wait). The terms come
+    // from registers alone, so that the run leaves the waiting beat out.
     for (int p = 0; p < NUM_PORTS; p++) begin
-      held_back[p] = held_older[p] && !snapshot[p].synced;
+      long_wait[p]  = held_long_older[p] && snapshot[p].synced;
+      other_back[p] = held_older[p] && !snapshot[p].synced;
+      held_back[p]  = long_wait[p] || other_back[p];
     end
 
     // a first beat of the user in q's decision stage is ordered by the
@@ -1140,8 +1205,8 @@ module resequencer_window
 
       // A store on the position of a store of the user taken in an earlier
       // cycle waits for it, and is checked against the window it leaves. A
-      // first beat of an unsynchronized user also waits for an older first
-      // beat of its user that another port still holds.
+      // first beat also waits for an older first beat of its user that
+      // another port still holds.
       order_block[p] = 1'b0;
       for (int q = 0; q < NUM_PORTS; q++) begin
         if (((q < p) ? same_user[p][q] : same_user[q][p]) && earlier[q][p] && !kind_move[q] && !kind_move[p] &&
@@ -1149,7 +1214,11 @@ module resequencer_window
           order_block[p] = first_beat[p];
         end
       end
-      if (held_back[p]) begin
+      if (other_back[p]) begin
+        order_block[p] = 1'b1;
+      end
+      order_other[p] = order_block[p];
+      if (long_wait[p]) begin
         order_block[p] = 1'b1;
       end
       serial_block[p] = serial_block[p] || order_block[p];
@@ -1242,7 +1311,8 @@ module resequencer_window
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int q = 0; q < NUM_PORTS; q++) begin
         if (first_beat[p] && kind_move[p] && snapshot[p].synced &&
-            (same_user[p][q] || same_user[q][p]) && first_beat[q] && !kind_move[q] && !order_block[q]) begin
+            (same_user[p][q] || same_user[q][p]) && first_beat[q] && !kind_move[q] &&
+            !order_other[q] && (!long_wait[q] || !held_long_from[q][p])) begin
           serial_block[p] = 1'b1;
         end
         if (first_beat[p] && kind_move[p] && snapshot[p].synced && order_wait[p][q] &&
