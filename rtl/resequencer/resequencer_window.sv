@@ -935,7 +935,6 @@ module resequencer_window
   // ordered by the group and slide rules.
   logic [3:0]           held_long [NUM_PORTS][NUM_PORTS];
   logic [NUM_PORTS-1:0] held_long_from [NUM_PORTS];
-  logic [NUM_PORTS-1:0] held_long_older;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -986,7 +985,6 @@ module resequencer_window
       for (int q = 0; q < NUM_PORTS; q++) begin
         held_long_from[p][q] = held_long[p][q][{loaded_last[p], !loaded_last[q]}];
       end
-      held_long_older[p] = (held_long_from[p] != '0);
     end
   end
 
@@ -1057,8 +1055,30 @@ module resequencer_window
   logic [NUM_PORTS-1:0] order_wait [NUM_PORTS];
   logic [NUM_PORTS-1:0] held_back;
   logic [NUM_PORTS-1:0] long_wait;
+  logic [NUM_PORTS-1:0] long_hold [NUM_PORTS];
+  logic [NUM_PORTS-1:0] slide_ahead [NUM_PORTS];
   logic [NUM_PORTS-1:0] other_back;
   logic [NUM_PORTS-1:0] order_other;
+  logic [NUM_PORTS-1:0] slide_kept;
+
+  // Slide held in each decision stage. A beat held behind a slide of its
+  // own user goes after that slide, and that slide may wait for the beat
+  // that would wait for the held one, which would stop the ports. The kind
+  // is registered to keep the classification off the loop. It is kept for
+  // a beat that stays in its stage while its user advances no index and
+  // does not relocate, because only these change the kind of a held beat.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slide_kept <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic commit;
+        commit         = group_ok[leader_of[p]];
+        slide_kept[p] <= first_beat[p] && kind_move[p] && snapshot[p].synced && !stale[p] && !decide_advance[p] &&
+                         !(commit && ((group_run[leader_of[p]] != RUNS'(1)) || group_moved[leader_of[p]]));
+      end
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1083,10 +1103,15 @@ module resequencer_window
 
     // A first beat waits while another port holds an older first beat of
     // its user ahead of that port's decision stage, for a synchronized user
-    // one taken two or more cycles before it (long_wait). The terms come
-    // from registers alone, so that the run leaves the waiting beat out.
+    // one taken two or more cycles before it (long_wait), unless that beat
+    // is held behind a slide of its user. The terms come from registers
+    // alone, so that the run leaves the waiting beat out.
     for (int p = 0; p < NUM_PORTS; p++) begin
-      long_wait[p]  = held_long_older[p] && snapshot[p].synced;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        slide_ahead[p][q] = slide_kept[q] && (same_user[p][q] || same_user[q][p]);
+        long_hold[p][q]   = held_long_from[p][q] && !slide_ahead[p][q];
+      end
+      long_wait[p]  = (long_hold[p] != '0) && snapshot[p].synced;
       other_back[p] = held_older[p] && !snapshot[p].synced;
       held_back[p]  = long_wait[p] || other_back[p];
     end
