@@ -917,6 +917,7 @@
     if (only == "" || only == "held_order")        held_order();
     if (only == "" || only == "held_order_two_users") held_order_two_users();
     if (only == "" || only == "slides_one_cycle_apart") slides_one_cycle_apart();
+    if (only == "" || only == "held_order_synchronized") held_order_synchronized();
 
     // Open findings
     if (open_case("order_behind_slides", only)) begin
@@ -938,10 +939,6 @@
     if (open_case("multi_beat_sync_copy", only)) begin
       multi_beat_sync_copy();
       open_verdict("multi_beat_sync_copy", "copy after a multi-beat synchronizing codeword");
-    end
-    if (open_case("held_order_synchronized", only)) begin
-      held_order_synchronized();
-      open_verdict("held_order_synchronized", "copies of a synchronized user behind a waiting port");
     end
   endtask
 
