@@ -706,6 +706,145 @@
     end
   endtask
 
+  // User 50 is synchronized at e = E with E missing. Port d takes the
+  // five-beat codeword E + 1, three idle cycles between its beats, and two
+  // cycles later port a takes the slide E + 10 with E + 5 right behind it.
+  // The lower port b takes the slide E + 9 up to a cycle before or after
+  // E + 10, and port c takes E + 6 two to four cycles after E + 5. Both
+  // slides wait for the last beat of E + 1, the lower port's E + 9 goes
+  // first, and E + 5 is checked behind E + 10 on its own port. Once E + 6 is
+  // taken, port b takes E + 3, E + 4, E + 7 and E + 8 behind E + 9, more
+  // than its stages hold. Every order that the window rules allow stores
+  // all nine codewords without a discard, and all ten MPDUs leave. Ready
+  // may stay low while E + 1 is received, never for more than
+  // SLIDE_READY_LIMIT cycles. The six rounds take different ports d, a, b
+  // and c (b below a), offsets of E + 9 and delays of E + 6.
+  localparam int SLIDE_READY_LIMIT = 64;
+
+  task automatic slide_wait_cycle();
+    int      received_on[6]  = '{0, 3, 1, 2, 0, 1};
+    int      lower_on[6]     = '{1, 0, 0, 1, 2, 0};
+    int      higher_on[6]    = '{2, 1, 3, 3, 3, 2};
+    int      later_on[6]     = '{3, 2, 2, 0, 1, 3};
+    int      lower_offset[6] = '{0, 1, -1, 0, 1, -1};
+    int      later_delay[6]  = '{2, 3, 4, 4, 2, 3};
+    int      fill_at[4]      = '{3, 4, 7, 8};
+    codeword opening;
+    codeword received;
+    codeword near_slide;
+    codeword far_slide;
+    codeword behind;
+    codeword later;
+    codeword fill[$];
+    string   phase;
+    longint  start;
+    int      base;
+    int      low_run;
+    int      longest_low;
+    int      seen;
+    bit      filled;
+    bit      stuck;
+    bit      stored;
+
+    for (int k = 0; k < 6; k++) begin
+      phase = $sformatf("slide wait cycle, ports %0d %0d %0d %0d, offset %0d, delay %0d", received_on[k],
+                        higher_on[k], lower_on[k], later_on[k], lower_offset[k], later_delay[k]);
+      repair_reset(phase, 6000);
+      base = 400 + 40 * k;
+      opening = one_codeword_psdu(50, base - 1, BEAT_BITS);
+      queue_on(0, opening);
+      drain({phase, ", synchronize"}, 1000);
+
+      received   = one_codeword_psdu(50, base + 1, SHORT_BITS);
+      far_slide  = one_codeword_psdu(50, base + 10, BEAT_BITS);
+      behind     = one_codeword_psdu(50, base + 5, BEAT_BITS);
+      near_slide = one_codeword_psdu(50, base + 9, BEAT_BITS);
+      later      = one_codeword_psdu(50, base + 6, BEAT_BITS);
+      fill.delete();
+      foreach (fill_at[i]) begin
+        fill.push_back(one_codeword_psdu(50, base + fill_at[i], BEAT_BITS));
+      end
+      received.beat_gap = 3;
+      queue_on(received_on[k], received);
+      queue_on(higher_on[k], far_slide);
+      queue_on(higher_on[k], behind);
+      queue_on(lower_on[k], near_slide);
+      queue_on(later_on[k], later);
+      port_gap[received_on[k]] = 0;
+      port_gap[higher_on[k]] = 2;
+      port_gap[lower_on[k]] = 2 + lower_offset[k];
+      port_gap[later_on[k]] = 3 + later_delay[k];
+
+      // Ports held past the bound are taken as a wait cycle
+      start = cycle;
+      low_run = 0;
+      longest_low = 0;
+      filled = 0;
+      stuck = 0;
+      while (!ports_idle() || !filled) begin
+        bit low;
+        @(posedge core_clk);
+        if (later.done && !filled) begin
+          foreach (fill[i]) begin
+            queue_on(lower_on[k], fill[i]);
+          end
+          filled = 1;
+        end
+        low = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          low |= completion_valid[p] === 1'b1 && completion_ready[p] !== 1'b1;
+        end
+        low_run = low ? low_run + 1 : 0;
+        longest_low = (low_run > longest_low) ? low_run : longest_low;
+        if (low_run > SLIDE_READY_LIMIT || cycle - start > 400) begin
+          stuck = 1;
+          break;
+        end
+      end
+      say($sformatf("%s: ready low for at most %0d cycles", phase, longest_low));
+      if (stuck) begin
+        fail($sformatf("%s: ready low for %0d cycles with %0d codewords still to be taken", phase, low_run,
+                       !near_slide.done + !far_slide.done + !behind.done + !later.done + !fill[0].done +
+                       !fill[1].done + !fill[2].done + !fill[3].done));
+        for (int p = 0; p < PORTS; p++) begin
+          schedule[p].items.delete();
+        end
+        core_reset_pulse(CORE_RESET_MIN);
+        continue;
+      end
+
+      // the timing the case needs
+      expect_taken(phase, far_slide, received.first_cycle + 2);
+      expect_taken(phase, near_slide, far_slide.first_cycle + lower_offset[k]);
+      expect_taken(phase, behind, far_slide.first_cycle + 1);
+      expect_taken(phase, later, behind.first_cycle + later_delay[k]);
+      if (later.first_cycle + 4 > received.done_cycle) begin
+        fail($sformatf("%s: %s taken at cycle %0d and the last beat of %s at %0d, so the slides do not wait",
+                       phase, later.name(), later.first_cycle, received.name(), received.done_cycle));
+      end
+
+      drain(phase, 2000);
+      stored = received.fate == FATE_STORED && far_slide.fate == FATE_STORED && behind.fate == FATE_STORED &&
+               near_slide.fate == FATE_STORED && later.fate == FATE_STORED;
+      foreach (fill[i]) begin
+        stored &= fill[i].fate == FATE_STORED;
+      end
+      if (!stored || reference.total_discards() != 0 || reference.stored != 0 ||
+          reference.users[50].expected_index != base + 11) begin
+        fail($sformatf("%s: the reference did not store all nine codewords and move to %0d without a discard",
+                       phase, base + 11));
+      end
+      seen = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        seen += seen_mpdus[p];
+      end
+      if (seen != 10) begin
+        fail($sformatf("%s: %0d MPDUs left, not 10", phase, seen));
+      end
+      check_registers(phase);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Beats behind a full emitter
   // ---------------------------------------------------------------------------
@@ -939,6 +1078,10 @@
     if (open_case("multi_beat_sync_copy", only)) begin
       multi_beat_sync_copy();
       open_verdict("multi_beat_sync_copy", "copy after a multi-beat synchronizing codeword");
+    end
+    if (open_case("slide_wait_cycle", only)) begin
+      slide_wait_cycle();
+      open_verdict("slide_wait_cycle", "two waiting slides and a held first beat of one user");
     end
   endtask
 
