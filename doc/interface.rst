@@ -199,7 +199,12 @@ of the other's user behind the slide. A first beat held behind the higher
 port's slide is then checked against the window that the lower port's slide
 moved, and it is discarded as ``WINDOW`` when that slide passed its index. A
 first beat behind a slide on the slide's own port waits behind it, and a
-slide never waits for such a beat. Section 3.3 gives the order for an
+slide never waits for such a beat. A first beat of the user that another
+port still holds ahead of its check, taken two or more cycles before a
+later first beat of the user, is checked first, and the later beat waits
+for it, unless the port that holds the older beat holds a slide of the user
+in its check. The older beat is then checked after that slide, and the
+later beat does not wait for it. Section 3.3 gives the order for an
 unsynchronized user, whose older first beat goes first. A first beat that
 waits is checked again in a later cycle, against the window as it then
 stands.
@@ -576,6 +581,12 @@ order is free, is listed below.
      - The later beat waits, with its port held, until the older one has
        been checked (section 3.3). The wait lasts as long as the other port
        holds its beat.
+   * - A first beat of a synchronized user while another port still holds
+       a first beat of that user taken two or more cycles earlier ahead of
+       its check
+     - The later beat waits, with its port held, until the older one has
+       been checked, except while the port that holds the older beat holds
+       a slide of the user in its check (section 3.1).
    * - Two ports complete codewords of one user in one cycle
      - Merged in the release loop and released in index order. The ports do
        not stall.

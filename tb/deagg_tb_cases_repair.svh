@@ -1057,6 +1057,7 @@
     if (only == "" || only == "held_order_two_users") held_order_two_users();
     if (only == "" || only == "slides_one_cycle_apart") slides_one_cycle_apart();
     if (only == "" || only == "held_order_synchronized") held_order_synchronized();
+    if (only == "" || only == "slide_wait_cycle")  slide_wait_cycle();
 
     // Open findings
     if (open_case("order_behind_slides", only)) begin
@@ -1078,10 +1079,6 @@
     if (open_case("multi_beat_sync_copy", only)) begin
       multi_beat_sync_copy();
       open_verdict("multi_beat_sync_copy", "copy after a multi-beat synchronizing codeword");
-    end
-    if (open_case("slide_wait_cycle", only)) begin
-      slide_wait_cycle();
-      open_verdict("slide_wait_cycle", "two waiting slides and a held first beat of one user");
     end
   endtask
 
