@@ -193,3 +193,4 @@ price_01,2026-12-28,deagg_resequencer,groute,-53.3,-7771.7,,,,,,"repair price of
 held_long_01,2026-12-28,deagg_resequencer,route,-180.6,-332386.9,3.5,0,0,138739,20744.9,"trial of the window's wait for held first beats of synchronized users (runs/held_long_01.patch): held_order_synchronized and every R5 draw pass, twelve runs pass; placement -44.4 ps, global route -265.1 ps; not taken"
 reseq_signoff_12,2026-12-28,deagg_resequencer,signoff,,,,,0,,,"--only drc,lvs,power,ir on the strip of ci_20 (GDS 1dba0db5e714): DRC 0 on 62 of 306 windows; LVS 7 of 7; power 70.8 mW; IR VDD 0.605%, VSS 0.629% against 0.8%"
 top_signoff_08,2026-12-28,deagg_top,signoff,,,,,0,,,"--only drc,lvs,power,ir on the layouts of ci_20 (top GDS 7ab7735426a5): DRC 0 on 347 of 1,734 windows; LVS 7 of 7; power 262.1 mW for the die; IR VDD 2.055%, VSS 1.969% against 2.2%"
+held_long_02,2026-12-28,deagg_resequencer,route,0.5,0.0,2.6,0,0,140101,20848.0,"the window's wait for held first beats of synchronized users with its wait cycle mended (case slide_wait_cycle): placement -21.3 ps, global route -6.5 ps, routed +0.5 ps; GDS cdd1bb9a26f6; taken"
