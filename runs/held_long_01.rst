@@ -69,5 +69,6 @@ the crowded loop.
 4 Decision
 ==========
 
-Not taken. The strip would miss its one-cycle release decision by nine
-times its present figure. The rule stays open as repair_held_order_synchronized.
+Not taken in this form, since the strip would miss its one-cycle release
+decision by nine times the figure of run ci_20. Run held_long_02 mends the
+wait cycle and is taken.
