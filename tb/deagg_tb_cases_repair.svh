@@ -845,6 +845,152 @@
     end
   endtask
 
+  // User 50 is synchronized at e = E with E missing, and user 51 is
+  // unsynchronized. Port r takes the five-beat codeword E + 1 with three idle
+  // cycles between its beats, and two cycles later port a takes the slide
+  // E + 10 of user 50, which waits for E + 1, and right behind it the
+  // one-codeword PSDU 100 of user 51. Port c takes the PSDU 101 of user 51
+  // in the cycle of 100 when c is above a, or one or two cycles later, and
+  // right behind it E + 4 and then E + 3, E + 5, E + 6 and E + 7 of user 50.
+  // 101 waits until the older 100 is checked, and E + 4 is taken while the
+  // slide still waits, so it goes first. Every order that the rules allow
+  // then stores all of them without a discard, 100 synchronizes user 51,
+  // and user 50 moves to E + 11 once E + 8 and E + 9 follow. Ready may stay
+  // low while E + 1 is received, never for more than WAIT_READY_LIMIT
+  // cycles. The six rounds take different ports r, a and c (c below a in
+  // two of them) and delays of 0 to 2 cycles.
+  localparam int WAIT_READY_LIMIT = 64;
+
+  task automatic held_wait_cycle();
+    int      received_on[6] = '{0, 3, 1, 2, 0, 3};
+    int      slide_on[6]    = '{1, 0, 2, 3, 2, 1};
+    int      later_on[6]    = '{2, 1, 0, 1, 3, 2};
+    int      later_delay[6] = '{0, 1, 1, 2, 0, 2};
+    int      fill_at[4]     = '{3, 5, 6, 7};
+    codeword opening;
+    codeword received;
+    codeword slide;
+    codeword older;
+    codeword younger;
+    codeword behind;
+    codeword fill[$];
+    codeword all[$];
+    string   phase;
+    string   state;
+    longint  start;
+    int      base;
+    int      low_run;
+    int      longest_low;
+    int      seen;
+    bit      stuck;
+    bit      stored;
+
+    for (int k = 0; k < 6; k++) begin
+      phase = $sformatf("held wait cycle, ports %0d %0d %0d, delay %0d", received_on[k], slide_on[k],
+                        later_on[k], later_delay[k]);
+      repair_reset(phase, 6000);
+      base = 400 + 40 * k;
+      opening = one_codeword_psdu(50, base - 1, BEAT_BITS);
+      queue_on(0, opening);
+      drain({phase, ", synchronize"}, 1000);
+
+      received = one_codeword_psdu(50, base + 1, SHORT_BITS);
+      slide    = one_codeword_psdu(50, base + 10, BEAT_BITS);
+      older    = one_codeword_psdu(51, 100, BEAT_BITS);
+      younger  = one_codeword_psdu(51, 101, BEAT_BITS);
+      behind   = one_codeword_psdu(50, base + 4, BEAT_BITS);
+      fill.delete();
+      foreach (fill_at[i]) begin
+        fill.push_back(one_codeword_psdu(50, base + fill_at[i], BEAT_BITS));
+      end
+      all = {received, slide, older, younger, behind, fill};
+      received.beat_gap = 3;
+      queue_on(received_on[k], received);
+      queue_on(slide_on[k], slide);
+      queue_on(slide_on[k], older);
+      queue_on(later_on[k], younger);
+      queue_on(later_on[k], behind);
+      foreach (fill[i]) begin
+        queue_on(later_on[k], fill[i]);
+      end
+      port_gap[received_on[k]] = 0;
+      port_gap[slide_on[k]] = 2;
+      port_gap[later_on[k]] = 3 + later_delay[k];
+
+      // Ports held past the bound are taken as a wait cycle
+      start = cycle;
+      low_run = 0;
+      longest_low = 0;
+      stuck = 0;
+      while (!ports_idle()) begin
+        bit low;
+        @(posedge core_clk);
+        low = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          low |= completion_valid[p] === 1'b1 && completion_ready[p] !== 1'b1;
+        end
+        low_run = low ? low_run + 1 : 0;
+        longest_low = (low_run > longest_low) ? low_run : longest_low;
+        if (low_run > WAIT_READY_LIMIT || cycle - start > 400) begin
+          stuck = 1;
+          break;
+        end
+      end
+      say($sformatf("%s: ready low for at most %0d cycles", phase, longest_low));
+      if (stuck) begin
+        state = "";
+        for (int p = 0; p < PORTS; p++) begin
+          state = {state, $sformatf(" port %0d valid %b ready %b,", p, completion_valid[p], completion_ready[p])};
+        end
+        foreach (all[i]) begin
+          if (!all[i].done) begin
+            state = {state, $sformatf(" %s %s,", all[i].name(), (all[i].first_cycle == 0) ? "not taken" :
+                                      $sformatf("first beat taken at %0d", all[i].first_cycle))};
+          end
+        end
+        fail($sformatf("%s: ready low for %0d cycles at cycle %0d, %0d after the first beat of %s:%s", phase,
+                       low_run, cycle, cycle - slide.first_cycle, slide.name(), state));
+        for (int p = 0; p < PORTS; p++) begin
+          schedule[p].items.delete();
+        end
+        core_reset_pulse(CORE_RESET_MIN);
+        continue;
+      end
+
+      // the timing the case needs
+      expect_taken(phase, slide, received.first_cycle + 2);
+      expect_taken(phase, older, slide.first_cycle + 1);
+      expect_taken(phase, younger, older.first_cycle + later_delay[k]);
+      expect_taken(phase, behind, younger.first_cycle + 1);
+      if (behind.first_cycle >= received.done_cycle) begin
+        fail($sformatf("%s: %s taken at cycle %0d and the last beat of %s at %0d, so the slide does not wait",
+                       phase, behind.name(), behind.first_cycle, received.name(), received.done_cycle));
+      end
+
+      // the rest of the window of user 50
+      queue_on(0, one_codeword_psdu(50, base + 8, BEAT_BITS));
+      queue_on(1, one_codeword_psdu(50, base + 9, BEAT_BITS));
+      drain(phase, 2000);
+      stored = 1;
+      foreach (all[i]) begin
+        stored &= all[i].fate == FATE_STORED;
+      end
+      if (!stored || reference.total_discards() != 0 || reference.stored != 0 ||
+          reference.users[50].expected_index != base + 11 || reference.users[51].expected_index != 102) begin
+        fail($sformatf("%s: the reference did not store all nine codewords and move to %0d and 102 without a discard",
+                       phase, base + 11));
+      end
+      seen = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        seen += seen_mpdus[p];
+      end
+      if (seen != 12) begin
+        fail($sformatf("%s: %0d MPDUs left, not 12", phase, seen));
+      end
+      check_registers(phase);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Beats behind a full emitter
   // ---------------------------------------------------------------------------
@@ -1079,6 +1225,10 @@
     if (open_case("multi_beat_sync_copy", only)) begin
       multi_beat_sync_copy();
       open_verdict("multi_beat_sync_copy", "copy after a multi-beat synchronizing codeword");
+    end
+    if (open_case("held_wait_cycle", only)) begin
+      held_wait_cycle();
+      open_verdict("held_wait_cycle", "slide, held first beat and a first beat behind it on two ports");
     end
   endtask
 
