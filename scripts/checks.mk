@@ -69,6 +69,7 @@ OWN_CHECK_RESULTS := $(foreach l,$(CHECK_LEVELS),scan_shift/$(l).txt layout_metr
                      xcheck/deagg_top.txt latency/deagg_top.txt flat_timing/deagg_top.txt ir_split/deagg_top.txt
 
 own-checks:
+	@mkdir -p $(CHECK_BUILD)
 	@rm -f $(addprefix $(CHECK_BUILD)/,$(OWN_CHECK_RESULTS))
 	-@$(MAKE) --no-print-directory -k $(OWN_CHECKS) > $(CHECK_BUILD)/own-checks.log 2>&1
 	@python3 scripts/check_summary.py $(CHECK_BUILD) $(OWN_CHECK_RESULTS)
