@@ -194,3 +194,8 @@ held_long_01,2026-12-28,deagg_resequencer,route,-180.6,-332386.9,3.5,0,0,138739,
 reseq_signoff_12,2026-12-28,deagg_resequencer,signoff,,,,,0,,,"--only drc,lvs,power,ir on the strip of ci_20 (GDS 1dba0db5e714): DRC 0 on 62 of 306 windows; LVS 7 of 7; power 70.8 mW; IR VDD 0.605%, VSS 0.629% against 0.8%"
 top_signoff_08,2026-12-28,deagg_top,signoff,,,,,0,,,"--only drc,lvs,power,ir on the layouts of ci_20 (top GDS 7ab7735426a5): DRC 0 on 347 of 1,734 windows; LVS 7 of 7; power 262.1 mW for the die; IR VDD 2.055%, VSS 1.969% against 2.2%"
 held_long_02,2026-12-28,deagg_resequencer,route,0.5,0.0,2.6,0,0,140101,20848.0,"the window's wait for held first beats of synchronized users with its wait cycle mended (case slide_wait_cycle): placement -21.3 ps, global route -6.5 ps, routed +0.5 ps; GDS cdd1bb9a26f6; taken"
+ci_21,2026-12-28,deagg_slice,route,10.0,0.0,5.7,0,0,53520,9375.9,"test command on a clean clone of commit 1aa6717: the slice's GDS is that of ci_18 (855d2c61c5e4)"
+ci_21,2026-12-28,deagg_resequencer,route,0.5,0.0,2.6,0,0,140101,20848.0,"layout of commit 1aa6717 (GDS cdd1bb9a26f6, as run held_long_02): placed -21.3 ps (listed); 115,524 synthesized cells; utilization 68.27% (listed); longest chain 1,415; SLVT 23.4% on the placement"
+ci_21,2026-12-28,deagg_top,route,0.1,0.0,12.2,0,0,48880,7260.8,"layout of commit 1aa6717 (GDS 9d2437497061): worst routed path completion2_ready +0.1 ps; placed +60.9 ps; slack gate passes; equivalence proved at every level"
+reseq_signoff_15,2026-12-28,deagg_resequencer,signoff,3.5,,-1.6,,,,,"--only slack,electrical on the strip of ci_21: setup met (+3.5 ps), hold -1.6 ps at FF on one scan link (listed); electrical passes"
+top_signoff_11,2026-12-28,deagg_top,signoff,3.0,,11.0,,,,,"--only slack,electrical on the layouts of ci_21: every item met, the strip's minimum period included (+0.5 ps); the row deagg_top:slack removed; electrical passes"
