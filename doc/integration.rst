@@ -127,13 +127,13 @@ flip-flops of one clock domain, at most 1,500 of them, and the last chain
 holds the ``apb_clk`` flip-flops. The chains are stitched by location in the
 layout, and the final netlist of the hand-off gives their order. They are
 listed below by the index on ``scan_in`` and ``scan_out``, with the longest
-chains of the stitch reports of the layouts of run ci_20.
+chains of the stitch reports of the layouts of run ci_21.
 
 ============== ======================================= ========== ===============
 Chains         Level                                   Clock      Longest chain
 ============== ======================================= ========== ===============
 0 to 47        ``u_slice0`` to ``u_slice3``, 12 each   core_clk   1,026
-48 to 62       ``u_resequencer``                       core_clk   1,411
+48 to 62       ``u_resequencer``                       core_clk   1,415
 63 to 69       top                                     core_clk   1,428
 70             top                                     apb_clk    50
 ============== ======================================= ========== ===============
@@ -165,14 +165,14 @@ whose outline is the width step nearest each level's utilization target
 power grid, and no chip wiring may cross it. It should sit with its west
 edge toward the decoder pool and its east edge toward the MAC receive DMA.
 The pins are placed by edge as listed below, with positions from the top's
-final DEF of run ci_20, x from the west edge and y
+final DEF of run ci_21, x from the west edge and y
 from the south edge.
 
 ======== ================================================ ======= ===================================
 Edge     Pins                                             Layers  Place (um)
 ======== ================================================ ======= ===================================
-West     ``completion*`` (648), port 0 northmost          M4, M6  y 72.2 to 262.9
-East     ``egress*`` (1,196)                              M4, M6  y 104.3 to 232.7
+West     ``completion*`` (648), port 0 northmost          M4, M6  y 72.8 to 260.7
+East     ``egress*`` (1,196)                              M4, M6  y 104.2 to 232.8
 South    clocks, resets, APB, ``test_mode`` and           M3, M5  x 293.7 to 303.5
          ``interrupt`` (87)
 South    ``scan_enable``, ``scan_in``, ``scan_out`` (143) M3, M5  x 92.5 to 101.6
@@ -190,18 +190,18 @@ The completion ports carry the block's tightest external timing. The
 decoder pool's output arbiter sees the window listed below at the die's
 pins, counted from ``core_clk`` at the mean arrival of the block's port
 registers (section 1.2). The margins are those of the delivered layout
-(run ci_20), read by the sign-off's slack check of the top with the
-partitions' views (run top_signoff_07) and by the router's extraction.
+(run ci_21), read by the sign-off's slack check of the top with the
+partitions' views (run top_signoff_11) and by the router's extraction.
 
 ======================== ========= ================================ ========================================
 Pins                     Dir.      Window at the die's pins         Block's margin
 ======================== ========= ================================ ========================================
-``completion*_valid``,   in        valid by 553 ps after the edge,  setup +0.8 ps at SS, hold at least
-``_data``, ``_tag``                held until 0 ps after it         +11.0 ps at FF (+1.9 ps and +13.5 ps
-                                                                    in the router's extraction)
-``completion*_ready``    out       valid by 278 ps after the edge   setup +2.1 ps at SS in the router's
-                                   (851 - 553 - 20), changes no     extraction, not among the worst paths
-                                   earlier than the edge            at sign-off
+``completion*_valid``,   in        valid by 553 ps after the edge,  setup at least +3.0 ps at SS, hold at
+``_data``, ``_tag``                held until 0 ps after it         least +11.0 ps at FF (setup +25.7 ps in
+                                                                    the router's extraction)
+``completion*_ready``    out       valid by 278 ps after the edge   setup at least +3.0 ps at SS at
+                                   (851 - 553 - 20), changes no     sign-off, +0.1 ps in the router's
+                                   earlier than the edge            extraction (port 2)
 ======================== ========= ================================ ========================================
 
 Flat timing of every level's netlist and parasitics reads hold at +5.8 ps
