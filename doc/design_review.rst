@@ -63,9 +63,10 @@ and "planned" marks a run that does not exist yet.
        reads, beat count in the lane entry.
      - ``+test=workload`` (figure at least 3.96) and ``+test=review
        +open_findings``, one-beat codewords of four different users in every
-       cycle over ten draws. Open: draw 9 of seed 3 falls to 3.49 beats per
-       cycle with ready low in 50 of 100 cycles, because a bound user's group
-       waits while its emitter is full (pending row review_r5)
+       cycle over ten draws. Every draw of seed 3 passes. Open: over seeds 1
+       to 7, draw 6 of seed 5 falls to 3.55 beats per cycle and draw 8 of
+       seed 7 to 3.65, because a bound user's group waits while its emitter
+       is full (pending row review_r5)
    * - R6
      - With word *w* in macro *w* mod 4, every first word is in macro 0, and
        one-beat codewords starve at about 2.0 beats per cycle.
