@@ -199,3 +199,7 @@ ci_21,2026-12-28,deagg_resequencer,route,0.5,0.0,2.6,0,0,140101,20848.0,"layout 
 ci_21,2026-12-28,deagg_top,route,0.1,0.0,12.2,0,0,48880,7260.8,"layout of commit 1aa6717 (GDS 9d2437497061): worst routed path completion2_ready +0.1 ps; placed +60.9 ps; slack gate passes; equivalence proved at every level"
 reseq_signoff_15,2026-12-28,deagg_resequencer,signoff,3.5,,-1.6,,,,,"--only slack,electrical on the strip of ci_21: setup met (+3.5 ps), hold -1.6 ps at FF on one scan link (listed); electrical passes"
 top_signoff_11,2026-12-28,deagg_top,signoff,3.0,,11.0,,,,,"--only slack,electrical on the layouts of ci_21: every item met, the strip's minimum period included (+0.5 ps); the row deagg_top:slack removed; electrical passes"
+mutants_07,2026-12-28,deagg_top,bench,,,,,,,,"CI run ci_21 (exit 0, 118 minutes beside sign-off runs): mutants slice 27 and 18, re-sequencer 26 and 16 (pass), top 25 and 16 (listed, the same five survivors); coverage slice 100%/100%, re-sequencer 100%/99.47%, top 99.94%/99.43%; bench 15, 15 and 16 items; twelve runs 32.6 s in the top's build; throughput 3.995"
+own_checks_07,2026-12-28,deagg_top,check,,,,,,,,"own checks on the build of ci_21: latency 8 cycles, every hop met (worst +34.4 ps); clock_ports passes at every level (port registers within 18.7 ps of their level's mean); xcheck passes (STATUS 0x100); scan_shift passes through 12, 15 and 71 chains; layout_metrics passes (SLVT 5.0%, 23.2%, 7.9%); flat timing -1.3 ps setup on two ready outputs (listed), the release decision +0.4 ps, hold +2.6 ps"
+reseq_signoff_16,2026-12-28,deagg_resequencer,signoff,,,,,0,,,"--only drc,lvs,power,ir on the strip of ci_21 (GDS cdd1bb9a26f6): DRC 0 (41,930 stock markers); LVS 7 of 7; power 71.2 mW; IR VDD 0.620%, VSS 0.720% against 0.8%"
+reseq_signoff_17,2026-12-28,deagg_resequencer,signoff,,,,,,,,"size, structure, grid, placement, equiv and crossings pass on the strip of ci_21; stopped with the machine short of memory before its timing checks (run again as reseq_signoff_19)"
