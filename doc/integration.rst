@@ -204,10 +204,13 @@ Pins                     Dir.      Window at the die's pins         Block's marg
                                    earlier than the edge            extraction (port 2)
 ======================== ========= ================================ ========================================
 
-Flat timing of every level's netlist and parasitics reads hold at +5.8 ps
-at FF over the whole block, and its failing setup paths all lie inside the
-re-sequencer's release decision (-20.9 ps at SS), with no completion path
-among the worst (own check flat_timing on the layouts of run ci_20). The strip's budgets (610 ps in, -10 ps
+Flat timing of every level's netlist and parasitics reads hold at +2.6 ps
+at FF over the whole block. Its setup misses by 1.3 ps at SS on two outputs
+only, ``completion2_ready`` and ``completion0_ready`` (-1.0 ps), from the
+strip's ready registers to the die's pins, which the sign-off's check of
+the top with the partitions' views reads at +3.0 ps or more (own check
+flat_timing on the layouts of run ci_21). Integration should allow 1.3 ps
+on these two outputs until the strip is laid out again. The strip's budgets (610 ps in, -10 ps
 of hold and 600 ps out, section 9) are set from the top's view of the same
 paths, and the window is narrow: between layouts of the same design the top
 has read the inputs' setup and hold several picoseconds apart (runs
@@ -228,15 +231,17 @@ pitch from (30, 18) um, which the chip's bump map replaces once it is known.
 
 The static IR drop limit of 3% per rail is shared as 2.2% at the top and
 0.8% in each partition, because the drops add. The drops measured by the
-sign-off at the typical corner (0.7 V), with the workload's power, on the
-delivered layouts of run ci_20 are listed below.
+sign-off at the typical corner (0.7 V), with the workload's power, are
+listed below. The slice's and the strip's are those of their delivered
+layouts; the top's is that of the top of run ci_20, which was not measured
+again on the top of run ci_21.
 
 ==================== ======= ================= ================= ===========================
 Level                Share   VDD               VSS               Run
 ==================== ======= ================= ================= ===========================
 deagg_top            2.2%    2.055% (14.4 mV)  1.969% (13.8 mV)  top_signoff_08
 deagg_slice          0.8%    0.653% (4.57 mV)  0.724% (5.07 mV)  slice_signoff_09
-deagg_resequencer    0.8%    0.605% (4.23 mV)  0.629% (4.41 mV)  reseq_signoff_12
+deagg_resequencer    0.8%    0.620% (4.34 mV)  0.720% (5.04 mV)  reseq_signoff_16
 Top and worst        3.0%    2.708%            2.694%            top_signoff_08 (ir_split)
 partition
 ==================== ======= ================= ================= ===========================
@@ -339,26 +344,25 @@ Command             Result
 
 The block is not signed off. Every open item stands in ``signoff/pending``
 with its figure and cause. Those that chip integration needs are listed
-below with their figures on the layouts of run ci_20.
+below with their figures on the layouts of run ci_21.
 
 =============================== ==================================================================
 Item                            State
 =============================== ==================================================================
-Re-sequencer's release decision setup -20.9 ps at SS on the router's extraction and -14.4 ps at
-                                sign-off, inside the strip's one-cycle loop; the top's sign-off
-                                reads the strip's minimum period 20.9 ps short of 851 ps
-Flat timing                     setup -20.9 ps at SS, every failing path inside the release
-                                decision, hold +5.8 ps at FF
-Top's slack                     every top path met at sign-off, the completion inputs included
-                                (setup +0.8 ps), open only on the strip's minimum period
+Re-sequencer's hold             -1.6 ps at FF at sign-off on one internal scan link of the strip
+                                (run reseq_signoff_15); every setup item of the strip and of the
+                                top is met at sign-off
+Flat timing                     setup -1.3 ps at SS on ``completion2_ready`` and -1.0 ps on
+                                ``completion0_ready``, every other path met, hold +2.6 ps at FF
 Re-sequencer's timing audit     the sign-off's clocks, sdc, constrained and exceptions checks
                                 outlast a session on the routed strip; the own check clock_ports
                                 and the early run stand in
-Whole sign-off runs             the slice's passes on its delivered layout; the strip's and the
-                                top's DRC, LVS, power and IR drop pass on theirs (runs
-                                reseq_signoff_12 and top_signoff_08); the release decision and
-                                the strip's timing audit keep the strip, and with it the top's
-                                levels check, from a whole run that passes
+Whole sign-off runs             the slice's passes on its delivered layout, and the strip's DRC,
+                                LVS, power and IR drop pass on its own (run reseq_signoff_16);
+                                the top's DRC, power and IR drop passed on the top of run ci_20
+                                and were not rerun on that of ci_21; the strip's hold and its
+                                timing audit keep the strip, and with it the top's levels check,
+                                from a whole run that passes
 =============================== ==================================================================
 
 The hand-off of run handoff_01 was built on the layouts of run ci_11, on the

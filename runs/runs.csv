@@ -203,3 +203,4 @@ mutants_07,2026-12-28,deagg_top,bench,,,,,,,,"CI run ci_21 (exit 0, 118 minutes 
 own_checks_07,2026-12-28,deagg_top,check,,,,,,,,"own checks on the build of ci_21: latency 8 cycles, every hop met (worst +34.4 ps); clock_ports passes at every level (port registers within 18.7 ps of their level's mean); xcheck passes (STATUS 0x100); scan_shift passes through 12, 15 and 71 chains; layout_metrics passes (SLVT 5.0%, 23.2%, 7.9%); flat timing -1.3 ps setup on two ready outputs (listed), the release decision +0.4 ps, hold +2.6 ps"
 reseq_signoff_16,2026-12-28,deagg_resequencer,signoff,,,,,0,,,"--only drc,lvs,power,ir on the strip of ci_21 (GDS cdd1bb9a26f6): DRC 0 (41,930 stock markers); LVS 7 of 7; power 71.2 mW; IR VDD 0.620%, VSS 0.720% against 0.8%"
 reseq_signoff_17,2026-12-28,deagg_resequencer,signoff,,,,,,,,"size, structure, grid, placement, equiv and crossings pass on the strip of ci_21; stopped with the machine short of memory before its timing checks (run again as reseq_signoff_19)"
+top_signoff_13,2026-12-28,deagg_top,signoff,,,,,,,,"size, structure, placement, crossings, equiv, grid, rtl, macros, parasitics, corners and routing pass on the layouts of ci_21; the DRC, power and IR run top_signoff_12 was stopped out of memory"
