@@ -727,10 +727,11 @@ function has 103,100 cells of 16,637 um2 with scan. At 64% that needs
 macros and halos over a core 333.18 um tall (1.35 um margins) a core 82.8 um
 wide. With the 1.08 um side margins the strip was taken as 87.696 um, the
 width step nearest 64% for the 106,050 cells of the first frozen netlist
-(64.09%, run outline_03). The repairs of the release rules (run repair_01)
-raised the netlist to 109,616 cells and the strip to 66.08%, and the width
-step nearest 64% would need about 2.6 um more than the die-area goal
-leaves.
+(64.09%, run outline_03). The repairs of the release rules raised the
+netlist to 115,524 cells and the strip to 68.27% (run ci_21). The width
+step nearest 64% was laid out inside the die-area goal, with the east strip
+narrowed to 10.224 um, and cost the release decision 10 ps (run
+outline_04), so the strip keeps its width.
 
 The top's cells, about 43,000 in the first placements against the estimate
 of 22,000, take about 6,700 um2 of the 47,342 um2 of spine, strip, channels
