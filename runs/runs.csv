@@ -204,3 +204,5 @@ own_checks_07,2026-12-28,deagg_top,check,,,,,,,,"own checks on the build of ci_2
 reseq_signoff_16,2026-12-28,deagg_resequencer,signoff,,,,,0,,,"--only drc,lvs,power,ir on the strip of ci_21 (GDS cdd1bb9a26f6): DRC 0 (41,930 stock markers); LVS 7 of 7; power 71.2 mW; IR VDD 0.620%, VSS 0.720% against 0.8%"
 reseq_signoff_17,2026-12-28,deagg_resequencer,signoff,,,,,,,,"size, structure, grid, placement, equiv and crossings pass on the strip of ci_21; stopped with the machine short of memory before its timing checks (run again as reseq_signoff_19)"
 top_signoff_13,2026-12-28,deagg_top,signoff,,,,,,,,"size, structure, placement, crossings, equiv, grid, rtl, macros, parasitics, corners and routing pass on the layouts of ci_21; the DRC, power and IR run top_signoff_12 was stopped out of memory"
+reseq_signoff_19,2026-12-28,deagg_resequencer,signoff,,,,,,,,"macros, parasitics, corners, routing and rtl pass on the strip of ci_21"
+top_signoff_14,2026-12-28,deagg_top,signoff,,,,,,,,"--only lvs on the layouts of ci_21: 7 of 7 items pass"

@@ -50,7 +50,7 @@ named.
 | Flat timing | same targets | setup -1.3 ps at SS on the ready outputs of completion ports 2 and 0 only (listed), the release decision met (+0.4 ps); hold +2.6 ps at FF; shift met | own check flat_timing on ci_21 |
 | No unknown control output after reset | none | none; STATUS reads 256 after reset | own check xcheck on ci_21 |
 | Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.724% and strip 0.720% on their delivered layouts; top 2.055% on the top of run ci_20, not measured on that of ci_21 (the run was stopped out of memory) | slice_signoff_09, reseq_signoff_16, top_signoff_08 |
-| DRC and LVS | no error beyond a stock block's | slice and strip pass on their delivered layouts; the top's DRC passed on the top of run ci_20 and was not rerun on that of ci_21 | slice_signoff_09, reseq_signoff_16, top_signoff_08 |
+| DRC and LVS | no error beyond a stock block's | slice and strip pass on their delivered layouts; the top's LVS passes on that of ci_21, its DRC passed on the top of run ci_20 and was not rerun on that of ci_21 | slice_signoff_09, reseq_signoff_16, top_signoff_08, top_signoff_14 |
 
 ## State
 
