@@ -161,7 +161,7 @@ scan flip-flop with an asynchronous reset. ``scan_in`` and ``scan_out`` have
 
 The block is one rectangle of 509.328 x 335.88 um, wider east to west,
 whose outline is the width step nearest each level's utilization target
-(run outline_03). It routes signals on M2 to M7 and uses M7 to M9 for its
+(runs outline_03 and outline_05). It routes signals on M2 to M7 and uses M7 to M9 for its
 power grid, and no chip wiring may cross it. It should sit with its west
 edge toward the decoder pool and its east edge toward the MAC receive DMA.
 The pins are placed by edge as listed below, with positions from the top's

@@ -675,23 +675,23 @@ edge. Widths are multiples of 0.432 um, so that each block origin sits on the
 M3 and M5 tracks and on the sites, and heights are whole rows of 0.27 um. The
 regions are listed below, with x from the west edge and y from the south
 edge. The outline is the width step nearest each level's utilization target
-(run outline_03).
+(runs outline_03 and outline_05).
 
 =============== ================== ================== =========================================================
 Region          Size (um)          Lower left (um)    Contents
 =============== ================== ================== =========================================================
 Die             509.328 x 335.88   0, 0
 West margin     4.32 wide          0, 0               completion pins and the column of their port buffers
-Re-sequencer    87.696 x 335.88    4.32, 0            ``u_resequencer``
-Channel         10.08 wide         92.016, 0          between the re-sequencer and slices 0 and 2, scan pins
-Slice 2         190.512 x 122.85   102.096, 0         ``u_slice2``, MX
-Slice 0         190.512 x 122.85   102.096, 213.03    ``u_slice0``
-Channel         11.664 wide        292.608, 0         between the slice columns, clock trunk and APB pins
-Slice 3         190.512 x 122.85   304.272, 0         ``u_slice3``, MX
-Slice 1         190.512 x 122.85   304.272, 213.03    ``u_slice1``
-Spine           90.18 tall         102.096, 122.85    write, request and return stations, crossbar, egress
+Re-sequencer    92.88 x 335.88     4.32, 0            ``u_resequencer``
+Channel         10.08 wide         97.2, 0            between the re-sequencer and slices 0 and 2, scan pins
+Slice 2         190.512 x 122.85   107.28, 0          ``u_slice2``, MX
+Slice 0         190.512 x 122.85   107.28, 213.03     ``u_slice0``
+Channel         11.664 wide        297.792, 0         between the slice columns, clock trunk and APB pins
+Slice 3         190.512 x 122.85   309.456, 0         ``u_slice3``, MX
+Slice 1         190.512 x 122.85   309.456, 213.03    ``u_slice1``
+Spine           90.18 tall         107.28, 122.85     write, request and return stations, crossbar, egress
                                                       stations of slices 0 and 2, register file
-East strip      14.544 wide        494.784, 0         egress output stations, egress pins
+East strip      9.36 wide          499.968, 0         egress output stations, egress pins
 =============== ================== ================== =========================================================
 
 5.2 Partition sizes
@@ -728,10 +728,10 @@ macros and halos over a core 333.18 um tall (1.35 um margins) a core 82.8 um
 wide. With the 1.08 um side margins the strip was taken as 87.696 um, the
 width step nearest 64% for the 106,050 cells of the first frozen netlist
 (64.09%, run outline_03). The repairs of the release rules raised the
-netlist to 115,524 cells and the strip to 68.27% (run ci_21). The width
-step nearest 64% was laid out inside the die-area goal, with the east strip
-narrowed to 10.224 um, and cost the release decision 10 ps (run
-outline_04), so the strip keeps its width.
+netlist to 115,524 cells, 68.27% of the strip of 87.696 um (run ci_21).
+The strip was then widened to 92.88 um, the width step nearest 64% for that
+netlist (64.15%, run outline_05). The die-area goal leaves no room for a
+wider die, so the east strip gave up the width and is 9.36 um wide.
 
 The top's cells, about 43,000 in the first placements against the estimate
 of 22,000, take about 6,700 um2 of the 47,342 um2 of spine, strip, channels

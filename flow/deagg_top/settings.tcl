@@ -57,10 +57,10 @@ set strap_offset  1.5
 
 # The slice columns stand 202.176 um apart, 24 M7 pitches, so that every
 # slice is fed at the same points. The offset leaves at most 1.6 um of a
-# slice's core and 6.7 um of the re-sequencer's beyond the outer M7 columns,
+# slice's core and 3.4 um of the re-sequencer's beyond the outer M7 columns,
 # and puts straps of both nets over the re-sequencer's register files.
 set m7_pitch      8.424
-set m7_offset     3.608
+set m7_offset     8.792
 
 # Bumps every 50 um in both directions, VDD and VSS alternating, under
 # 16 um pads. M8 and M9 carry no signals, so their pairs are as wide as the

@@ -12,11 +12,11 @@ set slice_height   122.85
 set spine_height   90.18
 
 # Re-sequencer strip, the full height of the die
-set strip_width    87.696
+set strip_width    92.880
 set strip_height   [expr {2 * $slice_height + $spine_height}]
 
 # Top channels and strips
 set strip_x        1.728
 set west_channel   10.08
 set column_channel 11.664
-set east_strip     14.544
+set east_strip     9.360

@@ -32,7 +32,7 @@ named.
 | Completion interface at the top | 553 ps in and out | sign-off: setup at least +3.0 ps, hold at least +11.0 ps; router: inputs +25.7 ps, ready +0.1 ps | top_signoff_11, ci_21 |
 | One-cycle release decision | one cycle | met: +0.5 ps routed, +3.5 ps or more at sign-off, +0.4 ps flat; -21.3 ps placed (listed) | held_long_02, reseq_signoff_15 |
 | Cells (about 280,000 estimated) | 54,000 x 4 + 40,000 + 22,000 | 53,520 x 4 + 115,524 + 31,395 = 360,999 synthesized | ci_21 |
-| Utilization | 62% slices, 64% re-sequencer | 62.07% and 68.27% (both listed: the slice 0.01% farther than the step narrower, the strip grown by the repairs; the strip's step nearest 64% gave 63.92% on an earlier netlist but cost the release decision 10 ps) | ci_21, outline_04 |
+| Utilization | 62% slices, 64% re-sequencer | 62.07% (listed: 0.01% farther than the step narrower) and 64.15% (the strip's width step nearest 64%, 92.88 um) | ci_21, outline_05 |
 | Die area (locked goal) | at most 171,074 um2 | 171,073 um2 | outline_03 |
 | Plain channels | at most 12 um | 10.08 and 11.664 um | outline_03 |
 | SLVT share | at most 28% per level | final: 5.0% slice, 23.2% re-sequencer, 7.9% top | own check layout_metrics on ci_21 |
