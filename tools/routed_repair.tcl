@@ -10,6 +10,9 @@ set design_options {}
 if {[info exists routed_repair_design] && !$routed_repair_design} {
     lappend design_options -skip_design
 }
+if {[info exists routed_repair_setup_margin]} {
+    lappend design_options -setup_margin $routed_repair_setup_margin
+}
 repair_routed_timing -rounds $routed_repair_rounds -more_rounds \
     -hold_margin $routed_repair_hold_margin -all_gains {*}$design_options \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
