@@ -113,9 +113,11 @@ set max_routing_layer M6
 # Repair on the extracted wires after detailed routing. Routing had read
 # hold at the free-slot inputs 6 ps short where global routing saw it met.
 # Each round gained with the station budgets met, and the third ended 8 ps
-# short, so more rounds are allowed.
+# short, so more rounds are allowed. The sign-off's extraction read a scan
+# link 1.6 ps short of hold at FF where the router's read +2.6 ps, with no
+# cell between the two registers, so hold is repaired to a margin.
 set routed_repair_rounds      10
-set routed_repair_hold_margin 0
+set routed_repair_hold_margin 6
 
 # The scan enable tree ended with nine pins 0.331 ns slow at SS in the
 # sign-off's extraction, behind an inverter that the repairs had sized on
