@@ -139,6 +139,11 @@ set routed_hold_floor 3
 set routed_repair_rounds      3
 set routed_repair_hold_margin 6
 
+# Flat timing read the re-sequencer's ready outputs 1.4 ps later than the
+# router's extraction with the partitions' views, so the routed repair aims
+# setup at a small margin.
+set routed_repair_setup_margin 3
+
 # The repair's own slew fixes on the scan enable tree ended 0.3 ps over the
 # 0.32 ns limit in the sign-off's extraction, also when aimed 10% lower.
 # Slew and load are repaired before routing, where the sign-off found them
