@@ -206,3 +206,7 @@ reseq_signoff_17,2026-12-28,deagg_resequencer,signoff,,,,,,,,"size, structure, g
 top_signoff_13,2026-12-28,deagg_top,signoff,,,,,,,,"size, structure, placement, crossings, equiv, grid, rtl, macros, parasitics, corners and routing pass on the layouts of ci_21; the DRC, power and IR run top_signoff_12 was stopped out of memory"
 reseq_signoff_19,2026-12-28,deagg_resequencer,signoff,,,,,,,,"macros, parasitics, corners, routing and rtl pass on the strip of ci_21"
 top_signoff_14,2026-12-28,deagg_top,signoff,,,,,,,,"--only lvs on the layouts of ci_21: 7 of 7 items pass"
+outline_05,2026-12-28,deagg_resequencer,route,1.0,0.0,2.8,0,0,139905,20865.2,"the strip at 92.88 um on the netlist of ci_21: floorplan check 64.15%, the width step nearest 64%; top on it routed +4.8 ps, hold +8.4 ps, final +3.5 ps"
+eco_01,2026-12-28,deagg_resequencer,route,0.9,0.0,6.3,0,0,140108,20848.4,"the strip of ci_21 routed again from its global route with the routed repair's hold margin at 6 ps; Vt swaps alone left the scan link at +2.6 ps"
+reseq_signoff_20,2026-12-28,deagg_resequencer,signoff,2.6,,5.5,,,,,"--only slack,electrical on the strip of eco_01: every timing item met (hold +5.5 ps at FF, setup +2.6 ps at SS); electrical passes; the row deagg_resequencer:slack fails as stale"
+reseq_audit_04,2026-12-28,deagg_resequencer,signoff,,,,,,,,"--only clocks on the strip of ci_21 with sign-off 1.6d: the timing sessions were killed out of memory after 10 minutes beside other runs, no port reached"
