@@ -591,6 +591,115 @@
     end
   endtask
 
+  // Sixteen users open a PSDU each, one after another, and keep it open.
+  // The binding then puts user u on lane 2 (u mod 4) + (u / 4) mod 2 (the
+  // specification, section 2.5), so that users u and u + 8 share a lane.
+  // User a is synchronized at e with e missing and e + 1 to e + 3 stored,
+  // and user b at its own e with nothing stored. At cycles t to t + 2 port
+  // 2 takes the three-beat head e of a and port 1 the three-beat head of b,
+  // and port q takes a one-beat copy of a with index e + 2 at t + d. The
+  // head of a completes at t + 2, so e is e + 4 from t + 3 on and the copy
+  // is behind the window (WINDOW), whether or not the head's release waits
+  // a cycle for the lane that b's release takes. The first round shares
+  // the lane with q = 1 and d = 3, the others take the copy a cycle later,
+  // b on the other lane of the slice, and the copy on port 0.
+  localparam int CLASH_USERS = 16;
+
+  task automatic copy_after_lane_clash();
+    int        user_b[4]     = '{8, 8, 4, 8};
+    int        copy_on[4]    = '{1, 1, 1, 0};
+    int        copy_delay[4] = '{3, 4, 3, 3};
+    int        user_a        = 0;
+    codeword   lists[CLASH_USERS][$];
+    codeword   copy;
+    codeword   head;
+    codeword   other_head;
+    string     phase;
+    longint    start;
+    int        expected;
+    bit [31:0] window_count;
+    bit [31:0] duplicate_count;
+
+    for (int k = 0; k < 4; k++) begin
+      phase = $sformatf("copy after a lane clash, users %0d and %0d, copy on port %0d at t + %0d", user_a,
+                        user_b[k], copy_on[k], copy_delay[k]);
+      repair_reset(phase, 12000);
+      for (int u = 0; u < CLASH_USERS; u++) begin
+        lists[u] = psdu_at(u, 100 + 40 * u, THREE_BEAT_BITS, 4, 60);
+        last_port[u] = -1;
+        if (lists[u].size() < 6) begin
+          fail($sformatf("%s: the PSDU of user %0d has %0d codewords, not 6 or more", phase, u, lists[u].size()));
+          return;
+        end
+      end
+
+      // binds one at a time
+      for (int u = 0; u < CLASH_USERS; u++) begin
+        queue_on(0, lists[u][0]);
+        wait_done(lists[u][0], 200);
+        wait_core(8);
+      end
+      for (int i = 2; i <= 4; i++) begin
+        queue_on(3, lists[user_a][i]);
+      end
+      wait_ports_idle(1000);
+      wait_core(20);
+      expected = reference.users[user_a].expected_index;
+
+      // the two heads, then the copy
+      head = lists[user_a][1];
+      other_head = lists[user_b[k]][1];
+      copy = make_codeword(user_a, expected + 2, 1, 0, 0);
+      queue_on(2, head);
+      queue_on(1, other_head);
+      start = cycle;
+      while (head.first_cycle == 0 && cycle - start < 200) begin
+        @(negedge core_clk);
+      end
+      while (cycle < head.first_cycle + copy_delay[k] - 2) begin
+        @(negedge core_clk);
+      end
+      queue_on(copy_on[k], copy);
+      wait_ports_idle(1000);
+      expect_taken(phase, other_head, head.first_cycle);
+      expect_taken(phase, copy, head.first_cycle + copy_delay[k]);
+      if (head.beats() != 3 || head.done_cycle != head.first_cycle + 2 || other_head.beats() != 3 ||
+          other_head.done_cycle != head.first_cycle + 2) begin
+        fail($sformatf("%s: the heads were not taken in three cycles from cycle %0d", phase, head.first_cycle));
+      end
+
+      // counters within the event bound
+      wait_core(DECISION_LATEST + 8);
+      if (head.fate != FATE_STORED || copy.fate != FATE_DISCARD || copy.reason != REASON_WINDOW ||
+          reference.total_discards() != 1 || reference.users[user_a].expected_index != expected + 4) begin
+        fail($sformatf("%s: the reference did not release a up to %0d and discard the copy as WINDOW", phase,
+                       expected + 3));
+      end
+      apb_read(ADDRESS_DISCARD + 12'(4 * REASON_WINDOW), window_count);
+      apb_read(ADDRESS_DISCARD + 12'(4 * REASON_DUPLICATE), duplicate_count);
+      say($sformatf("%s: DISCARD_WINDOW %0d, DISCARD_DUPLICATE %0d", phase, window_count, duplicate_count));
+      compare_register(ADDRESS_DISCARD + 12'(4 * REASON_WINDOW), window_count, 1, {phase, ": DISCARD_WINDOW"});
+      compare_register(ADDRESS_DISCARD + 12'(4 * REASON_DUPLICATE), duplicate_count, 0,
+                       {phase, ": DISCARD_DUPLICATE"});
+
+      // the rest of every PSDU
+      for (int u = 0; u < CLASH_USERS; u++) begin
+        int sent;
+        sent = (u == user_a) ? 5 : (u == user_b[k]) ? 2 : 1;
+        for (int i = sent; i < lists[u].size(); i++) begin
+          queue_on(u % PORTS, lists[u][i]);
+        end
+      end
+      wait_ports_idle(4000);
+      drain(phase, 4000);
+      if (last_port[user_a] != user_a % PORTS || last_port[user_b[k]] != user_b[k] % PORTS) begin
+        fail($sformatf("%s: users %0d and %0d left on ports %0d and %0d, not on the slices of their binding",
+                       phase, user_a, user_b[k], last_port[user_a], last_port[user_b[k]]));
+      end
+      check_registers(phase);
+    end
+  endtask
+
   // The user is synchronized at e = 401 with 403 and 404 stored. Port 1
   // sends 402 in 5 beats two idle cycles apart, whose last beat is taken at
   // cycle L. Port 2 takes 411 at L - 10, a slide that waits for 402, port 3
@@ -991,6 +1100,181 @@
     end
   endtask
 
+  // User 50 is synchronized at e = E with E missing. Port r takes the
+  // five-beat codeword E + 1 at cycle t, with three idle cycles between its
+  // beats, so its last beat is taken at t + 16. Port s takes the slide
+  // E + 10 at t + 2, which waits for E + 1, and right behind it the
+  // one-codeword PSDU 100 of user 51. Port c takes the PSDU 101 of user 51
+  // d cycles after 100, and right behind it E + 4, E + 3, E + 5 and E + 6.
+  // 101 waits for the older 100, which waits behind the slide, and the
+  // slide lets E + 4 go first. User 51 is unsynchronized in the first four
+  // rounds and synchronized at 100 in the others.
+  //
+  // In every order that the window rules allow, all codewords are stored:
+  // E and E + 2 are lost, E + 1 and, once E + 7 to E + 9 follow, E + 3 to
+  // E + 10 are released, and 100 leaves before 101. Ready may be low only
+  // while E + 1 is received and for WAIT_CYCLE_PIPELINE cycles after its
+  // last beat. Those cover the stages behind that beat: it reaches its
+  // decision stage two cycles after it is taken, the slide is checked
+  // after it, 100 and 101 follow, the synchronization by 100 costing a
+  // cycle, and ready rises from its register once the skid buffer has
+  // room. The bound leaves a few cycles for waits of the release loop.
+  // Ports that are not idle WAIT_CYCLE_LIMIT cycles after t have stopped,
+  // and the round ends with a core reset.
+  localparam int WAIT_CYCLE_PIPELINE = 16;
+  localparam int WAIT_CYCLE_LIMIT    = 200;
+
+  task automatic wait_cycle_inputs();
+    int      received_on[7] = '{1, 2, 0, 1, 0, 2, 1};
+    int      slide_on[7]    = '{2, 3, 3, 3, 1, 3, 3};
+    int      later_on[7]    = '{0, 1, 1, 2, 2, 1, 0};
+    int      later_delay[7] = '{1, 1, 2, 1, 2, 3, 2};
+    bit      synced[7]      = '{0, 0, 0, 0, 1, 1, 1};
+    int      behind_at[4]   = '{4, 3, 5, 6};
+    codeword opening;
+    codeword received;
+    codeword slide;
+    codeword older;
+    codeword younger;
+    codeword behind[$];
+    codeword all[$];
+    string   phase;
+    string   kind;
+    string   state;
+    string   taken;
+    longint  start;
+    longint  last_low;
+    int      base;
+    int      seen;
+    int      expected_mpdus;
+    bit      stuck;
+    bit      stored;
+
+    for (int k = 0; k < 7; k++) begin
+      kind = "unsynchronized";
+      if (synced[k]) begin
+        kind = "synchronized";
+      end
+      phase = $sformatf("wait cycle inputs, user 51 %s, ports %0d %0d %0d, delay %0d", kind, received_on[k],
+                        slide_on[k], later_on[k], later_delay[k]);
+      repair_reset(phase, 6000);
+      base = 400 + 40 * k;
+      opening = one_codeword_psdu(50, base - 1, BEAT_BITS);
+      queue_on(0, opening);
+      expected_mpdus = 12;
+      if (synced[k]) begin
+        queue_on(1, one_codeword_psdu(51, 99, BEAT_BITS));
+        expected_mpdus++;
+      end
+      drain({phase, ", synchronize"}, 1000);
+
+      received = one_codeword_psdu(50, base + 1, SHORT_BITS);
+      slide    = one_codeword_psdu(50, base + 10, BEAT_BITS);
+      older    = one_codeword_psdu(51, 100, BEAT_BITS);
+      younger  = one_codeword_psdu(51, 101, BEAT_BITS);
+      behind.delete();
+      foreach (behind_at[i]) begin
+        behind.push_back(one_codeword_psdu(50, base + behind_at[i], BEAT_BITS));
+      end
+      all = {received, slide, older, younger, behind};
+      received.beat_gap = 3;
+      queue_on(received_on[k], received);
+      queue_on(slide_on[k], slide);
+      queue_on(slide_on[k], older);
+      queue_on(later_on[k], younger);
+      foreach (behind[i]) begin
+        queue_on(later_on[k], behind[i]);
+      end
+      port_gap[received_on[k]] = 0;
+      port_gap[slide_on[k]] = 2;
+      port_gap[later_on[k]] = 3 + later_delay[k];
+
+      // ready of every port, until the ports are idle or have stopped
+      start = cycle;
+      last_low = 0;
+      stuck = 0;
+      while (!ports_idle()) begin
+        @(posedge core_clk);
+        for (int p = 0; p < PORTS; p++) begin
+          if (completion_ready[p] !== 1'b1) begin
+            last_low = cycle;
+          end
+        end
+        if (cycle - start > WAIT_CYCLE_LIMIT) begin
+          stuck = 1;
+          break;
+        end
+      end
+      taken = "";
+      foreach (all[i]) begin
+        if (all[i].first_cycle != 0) begin
+          taken = {taken, $sformatf(" %0d:t+%0d", all[i].index, all[i].first_cycle - received.first_cycle)};
+        end
+      end
+      say($sformatf("%s: first beats taken%s, last beat of %0d at t+%0d", phase, taken, received.index,
+                    received.done_cycle - received.first_cycle));
+
+      // the timing the case needs
+      expect_taken(phase, slide, received.first_cycle + 2);
+      expect_taken(phase, older, slide.first_cycle + 1);
+      expect_taken(phase, younger, older.first_cycle + later_delay[k]);
+      expect_taken(phase, behind[0], younger.first_cycle + 1);
+      if (behind[0].first_cycle >= received.done_cycle) begin
+        fail($sformatf("%s: %s taken at cycle %0d and the last beat of %s at %0d, so the slide does not wait",
+                       phase, behind[0].name(), behind[0].first_cycle, received.name(), received.done_cycle));
+      end
+
+      if (stuck) begin
+        state = "";
+        for (int p = 0; p < PORTS; p++) begin
+          state = {state, $sformatf(" port %0d valid %b ready %b,", p, completion_valid[p], completion_ready[p])};
+        end
+        foreach (all[i]) begin
+          if (!all[i].done) begin
+            state = {state, $sformatf(" %s %s,", all[i].name(), (all[i].first_cycle == 0) ? "not taken" :
+                                      $sformatf("first beat taken at %0d", all[i].first_cycle))};
+          end
+        end
+        fail($sformatf("%s: the ports stopped, no beat taken from cycle %0d to %0d, %0d cycles after the last beat of %s:%s",
+                       phase, last_ingress_cycle + 1, cycle, cycle - received.done_cycle, received.name(), state));
+        for (int p = 0; p < PORTS; p++) begin
+          schedule[p].items.delete();
+        end
+        core_reset_pulse(CORE_RESET_MIN);
+        continue;
+      end
+      say($sformatf("%s: ready low up to %0d cycles after the last beat of E + 1", phase,
+                    last_low - received.done_cycle));
+      if (last_low > received.done_cycle + WAIT_CYCLE_PIPELINE) begin
+        fail($sformatf("%s: ready low at cycle %0d, %0d cycles after the last beat of %s", phase, last_low,
+                       last_low - received.done_cycle, received.name()));
+      end
+
+      // the rest of the window of user 50
+      for (int i = 7; i < 10; i++) begin
+        queue_on(i % PORTS, one_codeword_psdu(50, base + i, BEAT_BITS));
+      end
+      drain(phase, 2000);
+      stored = 1;
+      foreach (all[i]) begin
+        stored &= all[i].fate == FATE_STORED;
+      end
+      if (!stored || reference.total_discards() != 0 || reference.stored != 0 ||
+          reference.users[50].expected_index != base + 11 || reference.users[51].expected_index != 102) begin
+        fail($sformatf("%s: the reference did not store every codeword and move to %0d and 102 without a discard",
+                       phase, base + 11));
+      end
+      seen = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        seen += seen_mpdus[p];
+      end
+      if (seen != expected_mpdus) begin
+        fail($sformatf("%s: %0d MPDUs left, not %0d", phase, seen, expected_mpdus));
+      end
+      check_registers(phase);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Beats behind a full emitter
   // ---------------------------------------------------------------------------
@@ -1229,6 +1513,14 @@
     if (open_case("held_wait_cycle", only)) begin
       held_wait_cycle();
       open_verdict("held_wait_cycle", "slide, held first beat and a first beat behind it on two ports");
+    end
+    if (open_case("wait_cycle_inputs", only)) begin
+      wait_cycle_inputs();
+      open_verdict("wait_cycle_inputs", "slide, first beats of two users held behind it and behind each other");
+    end
+    if (open_case("copy_after_lane_clash", only)) begin
+      copy_after_lane_clash();
+      open_verdict("copy_after_lane_clash", "copy after a head whose release waited for its lane");
     end
   endtask
 
