@@ -615,7 +615,6 @@
     codeword   head;
     codeword   other_head;
     string     phase;
-    longint    start;
     int        expected;
     bit [31:0] window_count;
     bit [31:0] duplicate_count;
@@ -652,14 +651,19 @@
       copy = make_codeword(user_a, expected + 2, 1, 0, 0);
       queue_on(2, head);
       queue_on(1, other_head);
-      start = cycle;
-      while (head.first_cycle == 0 && cycle - start < 200) begin
-        @(negedge core_clk);
+      if (copy_on[k] != 1) begin
+        queue_on(copy_on[k], copy);
+        port_gap[copy_on[k]] = copy_delay[k];
+      end else if (copy_delay[k] == 3) begin
+        queue_on(1, copy);
+      end else begin
+        // Queued once the head of b is done, the copy is taken two cycles
+        // after that head's last beat, whichever process runs first at the
+        // clock edge
+        wait_done(other_head, 200);
+        port_gap[1] = copy_delay[k] - 4;
+        queue_on(1, copy);
       end
-      while (cycle < head.first_cycle + copy_delay[k] - 2) begin
-        @(negedge core_clk);
-      end
-      queue_on(copy_on[k], copy);
       wait_ports_idle(1000);
       expect_taken(phase, other_head, head.first_cycle);
       expect_taken(phase, copy, head.first_cycle + copy_delay[k]);
