@@ -1,0 +1,54 @@
+.. ============================================================================
+.. wait_cycle_01.rst : the wait cycle across two users, mended in the window
+.. ============================================================================
+
+====================================================
+The wait cycle across two users, mended in the window
+====================================================
+
+A slide of user V in one port's decision stage waits for V's first beats
+that other ports hold, and a first beat of user U waits while another port
+holds an older first beat of U. When V's beat sits behind U's later beat,
+and U's older beat behind the slide, the three waits close a cycle and the
+ports keep ready low for good (cases held_wait_cycle and wait_cycle_inputs).
+
+1 Mend tried
+============
+
+U's wait for its older beat was kept, since it keeps U's PSDUs in order,
+and the slide gave way in three places: it no longer waits for the beats
+that a port holds behind a decision beat that waited in the last cycle (a
+register), nor for a first beat of its user that waits for an older beat,
+and of two slides of one user the higher port's no longer waits for a lower
+one that waits. Every edge into a waiting beat then comes from a waiting
+beat, and each such edge points to a strictly older beat, so no cycle
+remains.
+
+2 Results
+=========
+
+The testbench runs and a layout of the strip on the outline of run
+outline_05 gave the following.
+
+================================ ==================== ====================
+Figure                           Before               Mend
+================================ ==================== ====================
+held_wait_cycle                  2 of 6 rounds stop   pass
+wait_cycle_inputs                7 of 7 rounds stop   pass
+Twelve bench runs, stall seeds   pass, 5 and 20 fail  the same
+Synthesized cells                115,524              112,148
+Synthesis's layout estimate      117 ps short         167 ps short
+Strip after the tree             -0.5 ps              -8.4 ps, TNS -204
+Strip global route               +0.2 ps              -43.4 ps, TNS -32,183
+Strip routed                     +1.0 ps              -44.4 ps, TNS -33,498
+Utilization, floorplan check     64.15%               63.29% (the nearest step narrower)
+================================ ==================== ====================
+
+The worst routed path runs from ``u_window.snapshot[3][59]`` to
+``u_window.snapshot[2][67]`` through 35 cells, the window's own loop.
+
+3 Decision
+==========
+
+Not taken: the release decision misses the clock by 44 ps. The mend stays
+on the record as the rule to keep, and wait_cycle_two_users stays listed.
