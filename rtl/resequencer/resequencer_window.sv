@@ -1058,6 +1058,8 @@ module resequencer_window
   logic [NUM_PORTS-1:0] long_hold [NUM_PORTS];
   logic [NUM_PORTS-1:0] slide_ahead [NUM_PORTS];
   logic [NUM_PORTS-1:0] other_back;
+  logic [NUM_PORTS-1:0] held_waiting;
+  logic [NUM_PORTS-1:0] waited_last;
   logic [NUM_PORTS-1:0] order_other;
   logic [NUM_PORTS-1:0] slide_kept;
 
@@ -1077,6 +1079,14 @@ module resequencer_window
         slide_kept[p] <= first_beat[p] && kind_move[p] && snapshot[p].synced && !stale[p] && !decide_advance[p] &&
                          !(commit && ((group_run[leader_of[p]] != RUNS'(1)) || group_moved[leader_of[p]]));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waited_last <= '0;
+    end else begin
+      waited_last <= held_waiting;
     end
   end
 
@@ -1116,12 +1126,22 @@ module resequencer_window
       held_back[p]  = long_wait[p] || other_back[p];
     end
 
+    // No slide waits for a first beat that waits for an older beat of its
+    // own user, nor for the beats that its port holds behind it, because the
+    // older beat may be held behind the slide. They are checked after the
+    // slide. For the beats behind, the wait of the last cycle is read, to
+    // keep the term on registers.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      held_waiting[p] = first_beat[p] && held_back[p];
+    end
+
     // a first beat of the user in q's decision stage is ordered by the
     // group rules, and q's later beats wait behind it
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int q = 0; q < NUM_PORTS; q++) begin
         order_wait[p][q] = (loaded_last[p] ? queued_lookup[p][q] : queued_decide[p][q]) &&
-                           !(first_beat[q] && (same_user[p][q] || same_user[q][p]));
+                           !(first_beat[q] && (same_user[p][q] || same_user[q][p])) &&
+                           !(waited_last[q] && !loaded_last[q]);
       end
     end
 
@@ -1205,9 +1225,9 @@ module resequencer_window
       group_duplicate[p] = 1'b0;
       for (int q = 0; q < NUM_PORTS; q++) begin
         // Of the slides taken up to the cycle after the oldest one, the
-        // lower port's goes on.
+        // lower port's goes on, unless it waits for an older beat.
         if ((q < p) && same_user[p][q] && first_beat[q] && snapshot[p].synced && kind_move[q] && kind_move[p] &&
-            !long_after[q]) begin
+            !long_after[q] && !held_waiting[q]) begin
           serial_block[p] = 1'b1;
         end
         if ((q < p) && same_user[p][q] && first_beat[q]) begin
@@ -1337,7 +1357,7 @@ module resequencer_window
       for (int q = 0; q < NUM_PORTS; q++) begin
         if (first_beat[p] && kind_move[p] && snapshot[p].synced &&
             (same_user[p][q] || same_user[q][p]) && first_beat[q] && !kind_move[q] &&
-            !order_other[q] && (!long_wait[q] || !held_long_from[q][p])) begin
+            !order_other[q] && !held_waiting[q]) begin
           serial_block[p] = 1'b1;
         end
         if (first_beat[p] && kind_move[p] && snapshot[p].synced && order_wait[p][q] &&
