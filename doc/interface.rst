@@ -205,9 +205,18 @@ later first beat of the user, is checked first, and the later beat waits
 for it, unless the port that holds the older beat holds a slide of the user
 in its check. The older beat is then checked after that slide, and the
 later beat does not wait for it. Section 3.3 gives the order for an
-unsynchronized user, whose older first beat goes first. A first beat that
-waits is checked again in a later cycle, against the window as it then
-stands.
+unsynchronized user, whose older first beat goes first. Where a slide and
+such a wait for an older first beat meet, the wait is kept and the slide
+gives way, because the older beat may be held behind the slide. A slide does
+not wait for a first beat that waits for an older first beat of its own
+user, nor for the first beats that a port holds behind such a beat. The
+waiting beat can be of the slide's user or of another user. Of two slides of
+one user, the higher port's goes first when the lower port's slide is the one
+that waits. The beats that a slide does not wait for are checked after it,
+against the moved window. For the beats behind a waiting beat, the wait is
+taken as it stood in the previous cycle, so a slide can go before them in
+the cycle in which that wait ends. A first beat that waits is checked again
+in a later cycle, against the window as it then stands.
 
 3.2 Release
 -----------
@@ -575,18 +584,24 @@ order is free, is listed below.
        lets the first beats of that user that other ports take up to the
        cycle after its own first beat go first, or up to the cycle after the
        last beat of a codeword that it waits for (section 3.1). Of two such
-       slides the lower port's goes on.
+       slides the lower port's goes on, unless it waits for an older first
+       beat of its user. A slide does not wait for a first beat that waits
+       for an older first beat of its own user, nor for the first beats that
+       a port holds behind such a beat.
    * - A first beat of an unsynchronized user while another port still
        holds an older first beat of that user ahead of its check
      - The later beat waits, with its port held, until the older one has
        been checked (section 3.3). The wait lasts as long as the other port
-       holds its beat.
+       holds its beat. A slide does not wait for the later beat, nor for the
+       first beats that its port holds behind it (section 3.1).
    * - A first beat of a synchronized user while another port still holds
        a first beat of that user taken two or more cycles earlier ahead of
        its check
      - The later beat waits, with its port held, until the older one has
        been checked, except while the port that holds the older beat holds
-       a slide of the user in its check (section 3.1).
+       a slide of the user in its check (section 3.1). A slide does not wait
+       for the later beat, nor for the first beats that its port holds
+       behind it.
    * - Two ports complete codewords of one user in one cycle
      - Merged in the release loop and released in index order. The ports do
        not stall.
