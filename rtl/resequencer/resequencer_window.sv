@@ -640,6 +640,7 @@ module resequencer_window
   logic [INDEX_W-1:0]   move_target [NUM_PORTS];
   logic [NUM_PORTS-1:0] reserve_now;
   logic [NUM_PORTS-1:0] same_user [NUM_PORTS];
+  logic [NUM_PORTS-1:0] same_user_next [NUM_PORTS];
   logic [NUM_PORTS-1:0] decide_next;
 
   // Which decision beats share a user is registered: the four pairings of
@@ -650,7 +651,7 @@ module resequencer_window
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int q = 0; q < NUM_PORTS; q++) begin
         logic [3:0] equal;
@@ -660,11 +661,17 @@ module resequencer_window
         equal[2] = (decide_user[p] == lookup_user[q]);
         equal[3] = (lookup_user[p] == lookup_user[q]);
         match    = equal[{decide_load[q], decide_load[p]}];
-        if (reset) begin
-          same_user[p][q] <= 1'b0;
-        end else begin
-          same_user[p][q] <= (q < p) && decide_next[p] && decide_next[q] && match;
-        end
+        same_user_next[p][q] = (q < p) && decide_next[p] && decide_next[q] && match;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (reset) begin
+        same_user[p] <= '0;
+      end else begin
+        same_user[p] <= same_user_next[p];
       end
     end
   end
@@ -872,9 +879,10 @@ module resequencer_window
   // p's lookup and decision beats, and apart from q's lookup beat, which q
   // may load meanwhile. The loads of this cycle choose in the next.
   logic [3:0]           held_ahead [NUM_PORTS][NUM_PORTS];
+  logic [3:0]           held_ahead_next [NUM_PORTS][NUM_PORTS];
   logic [NUM_PORTS-1:0] held_older;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int q = 0; q < NUM_PORTS; q++) begin
         logic               lookup_first_beat;
@@ -916,9 +924,13 @@ module resequencer_window
             found[2] = found[2] || (j != 0);
           end
         end
-        held_ahead[p][q] <= (q != p) ? found : '0;
+        held_ahead_next[p][q] = (q != p) ? found : '0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    held_ahead <= held_ahead_next;
   end
 
   always_comb begin
@@ -934,9 +946,10 @@ module resequencer_window
   // a synchronized user, whose first beats of one cycle and the next are
   // ordered by the group and slide rules.
   logic [3:0]           held_long [NUM_PORTS][NUM_PORTS];
+  logic [3:0]           held_long_next [NUM_PORTS][NUM_PORTS];
   logic [NUM_PORTS-1:0] held_long_from [NUM_PORTS];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int q = 0; q < NUM_PORTS; q++) begin
         logic               lookup_first_beat;
@@ -975,9 +988,13 @@ module resequencer_window
             found[2] = found[2] || (j != 0);
           end
         end
-        held_long[p][q] <= (q != p) ? found : '0;
+        held_long_next[p][q] = (q != p) ? found : '0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    held_long <= held_long_next;
   end
 
   always_comb begin
@@ -1060,8 +1077,12 @@ module resequencer_window
   logic [NUM_PORTS-1:0] other_back;
   logic [NUM_PORTS-1:0] held_waiting;
   logic [NUM_PORTS-1:0] waited_last;
+  logic [NUM_PORTS-1:0] long_waiting;
+  logic [NUM_PORTS-1:0] long_pair [NUM_PORTS];
+  logic [NUM_PORTS-1:0] older_waiting;
   logic [NUM_PORTS-1:0] order_other;
   logic [NUM_PORTS-1:0] slide_kept;
+  logic [NUM_PORTS-1:0] slide_kept_next;
 
   // Slide held in each decision stage. A beat held behind a slide of its
   // own user goes after that slide, and that slide may wait for the beat
@@ -1069,24 +1090,49 @@ module resequencer_window
   // is registered to keep the classification off the loop. It is kept for
   // a beat that stays in its stage while its user advances no index and
   // does not relocate, because only these change the kind of a held beat.
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic commit;
+      commit             = group_ok[leader_of[p]];
+      slide_kept_next[p] = first_beat[p] && kind_move[p] && snapshot[p].synced && !stale[p] && !decide_advance[p] &&
+                           !(commit && ((group_run[leader_of[p]] != RUNS'(1)) || group_moved[leader_of[p]]));
+    end
+  end
+
+  // Wait of each decision beat for an older first beat of its user, one
+  // term for a synchronized user and one for an unsynchronized one. Both
+  // are formed from the next values of the hold, load, slide and pairing
+  // registers, so that the slides read the present wait from registers.
   always_ff @(posedge clk) begin
     if (reset) begin
-      slide_kept <= '0;
-    end else begin
+      slide_kept    <= '0;
+      waited_last   <= '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        logic commit;
-        commit         = group_ok[leader_of[p]];
-        slide_kept[p] <= first_beat[p] && kind_move[p] && snapshot[p].synced && !stale[p] && !decide_advance[p] &&
-                         !(commit && ((group_run[leader_of[p]] != RUNS'(1)) || group_moved[leader_of[p]]));
+        long_pair[p] <= '0;
+      end
+      older_waiting <= '0;
+    end else begin
+      slide_kept  <= slide_kept_next;
+      waited_last <= first_beat & held_back;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        older_waiting[p] <= 1'b0;
+        for (int q = 0; q < NUM_PORTS; q++) begin
+          long_pair[p][q] <= held_long_next[p][q][{decide_load[p], !decide_load[q]}] &&
+                             !(slide_kept_next[q] && (same_user_next[p][q] || same_user_next[q][p]));
+          if (held_ahead_next[p][q][{decide_load[p], !decide_load[q]}]) begin
+            older_waiting[p] <= 1'b1;
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      waited_last <= '0;
-    end else begin
-      waited_last <= held_waiting;
+    if (!reset) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        assert (!first_beat[p] || (held_waiting[p] == held_back[p]))
+          else $error("registered wait of port %0d differs from the present one", p);
+      end
     end
   end
 
@@ -1129,10 +1175,10 @@ module resequencer_window
     // No slide waits for a first beat that waits for an older beat of its
     // own user, nor for the beats that its port holds behind it, because the
     // older beat may be held behind the slide. They are checked after the
-    // slide. For the beats behind, the wait of the last cycle is read, to
-    // keep the term on registers.
+    // slide. For the beats behind, the wait of the last cycle is read.
     for (int p = 0; p < NUM_PORTS; p++) begin
-      held_waiting[p] = first_beat[p] && held_back[p];
+      long_waiting[p] = (long_pair[p] != '0);
+      held_waiting[p] = snapshot[p].synced ? long_waiting[p] : older_waiting[p];
     end
 
     // a first beat of the user in q's decision stage is ordered by the
