@@ -1178,7 +1178,7 @@ module resequencer_window
     // slide. For the beats behind, the wait of the last cycle is read.
     for (int p = 0; p < NUM_PORTS; p++) begin
       long_waiting[p] = (long_pair[p] != '0);
-      held_waiting[p] = (snapshot[p].synced && long_waiting[p]) || (!snapshot[p].synced && older_waiting[p]);
+      held_waiting[p] = snapshot[p].synced ? long_waiting[p] : older_waiting[p];
     end
 
     // a first beat of the user in q's decision stage is ordered by the
@@ -1186,8 +1186,8 @@ module resequencer_window
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int q = 0; q < NUM_PORTS; q++) begin
         order_wait[p][q] = (loaded_last[p] ? queued_lookup[p][q] : queued_decide[p][q]) &&
-                           !(waited_last[q] && !loaded_last[q]) &&
-                           !(first_beat[q] && (same_user[p][q] || same_user[q][p]));
+                           !(first_beat[q] && (same_user[p][q] || same_user[q][p])) &&
+                           !(waited_last[q] && !loaded_last[q]);
       end
     end
 
@@ -1272,8 +1272,8 @@ module resequencer_window
       for (int q = 0; q < NUM_PORTS; q++) begin
         // Of the slides taken up to the cycle after the oldest one, the
         // lower port's goes on, unless it waits for an older beat.
-        if (!long_after[q] && !held_waiting[q] && first_beat[q] && kind_move[q] && (q < p) && snapshot[p].synced &&
-            same_user[p][q] && kind_move[p]) begin
+        if (snapshot[p].synced && same_user[p][q] && (q < p) && kind_move[q] && kind_move[p] && first_beat[q] &&
+            !held_waiting[q] && !long_after[q]) begin
           serial_block[p] = 1'b1;
         end
         if ((q < p) && same_user[p][q] && first_beat[q]) begin
@@ -1401,8 +1401,8 @@ module resequencer_window
     // wait on each other's ports, the lower port goes on.
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int q = 0; q < NUM_PORTS; q++) begin
-        if ((same_user[p][q] || same_user[q][p]) && snapshot[p].synced && !held_waiting[q] && kind_move[p] &&
-            !order_other[q] && first_beat[p] && first_beat[q] && !kind_move[q]) begin
+        if (!order_other[q] && snapshot[p].synced && !kind_move[q] && first_beat[q] &&
+            (same_user[p][q] || same_user[q][p]) && !held_waiting[q] && first_beat[p] && kind_move[p]) begin
           serial_block[p] = 1'b1;
         end
         if (first_beat[p] && kind_move[p] && snapshot[p].synced && order_wait[p][q] &&
