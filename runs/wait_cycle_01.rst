@@ -47,8 +47,35 @@ Utilization, floorplan check     64.15%               63.29% (the nearest step n
 The worst routed path runs from ``u_window.snapshot[3][59]`` to
 ``u_window.snapshot[2][67]`` through 35 cells, the window's own loop.
 
-3 Decision
+3 Registered form
+=================
+
+The two terms that the mend adds to the slides' waits were then read from
+registers set a cycle ahead from the next-state values of every register
+that the same-cycle term reads, so that the registered wait equals the
+present one wherever a slide reads it (an assertion in the window checks
+this every cycle, and was seen to fire when its select was taken from the
+last cycle's loads). Synthesis's estimate swings by tens of picoseconds
+between orderings of the same conditions. The two best orderings were laid
+out on the outline of run outline_05.
+
+================================ ==================== ====================
+Figure                           Ordering at 123 ps   Ordering at 119 ps
+================================ ==================== ====================
+Synthesized cells                113,300              114,229
+Strip after the tree             -38.9 ps             +0.1 ps
+Strip global route               -127.0 ps            -0.1 ps, TNS -0.1
+Strip routed                     stopped              +0.7 ps, hold +6.7 ps
+Utilization, floorplan check                          63.85%, the nearest step
+================================ ==================== ====================
+
+Both orderings pass held_wait_cycle, wait_cycle_inputs and the twelve bench
+runs, and fail only stall seeds 5 and 20, as before the mend.
+
+4 Decision
 ==========
 
-Not taken: the release decision misses the clock by 44 ps. The mend stays
-on the record as the rule to keep, and wait_cycle_two_users stays listed.
+The same-cycle form is not taken: the release decision misses the clock by
+44 ps. The registered form at 119 ps is taken, since it meets the release
+decision after routing. The first ordering's run was stopped after global
+routing.

@@ -1492,6 +1492,8 @@
     if (only == "" || only == "slides_one_cycle_apart") slides_one_cycle_apart();
     if (only == "" || only == "held_order_synchronized") held_order_synchronized();
     if (only == "" || only == "slide_wait_cycle")  slide_wait_cycle();
+    if (only == "" || only == "held_wait_cycle")   held_wait_cycle();
+    if (only == "" || only == "wait_cycle_inputs") wait_cycle_inputs();
 
     // Open findings
     if (open_case("order_behind_slides", only)) begin
@@ -1513,14 +1515,6 @@
     if (open_case("multi_beat_sync_copy", only)) begin
       multi_beat_sync_copy();
       open_verdict("multi_beat_sync_copy", "copy after a multi-beat synchronizing codeword");
-    end
-    if (open_case("held_wait_cycle", only)) begin
-      held_wait_cycle();
-      open_verdict("held_wait_cycle", "slide, held first beat and a first beat behind it on two ports");
-    end
-    if (open_case("wait_cycle_inputs", only)) begin
-      wait_cycle_inputs();
-      open_verdict("wait_cycle_inputs", "slide, first beats of two users held behind it and behind each other");
     end
     if (open_case("copy_after_lane_clash", only)) begin
       copy_after_lane_clash();
