@@ -127,13 +127,13 @@ flip-flops of one clock domain, at most 1,500 of them, and the last chain
 holds the ``apb_clk`` flip-flops. The chains are stitched by location in the
 layout, and the final netlist of the hand-off gives their order. They are
 listed below by the index on ``scan_in`` and ``scan_out``, with the longest
-chains of the stitch reports of the layouts of run ci_21.
+chains of the stitch reports of the layouts of run ci_23.
 
 ============== ======================================= ========== ===============
 Chains         Level                                   Clock      Longest chain
 ============== ======================================= ========== ===============
 0 to 47        ``u_slice0`` to ``u_slice3``, 12 each   core_clk   1,026
-48 to 62       ``u_resequencer``                       core_clk   1,415
+48 to 62       ``u_resequencer``                       core_clk   1,417
 63 to 69       top                                     core_clk   1,428
 70             top                                     apb_clk    50
 ============== ======================================= ========== ===============
@@ -165,17 +165,17 @@ whose outline is the width step nearest each level's utilization target
 power grid, and no chip wiring may cross it. It should sit with its west
 edge toward the decoder pool and its east edge toward the MAC receive DMA.
 The pins are placed by edge as listed below, with positions from the top's
-final DEF of run ci_21, x from the west edge and y
+final DEF of run ci_23, x from the west edge and y
 from the south edge.
 
 ======== ================================================ ======= ===================================
 Edge     Pins                                             Layers  Place (um)
 ======== ================================================ ======= ===================================
-West     ``completion*`` (648), port 0 northmost          M4, M6  y 72.8 to 260.7
-East     ``egress*`` (1,196)                              M4, M6  y 104.2 to 232.8
-South    clocks, resets, APB, ``test_mode`` and           M3, M5  x 293.7 to 303.5
+West     ``completion*`` (648), port 0 northmost          M4, M6  y 65.0 to 287.6
+East     ``egress*`` (1,196)                              M4, M6  y 104.2 to 233.2
+South    clocks, resets, APB, ``test_mode`` and           M3, M5  x 298.3 to 308.9
          ``interrupt`` (87)
-South    ``scan_enable``, ``scan_in``, ``scan_out`` (143) M3, M5  x 92.5 to 101.6
+South    ``scan_enable``, ``scan_in``, ``scan_out`` (143) M3, M5  x 97.7 to 106.8
 ======== ================================================ ======= ===================================
 
 The block's edge pins keep 0.3 um clear of the supply strap pairs that reach
@@ -190,27 +190,24 @@ The completion ports carry the block's tightest external timing. The
 decoder pool's output arbiter sees the window listed below at the die's
 pins, counted from ``core_clk`` at the mean arrival of the block's port
 registers (section 1.2). The margins are those of the delivered layout
-(run ci_21), read by the sign-off's slack check of the top with the
-partitions' views (run top_signoff_11) and by the router's extraction.
+(run ci_23), read by the sign-off's slack check of the top with the
+partitions' views (run top_signoff_16).
 
 ======================== ========= ================================ ========================================
 Pins                     Dir.      Window at the die's pins         Block's margin
 ======================== ========= ================================ ========================================
-``completion*_valid``,   in        valid by 553 ps after the edge,  setup at least +3.0 ps at SS, hold at
-``_data``, ``_tag``                held until 0 ps after it         least +11.0 ps at FF (setup +25.7 ps in
-                                                                    the router's extraction)
-``completion*_ready``    out       valid by 278 ps after the edge   setup at least +3.0 ps at SS at
-                                   (851 - 553 - 20), changes no     sign-off, +0.1 ps in the router's
-                                   earlier than the edge            extraction (port 2)
+``completion*_valid``,   in        valid by 553 ps after the edge,  setup at least +12.4 ps at SS, hold at
+``_data``, ``_tag``                held until 0 ps after it         least +5.6 ps at FF
+``completion*_ready``    out       valid by 278 ps after the edge   setup at least +58.5 ps at SS
+                                   (851 - 553 - 20), changes no
+                                   earlier than the edge
 ======================== ========= ================================ ========================================
 
-Flat timing of every level's netlist and parasitics reads hold at +2.6 ps
-at FF over the whole block. Its setup misses by 1.3 ps at SS on two outputs
-only, ``completion2_ready`` and ``completion0_ready`` (-1.0 ps), from the
-strip's ready registers to the die's pins, which the sign-off's check of
-the top with the partitions' views reads at +3.0 ps or more (own check
-flat_timing on the layouts of run ci_21). Integration should allow 1.3 ps
-on these two outputs until the strip is laid out again. The strip's budgets (610 ps in, -10 ps
+Flat timing of every level's netlist and parasitics reads hold at +6.7 ps
+at FF over the whole block, and setup met at SS on every completion port.
+Its one setup miss, 0.3 ps, lies on the egress input ``egress3_tready`` into
+the top's output station (own check flat_timing on the layouts of run
+ci_23). The strip's budgets (610 ps in, -10 ps
 of hold and 600 ps out, section 9) are set from the top's view of the same
 paths, and the window is narrow: between layouts of the same design the top
 has read the inputs' setup and hold several picoseconds apart (runs

@@ -731,7 +731,9 @@ width step nearest 64% for the 106,050 cells of the first frozen netlist
 netlist to 115,524 cells, 68.27% of the strip of 87.696 um (run ci_21).
 The strip was then widened to 92.88 um, the width step nearest 64% for that
 netlist (64.15%, run outline_05). The die-area goal leaves no room for a
-wider die, so the east strip gave up the width and is 9.36 um wide.
+wider die, so the east strip gave up the width and is 9.36 um wide. The
+netlist of this revision has 114,229 cells and fills 63.85% of the strip,
+which is still the step nearest 64% (run wait_cycle_01).
 
 The top's cells, about 43,000 in the first placements against the estimate
 of 22,000, take about 6,700 um2 of the 47,342 um2 of spine, strip, channels

@@ -70,7 +70,10 @@ Utilization, floorplan check                          63.85%, the nearest step
 ================================ ==================== ====================
 
 Both orderings pass held_wait_cycle, wait_cycle_inputs and the twelve bench
-runs, and fail only stall seeds 5 and 20, as before the mend.
+runs, and fail only stall seeds 5 and 20, as before the mend. On the
+ordering taken, review case R5 passes 68 of 70 draws over seeds 1 to 7, with
+the same two draws below 4 beats per cycle as before (seed 5 draw 6 at 3.55,
+seed 7 draw 8 at 3.65).
 
 4 Decision
 ==========
