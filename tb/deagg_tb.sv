@@ -1310,6 +1310,42 @@ module deagg_tb;
   `include "deagg_tb_cases_rules.svh"
 
   // ---------------------------------------------------------------------------
+  // Review and repair cases
+  // ---------------------------------------------------------------------------
+
+  // The review and repair cases run in processes of their own, which the
+  // main process starts and waits for. The simulator builds each process as one function
+  // with every task inlined, and one function of the whole bench took over
+  // an hour to compile.
+  event repair_start;
+  bit   repair_done;
+
+  initial begin
+    @(repair_start);
+    run_repair();
+    repair_done = 1'b1;
+  end
+
+  task automatic repair_cases();
+    -> repair_start;
+    wait (repair_done);
+  endtask
+
+  event review_start;
+  bit   review_done;
+
+  initial begin
+    @(review_start);
+    run_review();
+    review_done = 1'b1;
+  end
+
+  task automatic review_cases();
+    -> review_start;
+    wait (review_done);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -1397,8 +1433,8 @@ module deagg_tb;
       "workload":   run_workload();
       "random":     run_random();
       "review":     begin
-        run_review();
-        run_repair();
+        review_cases();
+        repair_cases();
       end
       "stall":      run_stall();
       "exhaustion": run_exhaustion();
@@ -1409,7 +1445,7 @@ module deagg_tb;
       "parser":     run_parser();
       "contexts":   run_contexts();
       "occupancy":  run_occupancy();
-      "repair":     run_repair();
+      "repair":     repair_cases();
       "rules":      run_rules();
       "one_lane":   run_one_lane();
       default:      fail($sformatf("unknown test %s", test_name));
