@@ -210,3 +210,14 @@ outline_05,2026-12-28,deagg_resequencer,route,1.0,0.0,2.8,0,0,139905,20865.2,"th
 eco_01,2026-12-28,deagg_resequencer,route,0.9,0.0,6.3,0,0,140108,20848.4,"the strip of ci_21 routed again from its global route with the routed repair's hold margin at 6 ps; Vt swaps alone left the scan link at +2.6 ps"
 reseq_signoff_20,2026-12-28,deagg_resequencer,signoff,2.6,,5.5,,,,,"--only slack,electrical on the strip of eco_01: every timing item met (hold +5.5 ps at FF, setup +2.6 ps at SS); electrical passes; the row deagg_resequencer:slack fails as stale"
 reseq_audit_04,2026-12-28,deagg_resequencer,signoff,,,,,,,,"--only clocks on the strip of ci_21 with sign-off 1.6d: the timing sessions were killed out of memory after 10 minutes beside other runs, no port reached"
+wait_cycle_01,2026-12-28,deagg_resequencer,route,0.7,0.0,6.7,0,0,140364,20888.1,"the two-user wait cycle mended: the same-cycle form routed -44.4 ps (not taken); the form with the wait read from registers set a cycle ahead routes +0.7 ps (taken); held_wait_cycle and wait_cycle_inputs pass; 63.85% at the outline's step"
+take_order_01,2026-12-28,deagg_resequencer,synth,,,,,,114033,,"a wait of first beats for earlier last beats of their user: multi_beat_sync_copy and copy_after_lane_clash pass, stall seeds 10 and 18 break, synthesis estimate 162 ps short against 117; not taken, not laid out"
+top_signoff_15,2026-12-28,deagg_top,signoff,16.6,,4.4,,,,,"--only slack,electrical on a top of the new outline with the netlist before the wait-cycle mend (not delivered): every item met"
+reseq_signoff_21,2026-12-28,deagg_resequencer,signoff,,,,,0,,,"--only slack,electrical,drc,lvs,power,ir on the strip of the new outline before the wait-cycle mend (not delivered): DRC 0 and LVS 7 of 7 pass; its timing sessions were killed out of memory beside CI, the rest stopped"
+top_signoff_16,2026-12-28,deagg_top,signoff,12.4,,5.6,,,,,"--only slack,electrical on the layouts of ci_23: every item met, the strip's minimum period +0.7 ps; electrical passes"
+top_signoff_17,2026-12-28,deagg_top,signoff,,,,,,47287,7048.0,"size, structure, placement, crossings, equiv, grid, rtl, macros, parasitics, corners and routing pass on the layouts of ci_23"
+reseq_signoff_24,2026-12-28,deagg_resequencer,signoff,,,,,,,,"size, structure, grid, placement, macros, equiv and crossings pass on the strip of ci_23; parasitics, corners, routing and rtl were killed out of memory beside CI before they ended"
+top_signoff_18,2026-12-28,deagg_top,signoff,,,,,,,,"--only drc,lvs,power,ir on the layouts of ci_23: LVS 7 of 7 pass; the run was killed out of memory after 29 minutes, before DRC, power and IR ended"
+own_checks_08,2026-12-28,deagg_top,check,,,,,,,,"own checks on the layouts of ci_23: flat timing setup -0.3 ps on egress3_tready only (listed), release decision +0.7 ps, hold +6.7 ps; latency worst +33.0 ps; clock_ports passes (port registers within 15.2 ps of their level's mean); layout_metrics passes (SLVT 5.0%, 23.9%, 6.8%); xcheck passes (STATUS 0x100); scan_shift passes through 12, 15 and 71 chains"
+reseq_signoff_27,2026-12-28,deagg_resequencer,signoff,5.0,,4.2,,,,,"--only slack,electrical on the strip of ci_23 (GDS 21bc223afbca): every timing item met (setup +5.0 ps at SS, hold +4.2 ps at FF), the scan link's hold mended by the routed repair's margin; electrical passes; the row deagg_resequencer:slack fails as stale and is removed (runs reseq_signoff_22 and 25 on the same strip were killed out of memory beside CI)"
+cov_test_01,2026-12-28,deagg_top,bench,,,,,,,,"--only coverage on the bench with its review and repair cases in processes of their own: 99.94% of lines, 99.43% of branches, 456 s; the same check did not compile within 60 minutes in CI rehearsal ci_23"
