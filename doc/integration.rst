@@ -229,17 +229,16 @@ pitch from (30, 18) um, which the chip's bump map replaces once it is known.
 The static IR drop limit of 3% per rail is shared as 2.2% at the top and
 0.8% in each partition, because the drops add. The drops measured by the
 sign-off at the typical corner (0.7 V), with the workload's power, are
-listed below. The slice's and the strip's are those of their delivered
-layouts; the top's is that of the top of run ci_20, which was not measured
-again on the top of run ci_21.
+listed below, on the delivered layouts. On the wider strip the drop exceeds
+the strip's share, and the sum exceeds 3%.
 
 ==================== ======= ================= ================= ===========================
 Level                Share   VDD               VSS               Run
 ==================== ======= ================= ================= ===========================
-deagg_top            2.2%    2.055% (14.4 mV)  1.969% (13.8 mV)  top_signoff_08
+deagg_top            2.2%    2.039% (14.3 mV)  2.046% (14.3 mV)  top_signoff_19
 deagg_slice          0.8%    0.653% (4.57 mV)  0.724% (5.07 mV)  slice_signoff_09
-deagg_resequencer    0.8%    0.620% (4.34 mV)  0.720% (5.04 mV)  reseq_signoff_16
-Top and worst        3.0%    2.708%            2.694%            top_signoff_08 (ir_split)
+deagg_resequencer    0.8%    1.106% (7.75 mV)  1.163% (8.14 mV)  reseq_signoff_29
+Top and worst        3.0%    3.145%            3.209%            sum of the rows above
 partition
 ==================== ======= ================= ================= ===========================
 
@@ -341,25 +340,27 @@ Command             Result
 
 The block is not signed off. Every open item stands in ``signoff/pending``
 with its figure and cause. Those that chip integration needs are listed
-below with their figures on the layouts of run ci_21.
+below with their figures on the layouts of run ci_23.
 
 =============================== ==================================================================
 Item                            State
 =============================== ==================================================================
-Re-sequencer's hold             -1.6 ps at FF at sign-off on one internal scan link of the strip
-                                (run reseq_signoff_15); every setup item of the strip and of the
-                                top is met at sign-off
-Flat timing                     setup -1.3 ps at SS on ``completion2_ready`` and -1.0 ps on
-                                ``completion0_ready``, every other path met, hold +2.6 ps at FF
+Re-sequencer's IR drop          1.163% at TT against its share of 0.8%, beside the west edge of
+                                its register-file column (run reseq_signoff_29), and 3.21% in all
+                                against 3%
+Flat timing                     setup -0.3 ps at SS on ``egress3_tready`` into the top, every
+                                other path met, hold +6.7 ps at FF
 Re-sequencer's timing audit     the sign-off's clocks, sdc, constrained and exceptions checks
                                 outlast a session on the routed strip; the own check clock_ports
                                 and the early run stand in
-Whole sign-off runs             the slice's passes on its delivered layout, and the strip's DRC,
-                                LVS, power and IR drop pass on its own (run reseq_signoff_16);
-                                the top's DRC, power and IR drop passed on the top of run ci_20
-                                and were not rerun on that of ci_21; the strip's hold and its
-                                timing audit keep the strip, and with it the top's levels check,
-                                from a whole run that passes
+Whole sign-off runs             the slice's passes on its delivered layout; the strip's slack,
+                                electrical, DRC, LVS, power and layout checks pass on its own
+                                (runs reseq_signoff_24, 27 and 28; its parasitics, corners,
+                                routing and rtl checks were not finished on this layout); the
+                                top's slack, layout checks, LVS, power and IR pass (runs
+                                top_signoff_16 to 19) and its DRC was not run on this layout;
+                                the strip's timing audit keeps the strip, and with it the top's
+                                levels check, from a whole run that passes
 =============================== ==================================================================
 
 The hand-off of run handoff_01 was built on the layouts of run ci_11, on the

@@ -221,3 +221,8 @@ top_signoff_18,2026-12-28,deagg_top,signoff,,,,,,,,"--only drc,lvs,power,ir on t
 own_checks_08,2026-12-28,deagg_top,check,,,,,,,,"own checks on the layouts of ci_23: flat timing setup -0.3 ps on egress3_tready only (listed), release decision +0.7 ps, hold +6.7 ps; latency worst +33.0 ps; clock_ports passes (port registers within 15.2 ps of their level's mean); layout_metrics passes (SLVT 5.0%, 23.9%, 6.8%); xcheck passes (STATUS 0x100); scan_shift passes through 12, 15 and 71 chains"
 reseq_signoff_27,2026-12-28,deagg_resequencer,signoff,5.0,,4.2,,,,,"--only slack,electrical on the strip of ci_23 (GDS 21bc223afbca): every timing item met (setup +5.0 ps at SS, hold +4.2 ps at FF), the scan link's hold mended by the routed repair's margin; electrical passes; the row deagg_resequencer:slack fails as stale and is removed (runs reseq_signoff_22 and 25 on the same strip were killed out of memory beside CI)"
 cov_test_01,2026-12-28,deagg_top,bench,,,,,,,,"--only coverage on the bench with its review and repair cases in processes of their own: 99.94% of lines, 99.43% of branches, 456 s; the same check did not compile within 60 minutes in CI rehearsal ci_23"
+reseq_signoff_28,2026-12-28,deagg_resequencer,signoff,,,,,0,,,"--only drc,lvs on the strip of ci_23: DRC 0 beyond the stock markers, LVS 7 of 7 pass"
+reseq_signoff_29,2026-12-28,deagg_resequencer,signoff,,,,,,,,"--only power,ir on the strip of ci_23: power 71.97 mW passes; IR fails, VDD 1.106% and VSS 1.163% against 0.8%, worst beside the west edge of the register-file column (listed as deagg_resequencer:ir)"
+top_signoff_19,2026-12-28,deagg_top,signoff,,,,,,,,"--only power,ir on the layouts of ci_23: power 262.4 mW (the strip counted as its view states), IR VDD 2.039% and VSS 2.046% against 2.2% pass"
+ci_24,2026-12-28,deagg_top,bench,,,,,,,,"CI rehearsal on commit ca912d5 (clean clone, empty HOME), stopped at the session's end: layout stream as ci_23; coverage passes at every level in about 12 minutes (slice 100%/100%, re-sequencer 100%/99.47%, top 99.94%/99.43%); slice design, bench 15 of 15 and mutants 27 and 18 pass; twelve runs 35.3 s; throughput 3.995"
+ci_23,2026-12-28,deagg_top,route,,,,,0,,,"CI rehearsal on commit 55b8c92 (clean clone, empty HOME): every level to GDS (slice 855d2c61c5e4 unchanged, strip 21bc223afbca, top a654e90821dd), early sign-off and floorplan checks as listed, equivalence exit 0 at every level, slack gate PASS; the coverage builds of the slice and the top did not compile within the sign-off's 60 minutes beside other runs (the bench's main process as one function of 203,214 lines), so the run failed and was stopped"
