@@ -66,5 +66,10 @@ and the release decision routes 0.5 ps better than on the narrower strip.
 4 Not checked
 =============
 
-The trial was not signed off. The sign-off of the delivered layout, which
-carries this outline, is recorded with its run.
+The trial was not signed off, and its IR drop was not checked. On the
+delivered layout of this outline (run ci_23) the strip's static drop is
+1.163% at TT against its share of 0.8%, worst beside the west edge of its
+register-file column, where the strip of 87.696 um dropped 0.720% (runs
+reseq_signoff_29 and reseq_signoff_16). The M7 offset chosen here keeps the
+slices' feed points but moves the top's columns relative to the strip's own
+grid; that drop is listed and its cause was not analysed.
