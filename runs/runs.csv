@@ -224,5 +224,5 @@ cov_test_01,2026-12-28,deagg_top,bench,,,,,,,,"--only coverage on the bench with
 reseq_signoff_28,2026-12-28,deagg_resequencer,signoff,,,,,0,,,"--only drc,lvs on the strip of ci_23: DRC 0 beyond the stock markers, LVS 7 of 7 pass"
 reseq_signoff_29,2026-12-28,deagg_resequencer,signoff,,,,,,,,"--only power,ir on the strip of ci_23: power 71.97 mW passes; IR fails, VDD 1.106% and VSS 1.163% against 0.8%, worst beside the west edge of the register-file column (listed as deagg_resequencer:ir)"
 top_signoff_19,2026-12-28,deagg_top,signoff,,,,,,,,"--only power,ir on the layouts of ci_23: power 262.4 mW (the strip counted as its view states), IR VDD 2.039% and VSS 2.046% against 2.2% pass"
-ci_24,2026-12-28,deagg_top,bench,,,,,,,,"CI rehearsal on commit ca912d5 (clean clone, empty HOME), stopped at the session's end: layout stream as ci_23; coverage passes at every level in about 12 minutes (slice 100%/100%, re-sequencer 100%/99.47%, top 99.94%/99.43%); slice design, bench 15 of 15 and mutants 27 and 18 pass; twelve runs 35.3 s; throughput 3.995"
+ci_24,2026-12-28,deagg_top,bench,,,,,,,,"CI rehearsal on commit ca912d5 (clean clone, empty HOME), exit 2 in 45 minutes: the re-sequencer's mutants 24 of 30 against 26 (now listed), top mutants 25 of 30 (listed), bench 15, 15 and 16 items pass; layout stream as ci_23; coverage passes at every level in about 12 minutes (slice 100%/100%, re-sequencer 100%/99.47%, top 99.94%/99.43%); slice design, bench 15 of 15 and mutants 27 and 18 pass; twelve runs 35.3 s; throughput 3.995"
 ci_23,2026-12-28,deagg_top,route,,,,,0,,,"CI rehearsal on commit 55b8c92 (clean clone, empty HOME): every level to GDS (slice 855d2c61c5e4 unchanged, strip 21bc223afbca, top a654e90821dd), early sign-off and floorplan checks as listed, equivalence exit 0 at every level, slack gate PASS; the coverage builds of the slice and the top did not compile within the sign-off's 60 minutes beside other runs (the bench's main process as one function of 203,214 lines), so the run failed and was stopped"

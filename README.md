@@ -43,10 +43,10 @@ named.
 | Scan chains | at most 1,500 flip-flops, one clock each | 71 chains; longest 1,026 slice, 1,417 re-sequencer, 1,428 top; shift passes through every chain | floorplan check and own check scan_shift, ci_23 |
 | Router violations, unrouted nets | none | none at every level | ci_23 |
 | Equivalence of every final netlist | proved | proved at every level (exit 0) | ci_23 |
-| Testbench on the RTL | every run passes | 12 of 12 in the slice's and the top's sign-off bench (the re-sequencer's was still running when the session ended, and passed on the previous revision, ci_21); the open findings fail with +open_findings (listed) | ci_24 |
+| Testbench on the RTL | every run passes | 12 of 12 at every level; the open findings fail with +open_findings (listed) | ci_24 |
 | Testbench run time | twelve runs under 40 s together | 35.3 s in the sign-off's build of the slice, beside other runs | ci_24 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, re-sequencer 100% and 99.47%, top 99.94% and 99.43% (lines and branches) | ci_24 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 27 and 18 (pass); top 25 and 16 (listed, the same five survivors); re-sequencer 26 and 16 on the previous revision (ci_21), not finished on this one | ci_24, ci_21 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 27 and 18 (pass); re-sequencer 24 and 16 and top 25 and 16 (both listed; the re-sequencer's mutants changed with the window's RTL) | ci_24 |
 | Flat timing | same targets | setup -0.3 ps at SS on one input path, egress3_tready into the top (listed); the release decision met (+0.7 ps); hold +6.7 ps at FF; shift met | own check flat_timing on ci_23 |
 | No unknown control output after reset | none | none; STATUS reads 256 after reset | own check xcheck on ci_23 |
 | Static IR drop | 0.8% partitions, 2.2% top, 3% in all | slice 0.724% on its delivered layout; strip 1.163% on that of ci_23, over its share (listed); top 2.046%; 3.21% in all (listed) | slice_signoff_09, reseq_signoff_29, top_signoff_19 |
@@ -79,8 +79,8 @@ and a copy just after a head that waited for its lane), which run with
 for first beats taken after it; what the testbench's model of window expiry
 rests on; the re-sequencer's timing audit in the sign-off command, which
 needs 8 to 9 hours a mode (a tool item, with the own check clock_ports and
-the early run standing in), and with it the top's levels check; the top's
-mutant bar; and the sign-off groups that were not run on this layout, listed
+the early run standing in), and with it the top's levels check; the
+mutant bars of the re-sequencer (24 of 30) and the top (25 of 30); and the sign-off groups that were not run on this layout, listed
 in the table above.
 
 ## Layout of the repository
